@@ -1,0 +1,437 @@
+Interface
+=========
+
+This page gives what is seen at the ports and registers of both levels, the
+array (``sce_array``) and the tile (``sce_tile``). Bit numbering, byte order and
+the instruction set are in :doc:`isa`.
+
+Every output has a defined value in every cycle after reset. Where a valid
+signal is low, the data that goes with it is zero.
+
+Array ports
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock, 800 MHz
+   * - ``lite_clk``
+     - in
+     - 1
+     -
+     - AXI4-Lite clock, ``clk`` divided by two outside the array, rising edges on rising edges of ``clk``
+   * - ``rst_n``
+     - in
+     - 1
+     - ``clk``
+     - core reset, synchronous, active low
+   * - ``s_axil_aresetn``
+     - in
+     - 1
+     - ``lite_clk``
+     - control register reset, synchronous, active low
+   * - ``s_axis_tdata``
+     - in
+     - 128
+     - ``clk``
+     - input block, byte 0 in bits [7:0]
+   * - ``s_axis_tvalid``, ``s_axis_tready``
+     - in, out
+     - 1, 1
+     - ``clk``
+     - input handshake
+   * - ``s_axis_tlast``
+     - in
+     - 1
+     - ``clk``
+     - last block of a packet
+   * - ``m_axis_tdata``
+     - out
+     - 128
+     - ``clk``
+     - output block
+   * - ``m_axis_tvalid``, ``m_axis_tready``
+     - out, in
+     - 1, 1
+     - ``clk``
+     - output handshake
+   * - ``m_axis_tlast``
+     - out
+     - 1
+     - ``clk``
+     - last block of a packet
+   * - ``s_axil_awaddr``, ``s_axil_awvalid``, ``s_axil_awready``
+     - in, in, out
+     - 8, 1, 1
+     - ``lite_clk``
+     - write address
+   * - ``s_axil_wdata``, ``s_axil_wvalid``, ``s_axil_wready``
+     - in, in, out
+     - 32, 1, 1
+     - ``lite_clk``
+     - write data, always all four bytes
+   * - ``s_axil_bresp``, ``s_axil_bvalid``, ``s_axil_bready``
+     - out, out, in
+     - 2, 1, 1
+     - ``lite_clk``
+     - write response, OKAY (0) or SLVERR (2)
+   * - ``s_axil_araddr``, ``s_axil_arvalid``, ``s_axil_arready``
+     - in, in, out
+     - 8, 1, 1
+     - ``lite_clk``
+     - read address
+   * - ``s_axil_rdata``, ``s_axil_rresp``, ``s_axil_rvalid``, ``s_axil_rready``
+     - out, out, out, in
+     - 32, 2, 1, 1
+     - ``lite_clk``
+     - read data and response
+   * - ``irq``
+     - out
+     - 1
+     - ``clk``
+     - ``|(IRQ_STATUS & IRQ_ENABLE)``, registered
+   * - ``status``
+     - out
+     - 4
+     - ``clk``
+     - [0] running, [1] stopping, [2] input FIFO not empty, [3] output FIFO not empty, registered
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - scan shift enable, 0 in functional mode
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 37, 37
+     - ``clk`` or ``lite_clk``
+     - scan chains: 0 to 31 through the tile columns (column ``c`` chain ``k`` is bit ``8c+k``), 32 to 35 the band's core flops, 36 the ``lite_clk`` flops
+
+AWPROT, ARPROT and WSTRB are not ports. An integrating master drives full-word
+writes only.
+
+In the register-transfer level the scan outputs are tied low. Scan flops and
+chains are inserted by the flow, see :doc:`specification`.
+
+Tile ports
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Edge
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     - south
+     - core clock
+   * - ``rst_n``
+     - in
+     - 1
+     - south
+     - reset from the band, registered again in the tile
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - in, in, out
+     - 1, 8, 8
+     - south
+     - eight scan chains
+   * - ``tile_row``, ``tile_col``
+     - in
+     - 2, 2
+     - south
+     - position straps, tied at the top
+   * - ``instr_in``
+     - in
+     - 121
+     - south
+     - [119:0] tile word, [120] valid
+   * - ``instr_out``
+     - out
+     - 121
+     - north
+     - ``instr_in`` delayed one cycle
+   * - ``block_in``
+     - in
+     - 132
+     - south
+     - [127:0] data, [129:128] row tag, [130] broadcast, [131] valid
+   * - ``block_out``
+     - out
+     - 132
+     - north
+     - ``block_in`` delayed one cycle
+   * - ``result_in``
+     - in
+     - 129
+     - north
+     - [127:0] data, [128] valid
+   * - ``result_out``
+     - out
+     - 129
+     - south
+     - ``result_in`` delayed one cycle, or this tile's store
+
+Each chain bit has its north and south pins at the same x and on the same
+layer: ``instr_in[i]`` under ``instr_out[i]``, ``block_in[i]`` under ``block_out[i]``,
+and ``result_out[i]`` under ``result_in[i]``.
+
+A tile takes a block word when valid is set, broadcast is clear and the row
+tag equals ``tile_row``. It takes a broadcast word into its broadcast register
+whatever the tag. A tile with an invalid word in its decode register does
+nothing. The chains are reset (valid low) while the tile's registered reset is
+asserted, and the S-box pipeline and decode registers are emptied.
+
+Array organisation
+------------------
+
+Tile ``(c, r)`` is column ``c`` (0 west to 3 east) and row ``r`` (0 south to 3
+north). Row 0 takes its ``instr_in`` and ``block_in`` from the band's launch
+registers for its column and gives its ``result_out`` to the band's landing
+register. Row ``r+1`` takes row ``r``'s ``instr_out`` and ``block_out``, and row ``r``
+takes row ``r+1``'s ``result_out``. Row 3's ``result_in`` is zero.
+
+The four columns get the same instruction word in the same cycle, so tiles of
+one row are in step and each row runs one cycle behind the row to its south.
+A store sent in cycle ``u`` lands in the band in cycles ``u+4``, ``u+6``, ``u+8`` and
+``u+10``, from rows 0, 1, 2 and 3.
+
+Stream handshakes
+-----------------
+
+``s_axis_tready`` is high when the sequencer is running and not stopping and
+the input FIFO (4 blocks) can take another block. ``m_axis_tvalid`` is high while
+the output FIFO (4 blocks) has a block. Both follow the AXI4-Stream rules: a
+transfer happens in each cycle where valid and ready are both high, and the
+array never lowers ``m_axis_tvalid`` or changes ``m_axis_tdata`` or
+``m_axis_tlast`` before the transfer.
+
+Every stream output, ``irq`` and ``status`` is driven straight from a flop, and
+every stream input goes into a flop or through at most a few gates to one.
+These port flops are a group of their own in the band, clocked from an early
+branch of the tree (see :doc:`specification`), so the stream budget is met
+from the clock edge at the pin.
+
+Sequencer
+---------
+
+The sequencer reads one microcode word a cycle from the SRAM at its program
+counter ``PC`` and sends it to the four columns. A word that cannot be sent in
+a cycle is held and a bubble (valid low) goes out instead. The control field is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - Name
+     - Effect
+   * - 120
+     - ``LIT``
+     - the next word is a 128-bit literal. It is broadcast to every tile in the cycle after this word is sent, with a bubble on the instruction chain, and is not executed.
+   * - 121
+     - ``KEYLO``
+     - ``KEY0`` to ``KEY3`` are broadcast in the cycle this word is sent
+   * - 122
+     - ``KEYHI``
+     - ``KEY4`` to ``KEY7`` are broadcast in the cycle this word is sent
+   * - 123
+     - ``MARK``
+     - this word's address becomes the loop address
+   * - 124
+     - ``LOOP``
+     - the next word is fetched from the loop address
+   * - 125
+     - ``HALT``
+     - the sequencer stops after this word
+   * - 126, 127
+     - reserved
+     - ignored
+
+If ``KEYLO`` and ``KEYHI`` are both set, ``KEYLO`` is broadcast. A broadcast
+goes to all four columns with the broadcast bit set. A word is held while any
+of these applies:
+
+* it is a load (any cluster ``op`` is ``LDMB``) and the batch is not closed,
+* it is a ``STORE`` and the output side lacks room for four words, or a
+  ``STORE`` was sent less than eight cycles ago.
+
+Batches. Blocks leave the input FIFO one a cycle. Block ``i`` of a batch goes to
+column ``i / 4`` with row tag ``i mod 4``. A batch closes when it holds 16 blocks,
+when its last block had ``s_axis_tlast`` set, or when the sequencer has held a
+load for ``TIMEOUT`` cycles with the input FIFO empty and either the batch holds
+at least one block (a short batch) or the previous batch's results are not
+stored yet (an empty batch). The load is sent in the cycle after its batch
+closes or later. Blocks of the next batch leave only after the load has been
+sent. In a cycle that carries a broadcast no block leaves.
+
+Descriptors. Sending a load pushes the batch's descriptor (block count 0 to
+16, and whether it ended a packet) into the descriptor FIFO. ``START`` pushes an
+empty descriptor first. The program's stores of an iteration return the batch
+loaded in the previous iteration. Landed results are numbered 0 to 15 in
+arrival order. Result ``n`` of the oldest descriptor goes to the output if ``n`` is
+below the count, with ``m_axis_tlast`` set on result ``count-1`` of a batch that
+ended a packet, and is dropped otherwise. The descriptor is removed after
+result 15. If two columns land in one cycle the lowest column is taken and the
+other result is dropped.
+
+Output room. The landing buffer (4 words) and the output FIFO (4 words) hold 8
+words. A store counts 4 words as used from the cycle it is sent, and each
+landed word, kept or dropped, returns its count when it leaves the landing
+buffer or is dropped.
+
+Start, stop and halt. Writing ``CTRL.START`` while stopped sets ``PC`` to
+``PROG_ADDR`` and the loop address to ``PROG_ADDR``, and starts fetching. Writing
+``CTRL.STOP`` while running sets stopping. While stopping the input port is
+closed, blocks already in the input FIFO are still formed into batches (a
+partial batch closes once the FIFO is empty), and when the sequencer reaches a
+load with no block left and the previous batch stored, it stops there without
+sending it. A word with ``HALT`` also stops the sequencer after it is sent. Each
+stop sets ``IRQ_STATUS.STOPPED``.
+
+Control registers
+-----------------
+
+The registers are 32 bits wide, on ``lite_clk``, at word-aligned byte addresses.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Description
+   * - 0x00
+     - ``CTRL``
+     - W
+     - 0
+     - [0] ``START``, [1] ``STOP``, read as 0
+   * - 0x04
+     - ``STATUS``
+     - R
+     - 0
+     - [0] running, [1] stopping, [2] core in reset, [3] input FIFO not empty, [4] output FIFO not empty
+   * - 0x08
+     - ``PROG_ADDR``
+     - RW
+     - 0
+     - [7:0] first word of the program
+   * - 0x0C
+     - ``TIMEOUT``
+     - RW
+     - 64
+     - [15:0] short-batch time-out in core cycles; 0 acts as 1
+   * - 0x10
+     - ``IRQ_ENABLE``
+     - RW
+     - 0
+     - [0] stopped
+   * - 0x14
+     - ``IRQ_STATUS``
+     - R, W1C
+     - 0
+     - [0] stopped
+   * - 0x18
+     - ``BLOCKS_IN``
+     - R
+     - 0
+     - blocks accepted at ``s_axis``, wraps
+   * - 0x1C
+     - ``BLOCKS_OUT``
+     - R
+     - 0
+     - blocks sent at ``m_axis``, wraps
+   * - 0x20 to 0x3C
+     - ``KEY0`` to ``KEY7``
+     - W
+     - 0
+     - key bytes ``4n`` to ``4n+3`` in ``KEYn``, byte ``4n`` in bits [7:0]; read as 0
+   * - 0x40
+     - ``UCODE_ADDR``
+     - RW
+     - 0
+     - [7:0] microcode word address
+   * - 0x44
+     - ``UCODE_WRITE``
+     - W
+     - 
+     - any write stores ``UCODE_DATA0`` to ``UCODE_DATA3`` at ``UCODE_ADDR``, then increments ``UCODE_ADDR``
+   * - 0x50 to 0x5C
+     - ``UCODE_DATA0`` to ``UCODE_DATA3``
+     - RW
+     - 0
+     - word bits [31:0] in ``UCODE_DATA0`` up to [127:96] in ``UCODE_DATA3``
+
+An address that is not in the table, or not word aligned, gives SLVERR, and a
+read of it returns zero. A write to a read-only register, or a read of a
+write-only one, gives OKAY, with no effect and zero data. ``CTRL``,
+``IRQ_STATUS`` and ``UCODE_WRITE`` writes take effect in the core once, in the
+core cycle after the ``lite_clk`` edge that accepts them.
+
+Outcomes where requests meet
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - ``UCODE_WRITE`` while running or stopping, or while ``rst_n`` is asserted
+     - SLVERR, the SRAM is not written and ``UCODE_ADDR`` keeps its value
+   * - ``KEYn`` written while running
+     - OKAY. The register changes at once, and the tiles see it at the program's next ``KEYLO`` or ``KEYHI`` broadcast. To change keys between packets, stop, write, and start.
+   * - ``START`` while running, or ``STOP`` while stopped
+     - no effect, OKAY
+   * - ``START`` and ``STOP`` in one write
+     - ``STOP`` applies if running, else ``START``
+   * - ``START`` while ``rst_n`` is asserted
+     - no effect, OKAY
+   * - Read and write accepted in the same ``lite_clk`` cycle
+     - both are accepted; the read returns the value from before the write
+   * - ``IRQ_STATUS`` cleared in the cycle a new stop sets it
+     - the bit stays set
+   * - Write address without write data, or the reverse
+     - not accepted until both are valid; ``awready`` and ``wready`` rise together
+
+The slave accepts one write and one read at a time. ``awready`` and ``wready``
+are high when ``s_axil_aresetn`` is released and no write response is waiting.
+``bvalid`` rises in the cycle after acceptance and stays until ``bready``.
+``arready`` is high when no read response is waiting, and ``rvalid`` rises in the
+cycle after acceptance.
+
+Resets
+------
+
+Both resets are synchronous and active low, and both clocks run while either
+is asserted.
+
+``rst_n`` must be held for at least 8 ``clk`` cycles. It is registered in the band
+and again in each tile, and 8 cycles cover those two stages, the four chain
+rows and the S-box pipeline. It clears the sequencer (stopped, ``PC`` 0), the
+FIFOs, the landing buffer, the descriptors, the counters and every chain. The
+microcode, the control registers and the tiles' architectural state (register
+files, ``K``, ``W``, ``T``, tables, mailbox and broadcast register) keep their
+values. While it is asserted, and in the cycle after it is released,
+``s_axis_tready`` and ``m_axis_tvalid`` are low and ``STATUS`` bit 2 reads 1.
+The AXI4-Lite slave keeps working.
+
+``s_axil_aresetn`` must be held for at least 2 ``lite_clk`` cycles (4 ``clk``
+cycles). It returns every control register to its reset value and ends any
+AXI4-Lite transfer without a response. While it is asserted ``awready``,
+``wready``, ``arready``, ``bvalid`` and ``rvalid`` are low. The core keeps
+running the program, and its next key broadcast sends the reset key (zero).
+
+An access in the first ``lite_clk`` cycle after ``s_axil_aresetn`` is released is
+accepted. A block offered in the second ``clk`` cycle after ``rst_n`` is released
+is accepted if ``s_axis_tready`` is high (the core must first be started).
