@@ -1,9 +1,10 @@
 Interface
 =========
 
-This page gives what is seen at the ports and registers of both levels, the
-array (``sce_array``) and the tile (``sce_tile``). Bit numbering, byte order and
-the instruction set are in :doc:`isa`.
+The chip sees the array (``sce_array``) through its stream, AXI4-Lite, clock,
+reset and scan ports, and the array sees each tile (``sce_tile``) through its
+chain ports. Bit numbering, byte order and the instruction set are in
+:doc:`isa`.
 
 Every output has a defined value in every cycle after reset. Where a valid
 signal is low, the data that goes with it is zero.
@@ -212,7 +213,7 @@ Stream handshakes
 
 ``s_axis_tready`` is high when the sequencer is running and not stopping and
 the input FIFO (4 blocks) can take another block. ``m_axis_tvalid`` is high while
-the output FIFO (4 blocks) has a block. Both follow the AXI4-Stream rules: a
+the output FIFO (4 blocks) has a block. Both follow the AXI4-Stream rules. A
 transfer happens in each cycle where valid and ready are both high, and the
 array never lowers ``m_axis_tvalid`` or changes ``m_axis_tdata`` or
 ``m_axis_tlast`` before the transfer.
@@ -287,8 +288,8 @@ other result is dropped.
 
 Output room. The landing buffer (4 words) and the output FIFO (4 words) hold 8
 words. A store counts 4 words as used from the cycle it is sent, and each
-landed word, kept or dropped, returns its count when it leaves the landing
-buffer or is dropped.
+landed word returns its count when it leaves the array at ``m_axis``, or when
+it is dropped. A store is sent only while at least 4 of the 8 words are free.
 
 Start, stop and halt. Writing ``CTRL.START`` while stopped sets ``PC`` to
 ``PROG_ADDR`` and the loop address to ``PROG_ADDR``, and starts fetching. Writing
@@ -331,7 +332,7 @@ The registers are 32 bits wide, on ``lite_clk``, at word-aligned byte addresses.
      - ``TIMEOUT``
      - RW
      - 64
-     - [15:0] short-batch time-out in core cycles; 0 acts as 1
+     - [15:0] short-batch time-out in core cycles, where 0 acts as 1
    * - 0x10
      - ``IRQ_ENABLE``
      - RW
@@ -356,7 +357,7 @@ The registers are 32 bits wide, on ``lite_clk``, at word-aligned byte addresses.
      - ``KEY0`` to ``KEY7``
      - W
      - 0
-     - key bytes ``4n`` to ``4n+3`` in ``KEYn``, byte ``4n`` in bits [7:0]; read as 0
+     - key bytes ``4n`` to ``4n+3`` in ``KEYn``, byte ``4n`` in bits [7:0], read as 0
    * - 0x40
      - ``UCODE_ADDR``
      - RW
@@ -398,11 +399,11 @@ Outcomes where requests meet
    * - ``START`` while ``rst_n`` is asserted
      - no effect, OKAY
    * - Read and write accepted in the same ``lite_clk`` cycle
-     - both are accepted; the read returns the value from before the write
+     - both are accepted, and the read returns the value from before the write
    * - ``IRQ_STATUS`` cleared in the cycle a new stop sets it
      - the bit stays set
    * - Write address without write data, or the reverse
-     - not accepted until both are valid; ``awready`` and ``wready`` rise together
+     - neither is accepted until both are valid, and ``awready`` and ``wready`` rise together
 
 The slave accepts one write and one read at a time. ``awready`` and ``wready``
 are high when ``s_axil_aresetn`` is released and no write response is waiting.

@@ -23,8 +23,8 @@ this makes cluster ``j`` state column ``j``.
 An ALU rotation acts on the 32-bit word value (``rotl(x, n)`` moves bit ``i`` to
 bit ``(i+n) mod 32``). AES RotWord is therefore ``rotl(w, 24)``.
 
-The round-key generator rotates the 128-bit value as the ARIA specification
-writes it, with byte 0 as the most significant byte. In RTL terms:
+The round-key generator rotates the 128-bit value as RFC 5794 writes it, with
+byte 0 as the most significant byte. In RTL terms:
 ``aria(v) = {v[7:0], v[15:8], ..., v[127:120]}`` (byte reversal), and
 ``W >>> r`` means ``aria^-1(rotr128(aria(W), r))``.
 
@@ -233,8 +233,8 @@ see RotWord of the last key word.
 
 Source byte ``b`` goes through the S-box at position ``k = b mod 4``:
 ``s(x) = A2[k](inv(A1[k](x)))``, with ``inv`` the inversion in the tower field
-below (0 maps to 0). An affine map ``A`` is 72 bits: bits
-[63:0] are an 8 x 8 matrix, bits [71:64] a constant ``c``. Output bit ``i`` is the
+below (0 maps to 0). An affine map ``A`` has 72 bits. Bits [63:0] hold an 8 x 8
+matrix and bits [71:64] a constant ``c``. Output bit ``i`` is the
 parity of ``A[8i+7:8i] & x``, XORed with bit ``i`` of ``c``. When ``sx_bypass`` is
 set, ``s(x) = x``.
 
@@ -312,5 +312,6 @@ order (a loop is checked around its back edge as well):
 4. A word that reads ``BC`` comes after the word that carries the broadcast, or
    after the literal (see the sequencer section of :doc:`interface`).
 
-The assembler also checks the array-level rules: a ``STORE`` mask has exactly
-one bit set, and stores of a batch go to columns 0, 1, 2 and 3 in that order.
+The assembler also checks two array-level rules. A ``STORE`` mask has exactly
+one bit set, and the stores of a batch go to columns 0, 1, 2 and 3 in that
+order.

@@ -1,0 +1,119 @@
+Integration notes
+=================
+
+The array (``sce_array``) is a hard macro of about 451 x 305 um (plan estimate)
+with its own clock tree, control registers and microcode. The chip places four
+of them, and no signal runs between two arrays. Ports and registers are
+specified in :doc:`interface`.
+
+Clocks
+------
+
+``clk`` runs at 800 MHz. ``lite_clk`` runs at 400 MHz and must come from the
+chip's divide-by-two of the same clock, with its rising edges on rising edges of
+``clk`` at our pins. We time paths between the two as ordinary one-cycle paths,
+so the chip must balance the two pins like two sinks of one tree. Both clocks
+must run while either reset is asserted. Insertion from the ``clk`` pin to a
+flop is at most 600 ps.
+
+The stream budgets (812 ps in and out) and the 625 ps of ``irq`` and ``status``
+count from the clock at our pins, and the chip's paths must fit in them with
+its own clock insertion. AXI4-Lite ports have 1,000 ps on ``lite_clk``.
+
+Resets
+------
+
+Both resets are synchronous and active low, and their order is free. After
+``rst_n`` the stream ports stay closed until software starts the array.
+
+==================  ============  ==============  ============================================
+Reset               Clock         Minimum length  Alone, it
+==================  ============  ==============  ============================================
+``rst_n``           ``clk``       8 cycles        empties the core and stops the sequencer,
+                                                  and keeps the microcode and the registers
+``s_axil_aresetn``  ``lite_clk``  2 cycles        returns the control registers to their
+                                                  reset values, and the program keeps running
+==================  ============  ==============  ============================================
+
+Scan
+----
+
+``scan_en`` is 0 in functional mode. In shift mode it is 1, every clock gate
+passes its clock, and both clocks run at 100 MHz. There are 37 chains on
+``scan_in[36:0]`` and ``scan_out[36:0]``:
+
+========  =================================================  =================
+Bits      Chain                                              Length (estimate)
+========  =================================================  =================
+0 to 31   tile chain ``k`` of column ``c``, at bit ``8c+k``  about 2,000 flops
+32 to 35  the control band's ``clk`` flops                   set by the flow
+36        the ``lite_clk`` flops                             set by the flow
+========  =================================================  =================
+
+The ASAP7 scan flop has only an inverted output, so test patterns must allow
+for a chain that inverts once per flop.
+
+Streams
+-------
+
+Byte ``i`` of a block is on ``tdata[8i+7:8i]``, and byte 0 is the first byte of
+the block in FIPS-197 and RFC 5794. For example, the FIPS-197 Appendix C.1
+plaintext ``00112233...eeff`` is sent as
+``128'hffeeddcc_bbaa9988_77665544_33221100`` and its ciphertext leaves as
+``128'h5ac5b470_80b7cdd8_30047b6a_d8e0c469``.
+
+Blocks leave in the order they came, and ``m_axis_tlast`` is set on the block
+that had ``s_axis_tlast``. A packet end or an idle input (``TIMEOUT`` core
+cycles, 64 after reset) closes a batch of fewer than 16 blocks. Packets need no
+padding.
+
+Loading and starting
+--------------------
+
+The microcode is an image of 256 words of 128 bits, which our assembler writes
+for each program. A program loads its own S-box maps and crossbar patterns from
+literals, so a cipher needs only its image and key. With the sequencer stopped:
+
+1. Write the first word address to ``UCODE_ADDR``.
+2. For each word, write ``UCODE_DATA0`` to ``UCODE_DATA3`` (bits [31:0] first),
+   then write any value to ``UCODE_WRITE``. The address steps by one.
+3. Write the key to ``KEY0`` to ``KEY7``, byte ``4n`` in bits [7:0] of ``KEYn``.
+   The FIPS-197 key ``000102...0f`` gives ``KEY0`` = 0x03020100.
+4. Write ``PROG_ADDR``, ``TIMEOUT`` if 64 cycles does not suit, and
+   ``IRQ_ENABLE`` bit 0 to get ``irq`` when the sequencer stops.
+5. Write 1 to ``CTRL``.
+
+To change the key or the program, write 2 to ``CTRL``, wait for
+``IRQ_STATUS.STOPPED``, then load and start again. Blocks already accepted are
+finished first. A microcode write while the sequencer runs gets SLVERR.
+
+Hand-off views
+--------------
+
+The Makefile builds every view from a clean checkout. None has been built yet.
+
+=================  ======================================  =============
+View               Levels                                  Status
+=================  ======================================  =============
+GDS, LEF, netlist  tile and array                          not yet built
+Liberty, SPEF      tile and array, at SS, TT and FF        not yet built
+SDC                tile and array, ``func`` and ``shift``  not yet built
+=================  ======================================  =============
+
+The SRAM has one typical timing view, and timing through it is an estimate.
+
+Placing four arrays
+-------------------
+
+Stream, clock, reset, scan, ``irq`` and ``status`` pins are on the south edge,
+and AXI4-Lite is on the west edge. An array may be mirrored about its vertical
+axis (MY), which moves the AXI4-Lite pins east. The array routes signals on M1
+to M7 and its power mesh on M8 and M9, so chip signals route around it.
+
+Power pins
+----------
+
+``VDD`` and ``VSS`` are the array's M9 mesh. The chip connects them at its bump
+sites, a 50 um grid for each rail with 16 um pads, and the mesh must sit on that
+grid. We plan for about 170 mW an array at 0.7 V (estimate). Static IR drop in
+the array is limited to 3% from the bumps, 1% in the tiles and 2% at the top.
