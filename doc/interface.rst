@@ -188,6 +188,9 @@ Each chain bit has its north and south pins at the same x and on the same
 layer: ``instr_in[i]`` under ``instr_out[i]``, ``block_in[i]`` under ``block_out[i]``,
 and ``result_out[i]`` under ``result_in[i]``.
 
+The tile registers ``rst_n`` once, so it leaves reset one cycle after its
+``rst_n`` input rises, and a chain word presented in that cycle is dropped.
+
 A tile takes a block word when valid is set, broadcast is clear and the row
 tag equals ``tile_row``. It takes a broadcast word into its broadcast register
 whatever the tag. A tile with an invalid word in its decode register does

@@ -307,6 +307,8 @@ order (a loop is checked around its back edge as well):
    write is visible to the next word.
 2. No word writes a state element while another write to it is in flight, and
    one word never writes the same register through both write ports.
+   The hardware gives write port 1 (the ALU slot) priority if both ports
+   write one register in the same cycle, but the assembler never emits that.
 3. No word writes ``A2[k]`` or ``P[p]`` in the word of a pass that reads it or the
    word after, since the pass reads them in cycle 2.
 4. A word that reads ``BC`` comes after the word that carries the broadcast, or
