@@ -1,0 +1,154 @@
+# Itasca-SCE build
+
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+PYTHON ?= python3
+THREADS ?= 4
+OPENROAD := openroad -exit -no_init -threads $(THREADS)
+
+# Yosys maps every flop to DFFHQx4, which has no scan twin, so it is barred.
+# The platform sets this list itself, so it goes on make's command line.
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+.PHONY: cases synth-tile scan-tile floorplan-tile tapcell-tile pdn-tile pins-tile global-place-tile stitch-tile \
+	repair-tile place-tile report-tile abstract-tile synth-array scan-array floorplan-array tapcell-array pdn-array \
+	pins-array global-place-array stitch-array repair-array place-array report-array early \
+	check-floorplan check-floorplan-array ci FORCE
+
+# test cases
+cases:
+	$(PYTHON) model/gen_cases.py
+
+# content sums
+# A stage runs again when the content of one of its inputs changes, whatever
+# the dates. Its .sum file holds the inputs' hashes and is rewritten only when
+# they differ.
+define content
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# synthesis
+# $(call synthesis,LEVEL,RTL)
+define synthesis
+build/$(1)/synth.sum: $(2) constraints/$(1).func.sdc flow/$(1)/config.mk flow/scripts/synth.tcl Makefile FORCE
+	$$(content)
+
+build/$(1)/synth.v: build/$(1)/synth.sum
+	rm -rf build/$(1)/orfs
+	mkdir -p build/$(1)/logs
+	$$(MAKE) -C $$(FLOW_HOME) --no-print-directory DESIGN_CONFIG=$$(abspath flow/$(1)/config.mk) \
+		WORK_HOME=$$(abspath build/$(1)/orfs) DONT_USE_CELLS="$$(DONT_USE_CELLS)" \
+		$$(abspath build/$(1)/orfs/results/asap7/$(1)/base/1_2_yosys.v) > build/$(1)/logs/synth.log 2>&1 \
+		|| (tail -20 build/$(1)/logs/synth.log; exit 1)
+	cp build/$(1)/orfs/results/asap7/$(1)/base/1_2_yosys.v $$@
+	cp build/$(1)/orfs/reports/asap7/$(1)/base/synth_stat.txt build/$(1)/synth_stat.txt
+endef
+
+# stages
+# $(call stage,LEVEL,STAGE,SCRIPT,INPUTS)
+define stage
+build/$(1)/$(2).sum: flow/scripts/$(3) flow/scripts/open.tcl constraints/$(1).func.sdc $(4) FORCE
+	$$(content)
+
+build/$(1)/$(2).odb: build/$(1)/$(2).sum
+	@mkdir -p build/$(1)/logs
+	LEVEL=$(1) $$(OPENROAD) flow/scripts/$(3) > build/$(1)/logs/$(2).log 2>&1 \
+		|| (tail -20 build/$(1)/logs/$(2).log; exit 1)
+endef
+
+# tile
+TILE_RTL := rtl/sce_pkg.sv $(sort $(wildcard rtl/tile/*.sv))
+
+$(eval $(call synthesis,sce_tile,$(TILE_RTL)))
+$(eval $(call stage,sce_tile,scan,scan.tcl,build/sce_tile/synth.v))
+$(eval $(call stage,sce_tile,floorplan,tile_floorplan.tcl,build/sce_tile/scan.odb))
+$(eval $(call stage,sce_tile,tapcell,tapcell.tcl,build/sce_tile/floorplan.odb))
+$(eval $(call stage,sce_tile,pdn,tile_pdn.tcl,build/sce_tile/tapcell.odb))
+$(eval $(call stage,sce_tile,pins,tile_pins.tcl,build/sce_tile/pdn.odb))
+$(eval $(call stage,sce_tile,global_place,global_place.tcl,build/sce_tile/pins.odb))
+$(eval $(call stage,sce_tile,stitch,scan_stitch.tcl,build/sce_tile/global_place.odb))
+$(eval $(call stage,sce_tile,repair,repair.tcl,build/sce_tile/stitch.odb))
+$(eval $(call stage,sce_tile,placed,detail_place.tcl,build/sce_tile/repair.odb))
+
+synth-tile: build/sce_tile/synth.v
+scan-tile: build/sce_tile/scan.odb
+floorplan-tile: build/sce_tile/floorplan.odb
+tapcell-tile: build/sce_tile/tapcell.odb
+pdn-tile: build/sce_tile/pdn.odb
+pins-tile: build/sce_tile/pins.odb
+global-place-tile: build/sce_tile/global_place.odb
+stitch-tile: build/sce_tile/stitch.odb
+repair-tile: build/sce_tile/repair.odb
+place-tile: build/sce_tile/placed.odb
+
+report-tile: build/sce_tile/placed.odb
+	LEVEL=sce_tile $(OPENROAD) flow/scripts/report.tcl > build/sce_tile/logs/report.log 2>&1 \
+		|| (tail -20 build/sce_tile/logs/report.log; exit 1)
+
+# tile abstract for the array
+# Each corner's timing model is written in a session of its own, since a
+# session with several corners gives every view the slow clock-to-output.
+TILE_PLACED ?= build/sce_tile/placed.odb
+TILE_VIEWS := build/sce_tile/sce_tile.lef build/sce_tile/sce_tile_SS.lib build/sce_tile/sce_tile_TT.lib \
+	build/sce_tile/sce_tile_FF.lib
+
+build/sce_tile/abstract.sum: flow/scripts/tile_abstract.tcl flow/scripts/open.tcl $(TILE_PLACED) FORCE
+	$(content)
+
+$(TILE_VIEWS) &: build/sce_tile/abstract.sum
+	for corner in SS TT FF; do \
+		LEVEL=sce_tile STAGE=$(basename $(notdir $(TILE_PLACED))) CORNER=$$corner $(OPENROAD) flow/scripts/tile_abstract.tcl \
+			> build/sce_tile/logs/abstract_$$corner.log 2>&1 || { tail -20 build/sce_tile/logs/abstract_$$corner.log; exit 1; }; \
+	done
+
+abstract-tile: $(TILE_VIEWS)
+
+# array
+ARRAY_RTL := rtl/sce_pkg.sv $(sort $(wildcard rtl/tile/*.sv)) $(sort $(wildcard rtl/top/*.sv))
+
+$(eval $(call synthesis,sce_array,$(ARRAY_RTL)))
+$(eval $(call stage,sce_array,scan,scan.tcl,build/sce_array/synth.v $(TILE_VIEWS)))
+$(eval $(call stage,sce_array,floorplan,array_floorplan.tcl,build/sce_array/scan.odb))
+$(eval $(call stage,sce_array,tapcell,tapcell.tcl,build/sce_array/floorplan.odb))
+$(eval $(call stage,sce_array,pdn,array_pdn.tcl,build/sce_array/tapcell.odb))
+$(eval $(call stage,sce_array,pins,array_pins.tcl,build/sce_array/pdn.odb))
+$(eval $(call stage,sce_array,global_place,global_place.tcl,build/sce_array/pins.odb))
+$(eval $(call stage,sce_array,stitch,scan_stitch.tcl,build/sce_array/global_place.odb))
+$(eval $(call stage,sce_array,repair,repair.tcl,build/sce_array/stitch.odb))
+$(eval $(call stage,sce_array,placed,detail_place.tcl,build/sce_array/repair.odb))
+
+synth-array: build/sce_array/synth.v
+scan-array: build/sce_array/scan.odb
+floorplan-array: build/sce_array/floorplan.odb
+tapcell-array: build/sce_array/tapcell.odb
+pdn-array: build/sce_array/pdn.odb
+pins-array: build/sce_array/pins.odb
+global-place-array: build/sce_array/global_place.odb
+stitch-array: build/sce_array/stitch.odb
+repair-array: build/sce_array/repair.odb
+place-array: build/sce_array/placed.odb
+
+report-array: build/sce_array/placed.odb
+	LEVEL=sce_array $(OPENROAD) flow/scripts/report.tcl > build/sce_array/logs/report.log 2>&1 \
+		|| (tail -20 build/sce_array/logs/report.log; exit 1)
+
+# early sign-off
+# CI places the tile only as far as global placement and the stitched chains,
+# and the array's early run takes the tile's views from that database.
+early: $(TILE_PLACED) $(TILE_VIEWS) build/sce_array/synth.v
+	signoff run signoff/sce_tile.toml --early $(TILE_PLACED)
+	signoff run signoff/sce_array.toml --early build/sce_array/synth.v
+
+# floorplan and scan targets
+check-floorplan: $(TILE_PLACED)
+	LEVEL=sce_tile STAGE=$(basename $(notdir $(TILE_PLACED))) $(OPENROAD) flow/scripts/check_floorplan.tcl
+
+check-floorplan-array: build/sce_array/placed.odb
+	LEVEL=sce_array STAGE=placed $(OPENROAD) flow/scripts/check_floorplan.tcl
+
+# continuous integration, after the bench
+ci:
+	$(MAKE) early TILE_PLACED=build/sce_tile/stitch.odb
+	$(MAKE) check-floorplan TILE_PLACED=build/sce_tile/stitch.odb

@@ -1,0 +1,79 @@
+# Array outline, tiles, microcode SRAM and rows
+source [file join [file dirname [info script]] open.tcl]
+open_stage scan
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+
+proc microns {value} {
+    return [ord::dbu_to_microns $value]
+}
+
+proc round_up {value step} {
+    return [expr {ceil($value / $step - 1e-6) * $step}]
+}
+
+set tile_master [$db findMaster sce_tile]
+set tile_width [microns [$tile_master getWidth]]
+set tile_height [microns [$tile_master getHeight]]
+set sram_master [$db findMaster fakeram_256x128]
+set sram_width [microns [$sram_master getWidth]]
+
+# west strip
+# The SRAM stands upright in the south-west corner with an 8 um column of
+# cells east of it for its interface registers, so the first tile column
+# starts past both. Tile positions are whole multiples of 0.432 um in x,
+# which puts every tile on the same M5 tracks and sites.
+set margin 1.08
+set channel 8.0
+set tiles_x [round_up [expr {$margin + $sram_width + 8.0}] 0.432]
+set pitch_x [round_up [expr {$tile_width + $channel}] 0.432]
+set pitch_y [round_up [expr {$tile_height + $channel}] 0.54]
+set die_width [expr {$tiles_x + 3 * $pitch_x + $tile_width + $margin}]
+
+# control band
+# The band is sized from the top's own cells at 52%, over the width east of
+# the SRAM, plus the 2 um of row halo under the tiles. Cells in the west
+# strip and the channels then leave it some room.
+set cell_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} {
+        set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    }
+}
+set band_width [expr {$die_width - 2 * $margin - $sram_width - 2.0}]
+set band_height [round_up [expr {$cell_area / 0.52 / $band_width + 2.0}] 0.54]
+set tiles_y [expr {$margin + $band_height}]
+set die_height [expr {$tiles_y + 3 * $pitch_y + $tile_height + $margin}]
+utl::info FLW 9 [format "cells %.1f um2, band %.2f um high, die %.3f x %.3f um, channels %.3f and %.3f um" \
+    $cell_area $band_height $die_width $die_height [expr {$pitch_x - $tile_width}] [expr {$pitch_y - $tile_height}]]
+
+initialize_floorplan -site asap7sc7p5t \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]]
+source $platform/openRoad/make_tracks.tcl
+
+# macros
+# MY turns the SRAM's pins on M4 to face east, toward its interface column
+# and the band.
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master eq "fakeram_256x128"} {
+        place_macro -macro_name [$inst getName] -location [list $margin $margin] -orientation MY
+    } elseif {$master eq "sce_tile"} {
+        if {![regexp {g_column\\?\[(\d)\\?\]\.g_row\\?\[(\d)\\?\]} [$inst getName] -> column row]} {
+            utl::error FLW 10 "tile [$inst getName] has no column and row"
+        }
+        set x [expr {$tiles_x + $column * $pitch_x}]
+        set y [expr {$tiles_y + $row * $pitch_y}]
+        place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0
+    }
+}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        $inst setPlacementStatus FIRM
+    }
+}
+
+save_stage floorplan

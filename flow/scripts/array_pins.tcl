@@ -1,0 +1,93 @@
+# Array pins
+source [file join [file dirname [info script]] open.tcl]
+open_stage pdn
+
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set width [ord::dbu_to_microns [$die xMax]]
+set middle [expr {$width / 2}]
+
+# Port names that match any of the patterns, in bit order.
+proc ports {patterns} {
+    global block
+    set names {}
+    foreach bterm [$block getBTerms] {
+        set name [$bterm getName]
+        if {[$bterm getSigType] in {POWER GROUND}} {
+            continue
+        }
+        foreach pattern $patterns {
+            if {[string match $pattern $name]} {
+                lappend names $name
+                break
+            }
+        }
+    }
+    return [lsort -dictionary $names]
+}
+
+# Spreads the pins evenly over the free tracks between two coordinates of
+# the south edge (M5) or the west edge (M4).
+proc spread {pins edge from to} {
+    set layer [expr {$edge eq "south" ? "M5" : "M4"}]
+    set tracks [free_tracks $layer $from $to]
+    set count [llength $pins]
+    if {[llength $tracks] < $count} {
+        utl::error FLW 11 "[llength $tracks] free $layer tracks for $count pins between $from and $to um"
+    }
+    for {set k 0} {$k < $count} {incr k} {
+        set track [lindex $tracks [expr {int(($k + 0.5) * [llength $tracks] / $count)}]]
+        if {$edge eq "south"} {
+            place_pin -pin_name [lindex $pins $k] -layer M5 -location [list $track 0] -pin_size {0.024 0.2} \
+                -force_to_die_boundary
+        } else {
+            place_pin -pin_name [lindex $pins $k] -layer M4 -location [list 0 $track] -pin_size {0.2 0.024} \
+                -force_to_die_boundary
+        }
+    }
+}
+
+# clocks and reset
+# Both clocks enter at the middle of the south edge, under the band's
+# sequencer and between the two stream ports.
+spread {clk lite_clk rst_n scan_en} south [expr {$middle - 2}] [expr {$middle + 2}]
+
+# AXI4-Stream
+# The input FIFO sits west of the middle of the band and the output side
+# east of it, each with its port registers over its pins.
+spread [ports {s_axis_*}] south [expr {$middle - 32}] [expr {$middle - 3}]
+spread [ports {m_axis_*}] south [expr {$middle + 3}] [expr {$middle + 32}]
+spread [ports {irq status*}] south [expr {$middle + 34}] [expr {$middle + 38}]
+
+# AXI4-Lite
+# The slave and the control registers fill the west strip above the SRAM.
+set sram_top 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "fakeram_256x128"} {
+        set sram_east [ord::dbu_to_microns [[$inst getBBox] xMax]]
+        set sram_top [ord::dbu_to_microns [[$inst getBBox] yMax]]
+    }
+}
+spread [ports {s_axil_*}] west [expr {$sram_top + 4}] [expr {$sram_top + 64}]
+
+# scan
+# Each tile column's eight chains enter and leave under the middle of its
+# row 0 tile, where the tiles' own scan pins are, together with one of the
+# band's four core chains. The lite_clk chain starts and ends under the
+# SRAM's interface column.
+foreach inst [$block getInsts] {
+    if {[regexp {g_column\\?\[(\d)\\?\]\.g_row\\?\[0\\?\]} [$inst getName] -> column]} {
+        set box [$inst getBBox]
+        set centre [expr {([ord::dbu_to_microns [$box xMin]] + [ord::dbu_to_microns [$box xMax]]) / 2}]
+        set pins {}
+        for {set chain 0} {$chain < 8} {incr chain} {
+            set index [expr {8 * $column + $chain}]
+            lappend pins "scan_in\[$index\]" "scan_out\[$index\]"
+        }
+        lappend pins "scan_in\[[expr {32 + $column}]\]" "scan_out\[[expr {32 + $column}]\]"
+        spread $pins south [expr {$centre - 5}] [expr {$centre + 5}]
+    }
+}
+spread {scan_in[36] scan_out[36]} south [expr {$sram_east + 2}] [expr {$sram_east + 4}]
+
+save_stage pins
