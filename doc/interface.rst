@@ -268,7 +268,11 @@ of these applies:
 
 * it is a load (any cluster ``op`` is ``LDMB``) and the batch is not closed,
 * it is a ``STORE`` and the output side lacks room for four words, or a
-  ``STORE`` was sent less than eight cycles ago.
+  ``STORE`` was sent less than eight cycles ago. A ``STORE`` whose mask is zero
+  is never held and takes no room.
+
+On a word with ``LIT``, the ``LOOP`` and ``HALT`` bits act after the literal.
+A word with both ``MARK`` and ``LOOP`` loops to itself.
 
 Batches. Blocks leave the input FIFO one a cycle. Block ``i`` of a batch goes to
 column ``i / 4`` with row tag ``i mod 4``. A batch closes when it holds 16 blocks,
@@ -281,13 +285,14 @@ sent. In a cycle that carries a broadcast no block leaves.
 
 Descriptors. Sending a load pushes the batch's descriptor (block count 0 to
 16, and whether it ended a packet) into the descriptor FIFO. ``START`` pushes an
-empty descriptor first. The program's stores of an iteration return the batch
+empty descriptor first if the descriptor FIFO is empty. After a stop the FIFO
+still holds the descriptor of the last (empty) batch, which plays that part. The program's stores of an iteration return the batch
 loaded in the previous iteration. Landed results are numbered 0 to 15 in
 arrival order. Result ``n`` of the oldest descriptor goes to the output if ``n`` is
 below the count, with ``m_axis_tlast`` set on result ``count-1`` of a batch that
 ended a packet, and is dropped otherwise. The descriptor is removed after
 result 15. If two columns land in one cycle the lowest column is taken and the
-other result is dropped.
+other result is dropped and returns no room.
 
 Output room. The landing buffer (4 words) and the output FIFO (4 words) hold 8
 words. A store counts 4 words as used from the cycle it is sent, and each
@@ -409,7 +414,8 @@ Outcomes where requests meet
      - neither is accepted until both are valid, and ``awready`` and ``wready`` rise together
 
 The slave accepts one write and one read at a time. ``awready`` and ``wready``
-are high when ``s_axil_aresetn`` is released and no write response is waiting.
+are high together, in a cycle where ``awvalid`` and ``wvalid`` are both high,
+``s_axil_aresetn`` is released and no write response is waiting.
 ``bvalid`` rises in the cycle after acceptance and stays until ``bready``.
 ``arready`` is high when no read response is waiting, and ``rvalid`` rises in the
 cycle after acceptance.
@@ -423,7 +429,9 @@ is asserted.
 ``rst_n`` must be held for at least 8 ``clk`` cycles. It is registered in the band
 and again in each tile, and 8 cycles cover those two stages, the four chain
 rows and the S-box pipeline. It clears the sequencer (stopped, ``PC`` 0), the
-FIFOs, the landing buffer, the descriptors, the counters and every chain. The
+FIFOs, the landing buffer, the descriptors, the counters and every chain.
+The counters ``BLOCKS_IN`` and ``BLOCKS_OUT`` are cleared by either reset and
+count in the cycle after each transfer. The
 microcode, the control registers and the tiles' architectural state (register
 files, ``K``, ``W``, ``T``, tables, mailbox and broadcast register) keep their
 values. While it is asserted, and in the cycle after it is released,

@@ -28,8 +28,10 @@ AES column or an ARIA word therefore stays in its cluster, and bytes move
 between clusters only through the exchange crossbar. Each cluster contains:
 
 * a register file of ``RF_ENTRIES`` 32-bit entries with three read ports and two
-  write ports. ``RF_ENTRIES`` is 8. Trial synthesis may move it within 6 to 12,
-  which is why the register fields are 4 bits wide.
+  write ports. ``RF_ENTRIES`` may range from 6 to 12, which is why the register
+  fields are 4 bits wide. It is 6, the module's default. The first synthesis at
+  8 entries gave 36,675 cells a tile against the planned 26,000, so we took the
+  smallest size (see the trial-netlist run record). Every program uses R0 to R5.
 * a fused ALU that computes ``rot(a + b + c)``, ``rot(a ^ b ^ c)`` or
   ``mix(a) ^ b ^ c``. The mix form uses the column-mix array of GF(2^8) constant
   multipliers (AES MixColumns and its inverse). Mix feeds only the XOR form, so

@@ -16,7 +16,7 @@ STORE_SPACING = 8
 
 class Array:
 
-    def __init__(self, program, key=bytes(32), timeout=64, rf_entries=8, stall=None, probe=None):
+    def __init__(self, program, key=bytes(32), timeout=64, rf_entries=6, stall=None, probe=None):
         self.image = program.image if hasattr(program, "image") else list(program)
         self.key = bytes(key).ljust(32, b"\0")
         self.timeout = max(timeout, 1)
@@ -60,7 +60,10 @@ class Array:
         self.stopping = False
         self.pc = address
         self.loop_address = address
-        self.descriptors.append((0, False))
+        # After a stop the last, empty batch's descriptor is still queued and
+        # takes the place of the one that a start pushes.
+        if not self.descriptors:
+            self.descriptors.append((0, False))
         self.previous_pending = False
 
     def stop(self):

@@ -539,7 +539,7 @@ def check(program, array_rules=True):
     return program
 
 
-def assemble(text, name="program", rf_entries=8, array_rules=True):
+def assemble(text, name="program", rf_entries=6, array_rules=True):
     """Assemble and check a program. Tile tests may drop the array rules for stores."""
     words, labels = parse(text, rf_entries)
     program = Program(name, words, rf_entries)
@@ -547,7 +547,7 @@ def assemble(text, name="program", rf_entries=8, array_rules=True):
     return check(program, array_rules)
 
 
-def assemble_file(path, rf_entries=8):
+def assemble_file(path, rf_entries=6):
     with open(path) as source:
         name = path.rsplit("/", 1)[-1].rsplit(".", 1)[0]
         return assemble(source.read(), name, rf_entries)

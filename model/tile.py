@@ -45,7 +45,7 @@ class SboxEntry:
 
 class Tile:
 
-    def __init__(self, row=0, col=0, rf_entries=8, strict=True):
+    def __init__(self, row=0, col=0, rf_entries=6, strict=True):
         self.row = row
         self.strict = strict
         self.col = col
@@ -272,7 +272,7 @@ def is_load(word):
 
 
 def run_program(program, key=bytes(32), blocks=(), row=0, col=0, bubble=None, gap=None,
-                iterations=None, drain=16, rf_entries=8, tile=None, idle=0):
+                iterations=None, drain=16, rf_entries=6, tile=None, idle=0):
     """Drive one tile as the sequencer would, one block per loop iteration.
 
     The block for a load is sent right after the previous load, tagged with the
