@@ -281,7 +281,9 @@ load for ``TIMEOUT`` cycles with the input FIFO empty and either the batch holds
 at least one block (a short batch) or the previous batch's results are not
 stored yet (an empty batch). The load is sent in the cycle after its batch
 closes or later. Blocks of the next batch leave only after the load has been
-sent. In a cycle that carries a broadcast no block leaves.
+sent. A packet that ends without ``s_axis_tlast`` and is followed by no more
+input therefore waits two time-outs for its results: one closes its batch, the
+next closes the empty batch whose stores return it. In a cycle that carries a broadcast no block leaves.
 
 Descriptors. Sending a load pushes the batch's descriptor (block count 0 to
 16, and whether it ended a packet) into the descriptor FIFO. ``START`` pushes an
@@ -434,15 +436,18 @@ The counters ``BLOCKS_IN`` and ``BLOCKS_OUT`` are cleared by either reset and
 count in the cycle after each transfer. The
 microcode, the control registers and the tiles' architectural state (register
 files, ``K``, ``W``, ``T``, tables, mailbox and broadcast register) keep their
-values. While it is asserted, and in the cycle after it is released,
-``s_axis_tready`` and ``m_axis_tvalid`` are low and ``STATUS`` bit 2 reads 1.
+values. From the second ``clk`` edge that samples it low until the cycle after
+it is released, ``s_axis_tready`` and ``m_axis_tvalid`` are low and ``STATUS`` bit
+2 reads 1 (the ``status`` port may follow one cycle later). A core reset stops
+the sequencer without setting ``IRQ_STATUS.STOPPED``.
 The AXI4-Lite slave keeps working.
 
 ``s_axil_aresetn`` must be held for at least 2 ``lite_clk`` cycles (4 ``clk``
 cycles). It returns every control register to its reset value and ends any
 AXI4-Lite transfer without a response. While it is asserted ``awready``,
 ``wready``, ``arready``, ``bvalid`` and ``rvalid`` are low. The core keeps
-running the program, and its next key broadcast sends the reset key (zero).
+running the program. The tiles keep the key they hold, and a key broadcast
+after the reset sends the reset key (zero).
 
 An access in the first ``lite_clk`` cycle after ``s_axil_aresetn`` is released is
 accepted. A block offered in the second ``clk`` cycle after ``rst_n`` is released
