@@ -6,14 +6,14 @@ PYTHON ?= python3
 THREADS ?= 4
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
 
-# Yosys maps every flop to DFFHQx4, which has no scan twin, so it is barred.
-# The platform sets this list itself, so it goes on make's command line.
-DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+include flow/dont_use.mk
 
 .PHONY: cases synth-tile scan-tile floorplan-tile tapcell-tile pdn-tile pins-tile global-place-tile stitch-tile \
-	repair-tile place-tile report-tile abstract-tile synth-array scan-array floorplan-array tapcell-array pdn-array \
+	repair-tile place-tile cts-tile global-route-tile route-tile eco-tile final-tile gds-tile clock-latency-tile \
+	report-tile abstract-tile synth-array scan-array floorplan-array tapcell-array pdn-array \
 	pins-array global-place-array stitch-array repair-array place-array report-array early \
-	check-floorplan check-floorplan-array ci FORCE
+	check-floorplan check-floorplan-array pictures ci ci-model ci-cases ci-function-tile \
+	ci-function-array ci-flow ci-early ci-floorplan FORCE
 
 # test cases
 cases:
@@ -32,7 +32,7 @@ endef
 # synthesis
 # $(call synthesis,LEVEL,RTL)
 define synthesis
-build/$(1)/synth.sum: $(2) constraints/$(1).func.sdc flow/$(1)/config.mk flow/scripts/synth.tcl Makefile FORCE
+build/$(1)/synth.sum: $(2) constraints/$(1).func.sdc flow/$(1)/config.mk flow/scripts/synth.tcl flow/dont_use.mk FORCE
 	$$(content)
 
 build/$(1)/synth.v: build/$(1)/synth.sum
@@ -55,6 +55,18 @@ build/$(1)/$(2).sum: flow/scripts/$(3) flow/scripts/open.tcl constraints/$(1).fu
 build/$(1)/$(2).odb: build/$(1)/$(2).sum
 	@mkdir -p build/$(1)/logs
 	LEVEL=$(1) $$(OPENROAD) flow/scripts/$(3) > build/$(1)/logs/$(2).log 2>&1 \
+		|| (tail -20 build/$(1)/logs/$(2).log; exit 1)
+endef
+
+# stages after the tree, timed at SS and FF
+# $(call corner_stage,LEVEL,STAGE,SCRIPT,INPUTS,THREADS)
+define corner_stage
+build/$(1)/$(2).sum: flow/scripts/$(3) flow/scripts/corners.tcl constraints/$(1).func.sdc $(4) FORCE
+	$$(content)
+
+build/$(1)/$(2).odb: build/$(1)/$(2).sum
+	@mkdir -p build/$(1)/logs
+	LEVEL=$(1) openroad -exit -no_init -threads $(5) flow/scripts/$(3) > build/$(1)/logs/$(2).log 2>&1 \
 		|| (tail -20 build/$(1)/logs/$(2).log; exit 1)
 endef
 
@@ -82,6 +94,55 @@ global-place-tile: build/sce_tile/global_place.odb
 stitch-tile: build/sce_tile/stitch.odb
 repair-tile: build/sce_tile/repair.odb
 place-tile: build/sce_tile/placed.odb
+
+# Detailed routing alone runs on 8 threads. Nothing else heavy runs beside it.
+ROUTE_THREADS ?= 8
+
+$(eval $(call corner_stage,sce_tile,cts,tile_cts.tcl,build/sce_tile/placed.odb,$(THREADS)))
+$(eval $(call corner_stage,sce_tile,global_route,tile_global_route.tcl,build/sce_tile/cts.odb,$(THREADS)))
+$(eval $(call corner_stage,sce_tile,route,tile_detail_route.tcl,build/sce_tile/global_route.odb,$(ROUTE_THREADS)))
+$(eval $(call corner_stage,sce_tile,eco,tile_eco.tcl,build/sce_tile/route.odb,$(THREADS)))
+$(eval $(call corner_stage,sce_tile,final,tile_final.tcl,build/sce_tile/eco.odb,$(THREADS)))
+
+build/sce_tile/final.def build/sce_tile/final.v: build/sce_tile/final.odb ;
+
+# tile GDS
+# The technology file's LEF paths count from the DEF's folder, so it is
+# written beside the DEF. Streamed from elsewhere, the GDS would lose its
+# vias with only a warning.
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+KIT_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+build/sce_tile/klayout.lyt: Makefile
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+		--output $@ --lef-files $(KIT_LEFS) --reference-dir $(@D)
+
+build/sce_tile/gds.sum: build/sce_tile/final.def build/sce_tile/klayout.lyt FORCE
+	$(content)
+
+build/sce_tile/final.gds: build/sce_tile/gds.sum
+	klayout -zz -rd design_name=sce_tile -rd in_def=build/sce_tile/final.def -rd in_files="$(KIT_GDS)" \
+		-rd seal_file= -rd out_file=$@ -rd tech_file=build/sce_tile/klayout.lyt -rd layer_map= \
+		-r $(FLOW_HOME)/util/def2stream.py > build/sce_tile/logs/gds.log 2>&1 \
+		|| (tail -20 build/sce_tile/logs/gds.log; exit 1)
+
+cts-tile: build/sce_tile/cts.odb
+global-route-tile: build/sce_tile/global_route.odb
+route-tile: build/sce_tile/route.odb
+eco-tile: build/sce_tile/eco.odb
+final-tile: build/sce_tile/final.odb
+gds-tile: build/sce_tile/final.gds
+
+# clock latency and skew at the tile's flops
+# Each corner is timed in a session of its own.
+clock-latency-tile: build/sce_tile/final.odb
+	for corner in SS TT FF; do \
+		LEVEL=sce_tile CORNERS=$$corner $(OPENROAD) flow/scripts/clock_latency.tcl \
+			> build/sce_tile/logs/clock_latency_$$corner.log 2>&1; status=$$?; \
+		grep -E "^(corner|latency|skew|PASS|FAIL)" build/sce_tile/logs/clock_latency_$$corner.log; \
+		test $$status -eq 0 || exit 1; \
+	done
 
 report-tile: build/sce_tile/placed.odb
 	LEVEL=sce_tile $(OPENROAD) flow/scripts/report.tcl > build/sce_tile/logs/report.log 2>&1 \
@@ -148,7 +209,59 @@ check-floorplan: $(TILE_PLACED)
 check-floorplan-array: build/sce_array/placed.odb
 	LEVEL=sce_array STAGE=placed $(OPENROAD) flow/scripts/check_floorplan.tcl
 
-# continuous integration, after the bench
+# layout pictures for the documents
+pictures: build/sce_tile/placed.odb build/sce_array/placed.odb
+	for level in sce_tile sce_array; do \
+		LEVEL=$$level STAGE=placed $(OPENROAD) flow/scripts/picture_def.tcl > build/$$level/logs/picture.log 2>&1 || exit 1; \
+		DEF=build/$$level/placed.picture.def PNG=doc/images/$${level}_placed.png WIDTH=900 EXTRA_LEF=build/sce_tile/sce_tile.lef \
+			klayout -zz -r flow/scripts/layout_picture.py || exit 1; \
+	done
+
+# continuous integration
+# The function checks run beside the flow, since mutants take the longest.
+# Every step runs even after another fails, and the last line counts them.
+CI_FLOW_STEPS := ci-model ci-cases ci-flow ci-early ci-floorplan
+
 ci:
+	@mkdir -p build/ci
+	@rm -f build/ci/*.rc; \
+	for step in function-tile function-array; do \
+		( $(MAKE) --no-print-directory ci-$$step > build/ci/$$step.log 2>&1; echo $$? > build/ci/$$step.rc ) & \
+	done; \
+	passed=0; failed=0; \
+	for step in $(CI_FLOW_STEPS); do \
+		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "ci: $$step passed"; \
+		else failed=$$((failed + 1)); echo "ci: $$step FAILED"; fi; \
+	done; \
+	wait; \
+	for step in function-tile function-array; do \
+		cat build/ci/$$step.log; \
+		if [ "$$(cat build/ci/$$step.rc 2>/dev/null)" = 0 ]; then passed=$$((passed + 1)); echo "ci: ci-$$step passed"; \
+		else failed=$$((failed + 1)); echo "ci: ci-$$step FAILED"; fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+ci-model:
+	$(PYTHON) -m unittest discover -s model
+
+# The committed cases must be what the generator writes.
+ci-cases:
+	$(PYTHON) model/gen_cases.py
+	git diff --exit-code --stat tests/cases
+	test -z "$$(git status --porcelain tests/cases)"
+
+ci-function-tile:
+	signoff run signoff/sce_tile.toml --only lock,design,bench,mutants -j 4 --out build/ci/signoff-tile
+
+ci-function-array:
+	signoff run signoff/sce_array.toml --only lock,design,bench,mutants -j 4 --out build/ci/signoff-array
+
+ci-flow:
+	$(MAKE) stitch-tile
+
+ci-early:
 	$(MAKE) early TILE_PLACED=build/sce_tile/stitch.odb
+
+ci-floorplan:
 	$(MAKE) check-floorplan TILE_PLACED=build/sce_tile/stitch.odb

@@ -1,0 +1,66 @@
+Runs
+====
+
+One row for each run that decided something. Slack is worst setup slack at SS
+(``asap7`` WC libraries) with scan flops, clock gates, 5% derates and 38 ps of
+uncertainty, ideal clocks and parasitics estimated from placement. Hold,
+overflow and DRC count need a clock tree and routing, which these runs did not
+reach.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um2)
+   * - :doc:`trial-rf8`
+     - tile
+     - detailed placement
+     - +139.8
+     - 0
+     - not run
+     - not run
+     - not run
+     - 36,085
+     - 4,984 (54%)
+   * - :doc:`trial-rf8`
+     - array
+     - detailed placement
+     - +18.0
+     - 0
+     - not run
+     - not run
+     - not run
+     - 12,987
+     - die 531.8 x 360.2 um
+   * - :doc:`trial-rf6`
+     - tile
+     - detailed placement
+     - +204.8
+     - 0
+     - not run
+     - not run
+     - not run
+     - 33,650
+     - 4,652 (54%)
+   * - :doc:`trial-rf6`
+     - array
+     - detailed placement
+     - +25.6
+     - 0
+     - not run
+     - not run
+     - not run
+     - 12,796
+     - die 514.5 x 349.4 um
+
+Cells count every placed instance but taps and end caps (the ``report-tile``
+and ``report-array`` targets). The array's figures are its own cells, with the
+tiles as macros.

@@ -1,0 +1,80 @@
+# Itasca-SCE
+
+Itasca-SCE is a symmetric-cipher array for the crypto complex of a network
+security processor, built in ASAP7 for 800 MHz at the SS corner. Sixteen
+engines run one microcode program in lockstep on independent 128-bit blocks.
+Each engine (the tile, `sce_tile`) has four 32-bit clusters with register
+files, a fused add/XOR ALU with a rotator, AES column mixing, programmable
+S-boxes and a byte crossbar, and a round-key generator for AES-128 and ARIA.
+The top (`sce_array`) holds the 4 x 4 tiles, the sequencer, a 256 x 128
+microcode SRAM, the control registers on AXI4-Lite and the AXI4-Stream ports.
+The tile is hardened once and placed 16 times.
+
+![The array after detailed placement: 16 tile macros, the control band on the south edge and the microcode SRAM in the south-west corner](doc/images/sce_array_placed.png)
+
+The design is **not signed off**. Both levels are placed at 1.25 ns; the clock
+trees, routing, GDS and the sign-off runs are the next work.
+
+## Targets
+
+Figures come from the runs in [runs/](runs/index.rst) and from the CI bench runs
+(`signoff run ... --only design,bench,mutants`). Placement figures are at SS
+with scan flops, clock gates, 5% derates and 38 ps of uncertainty, with ideal
+clocks.
+
+| Target | Limit | Measured | Run | Status |
+|---|---|---|---|---|
+| AES-128 and ARIA results bit-exact | FIPS-197, RFC 5794 | all bench runs pass on RTL and on the synthesized netlists | CI bench; gatesim on `synth.v` | closed on RTL |
+| AES-128 throughput | 16 blocks in 48 cycles | 42.0 cycles (`FIGURE aes_batch_cycles`) | CI bench, run `test=workload` | closed on RTL |
+| Core clock at SS | 1.25 ns | tile WNS +204.8 ps, array +25.6 ps, after placement | [trial-rf6](runs/trial-rf6.rst) | open: no tree or routing yet |
+| Tile cells | about 26,000 | 34,110 synthesized, 33,650 placed, `RF_ENTRIES` 6 | [trial-rf6](runs/trial-rf6.rst) | estimate exceeded, see run record |
+| Top cells of its own | about 13,000 | 12,796 placed | [trial-rf6](runs/trial-rf6.rst) | met |
+| Tile outline and utilization | about 1.5:1, 54% | die 115.56 x 78.30 um (1.48:1), 54% of the core | [trial-rf6](runs/trial-rf6.rst) | met at floorplan |
+| Chain pins mirrored north and south | same x and layer | all pairs match on M5 | `make check-floorplan` | met at placement |
+| Tile clock latency and skew | 350 ps, 80 ps | not measured | | open |
+| Array channels | at most 10 um | 8.424 and 8.100 um | [trial-rf6](runs/trial-rf6.rst) | met |
+| Control band start | 52% | band 9.72 um high from its cells at 52% | [trial-rf6](runs/trial-rf6.rst) | met at floorplan |
+| Insertion delay, root to any flop | 600 ps | not measured | | open |
+| Static IR drop | 3% (1% tile, 2% top) | not measured | | open |
+| SLVT share | at most 32% a level | tile 29.0%, array 12.8% | [trial-rf6](runs/trial-rf6.rst) | met at placement |
+| Stream, AXI4-Lite, irq and status budgets | 812, 1000, 625 ps | constrained; early sign-off passes | CI `signoff --early` | open: needs the tree |
+| Sign-off, tile and top | SIGNOFF PASS | not run whole | | open |
+| Flat timing against tile models | within 10 ps | not run | | open |
+| Hand-off views | GDS, LEF, Liberty per corner | preliminary LEF and Liberty from the placed tile only | `make abstract-tile` | open |
+
+## Building and testing
+
+The test command is `make ci`, which CI runs through `.ci/run`. It runs the
+model and assembler tests, checks that the generated test cases match their
+generator, runs `signoff run --only lock,design,bench,mutants` on both levels,
+takes the tile through synthesis, floorplan, power grid, pin placement, scan
+and global placement (stopping on an unconstrained endpoint, an unmatched
+constraint, an illegal macro or an unconnected supply), runs `signoff run
+--early` on the placed tile and on the array's netlist, and checks the
+floorplan, pin and scan targets.
+
+Other targets: `make place-tile report-tile`, `make abstract-tile`,
+`make place-array report-array`, `make cases` and `make pictures`.
+
+The project needs the tools of this machine kind: the `signoff` command (the
+project's sign-off, configured in `signoff/`), OpenROAD-flow-scripts with its
+ASAP7 platform, OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog,
+KLayout and Python 3.
+
+## Where things are
+
+| Folder | Contents |
+|---|---|
+| `doc/` | specification, instruction set, interface, design review table, integration notes |
+| `rtl/` | SystemVerilog, `rtl/tile` for the tile and `rtl/top` for the array |
+| `model/` | reference ciphers, tile and array models, assembler |
+| `ucode/` | microcode sources (AES-128, ARIA at three key sizes in both directions) |
+| `tests/cases/` | generated microcode images, vectors and tile stimulus |
+| `tb/` | tile and array testbenches |
+| `constraints/` | SDC by level and mode |
+| `flow/` | synthesis settings and the Tcl stages |
+| `signoff/` | sign-off configuration and the locked limits |
+| `runs/` | run table and records |
+
+`RF_ENTRIES` is 6, chosen from the first synthesis count (see
+[trial-rf8](runs/trial-rf8.rst)).
