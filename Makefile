@@ -13,7 +13,7 @@ include flow/dont_use.mk
 	report-tile abstract-tile synth-array scan-array floorplan-array tapcell-array pdn-array \
 	pins-array global-place-array stitch-array repair-array place-array report-array early \
 	check-floorplan check-floorplan-array pictures ci ci-model ci-cases ci-function-tile \
-	ci-function-array ci-flow ci-early ci-floorplan FORCE
+	ci-function-array ci-flow ci-early ci-floorplan ci-faults FORCE
 
 # test cases
 cases:
@@ -220,7 +220,7 @@ pictures: build/sce_tile/placed.odb build/sce_array/placed.odb
 # continuous integration
 # The function checks run beside the flow, since mutants take the longest.
 # Every step runs even after another fails, and the last line counts them.
-CI_FLOW_STEPS := ci-model ci-cases ci-flow ci-early ci-floorplan
+CI_FLOW_STEPS := ci-model ci-cases ci-flow ci-early ci-floorplan ci-faults
 
 ci:
 	@mkdir -p build/ci
@@ -265,3 +265,7 @@ ci-early:
 
 ci-floorplan:
 	$(MAKE) check-floorplan TILE_PLACED=build/sce_tile/stitch.odb
+
+# Our own flow and floorplan checks must each fail on a planted fault.
+ci-faults:
+	signoff run signoff/sce_tile.toml --only faults --out build/ci/signoff-faults

@@ -64,7 +64,7 @@ second review of the fixed plan. Every fix below is in :doc:`specification`,
    * - R12. Counted from the clock at the pin, a stream output keeps 400 ps after its 812 ps budget and the uncertainty, less than the band tree's 530 ps of insertion. The ``irq`` and ``status`` outputs miss the same way.
      - high
      - The port flops are clocked from an early branch of about 250 ps, and their port delays count from the clock at the pin.
-     - Placed and routed timing of the top, due at the first full pass
+     - Placed and routed timing of the top, due at the first full pass. Open point: the sign-off command counts port budgets from the mean arrival of the band's registers and wants registers on port paths within 30 ps of that mean, which an early branch does not meet. The constraints follow the command for now, and the pin-referenced check is a script of our own, due with the tree.
    * - R13. When input went idle or the program was stopped, the last batch stayed in the tiles, because only the next iteration stores it.
      - high
      - The time-out starts an empty batch while results are unstored, and a stop closes the input and drains.

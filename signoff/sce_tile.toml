@@ -44,3 +44,19 @@ reason = "scan flops, their chains and the clock gates' test enables are added a
 scheme = "static"
 from = ["tile_row", "tile_col"]
 reason = "position straps, tied to constants at the top"
+
+# The floorplan check must see a chain pin moved off its partner.
+[[fault]]
+name = "moved_chain_pin"
+build = "openroad -exit -no_init tests/faults/move_chain_pin.tcl"
+command = "make check-floorplan TILE_PLACED=build/sce_tile/stitch.odb"
+says = "differ in x or layer"
+needs = ["build/sce_tile/stitch.odb"]
+
+# The flow must stop at an unconstrained endpoint.
+[[fault]]
+name = "unconstrained_output"
+patch = "tests/faults/unconstrained_output.patch"
+command = "LEVEL=sce_tile openroad -exit -no_init -threads 4 flow/scripts/scan_stitch.tcl"
+says = "check_setup is not clean"
+needs = ["build/sce_tile/global_place.odb"]
