@@ -252,10 +252,10 @@ ci-cases:
 	test -z "$$(git status --porcelain tests/cases)"
 
 ci-function-tile:
-	signoff run signoff/sce_tile.toml --only lock,design,bench,mutants -j 4 --out build/ci/signoff-tile
+	signoff run signoff/sce_tile.toml --only lock,design,bench,coverage,mutants -j 4 --out build/ci/signoff-tile
 
 ci-function-array:
-	signoff run signoff/sce_array.toml --only lock,design,bench,mutants -j 4 --out build/ci/signoff-array
+	signoff run signoff/sce_array.toml --only lock,design,bench,coverage,mutants -j 4 --out build/ci/signoff-array
 
 ci-flow:
 	$(MAKE) stitch-tile

@@ -18,7 +18,7 @@ trees, routing, GDS and the sign-off runs are the next work.
 ## Targets
 
 Figures come from the runs in [runs/](runs/index.rst) and from the CI bench runs
-(`signoff run ... --only design,bench,mutants`). Placement figures are at SS
+(`signoff run ... --only lock,design,bench,coverage,mutants`). Placement figures are at SS
 with scan flops, clock gates, 5% derates and 38 ps of uncertainty, with ideal
 clocks.
 
@@ -46,7 +46,7 @@ clocks.
 
 The test command is `make ci`, which CI runs through `.ci/run`. It runs the
 model and assembler tests, checks that the generated test cases match their
-generator, runs `signoff run --only lock,design,bench,mutants` on both levels,
+generator, runs `signoff run --only lock,design,bench,coverage,mutants` on both levels,
 takes the tile through synthesis, floorplan, power grid, pin placement, scan
 and global placement (stopping on an unconstrained endpoint, an unmatched
 constraint, an illegal macro or an unconnected supply), runs `signoff run
