@@ -2,6 +2,7 @@
 
 import os
 import random
+import subprocess
 import sys
 
 import aes
@@ -243,6 +244,9 @@ def chains_case(row, col, seed):
 
 
 def main():
+    # ARIA sources match their generator
+    if subprocess.run([sys.executable, os.path.join(ROOT, "ucode", "aria_programs.py"), "--check"]).returncode:
+        return 1
     os.makedirs(CASES, exist_ok=True)
     programs = {}
     for name in PROGRAMS:
