@@ -247,8 +247,10 @@ Registers that load only on an operation are clock-gated by group. In the tile
 these are the register-file entries, ``K``, ``W0`` to ``W3``, ``T``, the
 mailbox, the broadcast register, the maps and the patterns. At the top they are
 the FIFO and landing buffer entries and the control registers. Chain and decode
-registers load every cycle and are not gated. The integrated clock-gate cells
-sit behind a wrapper whose test enable is ``scan_en``.
+registers load every cycle and are not gated. The RTL writes these registers
+with plain enables, and synthesis turns every enable that serves four or more
+flops into an ICG cell (Yosys's ``clockgate`` pass). The scan stage ties each
+gate's test enable to ``scan_en``, so every gate passes its clock in shift.
 
 Floorplan
 ---------
@@ -259,7 +261,9 @@ Tile floorplan
 About 4,000 scan flops take 1,458 um2, and the other 22,000 cells about
 2,140 um2 at an average close to a NAND2x1. At 54% utilization the 3,600 um2 of
 cells need about 6,700 um2, which at about 1.5:1 gives 100 x 67 um with the wide
-edges north and south. The first synthesis sets the real size.
+edges north and south. The first synthesis sets the real size. In the
+trial netlist at six register entries (run record trial-rf6) the cells took
+4,652 um2, and the die is 115.56 x 78.30 um at 54%.
 
 .. code-block:: text
 
@@ -282,6 +286,11 @@ Abutted tiles then connect through the channel with straight wires. The clock
 pin is at the middle of the south edge with the reset, scan and strap pins
 beside it. The tile routes on M1 to M6.
 
+The strips are the plan for the cells too, but they are not enforced yet.
+Region constraints on the clusters were ignored by global placement or stopped
+it (GPL-0301), and the placer put the clusters in quadrants (0 south-west, 1
+north-west, 2 south-east, 3 north-east). That is an open item.
+
 Top floorplan
 ~~~~~~~~~~~~~
 
@@ -290,7 +299,9 @@ which takes 4 x 100 + 3 x 8 = 424 um by 4 x 67 + 3 x 8 = 292 um. A 25 um strip
 on the west edge holds the SRAM (16.72 um wide) and an 8 um column of cells
 beside it. The top's own 13,000 cells are about 2,300 um2 (estimate), most of
 them in the control band below the tiles. At 52% over 424 um the band is about
-10 um high. With pin clearance the top is about 451 x 305 um.
+10 um high. With pin clearance the top is about 451 x 305 um. With the
+tiles of the trial netlist the die is 514.51 x 349.38 um, the band 9.72 um high
+and the channels 8.42 and 8.10 um (run record trial-rf6).
 
 .. code-block:: text
 
