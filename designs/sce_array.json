@@ -44,7 +44,8 @@
       "+test=registers",
       "+test=resets",
       "+test=preload",
-      "+test=stop"
+      "+test=stop",
+      "+test=ops"
     ]
   },
   "spec": "doc/specification.rst",

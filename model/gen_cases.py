@@ -70,12 +70,41 @@ def program_case(name, program, seed):
         raise AssertionError(f"{name}: the array model gives {len(got)} blocks, "
                              f"{sum(a == b for a, b in zip(got, expected))} of them right")
 
+    write_program_case(name, program, key, inputs, expected)
+
+
+def write_program_case(name, program, key, inputs, expected):
     padded = bytes(key).ljust(32, b"\0")
     lines = [hex_line(len(inputs), 32), hex_line(isa.to_bus(padded[:16]), 32), hex_line(isa.to_bus(padded[16:]), 32)]
     for block, result in zip(inputs, expected):
         lines += [hex_line(isa.to_bus(block), 32), hex_line(isa.to_bus(result), 32)]
     write(f"{name}.ucode.hex", program.hex_lines())
     write(f"{name}.vectors.hex", lines)
+
+
+# operation check
+
+def ops_case(program, seed):
+    """Pairs of block and f(block) for the operation check, which has no reference outside the model."""
+    rng = random.Random(seed)
+    key = bytes(rng.getrandbits(8) for _ in range(16))
+    inputs = random_blocks(rng, 64)
+
+    # Each tile XORs in the block of its previous load. In full batches that
+    # is the block 16 places earlier, and zero in the first batch.
+    unit = array.run_stream(program, key, inputs)
+    got = [isa.from_bus(data) for _, data, _ in unit.outputs]
+    if len(got) != len(inputs):
+        raise AssertionError(f"ops_check: the array model gives {len(got)} of {len(inputs)} blocks")
+    earlier = [bytes(16)] * 16 + inputs
+    expected = [bytes(x ^ y for x, y in zip(out, before)) for out, before in zip(got, earlier)]
+
+    # the same function from one tile, where the previous load is the previous block
+    run = tile.run_program(program, key, inputs[:4], row=1, col=2)
+    single = [bytes(x ^ y for x, y in zip(out, before)) for out, before in zip(run.stores[1:], [bytes(16)] + inputs)]
+    if single != expected[:4]:
+        raise AssertionError("ops_check: the tile model and the array model differ")
+    write_program_case("ops_check", program, key, inputs, expected)
 
 
 # tile cases
@@ -264,6 +293,13 @@ def main():
         except (AssertionError, tile.ModelError) as error:
             failures += 1
             print(f"FAILED {name}: {error}")
+
+    try:
+        ops_case(asm.assemble_file(os.path.join(ROOT, "ucode", "ops_check.asm")), 50)
+        print("wrote ops_check.ucode.hex and ops_check.vectors.hex")
+    except (AssertionError, tile.ModelError) as error:
+        failures += 1
+        print(f"FAILED ops_check: {error}")
 
     rng = random.Random(20)
     if "aes128_enc" in programs:
