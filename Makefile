@@ -101,7 +101,14 @@ ROUTE_THREADS ?= 8
 $(eval $(call corner_stage,sce_tile,cts,tile_cts.tcl,build/sce_tile/placed.odb,$(THREADS)))
 $(eval $(call corner_stage,sce_tile,global_route,tile_global_route.tcl,build/sce_tile/cts.odb,$(THREADS)))
 $(eval $(call corner_stage,sce_tile,route,tile_detail_route.tcl,build/sce_tile/global_route.odb,$(ROUTE_THREADS)))
-$(eval $(call corner_stage,sce_tile,eco,tile_eco.tcl,build/sce_tile/route.odb,$(THREADS)))
+build/sce_tile/extract.sum: flow/scripts/extract.tcl build/sce_tile/route.odb FORCE
+	$(content)
+
+build/sce_tile/route.spef: build/sce_tile/extract.sum
+	LEVEL=sce_tile STAGE=route $(OPENROAD) flow/scripts/extract.tcl > build/sce_tile/logs/extract.log 2>&1 \
+		|| (tail -20 build/sce_tile/logs/extract.log; exit 1)
+
+$(eval $(call corner_stage,sce_tile,eco,tile_eco.tcl,build/sce_tile/route.odb build/sce_tile/route.spef,$(THREADS)))
 $(eval $(call corner_stage,sce_tile,final,tile_final.tcl,build/sce_tile/eco.odb,$(THREADS)))
 
 build/sce_tile/final.def build/sce_tile/final.v: build/sce_tile/final.odb ;
@@ -269,3 +276,85 @@ ci-floorplan:
 # Our own flow and floorplan checks must each fail on a planted fault.
 ci-faults:
 	signoff run signoff/sce_tile.toml --only faults --out build/ci/signoff-faults
+
+.PHONY: scan-sim xprop-sim
+
+# scan shift simulation
+# Both levels are simulated from their placed netlists, and the array's
+# chains 0 to 31 run through the tile's own netlist in every tile.
+TILE_SCAN_NETLIST := build/sce_tile/scan/$(basename $(notdir $(TILE_PLACED))).v
+
+$(TILE_SCAN_NETLIST): $(TILE_PLACED) flow/scripts/scan_netlist.tcl
+	@mkdir -p build/sce_tile/logs
+	LEVEL=sce_tile STAGE=$(basename $(notdir $(TILE_PLACED))) $(OPENROAD) flow/scripts/scan_netlist.tcl \
+		> build/sce_tile/logs/scan_netlist.log 2>&1 || (tail -20 build/sce_tile/logs/scan_netlist.log; exit 1)
+
+build/sce_array/scan/placed.v: build/sce_array/placed.odb flow/scripts/scan_netlist.tcl
+	@mkdir -p build/sce_array/logs
+	LEVEL=sce_array STAGE=placed $(OPENROAD) flow/scripts/scan_netlist.tcl \
+		> build/sce_array/logs/scan_netlist.log 2>&1 || (tail -20 build/sce_array/logs/scan_netlist.log; exit 1)
+
+scan-sim: $(TILE_SCAN_NETLIST) build/sce_array/scan/placed.v
+	$(PYTHON) tb/scan/scan_shift.py sce_tile $(TILE_SCAN_NETLIST)
+	$(PYTHON) tb/scan/scan_shift.py sce_array build/sce_array/scan/placed.v --tile $(TILE_SCAN_NETLIST)
+
+# four-state simulation of the array's RTL from an unknown start
+XPROP_RTL ?= $(ARRAY_RTL)
+
+xprop-sim:
+	@mkdir -p build/sce_array/xprop
+	iverilog -g2012 -o build/sce_array/xprop/xprop.vvp -s sce_array_xprop_tb $(XPROP_RTL) \
+		tb/xprop/fakeram_256x128.v tb/xprop/sce_array_xprop_tb.sv
+	vvp -n build/sce_array/xprop/xprop.vvp
+
+# array back end
+# The stages after placement time at SS and FF with the tile's views of
+# both corners. TILE_VIEW_DIR names another folder of views for a trial.
+ARRAY_CORNERS := flow/scripts/array_corners.tcl $(TILE_VIEWS)
+
+$(eval $(call corner_stage,sce_array,cts,array_cts.tcl,build/sce_array/placed.odb $(ARRAY_CORNERS),$(THREADS)))
+$(eval $(call corner_stage,sce_array,global_route,array_global_route.tcl,build/sce_array/cts.odb $(ARRAY_CORNERS),$(THREADS)))
+$(eval $(call corner_stage,sce_array,route,array_detail_route.tcl,build/sce_array/global_route.odb $(ARRAY_CORNERS),$(ROUTE_THREADS)))
+$(eval $(call corner_stage,sce_array,eco,array_eco.tcl,build/sce_array/route.odb $(ARRAY_CORNERS),$(THREADS)))
+$(eval $(call corner_stage,sce_array,final,array_final.tcl,build/sce_array/eco.odb $(ARRAY_CORNERS),$(THREADS)))
+
+build/sce_array/final.def build/sce_array/final.v: build/sce_array/final.odb ;
+
+# array GDS
+# The tile's GDS is merged once it exists. Until then the tile's cell stays
+# empty in the stream, as does the kit's SRAM, which has no GDS.
+ARRAY_LEFS := $(KIT_LEFS) $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(abspath build/sce_tile/sce_tile.lef)
+TILE_GDS := $(wildcard build/sce_tile/final.gds)
+
+build/sce_array/klayout.lyt: Makefile
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+		--output $@ --lef-files $(ARRAY_LEFS) --reference-dir $(@D)
+
+build/sce_array/gds.sum: build/sce_array/final.def build/sce_array/klayout.lyt $(TILE_GDS) FORCE
+	$(content)
+
+build/sce_array/final.gds: build/sce_array/gds.sum
+	GDS_ALLOW_EMPTY='$(if $(TILE_GDS),fakeram_256x128,fakeram_256x128|sce_tile)' \
+	klayout -zz -rd design_name=sce_array -rd in_def=build/sce_array/final.def -rd in_files="$(KIT_GDS) $(TILE_GDS)" \
+		-rd seal_file= -rd out_file=$@ -rd tech_file=build/sce_array/klayout.lyt -rd layer_map= \
+		-r $(FLOW_HOME)/util/def2stream.py > build/sce_array/logs/gds.log 2>&1 \
+		|| (tail -20 build/sce_array/logs/gds.log; exit 1)
+
+# clock insertion of the array, the tiles' own latency included
+# Each corner is timed in a session of its own.
+insertion-array: build/sce_array/final.odb
+	for corner in SS TT FF; do \
+		LEVEL=sce_array CORNERS=$$corner $(OPENROAD) flow/scripts/array_insertion.tcl \
+			> build/sce_array/logs/insertion_$$corner.log 2>&1; status=$$?; \
+		grep -E "^(corner|tile pins|band flops|SRAM|insertion|PASS|FAIL)" build/sce_array/logs/insertion_$$corner.log; \
+		test $$status -eq 0 || exit 1; \
+	done
+
+cts-array: build/sce_array/cts.odb
+global-route-array: build/sce_array/global_route.odb
+route-array: build/sce_array/route.odb
+eco-array: build/sce_array/eco.odb
+final-array: build/sce_array/final.odb
+gds-array: build/sce_array/final.gds
+
+.PHONY: cts-array global-route-array route-array eco-array final-array gds-array insertion-array

@@ -65,5 +65,5 @@ Cells count every placed instance but taps and end caps (the ``report-tile``
 and ``report-array`` targets). The array's figures are its own cells, with the
 tiles as macros.
 
-Other records: :doc:`scan-and-xprop` (scan shift through every chain of both
+Other records: :doc:`array-first-pass` (the array to global routing), :doc:`scan-and-xprop` (scan shift through every chain of both
 levels, and the four-state simulation of the array's RTL).

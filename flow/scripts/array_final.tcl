@@ -1,0 +1,15 @@
+# Fill, final database and DEF
+source [file join [file dirname [info script]] array_corners.tcl]
+set clock_tree_built 1
+open_stage eco
+
+# Fill cells go in after routing, so only plain fillers are used. Decaps
+# would bring M1 shapes next to finished wires.
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+global_connect
+check_placement -verbose
+report_design_area
+
+save_stage final
+write_def $build/final.def
+write_verilog $build/final.v
