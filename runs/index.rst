@@ -3,9 +3,9 @@ Runs
 
 One row for each run that decided something. Slack is worst setup slack at SS
 (``asap7`` WC libraries) with scan flops, clock gates, 5% derates and 38 ps of
-uncertainty, ideal clocks and parasitics estimated from placement. Hold,
-overflow and DRC count need a clock tree and routing, which these runs did not
-reach.
+uncertainty. The trial runs have ideal clocks and parasitics estimated from
+placement; the tile's first pass is sign-off's own figures on the routed and
+extracted tile.
 
 .. list-table::
    :header-rows: 1
@@ -60,10 +60,30 @@ reach.
      - not run
      - 12,796
      - die 514.5 x 349.4 um
+   * - :doc:`tile-first-pass`
+     - tile
+     - GDS, sign-off run 1
+     - +145.7 (func SS)
+     - 0
+     - +3.7 func FF, -15.6 shift FF
+     - 0
+     - 0
+     - 38,743 with fill and taps
+     - 5,112 (59.6%)
+   * - :doc:`array-first-pass`
+     - array
+     - global route, stopped
+     - -19.5 (placement parasitics)
+     - -118
+     - -20.2 FF
+     - 212,696
+     - not run
+     - 
+     - die 514.5 x 349.4 um
 
 Cells count every placed instance but taps and end caps (the ``report-tile``
 and ``report-array`` targets). The array's figures are its own cells, with the
 tiles as macros.
 
-Other records: :doc:`array-first-pass` (the array to global routing), :doc:`scan-and-xprop` (scan shift through every chain of both
+Other records: :doc:`scan-and-xprop` (scan shift through every chain of both
 levels, and the four-state simulation of the array's RTL).
