@@ -58,8 +58,12 @@ constraint, an illegal macro or an unconnected supply), runs `signoff run
 --early` on the placed tile and on the array's netlist, and checks the
 floorplan, pin and scan targets.
 
-Other targets: `make place-tile report-tile`, `make abstract-tile`,
-`make place-array report-array`, `make cases` and `make pictures`.
+Other targets: `make place-tile report-tile`, `make gds-tile` (the tile from
+its tree to GDS), `make clock-latency-tile`, `make abstract-tile`,
+`make place-array report-array`, `make cts-array insertion-array`,
+`make scan-sim`, `make xprop-sim`, `make cases` and `make pictures`. The
+whole sign-off of a level is `signoff run signoff/sce_tile.toml` (or
+`sce_array.toml`); there is no `make signoff` target yet.
 
 The project needs the tools of this machine kind: the `signoff` command (the
 project's sign-off, configured in `signoff/`), OpenROAD-flow-scripts with its
