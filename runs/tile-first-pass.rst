@@ -59,7 +59,16 @@ except two.
      - pass on both netlists from four starts
      -
 
-The fix for the shift hold misses is to repair hold in the ``shift`` mode too
-(its SDC beside the ``func`` one in the stages after the tree), since the
-shift ports carry the chain paths' hold risk at a 0 ps budget. The next run
-starts again from the tree.
+Run 1 was made with the stages as they stood before the fix below, which the
+repository now holds.
+
+Fix. After the tree and again in the ECO round, the stages set the chain and
+scan inputs' minimum input delay to 0 ps from the mean clock arrival (the
+``shift`` budget) before hold repair, so hold is repaired against the tighter
+of the two modes (``flow/scripts/tile_cts.tcl``, ``flow/scripts/tile_eco.tcl``).
+
+Run 2, with the fix, went through the tree and detailed routing again
+(routing ended with 0 violations) and was still in its ECO round, routing the
+hold buffers, when this session ended. Its GDS and sign-off run were not made,
+so the figures above are run 1's, and the pending list keeps the shift hold
+row until a run shows it met.
