@@ -62,14 +62,14 @@ extracted tile.
      - die 514.5 x 349.4 um
    * - :doc:`tile-first-pass`
      - tile
-     - GDS, sign-off run 1
-     - +145.7 (func SS)
+     - GDS, sign-off run 3
+     - +145.1 (func SS)
      - 0
-     - +3.7 func FF, -15.6 shift FF
+     - +6.0 func FF, +6.2 shift FF
      - 0
      - 0
-     - 38,743 with fill and taps
-     - 5,112 (59.6%)
+     - 40,017
+     - 5,205 (60.7%)
    * - :doc:`array-first-pass`
      - array
      - global route, stopped

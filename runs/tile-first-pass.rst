@@ -67,8 +67,60 @@ scan inputs' minimum input delay to 0 ps from the mean clock arrival (the
 ``shift`` budget) before hold repair, so hold is repaired against the tighter
 of the two modes (``flow/scripts/tile_cts.tcl``, ``flow/scripts/tile_eco.tcl``).
 
-Run 2, with the fix, went through the tree and detailed routing again
-(routing ended with 0 violations) and was still in its ECO round, routing the
-hold buffers, when this session ended. Its GDS and sign-off run were not made,
-so the figures above are run 1's, and the pending list keeps the shift hold
-row until a run shows it met.
+Run 2, with the fix, left 6 ``result_in`` to ``result_out`` paths short of hold
+by up to 7 ps after routing. Placement estimates gave those long nets about
+twice their extracted capacitance (11.2 fF against 5.7 fF), so they were about
+15 ps faster once routed. The ECO round's incremental route did not finish
+(DRT-1231 with 120 buffers, about 270 M2 spacing markers with 11), so we
+stopped it and gave the chain and scan inputs 20 ps of extra hold margin at
+global route instead (``flow/scripts/tile_global_route.tcl``).
+
+Run 3 (``make -o build/sce_tile/placed.odb gds-tile``, then the whole sign-off
+run) came out clean. The ECO round ran as a no-op, so its repair-and-reroute
+path has not yet finished on this design.
+
+.. list-table:: Figures of run 3
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Limit
+   * - setup slack, func, SS / FF
+     - +145.1 / +440.4 ps
+     - 0
+   * - hold slack, func, SS / FF
+     - +22.5 / +6.0 ps
+     - 0
+   * - hold slack, shift, SS / FF
+     - +22.5 / +6.2 ps
+     - 0
+   * - clock latency and skew (sign-off's figures at SS)
+     - 233 ps, 38.1 ps
+     - 350 ps, 80 ps
+   * - our clock script, max / min / skew at SS, TT, FF
+     - 261.5 / 224.4 / 37.1, 199.0 / 162.9 / 36.1, 165.1 / 129.1 / 35.9 ps
+     - 350 ps, 80 ps
+   * - IR drop, power on ``case=aes128`` at TT
+     - 0.22%, 6.49 mW
+     - 1%
+   * - router violations, deck DRC beyond stock markers
+     - 0, 0
+     - 0
+   * - cells placed, cell area, utilization
+     - 40,017, 5,205 um2, 60.7%
+     -
+
+Verdict of run 3: SIGNOFF FAIL, only because the pending list still held the
+shift hold row, under which nothing failed any more (the command fails a stale
+row). With that row removed, the one open item is ``record``: the figures
+have not yet been written to ``runs/signoff.csv`` with ``--record``.
+
+The clock script (``make clock-latency-tile``) was seen to fail with limits of
+1 ps (two FAIL lines, exit 1).
+
+Left for the next pass: about 5,300 hold buffers (4,419 at the tree, 899 at
+global route) take utilization from 54% to 60.7%. They come from scan paths
+across about 36 ps of skew with the 5% derates, and from the chain registers,
+which sit on an ungated branch about 45 ps after the mean at FF. An earlier
+branch for the chain registers would save buffers. Hold at FF is +6.0 ps,
+about the margin that a block is expected to lose in flat timing at the top.

@@ -17,8 +17,8 @@ foreach corner $corners {
 report_worst_slack -max
 report_worst_slack -min
 
-# A round runs only where setup or hold fails, with the margins of the
-# earlier repairs.
+# A round runs only where setup or hold fails. It repairs with small
+# margins, so that the patch and the routing it disturbs stay small.
 foreach corner $corners {
     report_checks -path_delay min -scenes $corner -fields {slew cap} -digits 1
 }
@@ -35,8 +35,8 @@ if {$setup >= 0 && $hold >= 0} {
 
     set_routing_layers -signal M2-M6 -clock M4-M6
     global_route -start_incremental
-    repair_timing -setup -setup_margin 5 -verbose
-    repair_timing -hold -hold_margin 10 -verbose
+    repair_timing -setup -setup_margin 0 -verbose
+    repair_timing -hold -hold_margin 3 -verbose
 
     # Only new and resized cells move in legalization.
     set locked {}
@@ -55,21 +55,48 @@ if {$setup >= 0 && $hold >= 0} {
         $inst setPlacementStatus PLACED
     }
 
-    # The wires of every net on a new, resized or moved cell are redone.
+    # The wires of every net on a new, resized or moved cell are redone, and
+    # those of its neighbours in the row. A neighbour kept its old wires can
+    # lose its pin access beside a new cell and stop the router (DRT-1231).
+    set touched {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
-        if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
-            continue
+        if {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+            lappend touched $inst
         }
+    }
+    set reach [ord::microns_to_dbu 0.5]
+    set zones {}
+    foreach inst $touched {
+        set box [$inst getBBox]
+        lappend zones [list [expr {[$box xMin] - $reach}] [$box yMin] [expr {[$box xMax] + $reach}] [$box yMax]]
+    }
+    foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        foreach zone $zones {
+            lassign $zone left bottom right top
+            if {[$box xMax] >= $left && [$box xMin] <= $right && [$box yMax] > $bottom && [$box yMin] < $top} {
+                lappend touched $inst
+                break
+            }
+        }
+    }
+    set rerouted 0
+    foreach inst $touched {
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
                 odb::dbWire_destroy [$net getWire]
+                incr rerouted
             }
         }
     }
+    utl::info FLW 42 "$rerouted nets are routed again"
     global_route -end_incremental
     detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1
+    if {![design_is_routed]} {
+        utl::error FLW 43 "the patched tile has unrouted nets"
+    }
     global_connect
     utl::info FLW 41 "$changed cells added or resized"
 }

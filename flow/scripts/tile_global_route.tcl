@@ -4,9 +4,11 @@ set clock_tree_built 1
 open_stage cts
 
 # Shift mode times the chain and scan inputs from the mean clock arrival
-# itself, 20 ps earlier than the functional mode does, so hold is repaired
-# against that arrival.
-set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports {instr_in[*] block_in[*] result_in[*] rst_n scan_in[*]}]
+# itself, 20 ps earlier than the functional mode does. Hold is repaired here
+# against an arrival 20 ps earlier still, because the estimate gives the
+# long nets behind the ports about twice their extracted capacitance, which
+# made those paths 15 ps faster once routed.
+set_input_delay {*}[at_mean_arrival clk] -min -20 [get_ports {instr_in[*] block_in[*] result_in[*] rst_n scan_in[*]}]
 
 # Signals route on M2 to M6 and the tree on M4 to M6. M1 carries only the
 # cells' pins and the rails.

@@ -13,8 +13,8 @@ The tile is hardened once and placed 16 times.
 ![The array after detailed placement: 16 tile macros, the control band on the south edge and the microcode SRAM in the south-west corner](doc/images/sce_array_placed.png)
 
 The design is **not signed off**. The tile is routed to GDS, and its whole
-sign-off run fails only on hold in the scan shift mode (-15.6 ps at FF) and on
-the figure record. The array has its clock tree but does not route yet, because
+sign-off run (run 3) passes every check but the figure record, which is not
+written yet. The array has its clock tree but does not route yet, because
 the control band is too thin for its buses (see the run records).
 
 ## Targets
@@ -28,22 +28,22 @@ clocks.
 |---|---|---|---|---|
 | AES-128 and ARIA results bit-exact | FIPS-197, RFC 5794 | all bench runs pass on RTL and on the synthesized netlists | CI bench; gatesim on `synth.v` | closed on RTL |
 | AES-128 throughput | 16 blocks in 48 cycles | 42.0 cycles (`FIGURE aes_batch_cycles`) | CI bench, run `test=workload` | closed on RTL |
-| Core clock at SS | 1.25 ns | tile, routed and extracted: setup +145.7 ps, hold +3.7 ps (func, FF), -15.6 ps (shift, FF); array after its tree: setup -19.5 ps, hold -20.2 ps (placement parasitics) | [tile-first-pass](runs/tile-first-pass.rst), [array-first-pass](runs/array-first-pass.rst) | open |
+| Core clock at SS | 1.25 ns | tile, routed and extracted: setup +145.1 ps (SS), hold +6.0 ps (func, FF), +6.2 ps (shift, FF); array after its tree: setup -19.5 ps, hold -20.2 ps (placement parasitics) | [tile-first-pass](runs/tile-first-pass.rst), [array-first-pass](runs/array-first-pass.rst) | open |
 | Tile cells | about 26,000 | 34,110 synthesized, 33,650 placed, `RF_ENTRIES` 6 | [trial-rf6](runs/trial-rf6.rst) | estimate exceeded, see run record |
 | Top cells of its own | about 13,000 | 12,796 placed | [trial-rf6](runs/trial-rf6.rst) | met |
 | Tile outline and utilization | about 1.5:1, 54% | die 115.56 x 78.30 um (1.48:1), 54% of the core | [trial-rf6](runs/trial-rf6.rst) | met at floorplan |
 | Chain pins mirrored north and south | same x and layer | all pairs match on M5 | `make check-floorplan` | met at placement |
-| Tile clock latency and skew | 350 ps, 80 ps | 234 ps mean arrival at SS, 36.8 ps skew (sign-off's figures) | [tile-first-pass](runs/tile-first-pass.rst) | met in run 1; our own script's figures in the record |
+| Tile clock latency and skew | 350 ps, 80 ps | 261.5 ps max at SS, 37.1 ps skew (our script); 233 ps mean and 38.1 ps skew (sign-off) | [tile-first-pass](runs/tile-first-pass.rst) | met at every corner |
 | Array channels | at most 10 um | 8.424 and 8.100 um | [trial-rf6](runs/trial-rf6.rst) | met |
 | Control band start | 52% | band 9.72 um high from its cells at 52% | [trial-rf6](runs/trial-rf6.rst) | met at floorplan |
 | Insertion delay, root to any flop | 600 ps | 578 ps at SS, 476 at TT, 423 at FF, on placement parasitics | [array-first-pass](runs/array-first-pass.rst) | estimate; open until routed |
-| Static IR drop | 3% (1% tile, 2% top) | tile 0.22% (VDD), 0.19% (VSS); top not measured | [tile-first-pass](runs/tile-first-pass.rst) | tile met; top open |
+| Static IR drop | 3% (1% tile, 2% top) | tile 0.22%; top not measured | [tile-first-pass](runs/tile-first-pass.rst) | tile met; top open |
 | SLVT share | at most 32% a level | tile 29.0%, array 12.8% | [trial-rf6](runs/trial-rf6.rst) | met at placement |
 | Stream, AXI4-Lite, irq and status budgets | 812, 1000, 625 ps | constrained from the mean clock arrival; early sign-off passes | CI `signoff --early` | open: needs the routed top, and the early-branch question of review row R12 |
 | Scan chains shift | every chain | 8 tile chains and 37 array chains shift a PRBS31 pattern with 0 mismatches | [scan-and-xprop](runs/scan-and-xprop.rst) | met on placed netlists |
 | No unknown control output after reset | four-state RTL simulation | 0 cycles with an unknown output in 400 | [scan-and-xprop](runs/scan-and-xprop.rst) | met on RTL |
 | Coverage and mutants | 90% lines and branches; 85% and 70% of mutants | tile 100%, 100%, 30/30, 20/20; array 100% lines, 98.9% branches, 29/30, 20/20 | CI run on the commit that added the back-end stages | met |
-| Sign-off, tile and top | SIGNOFF PASS | tile: FAIL on shift hold and record only; top: not run whole | [tile-first-pass](runs/tile-first-pass.rst) | open |
+| Sign-off, tile and top | SIGNOFF PASS | tile: every check passes but record (run 3); top: not run whole | [tile-first-pass](runs/tile-first-pass.rst) | open |
 | Flat timing against tile models | within 10 ps | not run | | open |
 | Hand-off views | GDS, LEF, Liberty per corner | tile GDS (`make gds-tile`); LEF and Liberty written from the tile database with an ideal clock, which the top's timing showed to be wrong | [array-first-pass](runs/array-first-pass.rst) | open |
 
