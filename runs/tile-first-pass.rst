@@ -124,3 +124,20 @@ across about 36 ps of skew with the 5% derates, and from the chain registers,
 which sit on an ungated branch about 45 ps after the mean at FF. An earlier
 branch for the chain registers would save buffers. Hold at FF is +6.0 ps,
 about the margin that a block is expected to lose in flat timing at the top.
+
+Run 4: the record
+-----------------
+
+The same database, with the ``sce_tile:record`` row taken off the pending list
+and the whole configuration run with ``--record`` (``signoff run
+signoff/sce_tile.toml --record -j 4``). The figures went into
+``runs/signoff.csv``, and the verdict was::
+
+    SIGNOFF PASS sce_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, record
+    figures: synth_cells=34110 die_area_um2=9048.3 core_area_um2=8634.3 cell_area_um2=5204.8
+      wire_length_um=2.2111e+05 power_mw=6.4881 period_ns=1.25 setup_slack_ns=0.14514
+      hold_slack_ns=0.00597 timed_endpoints=17630
+
+The tile is signed off on this database (RTL of commit b1ea21b; the tile RTL
+has not changed since).
+
