@@ -293,7 +293,7 @@ loaded in the previous iteration. Landed results are numbered 0 to 15 in
 arrival order. Result ``n`` of the oldest descriptor goes to the output if ``n`` is
 below the count, with ``m_axis_tlast`` set on result ``count-1`` of a batch that
 ended a packet, and is dropped otherwise. The descriptor is removed after
-result 15. If two columns land in one cycle the lowest column is taken and the
+result 15. If two columns land in one cycle the highest column is taken and the
 other result is dropped and returns no room.
 
 Output room. The landing buffer (4 words) and the output FIFO (4 words) hold 8

@@ -313,24 +313,28 @@ and the channels 8.42 and 8.10 um (run record trial-rf6).
    +----+----+  (0,0)      (1,0)      (2,0)      (3,0)        |
    |SRAM|cell|                                                |
    | MY |col.+------------------------------------------------+
-   |    |    | seq. | input FIFO | clk | output side |  band   |
+   |    |    | seq., input FIFO | clk |  merge  | output side |
    +----+----+------------------------------------------------+
 
 The SRAM stands upright and mirrored (MY) in the south-west corner. Its pins
 are all on M4 along one 84 um edge, and mirroring turns that edge east,
 towards the 8 um cell column that holds its interface registers and hold
-buffers. Its M4 supply stripes then cross the M5 straps. The sequencer sits at
-the west end of the band, the input FIFO west of the middle, and the landing
-buffer, output FIFO and merge east of it. Each column's chain launch and
-landing registers sit under that column. The top routes signals on M1 to M7.
+buffers. Its M4 supply stripes then cross the M5 straps. The sequencer and
+the input FIFO sit at the west end of the band, under column 0, and the
+landing buffer and output FIFO at the east end, under column 3. Each column's
+chain launch and landing registers sit under that column. The landing
+registers are merged by a chain through the column ports, from column 0 to
+column 3, so that one 129-bit bus runs along the band beside the instruction
+and block buses, and no cut of the band carries more than about 390 of them.
+The top routes signals on M1 to M7.
 
 ========================  ====================================================
 Edge                      Pins
 ========================  ====================================================
 South, middle             ``clk``, ``lite_clk``, ``rst_n``, ``irq``, ``status``,
                           ``scan_en``, scan chains 32 to 36
-South, west of middle     ``s_axis_*``, with their port flops within 20 um
-South, east of middle     ``m_axis_*``, with their port flops within 20 um
+South, under column 0     ``s_axis_*``, with their port flops within 20 um
+South, under column 3     ``m_axis_*``, with their port flops within 20 um
 South, under each column  ``scan_in`` and ``scan_out`` of that column's 8 chains
 West, above the SRAM      ``s_axil_*``, ``s_axil_aresetn``
 ========================  ====================================================

@@ -159,7 +159,8 @@ class Array:
         return instr, blocks
 
     def land(self):
-        arrived = [c for c in range(COLUMNS) if self.landing[c] >> isa.RESULT_VALID & 1]
+        # the merge chain gives the highest column priority
+        arrived = [c for c in reversed(range(COLUMNS)) if self.landing[c] >> isa.RESULT_VALID & 1]
         for position, c in enumerate(arrived):
             value = self.landing[c]
             if position > 0:

@@ -48,16 +48,33 @@ proc spread {pins edge from to} {
 }
 
 # clocks and reset
-# Both clocks enter at the middle of the south edge, under the band's
-# sequencer and between the two stream ports.
+# Both clocks enter at the middle of the south edge.
 spread {clk lite_clk rst_n scan_en} south [expr {$middle - 2}] [expr {$middle + 2}]
+spread [ports {irq status*}] south [expr {$middle + 3}] [expr {$middle + 7}]
+
+# tile columns
+set column_west {}
+set column_east {}
+foreach inst [$block getInsts] {
+    if {[regexp {g_column\\?\[(\d)\\?\]\.g_row\\?\[0\\?\]} [$inst getName] -> column]} {
+        set box [$inst getBBox]
+        dict set column_west $column [ord::dbu_to_microns [$box xMin]]
+        dict set column_east $column [ord::dbu_to_microns [$box xMax]]
+    }
+}
 
 # AXI4-Stream
-# The input FIFO sits west of the middle of the band and the output side
-# east of it, each with its port registers over its pins.
-spread [ports {s_axis_*}] south [expr {$middle - 32}] [expr {$middle - 3}]
-spread [ports {m_axis_*}] south [expr {$middle + 3}] [expr {$middle + 32}]
-spread [ports {irq status*}] south [expr {$middle + 34}] [expr {$middle + 38}]
+# The input FIFO sits with the sequencer under column 0, and the output side
+# at the end of the merge chain under column 3, each with its port registers
+# over its pins. The column's middle 12 um stay free for its scan pins.
+set west [dict get $column_west 0]
+set east [dict get $column_east 0]
+set centre [expr {($west + $east) / 2}]
+spread [ports {s_axis_*}] south [expr {$west + 4}] [expr {$centre - 6}]
+set west [dict get $column_west 3]
+set east [dict get $column_east 3]
+set centre [expr {($west + $east) / 2}]
+spread [ports {m_axis_*}] south [expr {$centre + 6}] [expr {$east - 4}]
 
 # AXI4-Lite
 # The slave and the control registers fill the west strip above the SRAM.
