@@ -158,16 +158,29 @@ report-tile: build/sce_tile/placed.odb
 # tile abstract for the array
 # Each corner's timing model is written in a session of its own, since a
 # session with several corners gives every view the slow clock-to-output.
+# The views come from the routed tile and its extracted parasitics, except
+# in CI's early run, which gives a placed database as TILE_SOURCE.
 TILE_PLACED ?= build/sce_tile/placed.odb
+TILE_SOURCE ?= build/sce_tile/final.odb
+TILE_SOURCE_STAGE := $(basename $(notdir $(TILE_SOURCE)))
+TILE_SOURCE_SPEF := $(if $(filter final,$(TILE_SOURCE_STAGE)),build/sce_tile/final.spef)
 TILE_VIEWS := build/sce_tile/sce_tile.lef build/sce_tile/sce_tile_SS.lib build/sce_tile/sce_tile_TT.lib \
 	build/sce_tile/sce_tile_FF.lib
 
-build/sce_tile/abstract.sum: flow/scripts/tile_abstract.tcl flow/scripts/open.tcl $(TILE_PLACED) FORCE
+build/sce_tile/final_extract.sum: flow/scripts/extract.tcl build/sce_tile/final.odb FORCE
+	$(content)
+
+build/sce_tile/final.spef: build/sce_tile/final_extract.sum
+	LEVEL=sce_tile STAGE=final $(OPENROAD) flow/scripts/extract.tcl > build/sce_tile/logs/extract_final.log 2>&1 \
+		|| (tail -20 build/sce_tile/logs/extract_final.log; exit 1)
+
+build/sce_tile/abstract.sum: flow/scripts/tile_abstract.tcl flow/scripts/open.tcl $(TILE_SOURCE) $(TILE_SOURCE_SPEF) FORCE
 	$(content)
 
 $(TILE_VIEWS) &: build/sce_tile/abstract.sum
 	for corner in SS TT FF; do \
-		LEVEL=sce_tile STAGE=$(basename $(notdir $(TILE_PLACED))) CORNER=$$corner $(OPENROAD) flow/scripts/tile_abstract.tcl \
+		LEVEL=sce_tile STAGE=$(TILE_SOURCE_STAGE) CORNER=$$corner $(if $(TILE_SOURCE_SPEF),SPEF=$(TILE_SOURCE_SPEF)) \
+			$(OPENROAD) flow/scripts/tile_abstract.tcl \
 			> build/sce_tile/logs/abstract_$$corner.log 2>&1 || { tail -20 build/sce_tile/logs/abstract_$$corner.log; exit 1; }; \
 	done
 
@@ -182,7 +195,7 @@ $(eval $(call stage,sce_array,floorplan,array_floorplan.tcl,build/sce_array/scan
 $(eval $(call stage,sce_array,tapcell,tapcell.tcl,build/sce_array/floorplan.odb))
 $(eval $(call stage,sce_array,pdn,array_pdn.tcl,build/sce_array/tapcell.odb))
 $(eval $(call stage,sce_array,pins,array_pins.tcl,build/sce_array/pdn.odb))
-$(eval $(call stage,sce_array,global_place,global_place.tcl,build/sce_array/pins.odb))
+$(eval $(call stage,sce_array,global_place,array_global_place.tcl,build/sce_array/pins.odb))
 $(eval $(call stage,sce_array,stitch,scan_stitch.tcl,build/sce_array/global_place.odb))
 $(eval $(call stage,sce_array,repair,repair.tcl,build/sce_array/stitch.odb))
 $(eval $(call stage,sce_array,placed,detail_place.tcl,build/sce_array/repair.odb))
@@ -268,7 +281,7 @@ ci-flow:
 	$(MAKE) stitch-tile
 
 ci-early:
-	$(MAKE) early TILE_PLACED=build/sce_tile/stitch.odb
+	$(MAKE) early TILE_PLACED=build/sce_tile/stitch.odb TILE_SOURCE=build/sce_tile/stitch.odb
 
 ci-floorplan:
 	$(MAKE) check-floorplan TILE_PLACED=build/sce_tile/stitch.odb
@@ -321,10 +334,10 @@ $(eval $(call corner_stage,sce_array,final,array_final.tcl,build/sce_array/eco.o
 build/sce_array/final.def build/sce_array/final.v: build/sce_array/final.odb ;
 
 # array GDS
-# The tile's GDS is merged once it exists. Until then the tile's cell stays
-# empty in the stream, as does the kit's SRAM, which has no GDS.
+# The tile's routed GDS is merged. The kit's SRAM has no GDS, so its cell
+# stays empty in the stream.
 ARRAY_LEFS := $(KIT_LEFS) $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(abspath build/sce_tile/sce_tile.lef)
-TILE_GDS := $(wildcard build/sce_tile/final.gds)
+TILE_GDS := build/sce_tile/final.gds
 
 build/sce_array/klayout.lyt: Makefile
 	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
@@ -334,7 +347,7 @@ build/sce_array/gds.sum: build/sce_array/final.def build/sce_array/klayout.lyt $
 	$(content)
 
 build/sce_array/final.gds: build/sce_array/gds.sum
-	GDS_ALLOW_EMPTY='$(if $(TILE_GDS),fakeram_256x128,fakeram_256x128|sce_tile)' \
+	GDS_ALLOW_EMPTY='fakeram_256x128' \
 	klayout -zz -rd design_name=sce_array -rd in_def=build/sce_array/final.def -rd in_files="$(KIT_GDS) $(TILE_GDS)" \
 		-rd seal_file= -rd out_file=$@ -rd tech_file=build/sce_array/klayout.lyt -rd layer_map= \
 		-r $(FLOW_HOME)/util/def2stream.py > build/sce_array/logs/gds.log 2>&1 \
@@ -358,3 +371,27 @@ final-array: build/sce_array/final.odb
 gds-array: build/sce_array/final.gds
 
 .PHONY: cts-array global-route-array route-array eco-array final-array gds-array insertion-array
+
+# sign-off
+# Both levels are built to GDS from the committed sources, ECOs included,
+# the sign-off command runs on each with --record, and then our own scripts.
+# Every step runs even after another fails, and the last line counts them.
+SIGNOFF_STEPS := signoff-tile clock-latency-tile check-floorplan signoff-array insertion-array flat-timing \
+	check-floorplan-array scan-sim xprop-sim
+
+signoff:
+	@passed=0; failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "signoff: $$step passed"; \
+		else failed=$$((failed + 1)); echo "signoff: $$step FAILED"; fi; \
+	done; \
+	echo "signoff: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+signoff-tile: build/sce_tile/final.gds
+	signoff run signoff/sce_tile.toml --record -j $(THREADS) --out build/signoff/sce_tile
+
+signoff-array: build/sce_array/final.gds
+	signoff run signoff/sce_array.toml --record -j $(THREADS) --out build/signoff/sce_array
+
+.PHONY: signoff signoff-tile signoff-array
