@@ -39,3 +39,137 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops, their chains and the clock gates' test enables are added after synthesis"
+
+
+# Supplies are fed at the chip's bumps, not over the whole M9 mesh.
+[power]
+# bump feed points, 70 VDD pads and 54 VSS pads,
+# written by flow/scripts/array_bumps.tcl from the array's grid
+sources.VDD = [
+    ["M9", 34.28, 17.00], ["M9", 34.28, 21.00], ["M9", 34.28, 25.00], ["M9", 34.28, 29.00], ["M9", 34.28, 33.00],
+    ["M9", 34.28, 67.00], ["M9", 34.28, 71.00], ["M9", 34.28, 75.00], ["M9", 34.28, 79.00], ["M9", 34.28, 83.00],
+    ["M9", 34.28, 117.00], ["M9", 34.28, 121.00], ["M9", 34.28, 125.00], ["M9", 34.28, 129.00], ["M9", 34.28, 133.00],
+    ["M9", 34.28, 167.00], ["M9", 34.28, 171.00], ["M9", 34.28, 175.00], ["M9", 34.28, 179.00], ["M9", 34.28, 183.00],
+    ["M9", 34.28, 217.00], ["M9", 34.28, 221.00], ["M9", 34.28, 225.00], ["M9", 34.28, 229.00], ["M9", 34.28, 233.00],
+    ["M9", 34.28, 267.00], ["M9", 34.28, 271.00], ["M9", 34.28, 275.00], ["M9", 34.28, 279.00], ["M9", 34.28, 283.00],
+    ["M9", 34.28, 317.00], ["M9", 34.28, 321.00], ["M9", 34.28, 325.00], ["M9", 34.28, 329.00], ["M9", 34.28, 333.00],
+    ["M9", 84.28, 17.00], ["M9", 84.28, 21.00], ["M9", 84.28, 25.00], ["M9", 84.28, 29.00], ["M9", 84.28, 33.00],
+    ["M9", 84.28, 67.00], ["M9", 84.28, 71.00], ["M9", 84.28, 75.00], ["M9", 84.28, 79.00], ["M9", 84.28, 83.00],
+    ["M9", 84.28, 117.00], ["M9", 84.28, 121.00], ["M9", 84.28, 125.00], ["M9", 84.28, 129.00], ["M9", 84.28, 133.00],
+    ["M9", 84.28, 167.00], ["M9", 84.28, 171.00], ["M9", 84.28, 175.00], ["M9", 84.28, 179.00], ["M9", 84.28, 183.00],
+    ["M9", 84.28, 217.00], ["M9", 84.28, 221.00], ["M9", 84.28, 225.00], ["M9", 84.28, 229.00], ["M9", 84.28, 233.00],
+    ["M9", 84.28, 267.00], ["M9", 84.28, 271.00], ["M9", 84.28, 275.00], ["M9", 84.28, 279.00], ["M9", 84.28, 283.00],
+    ["M9", 84.28, 317.00], ["M9", 84.28, 321.00], ["M9", 84.28, 325.00], ["M9", 84.28, 329.00], ["M9", 84.28, 333.00],
+    ["M9", 134.28, 17.00], ["M9", 134.28, 21.00], ["M9", 134.28, 25.00], ["M9", 134.28, 29.00], ["M9", 134.28, 33.00],
+    ["M9", 134.28, 67.00], ["M9", 134.28, 71.00], ["M9", 134.28, 75.00], ["M9", 134.28, 79.00], ["M9", 134.28, 83.00],
+    ["M9", 134.28, 117.00], ["M9", 134.28, 121.00], ["M9", 134.28, 125.00], ["M9", 134.28, 129.00], ["M9", 134.28, 133.00],
+    ["M9", 134.28, 167.00], ["M9", 134.28, 171.00], ["M9", 134.28, 175.00], ["M9", 134.28, 179.00], ["M9", 134.28, 183.00],
+    ["M9", 134.28, 217.00], ["M9", 134.28, 221.00], ["M9", 134.28, 225.00], ["M9", 134.28, 229.00], ["M9", 134.28, 233.00],
+    ["M9", 134.28, 267.00], ["M9", 134.28, 271.00], ["M9", 134.28, 275.00], ["M9", 134.28, 279.00], ["M9", 134.28, 283.00],
+    ["M9", 134.28, 317.00], ["M9", 134.28, 321.00], ["M9", 134.28, 325.00], ["M9", 134.28, 329.00], ["M9", 134.28, 333.00],
+    ["M9", 184.28, 17.00], ["M9", 184.28, 21.00], ["M9", 184.28, 25.00], ["M9", 184.28, 29.00], ["M9", 184.28, 33.00],
+    ["M9", 184.28, 67.00], ["M9", 184.28, 71.00], ["M9", 184.28, 75.00], ["M9", 184.28, 79.00], ["M9", 184.28, 83.00],
+    ["M9", 184.28, 117.00], ["M9", 184.28, 121.00], ["M9", 184.28, 125.00], ["M9", 184.28, 129.00], ["M9", 184.28, 133.00],
+    ["M9", 184.28, 167.00], ["M9", 184.28, 171.00], ["M9", 184.28, 175.00], ["M9", 184.28, 179.00], ["M9", 184.28, 183.00],
+    ["M9", 184.28, 217.00], ["M9", 184.28, 221.00], ["M9", 184.28, 225.00], ["M9", 184.28, 229.00], ["M9", 184.28, 233.00],
+    ["M9", 184.28, 267.00], ["M9", 184.28, 271.00], ["M9", 184.28, 275.00], ["M9", 184.28, 279.00], ["M9", 184.28, 283.00],
+    ["M9", 184.28, 317.00], ["M9", 184.28, 321.00], ["M9", 184.28, 325.00], ["M9", 184.28, 329.00], ["M9", 184.28, 333.00],
+    ["M9", 234.28, 17.00], ["M9", 234.28, 21.00], ["M9", 234.28, 25.00], ["M9", 234.28, 29.00], ["M9", 234.28, 33.00],
+    ["M9", 234.28, 67.00], ["M9", 234.28, 71.00], ["M9", 234.28, 75.00], ["M9", 234.28, 79.00], ["M9", 234.28, 83.00],
+    ["M9", 234.28, 117.00], ["M9", 234.28, 121.00], ["M9", 234.28, 125.00], ["M9", 234.28, 129.00], ["M9", 234.28, 133.00],
+    ["M9", 234.28, 167.00], ["M9", 234.28, 171.00], ["M9", 234.28, 175.00], ["M9", 234.28, 179.00], ["M9", 234.28, 183.00],
+    ["M9", 234.28, 217.00], ["M9", 234.28, 221.00], ["M9", 234.28, 225.00], ["M9", 234.28, 229.00], ["M9", 234.28, 233.00],
+    ["M9", 234.28, 267.00], ["M9", 234.28, 271.00], ["M9", 234.28, 275.00], ["M9", 234.28, 279.00], ["M9", 234.28, 283.00],
+    ["M9", 234.28, 317.00], ["M9", 234.28, 321.00], ["M9", 234.28, 325.00], ["M9", 234.28, 329.00], ["M9", 234.28, 333.00],
+    ["M9", 284.28, 17.00], ["M9", 284.28, 21.00], ["M9", 284.28, 25.00], ["M9", 284.28, 29.00], ["M9", 284.28, 33.00],
+    ["M9", 284.28, 67.00], ["M9", 284.28, 71.00], ["M9", 284.28, 75.00], ["M9", 284.28, 79.00], ["M9", 284.28, 83.00],
+    ["M9", 284.28, 117.00], ["M9", 284.28, 121.00], ["M9", 284.28, 125.00], ["M9", 284.28, 129.00], ["M9", 284.28, 133.00],
+    ["M9", 284.28, 167.00], ["M9", 284.28, 171.00], ["M9", 284.28, 175.00], ["M9", 284.28, 179.00], ["M9", 284.28, 183.00],
+    ["M9", 284.28, 217.00], ["M9", 284.28, 221.00], ["M9", 284.28, 225.00], ["M9", 284.28, 229.00], ["M9", 284.28, 233.00],
+    ["M9", 284.28, 267.00], ["M9", 284.28, 271.00], ["M9", 284.28, 275.00], ["M9", 284.28, 279.00], ["M9", 284.28, 283.00],
+    ["M9", 284.28, 317.00], ["M9", 284.28, 321.00], ["M9", 284.28, 325.00], ["M9", 284.28, 329.00], ["M9", 284.28, 333.00],
+    ["M9", 334.28, 17.00], ["M9", 334.28, 21.00], ["M9", 334.28, 25.00], ["M9", 334.28, 29.00], ["M9", 334.28, 33.00],
+    ["M9", 334.28, 67.00], ["M9", 334.28, 71.00], ["M9", 334.28, 75.00], ["M9", 334.28, 79.00], ["M9", 334.28, 83.00],
+    ["M9", 334.28, 117.00], ["M9", 334.28, 121.00], ["M9", 334.28, 125.00], ["M9", 334.28, 129.00], ["M9", 334.28, 133.00],
+    ["M9", 334.28, 167.00], ["M9", 334.28, 171.00], ["M9", 334.28, 175.00], ["M9", 334.28, 179.00], ["M9", 334.28, 183.00],
+    ["M9", 334.28, 217.00], ["M9", 334.28, 221.00], ["M9", 334.28, 225.00], ["M9", 334.28, 229.00], ["M9", 334.28, 233.00],
+    ["M9", 334.28, 267.00], ["M9", 334.28, 271.00], ["M9", 334.28, 275.00], ["M9", 334.28, 279.00], ["M9", 334.28, 283.00],
+    ["M9", 334.28, 317.00], ["M9", 334.28, 321.00], ["M9", 334.28, 325.00], ["M9", 334.28, 329.00], ["M9", 334.28, 333.00],
+    ["M9", 384.28, 17.00], ["M9", 384.28, 21.00], ["M9", 384.28, 25.00], ["M9", 384.28, 29.00], ["M9", 384.28, 33.00],
+    ["M9", 384.28, 67.00], ["M9", 384.28, 71.00], ["M9", 384.28, 75.00], ["M9", 384.28, 79.00], ["M9", 384.28, 83.00],
+    ["M9", 384.28, 117.00], ["M9", 384.28, 121.00], ["M9", 384.28, 125.00], ["M9", 384.28, 129.00], ["M9", 384.28, 133.00],
+    ["M9", 384.28, 167.00], ["M9", 384.28, 171.00], ["M9", 384.28, 175.00], ["M9", 384.28, 179.00], ["M9", 384.28, 183.00],
+    ["M9", 384.28, 217.00], ["M9", 384.28, 221.00], ["M9", 384.28, 225.00], ["M9", 384.28, 229.00], ["M9", 384.28, 233.00],
+    ["M9", 384.28, 267.00], ["M9", 384.28, 271.00], ["M9", 384.28, 275.00], ["M9", 384.28, 279.00], ["M9", 384.28, 283.00],
+    ["M9", 384.28, 317.00], ["M9", 384.28, 321.00], ["M9", 384.28, 325.00], ["M9", 384.28, 329.00], ["M9", 384.28, 333.00],
+    ["M9", 434.28, 17.00], ["M9", 434.28, 21.00], ["M9", 434.28, 25.00], ["M9", 434.28, 29.00], ["M9", 434.28, 33.00],
+    ["M9", 434.28, 67.00], ["M9", 434.28, 71.00], ["M9", 434.28, 75.00], ["M9", 434.28, 79.00], ["M9", 434.28, 83.00],
+    ["M9", 434.28, 117.00], ["M9", 434.28, 121.00], ["M9", 434.28, 125.00], ["M9", 434.28, 129.00], ["M9", 434.28, 133.00],
+    ["M9", 434.28, 167.00], ["M9", 434.28, 171.00], ["M9", 434.28, 175.00], ["M9", 434.28, 179.00], ["M9", 434.28, 183.00],
+    ["M9", 434.28, 217.00], ["M9", 434.28, 221.00], ["M9", 434.28, 225.00], ["M9", 434.28, 229.00], ["M9", 434.28, 233.00],
+    ["M9", 434.28, 267.00], ["M9", 434.28, 271.00], ["M9", 434.28, 275.00], ["M9", 434.28, 279.00], ["M9", 434.28, 283.00],
+    ["M9", 434.28, 317.00], ["M9", 434.28, 321.00], ["M9", 434.28, 325.00], ["M9", 434.28, 329.00], ["M9", 434.28, 333.00],
+    ["M9", 484.28, 17.00], ["M9", 484.28, 21.00], ["M9", 484.28, 25.00], ["M9", 484.28, 29.00], ["M9", 484.28, 33.00],
+    ["M9", 484.28, 67.00], ["M9", 484.28, 71.00], ["M9", 484.28, 75.00], ["M9", 484.28, 79.00], ["M9", 484.28, 83.00],
+    ["M9", 484.28, 117.00], ["M9", 484.28, 121.00], ["M9", 484.28, 125.00], ["M9", 484.28, 129.00], ["M9", 484.28, 133.00],
+    ["M9", 484.28, 167.00], ["M9", 484.28, 171.00], ["M9", 484.28, 175.00], ["M9", 484.28, 179.00], ["M9", 484.28, 183.00],
+    ["M9", 484.28, 217.00], ["M9", 484.28, 221.00], ["M9", 484.28, 225.00], ["M9", 484.28, 229.00], ["M9", 484.28, 233.00],
+    ["M9", 484.28, 267.00], ["M9", 484.28, 271.00], ["M9", 484.28, 275.00], ["M9", 484.28, 279.00], ["M9", 484.28, 283.00],
+    ["M9", 484.28, 317.00], ["M9", 484.28, 321.00], ["M9", 484.28, 325.00], ["M9", 484.28, 329.00], ["M9", 484.28, 333.00],
+]
+sources.VSS = [
+    ["M9", 56.08, 42.00], ["M9", 56.08, 46.00], ["M9", 56.08, 50.00], ["M9", 56.08, 54.00], ["M9", 56.08, 58.00],
+    ["M9", 56.08, 92.00], ["M9", 56.08, 96.00], ["M9", 56.08, 100.00], ["M9", 56.08, 104.00], ["M9", 56.08, 108.00],
+    ["M9", 56.08, 142.00], ["M9", 56.08, 146.00], ["M9", 56.08, 150.00], ["M9", 56.08, 154.00], ["M9", 56.08, 158.00],
+    ["M9", 56.08, 192.00], ["M9", 56.08, 196.00], ["M9", 56.08, 200.00], ["M9", 56.08, 204.00], ["M9", 56.08, 208.00],
+    ["M9", 56.08, 242.00], ["M9", 56.08, 246.00], ["M9", 56.08, 250.00], ["M9", 56.08, 254.00], ["M9", 56.08, 258.00],
+    ["M9", 56.08, 292.00], ["M9", 56.08, 296.00], ["M9", 56.08, 300.00], ["M9", 56.08, 304.00], ["M9", 56.08, 308.00],
+    ["M9", 106.08, 42.00], ["M9", 106.08, 46.00], ["M9", 106.08, 50.00], ["M9", 106.08, 54.00], ["M9", 106.08, 58.00],
+    ["M9", 106.08, 92.00], ["M9", 106.08, 96.00], ["M9", 106.08, 100.00], ["M9", 106.08, 104.00], ["M9", 106.08, 108.00],
+    ["M9", 106.08, 142.00], ["M9", 106.08, 146.00], ["M9", 106.08, 150.00], ["M9", 106.08, 154.00], ["M9", 106.08, 158.00],
+    ["M9", 106.08, 192.00], ["M9", 106.08, 196.00], ["M9", 106.08, 200.00], ["M9", 106.08, 204.00], ["M9", 106.08, 208.00],
+    ["M9", 106.08, 242.00], ["M9", 106.08, 246.00], ["M9", 106.08, 250.00], ["M9", 106.08, 254.00], ["M9", 106.08, 258.00],
+    ["M9", 106.08, 292.00], ["M9", 106.08, 296.00], ["M9", 106.08, 300.00], ["M9", 106.08, 304.00], ["M9", 106.08, 308.00],
+    ["M9", 156.08, 42.00], ["M9", 156.08, 46.00], ["M9", 156.08, 50.00], ["M9", 156.08, 54.00], ["M9", 156.08, 58.00],
+    ["M9", 156.08, 92.00], ["M9", 156.08, 96.00], ["M9", 156.08, 100.00], ["M9", 156.08, 104.00], ["M9", 156.08, 108.00],
+    ["M9", 156.08, 142.00], ["M9", 156.08, 146.00], ["M9", 156.08, 150.00], ["M9", 156.08, 154.00], ["M9", 156.08, 158.00],
+    ["M9", 156.08, 192.00], ["M9", 156.08, 196.00], ["M9", 156.08, 200.00], ["M9", 156.08, 204.00], ["M9", 156.08, 208.00],
+    ["M9", 156.08, 242.00], ["M9", 156.08, 246.00], ["M9", 156.08, 250.00], ["M9", 156.08, 254.00], ["M9", 156.08, 258.00],
+    ["M9", 156.08, 292.00], ["M9", 156.08, 296.00], ["M9", 156.08, 300.00], ["M9", 156.08, 304.00], ["M9", 156.08, 308.00],
+    ["M9", 206.08, 42.00], ["M9", 206.08, 46.00], ["M9", 206.08, 50.00], ["M9", 206.08, 54.00], ["M9", 206.08, 58.00],
+    ["M9", 206.08, 92.00], ["M9", 206.08, 96.00], ["M9", 206.08, 100.00], ["M9", 206.08, 104.00], ["M9", 206.08, 108.00],
+    ["M9", 206.08, 142.00], ["M9", 206.08, 146.00], ["M9", 206.08, 150.00], ["M9", 206.08, 154.00], ["M9", 206.08, 158.00],
+    ["M9", 206.08, 192.00], ["M9", 206.08, 196.00], ["M9", 206.08, 200.00], ["M9", 206.08, 204.00], ["M9", 206.08, 208.00],
+    ["M9", 206.08, 242.00], ["M9", 206.08, 246.00], ["M9", 206.08, 250.00], ["M9", 206.08, 254.00], ["M9", 206.08, 258.00],
+    ["M9", 206.08, 292.00], ["M9", 206.08, 296.00], ["M9", 206.08, 300.00], ["M9", 206.08, 304.00], ["M9", 206.08, 308.00],
+    ["M9", 256.08, 42.00], ["M9", 256.08, 46.00], ["M9", 256.08, 50.00], ["M9", 256.08, 54.00], ["M9", 256.08, 58.00],
+    ["M9", 256.08, 92.00], ["M9", 256.08, 96.00], ["M9", 256.08, 100.00], ["M9", 256.08, 104.00], ["M9", 256.08, 108.00],
+    ["M9", 256.08, 142.00], ["M9", 256.08, 146.00], ["M9", 256.08, 150.00], ["M9", 256.08, 154.00], ["M9", 256.08, 158.00],
+    ["M9", 256.08, 192.00], ["M9", 256.08, 196.00], ["M9", 256.08, 200.00], ["M9", 256.08, 204.00], ["M9", 256.08, 208.00],
+    ["M9", 256.08, 242.00], ["M9", 256.08, 246.00], ["M9", 256.08, 250.00], ["M9", 256.08, 254.00], ["M9", 256.08, 258.00],
+    ["M9", 256.08, 292.00], ["M9", 256.08, 296.00], ["M9", 256.08, 300.00], ["M9", 256.08, 304.00], ["M9", 256.08, 308.00],
+    ["M9", 306.08, 42.00], ["M9", 306.08, 46.00], ["M9", 306.08, 50.00], ["M9", 306.08, 54.00], ["M9", 306.08, 58.00],
+    ["M9", 306.08, 92.00], ["M9", 306.08, 96.00], ["M9", 306.08, 100.00], ["M9", 306.08, 104.00], ["M9", 306.08, 108.00],
+    ["M9", 306.08, 142.00], ["M9", 306.08, 146.00], ["M9", 306.08, 150.00], ["M9", 306.08, 154.00], ["M9", 306.08, 158.00],
+    ["M9", 306.08, 192.00], ["M9", 306.08, 196.00], ["M9", 306.08, 200.00], ["M9", 306.08, 204.00], ["M9", 306.08, 208.00],
+    ["M9", 306.08, 242.00], ["M9", 306.08, 246.00], ["M9", 306.08, 250.00], ["M9", 306.08, 254.00], ["M9", 306.08, 258.00],
+    ["M9", 306.08, 292.00], ["M9", 306.08, 296.00], ["M9", 306.08, 300.00], ["M9", 306.08, 304.00], ["M9", 306.08, 308.00],
+    ["M9", 356.08, 42.00], ["M9", 356.08, 46.00], ["M9", 356.08, 50.00], ["M9", 356.08, 54.00], ["M9", 356.08, 58.00],
+    ["M9", 356.08, 92.00], ["M9", 356.08, 96.00], ["M9", 356.08, 100.00], ["M9", 356.08, 104.00], ["M9", 356.08, 108.00],
+    ["M9", 356.08, 142.00], ["M9", 356.08, 146.00], ["M9", 356.08, 150.00], ["M9", 356.08, 154.00], ["M9", 356.08, 158.00],
+    ["M9", 356.08, 192.00], ["M9", 356.08, 196.00], ["M9", 356.08, 200.00], ["M9", 356.08, 204.00], ["M9", 356.08, 208.00],
+    ["M9", 356.08, 242.00], ["M9", 356.08, 246.00], ["M9", 356.08, 250.00], ["M9", 356.08, 254.00], ["M9", 356.08, 258.00],
+    ["M9", 356.08, 292.00], ["M9", 356.08, 296.00], ["M9", 356.08, 300.00], ["M9", 356.08, 304.00], ["M9", 356.08, 308.00],
+    ["M9", 406.08, 42.00], ["M9", 406.08, 46.00], ["M9", 406.08, 50.00], ["M9", 406.08, 54.00], ["M9", 406.08, 58.00],
+    ["M9", 406.08, 92.00], ["M9", 406.08, 96.00], ["M9", 406.08, 100.00], ["M9", 406.08, 104.00], ["M9", 406.08, 108.00],
+    ["M9", 406.08, 142.00], ["M9", 406.08, 146.00], ["M9", 406.08, 150.00], ["M9", 406.08, 154.00], ["M9", 406.08, 158.00],
+    ["M9", 406.08, 192.00], ["M9", 406.08, 196.00], ["M9", 406.08, 200.00], ["M9", 406.08, 204.00], ["M9", 406.08, 208.00],
+    ["M9", 406.08, 242.00], ["M9", 406.08, 246.00], ["M9", 406.08, 250.00], ["M9", 406.08, 254.00], ["M9", 406.08, 258.00],
+    ["M9", 406.08, 292.00], ["M9", 406.08, 296.00], ["M9", 406.08, 300.00], ["M9", 406.08, 304.00], ["M9", 406.08, 308.00],
+    ["M9", 456.08, 42.00], ["M9", 456.08, 46.00], ["M9", 456.08, 50.00], ["M9", 456.08, 54.00], ["M9", 456.08, 58.00],
+    ["M9", 456.08, 92.00], ["M9", 456.08, 96.00], ["M9", 456.08, 100.00], ["M9", 456.08, 104.00], ["M9", 456.08, 108.00],
+    ["M9", 456.08, 142.00], ["M9", 456.08, 146.00], ["M9", 456.08, 150.00], ["M9", 456.08, 154.00], ["M9", 456.08, 158.00],
+    ["M9", 456.08, 192.00], ["M9", 456.08, 196.00], ["M9", 456.08, 200.00], ["M9", 456.08, 204.00], ["M9", 456.08, 208.00],
+    ["M9", 456.08, 242.00], ["M9", 456.08, 246.00], ["M9", 456.08, 250.00], ["M9", 456.08, 254.00], ["M9", 456.08, 258.00],
+    ["M9", 456.08, 292.00], ["M9", 456.08, 296.00], ["M9", 456.08, 300.00], ["M9", 456.08, 304.00], ["M9", 456.08, 308.00],
+]
