@@ -328,7 +328,14 @@ ARRAY_CORNERS := flow/scripts/array_corners.tcl $(TILE_VIEWS)
 $(eval $(call corner_stage,sce_array,cts,array_cts.tcl,build/sce_array/placed.odb $(ARRAY_CORNERS),$(THREADS)))
 $(eval $(call corner_stage,sce_array,global_route,array_global_route.tcl,build/sce_array/cts.odb $(ARRAY_CORNERS),$(THREADS)))
 $(eval $(call corner_stage,sce_array,route,array_detail_route.tcl,build/sce_array/global_route.odb $(ARRAY_CORNERS),$(ROUTE_THREADS)))
-$(eval $(call corner_stage,sce_array,eco,array_eco.tcl,build/sce_array/route.odb $(ARRAY_CORNERS),$(THREADS)))
+build/sce_array/extract.sum: flow/scripts/extract.tcl build/sce_array/route.odb FORCE
+	$(content)
+
+build/sce_array/route.spef: build/sce_array/extract.sum
+	LEVEL=sce_array STAGE=route $(OPENROAD) flow/scripts/extract.tcl > build/sce_array/logs/extract.log 2>&1 \
+		|| (tail -20 build/sce_array/logs/extract.log; exit 1)
+
+$(eval $(call corner_stage,sce_array,eco,array_eco.tcl,build/sce_array/route.odb build/sce_array/route.spef $(ARRAY_CORNERS),$(THREADS)))
 $(eval $(call corner_stage,sce_array,final,array_final.tcl,build/sce_array/eco.odb $(ARRAY_CORNERS),$(THREADS)))
 
 build/sce_array/final.def build/sce_array/final.v: build/sce_array/final.odb ;
@@ -363,6 +370,34 @@ insertion-array: build/sce_array/final.odb
 		test $$status -eq 0 || exit 1; \
 	done
 
+# flat timing across the hierarchy
+# Both netlists with every copy's parasitics, against the array on the
+# tile's views, one sta session a view and corner. A flat session takes
+# about 10 GB.
+build/sce_array/final_extract.sum: flow/scripts/extract.tcl build/sce_array/final.odb FORCE
+	$(content)
+
+build/sce_array/final.spef: build/sce_array/final_extract.sum
+	LEVEL=sce_array STAGE=final $(OPENROAD) flow/scripts/extract.tcl > build/sce_array/logs/extract_final.log 2>&1 \
+		|| (tail -20 build/sce_array/logs/extract_final.log; exit 1)
+
+FLAT_INPUTS := flow/scripts/flat_timing.tcl constraints/sce_array.func.sdc build/sce_tile/final.v \
+	build/sce_tile/final.spef build/sce_array/final.v build/sce_array/final.spef
+
+build/flat/%/flat.slacks: $(FLAT_INPUTS)
+	@mkdir -p build/flat/logs
+	CORNER=$* VIEW=flat sta -no_init -exit -threads $(THREADS) flow/scripts/flat_timing.tcl \
+		> build/flat/logs/flat_$*.log 2>&1 || (tail -20 build/flat/logs/flat_$*.log; exit 1)
+
+flat-timing: build/flat/SS/flat.slacks build/flat/TT/flat.slacks build/flat/FF/flat.slacks $(TILE_VIEWS)
+	failed=0; \
+	for corner in SS TT FF; do \
+		CORNER=$$corner VIEW=model sta -no_init -exit -threads $(THREADS) flow/scripts/flat_timing.tcl \
+			> build/flat/logs/model_$$corner.log 2>&1 || failed=1; \
+		grep -E "^(corner|PASS|FAIL [0-9])" build/flat/logs/model_$$corner.log; \
+	done; \
+	test $$failed -eq 0
+
 cts-array: build/sce_array/cts.odb
 global-route-array: build/sce_array/global_route.odb
 route-array: build/sce_array/route.odb
@@ -370,7 +405,7 @@ eco-array: build/sce_array/eco.odb
 final-array: build/sce_array/final.odb
 gds-array: build/sce_array/final.gds
 
-.PHONY: cts-array global-route-array route-array eco-array final-array gds-array insertion-array
+.PHONY: cts-array global-route-array route-array eco-array final-array gds-array insertion-array flat-timing
 
 # sign-off
 # Both levels are built to GDS from the committed sources, ECOs included,

@@ -63,8 +63,8 @@ second review of the fixed plan. Every fix below is in :doc:`specification`,
      - ``test=preload``, ``case=chains``
    * - R12. Counted from the clock at the pin, a stream output keeps 400 ps after its 812 ps budget and the uncertainty, less than the band tree's 530 ps of insertion. The ``irq`` and ``status`` outputs miss the same way.
      - high
-     - The port flops are clocked from an early branch of about 250 ps, and their port delays count from the clock at the pin.
-     - Placed and routed timing of the top, due at the first full pass. Open point: the sign-off command counts port budgets from the mean arrival of the band's registers and wants registers on port paths within 30 ps of that mean, which an early branch does not meet. The constraints follow the command for now, and the pin-referenced check is a script of our own, due with the tree.
+     - Changed from the plan. The port flops stay on the band tree, and the port budgets count from the mean clock arrival at the registers, as the sign-off command counts them. An early branch would break the command's rule that registers on port paths stand within 30 ps of the mean.
+     - Sign-off's port budget and clock checks on the routed top. The integration notes tell a chip that times the ports from the clock at the pin to add the array's mean insertion.
    * - R13. When input went idle or the program was stopped, the last batch stayed in the tiles, because only the next iteration stores it.
      - high
      - The time-out starts an empty batch while results are unstored, and a stop closes the input and drains.

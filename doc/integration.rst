@@ -1,8 +1,8 @@
 Integration notes
 =================
 
-The array (``sce_array``) is a hard macro of about 451 x 305 um (plan estimate)
-with its own clock tree, control registers and microcode. The chip places four
+The array (``sce_array``) is a hard macro of 514.51 x 357.48 um (run record
+array-second-pass) with its own clock tree, control registers and microcode. The chip places four
 of them, and no signal runs between two arrays. Ports and registers are
 specified in :doc:`interface`.
 
@@ -17,8 +17,13 @@ must run while either reset is asserted. Insertion from the ``clk`` pin to a
 flop is at most 600 ps.
 
 The stream budgets (812 ps in and out) and the 625 ps of ``irq`` and ``status``
-count from the clock at our pins, and the chip's paths must fit in them with
-its own clock insertion. AXI4-Lite ports have 1,000 ps on ``lite_clk``.
+count from the mean clock arrival at the array's registers, as the sign-off
+command counts them, and the port registers are clocked at that mean. That
+mean was 474 ps after the ``clk`` pin at SS after the array's tree (run
+record array-second-pass). A chip that times our ports
+from the clock at the pin must add it: an input is then due 812 ps after the
+pin's edge plus the mean insertion, and an output is valid that long after
+it. AXI4-Lite ports have 1,000 ps on ``lite_clk``, counted the same way.
 
 Resets
 ------

@@ -298,10 +298,19 @@ The tiles form four columns of four with 8 um channels, within the 10 um limit,
 which takes 4 x 100 + 3 x 8 = 424 um by 4 x 67 + 3 x 8 = 292 um. A 25 um strip
 on the west edge holds the SRAM (16.72 um wide) and an 8 um column of cells
 beside it. The top's own 13,000 cells are about 2,300 um2 (estimate), most of
-them in the control band below the tiles. At 52% over 424 um the band is about
-10 um high. With pin clearance the top is about 451 x 305 um. With the
-tiles of the trial netlist the die is 514.51 x 349.38 um, the band 9.72 um high
-and the channels 8.42 and 8.10 um (run record trial-rf6).
+them in the control band below the tiles. At 52% over 424 um the band's rows
+are about 10 um high. With pin clearance the top is about 451 x 305 um.
+
+The band's buses need more room than its rows leave. The instruction, block
+and merge words cross every cut of the band, about 390 nets, and the rows use
+most of M2 for the cells' pins. A band of 9.72 um with 2 um of halo under the
+tiles overflowed in global routing (run record array-first-pass). The band's
+rows are therefore sized at 52% as planned, and a routing channel of 6.48 um
+without rows lies between them and the tiles. A strip of four rows 2 um above
+the top row of tiles holds the tie cells of that row's unused result inputs.
+With the routed tile the die is 514.51 x 357.48 um, the band 14.58 um high
+(8.10 um of rows) and the channels 8.42 and 8.10 um (run record
+array-second-pass).
 
 .. code-block:: text
 
@@ -407,34 +416,26 @@ rather than built short. The band's chain launch and landing registers face row
 buffers on about 1,050 bits. The ``lite_clk`` tree is balanced to the same
 arrival, which keeps transfers between the clocks ordinary.
 
-Port flops on an early branch
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+The band's clock gates are split before the tree is built, so that no copy
+drives more than 16 flops, and each copy stands among its flops. The gates'
+clock pins and the free flops are then sinks of one tree, and each group of
+free flops on a leaf gets a buffer of its own, which matches the gate's
+delay. Without the split, a gate drove up to 130 flops through a tree of its
+own, its clock pin came 200 ps before its flops, and enables from the stream
+ports missed the gating check. The west strip's few sinks hang on a tap of
+their own, so that the band's tree spans a thin strip.
 
-A stream output keeps 1,250 - 812 = 438 ps, or 400 ps after 38 ps of
-uncertainty, for clock insertion, clock-to-Q, one buffer and the wire to the
-pin. A port flop on the band tree at 530 ps would miss by more than 130 ps
-before its clock-to-Q. We therefore clock the stream, ``irq`` and ``status``
-port flops from an early branch of about 250 ps:
+Port budgets
+~~~~~~~~~~~~
 
-======================================  =================================  ===================  ==============
-Path                                    Window (ps)                        Used (ps, estimate)  Margin (ps)
-======================================  =================================  ===================  ==============
-Port flop to stream output pin          1,250 - 812 - 38 = 400             250 + 70 + 30        50, or 32 after
-                                                                                                5% derate
-Port flop to ``irq`` or ``status`` pin  1,250 - 625 - 38 = 587             250 + 70 + 30        237
-Stream input pin to port flop           1,250 + 250 - 812 - 38 = 650       40 setup, few gates  over 500
-Band flop (530) to output port flop     1,250 - 280 - 38 = 932             FIFO read and merge  not critical
-======================================  =================================  ===================  ==============
-
-The output paths use 250 ps of insertion, 70 ps of clock-to-Q and 30 ps for one
-buffer and its wire. Transfers between the port flops and the band flops are
-ordinary timed paths. The band-to-port direction has the window reduced by
-280 ps, as shown above. The other direction gains 280 ps for setup, but for
-hold it needs about 280 ps of minimum delay less the clock-to-Q. A stream input
-likewise needs about 270 ps of minimum delay from its pin, because the budget's
-minimum is zero at the pin and the port flop's clock arrives 250 ps later. Hold
-repair adds delay cells for both on the 131 stream inputs, on the order of
-1,000 cells (estimate).
+The plan clocked the stream, ``irq`` and ``status`` port flops from an early
+branch of about 250 ps and counted their budgets from the clock at the pin
+(review row R12). The sign-off command counts port budgets from the mean clock
+arrival at the registers, and it holds the registers on port paths within 30 ps
+of that mean, which an early branch breaks. The port flops therefore stay on
+the band tree, and the constraints count the budgets from the mean arrival, as
+the command does. A chip that times the array's ports from the clock at the pin
+must add the array's mean insertion, as the integration notes say.
 
 Libraries
 ~~~~~~~~~

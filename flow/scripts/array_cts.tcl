@@ -18,6 +18,91 @@ foreach inst [$block getInsts] {
 set sram_clock [$sram findITerm clk]
 $sram_clock disconnect
 
+# clock gate split
+# A band clock gate drives up to 130 flops spread along the band, and the
+# tree under it put its clock pin 200 ps ahead of its flops, which the
+# stream ports' enables could not meet. Each gate is cloned until a copy
+# drives at most 16 flops, split by halving the group across its longer
+# side, and the copies sit among their flops at the leaves of the tree.
+set split_size 16
+
+proc split_groups {iterms} {
+    global split_size
+    if {[llength $iterms] <= $split_size} {
+        return [list $iterms]
+    }
+    set xs {}
+    set ys {}
+    set points {}
+    foreach iterm $iterms {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+        lappend points [list $x $y $iterm]
+    }
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $points]
+    set half [expr {[llength $sorted] / 2}]
+    set low [lmap point [lrange $sorted 0 [expr {$half - 1}]] {lindex $point 2}]
+    set high [lmap point [lrange $sorted $half end] {lindex $point 2}]
+    return [concat [split_groups $low] [split_groups $high]]
+}
+
+set gates {}
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        lappend gates $inst
+    }
+}
+set clones 0
+foreach gate $gates {
+    set gated_net [[$gate findITerm GCLK] getNet]
+    set sinks {}
+    foreach iterm [$gated_net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend sinks $iterm
+        }
+    }
+    set groups [split_groups $sinks]
+    set copy 0
+    foreach group [lrange $groups 1 end] {
+        set name "[$gate getName]_split_$copy"
+        set clone [odb::dbInst_create $block [$gate getMaster] $name]
+        foreach pin {CLK ENA SE} {
+            [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+        }
+        set net [odb::dbNet_create $block ${name}_gclk]
+        $net setSigType CLOCK
+        [$clone findITerm GCLK] connect $net
+        set sum_x 0
+        set sum_y 0
+        foreach iterm $group {
+            $iterm disconnect
+            $iterm connect $net
+            lassign [[$iterm getInst] getLocation] x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        $clone setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+        $clone setPlacementStatus PLACED
+        incr copy
+        incr clones
+    }
+}
+utl::info FLW 67 "[llength $gates] clock gates split into [expr {[llength $gates] + $clones}]"
+
+# Each copy drives its few flops without a tree of its own, so the gates
+# are sized up to keep the clock slew low.
+set gate_master [[ord::get_db] findMaster ICGx3_ASAP7_75t_L]
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        $inst swapMaster $gate_master
+    }
+}
+global_connect
+detailed_placement
+
 # trunk
 # The tiles' clock pins hang on a hand-placed H-tree of BUFx12f buffers,
 # every branch the same length, that keeps to the channels: a buffer at the
@@ -82,23 +167,28 @@ for {set column 0} {$column < 4} {incr column} {
 }
 
 # band taps
-# Every other sink of clk hangs on one of two taps behind the trunk's port
-# buffer, the clock gates on one and the band's flops on the other, so that
-# the gated branches start as early as the flops' own tree. A delay chain on
-# the common tap sets the band's arrival once the tree is built.
+# Every other sink of clk, the split clock gates and the free flops alike,
+# hangs on one of two taps behind the trunk's port buffer: the band's own
+# sinks on one and those of the west strip above the band on the other.
+# With the strip's few sinks on a tree of their own, the band's tree spans
+# a thin strip, which the tree builder balances far better than a box that
+# the strip makes square. Delay chains on the taps set the arrivals once
+# the trees are built.
 set tap_x [$port_box xMin]
 set tap_y [expr {[$port_box yMax] + 2 * 1350}]
+set band_top [expr {$pin_y(0) - 2000}]
 set band_net [trunk_buffer clk_band_tap $tap_x $tap_y $port_net]
-set gate_net [trunk_buffer clk_band_gates $tap_x $tap_y $band_net]
 set register_net [trunk_buffer clk_band_registers $tap_x $tap_y $band_net]
+set strip_net [trunk_buffer clk_band_strip $tap_x $tap_y $band_net]
 foreach iterm [$clock_net getITerms] {
     set inst [$iterm getInst]
     if {![$iterm isInputSignal] || [$inst getName] eq "clk_trunk_port"} {
         continue
     }
+    lassign [$inst getLocation] x y
     $iterm disconnect
-    if {[string match ICG* [[$inst getMaster] getName]]} {
-        $iterm connect $gate_net
+    if {$y > $band_top} {
+        $iterm connect $strip_net
     } else {
         $iterm connect $register_net
     }
@@ -106,19 +196,16 @@ foreach iterm [$clock_net getITerms] {
 global_connect
 
 # band tree
-# The band's trees and the gated branches are built from the taps, and the
-# lite_clk tree from its port. Clock wires are rated at M5's resistance.
-set clock_nets [list clk_band_registers_net clk_band_gates_net lite_clk]
-foreach inst [$block getInsts] {
-    if {[string match ICG* [[$inst getMaster] getName]]} {
-        lappend clock_nets [[[$inst findITerm GCLK] getNet] getName]
-    }
-}
+# The band's tree is built from its tap and the lite_clk tree from its
+# port, with the split gates as sinks. Clock wires are rated at M5's
+# resistance.
+set clock_nets [list clk_band_registers_net clk_band_strip_net lite_clk]
 repair_clock_inverters
 clock_tree_synthesis -clk_nets [join $clock_nets " "] -root_buf BUFx12f_ASAP7_75t_L \
     -buf_list {BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -sink_clustering_enable -repair_clock_nets
 
-# Leaf nets of a tree, through its buffers, that clock at least one flop.
+# Leaf nets of a tree, through its buffers, that clock at least one flop or
+# clock gate.
 proc leaf_nets {net} {
     set leaves {}
     set flops 0
@@ -132,7 +219,8 @@ proc leaf_nets {net} {
             if {$output ne "NULL"} {
                 lappend leaves {*}[leaf_nets $output]
             }
-        } elseif {[string match *DFF* [$master getName]] || [string match SDF* [$master getName]]} {
+        } elseif {[string match *DFF* [$master getName]] || [string match SDF* [$master getName]]
+                || [string match ICG* [$master getName]]} {
             incr flops
         }
     }
@@ -209,6 +297,98 @@ foreach inst [$block getInsts] {
         lappend tile_pins [sta::find_pin "[$inst getName]/clk"]
     }
 }
+# free flops
+# A gated flop sees its clock one gate's delay after the tree's leaf, and a
+# free flop on the same leaf does not. Each leaf's free flops therefore get
+# a buffer of their own, which brings them within a few picoseconds of the
+# gated ones.
+set free_buffers 0
+set free_loads {}
+foreach net [concat [leaf_nets $register_net] [leaf_nets $strip_net]] {
+    set pins {}
+    set sum_x 0
+    set sum_y 0
+    foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {[$iterm isInputSignal] && ([string match *DFF* [$master getName]] || [string match SDF* [$master getName]])} {
+            lappend pins [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            lassign [[$iterm getInst] getLocation] x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+    }
+    if {[llength $pins] == 0} {
+        continue
+    }
+    insert_buffer -net [$net getName] -load_pins $pins -buffer_cell BUFx2_ASAP7_75t_L \
+        -location [list [ord::dbu_to_microns [expr {$sum_x / [llength $pins]}]] \
+        [ord::dbu_to_microns [expr {$sum_y / [llength $pins]}]]] -buffer_name clk_free
+    lappend free_loads [lindex $pins 0]
+    incr free_buffers
+}
+estimate_parasitics -placement
+detailed_placement
+estimate_parasitics -placement
+utl::info FLW 68 "$free_buffers leaf buffers for the free flops"
+
+# Mean arrival at SS of the band's flops by kind: gated, free, and those of
+# the west strip.
+proc kind_means {} {
+    global band_top
+    sta::worst_slack_cmd max
+    set sums [dict create gated 0.0 free 0.0 strip 0.0]
+    set counts [dict create gated 0 free 0 strip 0]
+    foreach pin [all_registers -edge_triggered -clock_pins -clock clk] {
+        set cell [get_cells -of_objects $pin]
+        if {[get_property $cell ref_name] in {sce_tile fakeram_256x128}} {
+            continue
+        }
+        set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]]
+        if {[lindex [[sta::sta_to_db_inst $cell] getLocation] 1] > $band_top} {
+            set kind strip
+        } elseif {[string match ICG* [get_property $driver ref_name]]} {
+            set kind gated
+        } else {
+            set kind free
+        }
+        dict set sums $kind [expr {[dict get $sums $kind] + [clock_arrival $pin]}]
+        dict incr counts $kind
+    }
+    set means {}
+    foreach kind {gated free strip} {
+        set count [dict get $counts $kind]
+        lappend means [expr {$count ? [dict get $sums $kind] / $count : 0.0}]
+    }
+    return $means
+}
+
+# Free flops whose buffer leaves them early get a second one, and the strip
+# tap a chain, until each kind is within 15 ps of the gated flops.
+lassign [kind_means] gated_mean free_mean strip_mean
+for {set round 0} {$round < 4 && $free_mean + 15 < $gated_mean} {incr round} {
+    foreach load $free_loads {
+        set net [sta::sta_to_db_net [get_nets -of_objects $load]]
+        set driver [[lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] getInst]
+        lassign [$driver getLocation] x y
+        insert_buffer -net [$net getName] -buffer_cell BUFx2_ASAP7_75t_L \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name clk_free
+    }
+    estimate_parasitics -placement
+    lassign [kind_means] gated_mean free_mean strip_mean
+}
+set strip_chain 0
+while {$strip_mean > 0 && $strip_mean + 15 < $gated_mean && $strip_chain < 12} {
+    insert_buffer -net clk_band_strip_net -buffer_cell BUFx12f_ASAP7_75t_L -location [list \
+        [ord::dbu_to_microns $tap_x] [ord::dbu_to_microns $tap_y]] -buffer_name clk_strip_delay_$strip_chain
+    estimate_parasitics -placement
+    lassign [kind_means] gated_mean free_mean strip_mean
+    incr strip_chain
+}
+utl::info FLW 69 [format "gated flops %.1f ps, free flops %.1f ps, strip flops %.1f ps (%d buffers) at SS" \
+    $gated_mean $free_mean $strip_mean $strip_chain]
+detailed_placement
+estimate_parasitics -placement
+
 set tile_middle [expr {([tile_latency SS min] + [tile_latency SS max]) / 2}]
 report_worst_slack -max
 lassign [band_arrivals] tile_mean band_mean band_max
@@ -256,6 +436,9 @@ foreach corner $corners {
 }
 report_worst_slack -max
 report_worst_slack -min
+
+# The tree before repair is kept for reading its arrivals.
+save_stage cts_tree
 
 # timing repair
 # The band's gated and free branches stand up to 300 ps apart, and the

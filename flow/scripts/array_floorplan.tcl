@@ -32,9 +32,11 @@ set pitch_y [round_up [expr {$tile_height + $channel}] 0.54]
 set die_width [expr {$tiles_x + 3 * $pitch_x + $tile_width + $margin}]
 
 # control band
-# The band is sized from the top's own cells at 52%, over the width east of
-# the SRAM, plus the 2 um of row halo under the tiles. Cells in the west
-# strip and the channels then leave it some room.
+# The band's rows are sized from the top's own cells at 52%, over the width
+# east of the SRAM. Above them a routing channel of 6.48 um without rows
+# runs under the tiles. The band's buses (the instruction, block and merge
+# words, about 390 nets at every cut) overflowed a band with only 2 um of
+# halo, whose rows left them M2 mostly to the cells' pins.
 set cell_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -43,16 +45,35 @@ foreach inst [$block getInsts] {
     }
 }
 set band_width [expr {$die_width - 2 * $margin - $sram_width - 2.0}]
-set band_height [round_up [expr {$cell_area / 0.52 / $band_width + 2.0}] 0.54]
+set routing_channel 6.48
+set band_rows [round_up [expr {$cell_area / 0.52 / $band_width}] 0.54]
+set band_height [expr {$band_rows + $routing_channel}]
 set tiles_y [expr {$margin + $band_height}]
-set die_height [expr {$tiles_y + 3 * $pitch_y + $tile_height + $margin}]
-utl::info FLW 9 [format "cells %.1f um2, band %.2f um high, die %.3f x %.3f um, channels %.3f and %.3f um" \
-    $cell_area $band_height $die_width $die_height [expr {$pitch_x - $tile_width}] [expr {$pitch_y - $tile_height}]]
+
+# tie strip
+# The last row's result inputs on the tiles' north edges are tied low, so a
+# strip of four rows 2 um above the tiles holds their tie cells.
+set tie_strip [expr {2.16 + 1.08}]
+set tiles_top [expr {$tiles_y + 3 * $pitch_y + $tile_height}]
+set die_height [expr {$tiles_top + $tie_strip + $margin}]
+utl::info FLW 9 [format "cells %.1f um2, band %.2f um high (%.2f um of rows), die %.3f x %.3f um, channels %.3f and %.3f um" \
+    $cell_area $band_height $band_rows $die_width $die_height [expr {$pitch_x - $tile_width}] [expr {$pitch_y - $tile_height}]]
 
 initialize_floorplan -site asap7sc7p5t \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]]
 source $platform/openRoad/make_tracks.tcl
+
+# Rows under the routing channel and in the 2 um over the tiles are removed.
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set low [microns [$box yMin]]
+    set high [microns [$box yMax]]
+    if {($high > $margin + $band_rows + 0.001 && $low < $tiles_y - 0.001)
+        || ($high > $tiles_top + 0.001 && $low < $tiles_top + 2.16 - 0.001)} {
+        odb::dbRow_destroy $row
+    }
+}
 
 # macros
 # MY turns the SRAM's pins on M4 to face east, toward its interface column

@@ -66,7 +66,9 @@ foreach inst [$block getInsts] {
 # AXI4-Stream
 # The input FIFO sits with the sequencer under column 0, and the output side
 # at the end of the merge chain under column 3, each with its port registers
-# over its pins. The column's middle 12 um stay free for its scan pins.
+# over its pins. The column's middle 12 um stay free for its scan pins, and
+# the output side's handshake pins sit at the west end of its range, next
+# to its control logic.
 set west [dict get $column_west 0]
 set east [dict get $column_east 0]
 set centre [expr {($west + $east) / 2}]
@@ -74,7 +76,10 @@ spread [ports {s_axis_*}] south [expr {$west + 4}] [expr {$centre - 6}]
 set west [dict get $column_west 3]
 set east [dict get $column_east 3]
 set centre [expr {($west + $east) / 2}]
-spread [ports {m_axis_*}] south [expr {$centre + 6}] [expr {$east - 4}]
+set output_pins [concat {m_axis_tvalid m_axis_tready m_axis_tlast} [ports {m_axis_tdata*}]]
+set half [expr {[llength $output_pins] / 2}]
+spread [lrange $output_pins 0 [expr {$half - 1}]] south [expr {$west + 4}] [expr {$centre - 6}]
+spread [lrange $output_pins $half end] south [expr {$centre + 6}] [expr {$east - 4}]
 
 # AXI4-Lite
 # The slave and the control registers fill the west strip above the SRAM.
