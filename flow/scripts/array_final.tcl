@@ -3,6 +3,11 @@ source [file join [file dirname [info script]] array_corners.tcl]
 set clock_tree_built 1
 open_stage eco
 
+# The routing obstructions on M7 over the tiles served the router only.
+foreach obstruction [[ord::get_db_block] getObstructions] {
+    odb::dbObstruction_destroy $obstruction
+}
+
 # Fill cells go in after routing, so only plain fillers are used. Decaps
 # would bring M1 shapes next to finished wires.
 filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

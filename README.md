@@ -12,40 +12,41 @@ The tile is hardened once and placed 16 times.
 
 ![The array after detailed placement: 16 tile macros, the control band on the south edge and the microcode SRAM in the south-west corner](doc/images/sce_array_placed.png)
 
-The design is **not signed off**. The tile is routed to GDS, and its whole
-sign-off run (run 3) passes every check but the figure record, which is not
-written yet. The array has its clock tree but does not route yet, because
-the control band is too thin for its buses (see the run records).
+The design is **not signed off**. The tile is signed off: its whole sign-off
+run on the routed tile gives SIGNOFF PASS (run 4, RTL of commit b1ea21b, the
+figures in `runs/signoff.csv`). The array is placed with its clock tree, and
+its global routing does not yet finish without overflow (see the run
+records), so the top has no detailed route, GDS or sign-off run yet.
 
 ## Targets
 
 Figures come from the runs in [runs/](runs/index.rst) and from the CI bench runs
 (`signoff run ... --only lock,design,bench,coverage,mutants`). Placement figures are at SS
 with scan flops, clock gates, 5% derates and 38 ps of uncertainty, with ideal
-clocks.
+clocks before the clock tree and propagated clocks after it.
 
 | Target | Limit | Measured | Run | Status |
 |---|---|---|---|---|
 | AES-128 and ARIA results bit-exact | FIPS-197, RFC 5794 | all bench runs pass on RTL and on the synthesized netlists | CI bench; gatesim on `synth.v` | closed on RTL |
 | AES-128 throughput | 16 blocks in 48 cycles | 42.0 cycles (`FIGURE aes_batch_cycles`) | CI bench, run `test=workload` | closed on RTL |
-| Core clock at SS | 1.25 ns | tile, routed and extracted: setup +145.1 ps (SS), hold +6.0 ps (func, FF), +6.2 ps (shift, FF); array after its tree: setup -19.5 ps, hold -20.2 ps (placement parasitics) | [tile-first-pass](runs/tile-first-pass.rst), [array-first-pass](runs/array-first-pass.rst) | open |
+| Core clock at SS | 1.25 ns | tile, routed and extracted: setup +145.1 ps (SS), hold +6.0 ps (func, FF), +6.2 ps (shift, FF); array after its tree: setup -39.7 ps, hold +5.6 ps (placement parasitics) | [tile-first-pass](runs/tile-first-pass.rst), [array-second-pass](runs/array-second-pass.rst) | tile met; array open |
 | Tile cells | about 26,000 | 34,110 synthesized, 33,650 placed, `RF_ENTRIES` 6 | [trial-rf6](runs/trial-rf6.rst) | estimate exceeded, see run record |
 | Top cells of its own | about 13,000 | 12,796 placed | [trial-rf6](runs/trial-rf6.rst) | met |
 | Tile outline and utilization | about 1.5:1, 54% | die 115.56 x 78.30 um (1.48:1), 54% of the core | [trial-rf6](runs/trial-rf6.rst) | met at floorplan |
 | Chain pins mirrored north and south | same x and layer | all pairs match on M5 | `make check-floorplan` | met at placement |
 | Tile clock latency and skew | 350 ps, 80 ps | 261.5 ps max at SS, 37.1 ps skew (our script); 233 ps mean and 38.1 ps skew (sign-off) | [tile-first-pass](runs/tile-first-pass.rst) | met at every corner |
 | Array channels | at most 10 um | 8.424 and 8.100 um | [trial-rf6](runs/trial-rf6.rst) | met |
-| Control band start | 52% | band 9.72 um high from its cells at 52% | [trial-rf6](runs/trial-rf6.rst) | met at floorplan |
-| Insertion delay, root to any flop | 600 ps | 578 ps at SS, 476 at TT, 423 at FF, on placement parasitics | [array-first-pass](runs/array-first-pass.rst) | estimate; open until routed |
-| Static IR drop | 3% (1% tile, 2% top) | tile 0.22%; top not measured | [tile-first-pass](runs/tile-first-pass.rst) | tile met; top open |
+| Control band start | 52% | band rows 8.10 um high from the top's cells at 52%, with a 6.48 um routing channel above them (band 14.58 um) | [array-second-pass](runs/array-second-pass.rst) | met at floorplan |
+| Insertion delay, root to any flop | 600 ps | band flops up to 571 ps at SS, mean 474 ps; tile pins 323 ps and tile flops 533 ps (mean), on placement parasitics | [array-second-pass](runs/array-second-pass.rst) | estimate; open until routed |
+| Static IR drop | 3% (1% tile, 2% top) | tile 0.22%; top not measured (its bump feed points are configured) | [tile-first-pass](runs/tile-first-pass.rst) | tile met; top open |
 | SLVT share | at most 32% a level | tile 29.0%, array 12.8% | [trial-rf6](runs/trial-rf6.rst) | met at placement |
-| Stream, AXI4-Lite, irq and status budgets | 812, 1000, 625 ps | constrained from the mean clock arrival; early sign-off passes | CI `signoff --early` | open: needs the routed top, and the early-branch question of review row R12 |
+| Stream, AXI4-Lite, irq and status budgets | 812, 1000, 625 ps | constrained from the mean clock arrival, as the sign-off command counts them (review row R12 closed that way); early sign-off passes | CI `signoff --early` | open: needs the routed top |
 | Scan chains shift | every chain | 8 tile chains and 37 array chains shift a PRBS31 pattern with 0 mismatches | [scan-and-xprop](runs/scan-and-xprop.rst) | met on placed netlists |
 | No unknown control output after reset | four-state RTL simulation | 0 cycles with an unknown output in 400 | [scan-and-xprop](runs/scan-and-xprop.rst) | met on RTL |
 | Coverage and mutants | 90% lines and branches; 85% and 70% of mutants | tile 100%, 100%, 30/30, 20/20; array 100% lines, 98.9% branches, 29/30, 20/20 | CI run on the commit that added the back-end stages | met |
-| Sign-off, tile and top | SIGNOFF PASS | tile: every check passes but record (run 3); top: not run whole | [tile-first-pass](runs/tile-first-pass.rst) | open |
-| Flat timing against tile models | within 10 ps | not run | | open |
-| Hand-off views | GDS, LEF, Liberty per corner | tile GDS (`make gds-tile`); LEF and Liberty written from the tile database with an ideal clock, which the top's timing showed to be wrong | [array-first-pass](runs/array-first-pass.rst) | open |
+| Sign-off, tile and top | SIGNOFF PASS | tile: SIGNOFF PASS (run 4); top: not run whole | [tile-first-pass](runs/tile-first-pass.rst) | tile met; top open |
+| Flat timing against tile models | within 10 ps | `make flat-timing` exists; not run on a routed top. On a stand-in top (placement parasitics) the tile views read 20 to 35 ps optimistic on the chain pins, because the views' check arcs leave out the tile's derated tree | flat timing script trial | open |
+| Hand-off views | GDS, LEF, Liberty per corner | tile GDS; LEF and Liberty at SS, TT and FF written from the routed tile with its tree propagated, one corner a session (`make abstract-tile`) | [array-second-pass](runs/array-second-pass.rst) | tile met; array open |
 
 ## Building and testing
 
@@ -60,10 +61,13 @@ floorplan, pin and scan targets.
 
 Other targets: `make place-tile report-tile`, `make gds-tile` (the tile from
 its tree to GDS), `make clock-latency-tile`, `make abstract-tile`,
-`make place-array report-array`, `make cts-array insertion-array`,
-`make scan-sim`, `make xprop-sim`, `make cases` and `make pictures`. The
-whole sign-off of a level is `signoff run signoff/sce_tile.toml` (or
-`sce_array.toml`); there is no `make signoff` target yet.
+`make place-array report-array`, `make cts-array global-route-array`,
+`make gds-array insertion-array flat-timing`, `make scan-sim`,
+`make xprop-sim`, `make cases` and `make pictures`. `make signoff` builds both
+levels to GDS, runs `signoff run ... --record` on each and then our own
+scripts (clock latency, floorplan checks, insertion, flat timing, scan shift
+and four-state simulation), and counts the steps that fail. It takes hours
+and has not yet run through, since the array does not route.
 
 The project needs the tools of this machine kind: the `signoff` command (the
 project's sign-off, configured in `signoff/`), OpenROAD-flow-scripts with its
