@@ -79,7 +79,7 @@ $(eval $(call stage,sce_tile,floorplan,tile_floorplan.tcl,build/sce_tile/scan.od
 $(eval $(call stage,sce_tile,tapcell,tapcell.tcl,build/sce_tile/floorplan.odb))
 $(eval $(call stage,sce_tile,pdn,tile_pdn.tcl,build/sce_tile/tapcell.odb))
 $(eval $(call stage,sce_tile,pins,tile_pins.tcl,build/sce_tile/pdn.odb))
-$(eval $(call stage,sce_tile,global_place,global_place.tcl,build/sce_tile/pins.odb))
+$(eval $(call stage,sce_tile,global_place,tile_global_place.tcl,build/sce_tile/pins.odb))
 $(eval $(call stage,sce_tile,stitch,scan_stitch.tcl,build/sce_tile/global_place.odb))
 $(eval $(call stage,sce_tile,repair,repair.tcl,build/sce_tile/stitch.odb))
 $(eval $(call stage,sce_tile,placed,detail_place.tcl,build/sce_tile/repair.odb))

@@ -91,9 +91,20 @@ print the overflow between passes.
 
 After the channel buffers, the overflow lies in two spots of the band, at x
 100 to 200 um and 350 to 450 um, where the input FIFO and sequencer and the
-output side's landing buffer and FIFO sit, and spills over row 0. The next
-placement keeps the target density at 50%, below the band's 52%, so that
-they spread along the band and into the west strip.
+output side's landing buffer and FIFO sit, and spills over row 0. Cells
+pushed down from the vertical channels at x 155 and 403 um add to them, and
+the output side (about 330 um2 of cells) pushed column 3's launch and landing
+registers 100 um west of their column.
+
+Three placements meant to thin these spots failed, and none is kept:
+
+- Rows of the channels taken out for placement, target density 50%, 55% and
+  62%, with and without timing: the placer diverged each time (GPL-0305).
+- The channels filled with 52,804 fixed filler and decap cells for
+  placement: the placer's overflow rose and legalization failed (DPL-0036).
+- Column 3's port cells moved back under their column after placement (1,659
+  cells of the four ports): five rip-up passes left 157,075 overflow, eight
+  times the unmoved placement's.
 
 Clock tree
 ----------

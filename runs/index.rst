@@ -81,6 +81,27 @@ extracted tile.
      - 
      - die 514.5 x 349.4 um
 
+   * - :doc:`tile-first-pass` (run 4)
+     - tile
+     - sign-off, SIGNOFF PASS
+     - +145.1
+     - 0
+     - +6.0 FF
+     - 0
+     - 0
+     - 40,017
+     - 5,205 (60.7%)
+   * - :doc:`array-second-pass`
+     - array
+     - global route, not converged
+     - -39.7 (placement parasitics)
+     -
+     - +5.6 FF
+     - 19,397 after 5 passes
+     - not run
+     -
+     - die 514.5 x 357.5 um
+
 Cells count every placed instance but taps and end caps (the ``report-tile``
 and ``report-array`` targets). The array's figures are its own cells, with the
 tiles as macros.
