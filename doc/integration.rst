@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-The array (``sce_array``) is a hard macro of 514.51 x 357.48 um (run record
+The array (``sce_array``) is a hard macro of 514.51 x 360.72 um (run record
 array-second-pass) with its own clock tree, control registers and microcode. The chip places four
 of them, and no signal runs between two arrays. Ports and registers are
 specified in :doc:`interface`.

@@ -305,10 +305,11 @@ The band's buses need more room than its rows leave. The instruction, block
 and merge words cross every cut of the band, about 390 nets, and the rows use
 most of M2 for the cells' pins. A band of 9.72 um with 2 um of halo under the
 tiles overflowed in global routing (run record array-first-pass). The band's
-rows are therefore sized at 52% as planned, and a routing channel of 6.48 um
-without rows lies between them and the tiles. A strip of four rows 2 um above
+rows are therefore sized at 52% as planned, and a routing channel of 9.72 um
+without rows lies between them and the tiles (6.48 um still overflowed beside
+the FIFOs). A strip of four rows 2 um above
 the top row of tiles holds the tie cells of that row's unused result inputs.
-With the routed tile the die is 514.51 x 357.48 um, the band 14.58 um high
+With the routed tile the die is 514.51 x 360.72 um, the band 17.82 um high
 (8.10 um of rows) and the channels 8.42 and 8.10 um (run record
 array-second-pass).
 

@@ -64,10 +64,11 @@ Cause 3: the band's height
 
 The band was sized from its cells at 52% with 2 um of halo, 9.72 um in all,
 and its rows use most of M2 for the cells' pins. Its rows are still sized at
-52% (8.10 um), and a routing channel of 6.48 um without rows now lies between
-them and the tiles, so the band is 14.58 um high and the die 514.51 x
-357.48 um. The layer adjustments went from a flat 25% to 35% on M2, 25% on M3
-and 10% on M4 to M7.
+52% (8.10 um), and a routing channel without rows now lies between them and
+the tiles: first 6.48 um (band 14.58 um), then 9.72 um (band 17.82 um, die
+514.51 x 360.72 um), since the first still overflowed beside the FIFOs. The
+layer adjustments went from a flat 25% to 35% on M2, 25% on M3 and 10% on M4
+to M7.
 
 Global routing probes
 ---------------------
@@ -83,6 +84,7 @@ Merge chain, cells pushed out of the channels, no tree     0           16,888  1
 Routing channel, tie cells, no tree                        0           2,467   15,156  1,892   16,115  36,506
 Same, tree built, new layer adjustments and M7 obstruction 5           3,127   14,600  2,397   13,758  34,967
 Same, with the channel buffers                             5           7,691   4,439   3,928   1,230   19,397
+Routing channel of 9.72 um, tree built, channel buffers    5           936     230     854     338     2,976
 =========================================================  ==========  ======  ======  ======  ======  ======
 
 The full routing runs with 50 passes on the second and third databases were
@@ -95,6 +97,9 @@ output side's landing buffer and FIFO sit, and spills over row 0. Cells
 pushed down from the vertical channels at x 155 and 403 um add to them, and
 the output side (about 330 um2 of cells) pushed column 3's launch and landing
 registers 100 um west of their column.
+
+A taller routing channel, 9.72 um in place of 6.48 um, gives those spots the
+tracks: five rip-up passes then left 2,976 (last row of the table).
 
 Three placements meant to thin these spots failed, and none is kept:
 

@@ -33,10 +33,11 @@ set die_width [expr {$tiles_x + 3 * $pitch_x + $tile_width + $margin}]
 
 # control band
 # The band's rows are sized from the top's own cells at 52%, over the width
-# east of the SRAM. Above them a routing channel of 6.48 um without rows
+# east of the SRAM. Above them a routing channel of 9.72 um without rows
 # runs under the tiles. The band's buses (the instruction, block and merge
 # words, about 390 nets at every cut) overflowed a band with only 2 um of
-# halo, whose rows left them M2 mostly to the cells' pins.
+# halo, whose rows left them M2 mostly to the cells' pins, and a channel of
+# 6.48 um still overflowed beside the FIFOs.
 set cell_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -45,7 +46,7 @@ foreach inst [$block getInsts] {
     }
 }
 set band_width [expr {$die_width - 2 * $margin - $sram_width - 2.0}]
-set routing_channel 6.48
+set routing_channel 9.72
 set band_rows [round_up [expr {$cell_area / 0.52 / $band_width}] 0.54]
 set band_height [expr {$band_rows + $routing_channel}]
 set tiles_y [expr {$margin + $band_height}]

@@ -36,7 +36,7 @@ clocks before the clock tree and propagated clocks after it.
 | Chain pins mirrored north and south | same x and layer | all pairs match on M5 | `make check-floorplan` | met at placement |
 | Tile clock latency and skew | 350 ps, 80 ps | 261.5 ps max at SS, 37.1 ps skew (our script); 233 ps mean and 38.1 ps skew (sign-off) | [tile-first-pass](runs/tile-first-pass.rst) | met at every corner |
 | Array channels | at most 10 um | 8.424 and 8.100 um | [trial-rf6](runs/trial-rf6.rst) | met |
-| Control band start | 52% | band rows 8.10 um high from the top's cells at 52%, with a 6.48 um routing channel above them (band 14.58 um) | [array-second-pass](runs/array-second-pass.rst) | met at floorplan |
+| Control band start | 52% | band rows 8.10 um high from the top's cells at 52%, with a 9.72 um routing channel above them (band 17.82 um) | [array-second-pass](runs/array-second-pass.rst) | met at floorplan |
 | Insertion delay, root to any flop | 600 ps | band flops up to 571 ps at SS, mean 474 ps; tile pins 323 ps and tile flops 533 ps (mean), on placement parasitics | [array-second-pass](runs/array-second-pass.rst) | estimate; open until routed |
 | Static IR drop | 3% (1% tile, 2% top) | tile 0.22%; top not measured (its bump feed points are configured) | [tile-first-pass](runs/tile-first-pass.rst) | tile met; top open |
 | SLVT share | at most 32% a level | tile 29.0%, array 12.8% | [trial-rf6](runs/trial-rf6.rst) | met at placement |
