@@ -99,7 +99,40 @@ the output side (about 330 um2 of cells) pushed column 3's launch and landing
 registers 100 um west of their column.
 
 A taller routing channel, 9.72 um in place of 6.48 um, gives those spots the
-tracks: five rip-up passes then left 2,976 (last row of the table).
+tracks: five rip-up passes then left 2,976 (last row of the table), and the
+stage's own run (``make global-route-array``, 50 passes allowed) ended at pass
+22 without overflow. The tool's final report::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2             1030812        198681           19.27%             0 /  0 /  0
+    M3             1450329        197441           13.61%             0 /  0 /  0
+    M4             1237600        263140           21.26%             0 /  0 /  0
+    M5             1233281        195429           15.85%             0 /  0 /  0
+    M6              931151        144242           15.49%             0 /  0 /  0
+    M7              847736         43752            5.16%             0 /  0 /  0
+    Total          6730909       1042685           15.49%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 651400 um
+
+On the global routes, before repair, setup read -2,373.7 ps and hold
+-845.1 ps at the stage's own report. A separate session on the same routes
+(``estimate_parasitics -global_routing``) gave the paths behind them:
+
+- Setup, SS: ``u_stream_in.read_pointer[1]`` to column 3's
+  ``block_chain[51]``, -2,373.7 ps. The launch clock arrives at 834.8 ps,
+  against 474 ps for the band's mean on placement parasitics, and two cells
+  take 1,204 ps (an OA211x2 driving 1.7 fF) and 1,539 ps (a BUFx3 driving
+  30 fF), which only a very resistive route explains.
+- Hold, FF: ``u_sequencer.literal_cycle`` to column 0's ``block_chain[22]``,
+  -731.7 ps, with the capture clock at 1,352 ps.
+
+So the global routes give both the band's clock tree and the long data nets
+far more resistance than the placement estimate did (the tree was balanced
+with M5's resistance). The stage's repair at global route started from
+-995 ps of setup on 957 endpoints and had not converged after 120 passes when
+the session ended; it was stopped. The next pass should read the layers that
+the router gave these nets, route the tree and the band's long nets on the
+upper layers (resistance-aware routing, a non-default rule for the tree),
+and balance the tree on those parasitics before repair.
 
 Three placements meant to thin these spots failed, and none is kept:
 
@@ -135,5 +168,5 @@ buffers brings the band's mean to 474 ps. The chain stops there, 60 ps short
 of the tiles' 533 ps, because about 140 flops on a few gates reach 571 ps and
 the next buffer would take them over 590 ps.
 
-Not reached in this pass, so far: a global route without overflow, detailed
-routing, the top's GDS and its sign-off run.
+Not reached in this pass: detailed routing, the top's GDS and its sign-off
+run.

@@ -93,14 +93,14 @@ extracted tile.
      - 5,205 (60.7%)
    * - :doc:`array-second-pass`
      - array
-     - global route, not converged
-     - -39.7 (placement parasitics)
-     -
-     - +5.6 FF
-     - 19,397 after 5 passes
+     - global route, 0 overflow
+     - -39.7 after the tree (placement parasitics); -2,373.7 on the global routes before repair
+     - -41,564 (global routes, after electrical repair)
+     - +5.6 FF after the tree; -845.1 on the global routes
+     - 0 at pass 22
      - not run
      -
-     - die 514.5 x 357.5 um
+     - die 514.5 x 360.7 um
 
 Cells count every placed instance but taps and end caps (the ``report-tile``
 and ``report-array`` targets). The array's figures are its own cells, with the

@@ -14,9 +14,11 @@ The tile is hardened once and placed 16 times.
 
 The design is **not signed off**. The tile is signed off: its whole sign-off
 run on the routed tile gives SIGNOFF PASS (run 4, RTL of commit b1ea21b, the
-figures in `runs/signoff.csv`). The array is placed with its clock tree, and
-its global routing does not yet finish without overflow (see the run
-records), so the top has no detailed route, GDS or sign-off run yet.
+figures in `runs/signoff.csv`). The array is placed with its clock tree and
+globally routed without overflow, but its timing on the global routes is far
+from met (setup -2.4 ns and hold -0.8 ns before repair, from resistive routes
+of the band's tree and long nets), so the top has no detailed route, GDS or
+sign-off run yet (run record array-second-pass).
 
 ## Targets
 
@@ -45,6 +47,7 @@ clocks before the clock tree and propagated clocks after it.
 | No unknown control output after reset | four-state RTL simulation | 0 cycles with an unknown output in 400 | [scan-and-xprop](runs/scan-and-xprop.rst) | met on RTL |
 | Coverage and mutants | 90% lines and branches; 85% and 70% of mutants | tile 100%, 100%, 30/30, 20/20; array 100% lines, 98.9% branches, 29/30, 20/20 | CI run on the commit that added the back-end stages | met |
 | Sign-off, tile and top | SIGNOFF PASS | tile: SIGNOFF PASS (run 4); top: not run whole | [tile-first-pass](runs/tile-first-pass.rst) | tile met; top open |
+| Array routing | no overflow, no router or deck violations | global route without overflow at pass 22 of 50 (9.72 um routing channel above the band); no detailed route yet | [array-second-pass](runs/array-second-pass.rst) | open |
 | Flat timing against tile models | within 10 ps | `make flat-timing` exists; not run on a routed top. On a stand-in top (placement parasitics) the tile views read 20 to 35 ps optimistic on the chain pins, because the views' check arcs leave out the tile's derated tree | flat timing script trial | open |
 | Hand-off views | GDS, LEF, Liberty per corner | tile GDS; LEF and Liberty at SS, TT and FF written from the routed tile with its tree propagated, one corner a session (`make abstract-tile`) | [array-second-pass](runs/array-second-pass.rst) | tile met; array open |
 
