@@ -128,11 +128,20 @@ On the global routes, before repair, setup read -2,373.7 ps and hold
 So the global routes give both the band's clock tree and the long data nets
 far more resistance than the placement estimate did (the tree was balanced
 with M5's resistance). The stage's repair at global route started from
--995 ps of setup on 957 endpoints and had not converged after 120 passes when
-the session ended; it was stopped. The next pass should read the layers that
-the router gave these nets, route the tree and the band's long nets on the
-upper layers (resistance-aware routing, a non-default rule for the tree),
-and balance the tree on those parasitics before repair.
+-995 ps of setup on 957 endpoints and had not converged after 120 passes; it
+was stopped.
+
+A probe on the same tree database with ``global_route -resistance_aware
+-critical_nets_percentage 10`` (and the stage's other settings) also ended
+without overflow, at 590,192 um of wire, and read before any repair::
+
+    worst slack max -346.03
+    worst slack min -64.23
+
+The worst setup path is now a scan output in functional mode: chain 5 from
+the tile in column 0, row 3, through a channel buffer to ``scan_out[5]``
+(625 ps budget), which repair can buffer. The stage now routes with these two
+options. The next pass runs the stage whole, then detailed routing.
 
 Three placements meant to thin these spots failed, and none is kept:
 

@@ -94,9 +94,9 @@ extracted tile.
    * - :doc:`array-second-pass`
      - array
      - global route, 0 overflow
-     - -39.7 after the tree (placement parasitics); -2,373.7 on the global routes before repair
+     - -39.7 after the tree (placement parasitics); -2,373.7 on the global routes before repair, -346.0 with resistance-aware routing
      - -41,564 (global routes, after electrical repair)
-     - +5.6 FF after the tree; -845.1 on the global routes
+     - +5.6 FF after the tree; -845.1 on the global routes, -64.2 resistance-aware
      - 0 at pass 22
      - not run
      -

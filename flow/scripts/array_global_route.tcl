@@ -106,7 +106,12 @@ pin_access
 # ALLOW_CONGESTION=1 keeps a run that ends with overflow, for a trial of
 # detailed routing; the stage then fails later, at the routing checks.
 set congestion [expr {[info exists ::env(ALLOW_CONGESTION)] && $::env(ALLOW_CONGESTION) eq "1" ? "-allow_congestion" : ""}]
-global_route -congestion_iterations 50 -congestion_report_file $build/reports/congestion.rpt -verbose {*}$congestion
+# Routed without regard to resistance, the band's tree and long nets landed
+# on resistive layers, and setup read -2.4 ns before repair. Resistance-aware
+# routing, with the most critical 10% of nets on the upper layers, read
+# -346 ps on the same database.
+global_route -congestion_iterations 50 -congestion_report_file $build/reports/congestion.rpt -verbose \
+    -resistance_aware -critical_nets_percentage 10 {*}$congestion
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min

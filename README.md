@@ -15,10 +15,11 @@ The tile is hardened once and placed 16 times.
 The design is **not signed off**. The tile is signed off: its whole sign-off
 run on the routed tile gives SIGNOFF PASS (run 4, RTL of commit b1ea21b, the
 figures in `runs/signoff.csv`). The array is placed with its clock tree and
-globally routed without overflow, but its timing on the global routes is far
-from met (setup -2.4 ns and hold -0.8 ns before repair, from resistive routes
-of the band's tree and long nets), so the top has no detailed route, GDS or
-sign-off run yet (run record array-second-pass).
+globally routed without overflow. Routed without regard to resistance, its
+setup read -2.4 ns before repair; resistance-aware routing reads -346 ps
+(hold -64 ps) on the same database. The stage has not yet run whole with it,
+so the top has no detailed route, GDS or sign-off run yet (run record
+array-second-pass).
 
 ## Targets
 
