@@ -43,7 +43,7 @@ reason = "scan flops, their chains and the clock gates' test enables are added a
 
 # Supplies are fed at the chip's bumps, not over the whole M9 mesh.
 [power]
-# bump feed points, 70 VDD pads and 54 VSS pads,
+# bump feed points, 70 VDD pads and 63 VSS pads,
 # written by flow/scripts/array_bumps.tcl from the array's grid
 sources.VDD = [
     ["M9", 34.28, 17.00], ["M9", 34.28, 21.00], ["M9", 34.28, 25.00], ["M9", 34.28, 29.00], ["M9", 34.28, 33.00],
@@ -124,52 +124,61 @@ sources.VSS = [
     ["M9", 56.08, 192.00], ["M9", 56.08, 196.00], ["M9", 56.08, 200.00], ["M9", 56.08, 204.00], ["M9", 56.08, 208.00],
     ["M9", 56.08, 242.00], ["M9", 56.08, 246.00], ["M9", 56.08, 250.00], ["M9", 56.08, 254.00], ["M9", 56.08, 258.00],
     ["M9", 56.08, 292.00], ["M9", 56.08, 296.00], ["M9", 56.08, 300.00], ["M9", 56.08, 304.00], ["M9", 56.08, 308.00],
+    ["M9", 56.08, 342.00], ["M9", 56.08, 346.00], ["M9", 56.08, 350.00], ["M9", 56.08, 354.00], ["M9", 56.08, 358.00],
     ["M9", 106.08, 42.00], ["M9", 106.08, 46.00], ["M9", 106.08, 50.00], ["M9", 106.08, 54.00], ["M9", 106.08, 58.00],
     ["M9", 106.08, 92.00], ["M9", 106.08, 96.00], ["M9", 106.08, 100.00], ["M9", 106.08, 104.00], ["M9", 106.08, 108.00],
     ["M9", 106.08, 142.00], ["M9", 106.08, 146.00], ["M9", 106.08, 150.00], ["M9", 106.08, 154.00], ["M9", 106.08, 158.00],
     ["M9", 106.08, 192.00], ["M9", 106.08, 196.00], ["M9", 106.08, 200.00], ["M9", 106.08, 204.00], ["M9", 106.08, 208.00],
     ["M9", 106.08, 242.00], ["M9", 106.08, 246.00], ["M9", 106.08, 250.00], ["M9", 106.08, 254.00], ["M9", 106.08, 258.00],
     ["M9", 106.08, 292.00], ["M9", 106.08, 296.00], ["M9", 106.08, 300.00], ["M9", 106.08, 304.00], ["M9", 106.08, 308.00],
+    ["M9", 106.08, 342.00], ["M9", 106.08, 346.00], ["M9", 106.08, 350.00], ["M9", 106.08, 354.00], ["M9", 106.08, 358.00],
     ["M9", 156.08, 42.00], ["M9", 156.08, 46.00], ["M9", 156.08, 50.00], ["M9", 156.08, 54.00], ["M9", 156.08, 58.00],
     ["M9", 156.08, 92.00], ["M9", 156.08, 96.00], ["M9", 156.08, 100.00], ["M9", 156.08, 104.00], ["M9", 156.08, 108.00],
     ["M9", 156.08, 142.00], ["M9", 156.08, 146.00], ["M9", 156.08, 150.00], ["M9", 156.08, 154.00], ["M9", 156.08, 158.00],
     ["M9", 156.08, 192.00], ["M9", 156.08, 196.00], ["M9", 156.08, 200.00], ["M9", 156.08, 204.00], ["M9", 156.08, 208.00],
     ["M9", 156.08, 242.00], ["M9", 156.08, 246.00], ["M9", 156.08, 250.00], ["M9", 156.08, 254.00], ["M9", 156.08, 258.00],
     ["M9", 156.08, 292.00], ["M9", 156.08, 296.00], ["M9", 156.08, 300.00], ["M9", 156.08, 304.00], ["M9", 156.08, 308.00],
+    ["M9", 156.08, 342.00], ["M9", 156.08, 346.00], ["M9", 156.08, 350.00], ["M9", 156.08, 354.00], ["M9", 156.08, 358.00],
     ["M9", 206.08, 42.00], ["M9", 206.08, 46.00], ["M9", 206.08, 50.00], ["M9", 206.08, 54.00], ["M9", 206.08, 58.00],
     ["M9", 206.08, 92.00], ["M9", 206.08, 96.00], ["M9", 206.08, 100.00], ["M9", 206.08, 104.00], ["M9", 206.08, 108.00],
     ["M9", 206.08, 142.00], ["M9", 206.08, 146.00], ["M9", 206.08, 150.00], ["M9", 206.08, 154.00], ["M9", 206.08, 158.00],
     ["M9", 206.08, 192.00], ["M9", 206.08, 196.00], ["M9", 206.08, 200.00], ["M9", 206.08, 204.00], ["M9", 206.08, 208.00],
     ["M9", 206.08, 242.00], ["M9", 206.08, 246.00], ["M9", 206.08, 250.00], ["M9", 206.08, 254.00], ["M9", 206.08, 258.00],
     ["M9", 206.08, 292.00], ["M9", 206.08, 296.00], ["M9", 206.08, 300.00], ["M9", 206.08, 304.00], ["M9", 206.08, 308.00],
+    ["M9", 206.08, 342.00], ["M9", 206.08, 346.00], ["M9", 206.08, 350.00], ["M9", 206.08, 354.00], ["M9", 206.08, 358.00],
     ["M9", 256.08, 42.00], ["M9", 256.08, 46.00], ["M9", 256.08, 50.00], ["M9", 256.08, 54.00], ["M9", 256.08, 58.00],
     ["M9", 256.08, 92.00], ["M9", 256.08, 96.00], ["M9", 256.08, 100.00], ["M9", 256.08, 104.00], ["M9", 256.08, 108.00],
     ["M9", 256.08, 142.00], ["M9", 256.08, 146.00], ["M9", 256.08, 150.00], ["M9", 256.08, 154.00], ["M9", 256.08, 158.00],
     ["M9", 256.08, 192.00], ["M9", 256.08, 196.00], ["M9", 256.08, 200.00], ["M9", 256.08, 204.00], ["M9", 256.08, 208.00],
     ["M9", 256.08, 242.00], ["M9", 256.08, 246.00], ["M9", 256.08, 250.00], ["M9", 256.08, 254.00], ["M9", 256.08, 258.00],
     ["M9", 256.08, 292.00], ["M9", 256.08, 296.00], ["M9", 256.08, 300.00], ["M9", 256.08, 304.00], ["M9", 256.08, 308.00],
+    ["M9", 256.08, 342.00], ["M9", 256.08, 346.00], ["M9", 256.08, 350.00], ["M9", 256.08, 354.00], ["M9", 256.08, 358.00],
     ["M9", 306.08, 42.00], ["M9", 306.08, 46.00], ["M9", 306.08, 50.00], ["M9", 306.08, 54.00], ["M9", 306.08, 58.00],
     ["M9", 306.08, 92.00], ["M9", 306.08, 96.00], ["M9", 306.08, 100.00], ["M9", 306.08, 104.00], ["M9", 306.08, 108.00],
     ["M9", 306.08, 142.00], ["M9", 306.08, 146.00], ["M9", 306.08, 150.00], ["M9", 306.08, 154.00], ["M9", 306.08, 158.00],
     ["M9", 306.08, 192.00], ["M9", 306.08, 196.00], ["M9", 306.08, 200.00], ["M9", 306.08, 204.00], ["M9", 306.08, 208.00],
     ["M9", 306.08, 242.00], ["M9", 306.08, 246.00], ["M9", 306.08, 250.00], ["M9", 306.08, 254.00], ["M9", 306.08, 258.00],
     ["M9", 306.08, 292.00], ["M9", 306.08, 296.00], ["M9", 306.08, 300.00], ["M9", 306.08, 304.00], ["M9", 306.08, 308.00],
+    ["M9", 306.08, 342.00], ["M9", 306.08, 346.00], ["M9", 306.08, 350.00], ["M9", 306.08, 354.00], ["M9", 306.08, 358.00],
     ["M9", 356.08, 42.00], ["M9", 356.08, 46.00], ["M9", 356.08, 50.00], ["M9", 356.08, 54.00], ["M9", 356.08, 58.00],
     ["M9", 356.08, 92.00], ["M9", 356.08, 96.00], ["M9", 356.08, 100.00], ["M9", 356.08, 104.00], ["M9", 356.08, 108.00],
     ["M9", 356.08, 142.00], ["M9", 356.08, 146.00], ["M9", 356.08, 150.00], ["M9", 356.08, 154.00], ["M9", 356.08, 158.00],
     ["M9", 356.08, 192.00], ["M9", 356.08, 196.00], ["M9", 356.08, 200.00], ["M9", 356.08, 204.00], ["M9", 356.08, 208.00],
     ["M9", 356.08, 242.00], ["M9", 356.08, 246.00], ["M9", 356.08, 250.00], ["M9", 356.08, 254.00], ["M9", 356.08, 258.00],
     ["M9", 356.08, 292.00], ["M9", 356.08, 296.00], ["M9", 356.08, 300.00], ["M9", 356.08, 304.00], ["M9", 356.08, 308.00],
+    ["M9", 356.08, 342.00], ["M9", 356.08, 346.00], ["M9", 356.08, 350.00], ["M9", 356.08, 354.00], ["M9", 356.08, 358.00],
     ["M9", 406.08, 42.00], ["M9", 406.08, 46.00], ["M9", 406.08, 50.00], ["M9", 406.08, 54.00], ["M9", 406.08, 58.00],
     ["M9", 406.08, 92.00], ["M9", 406.08, 96.00], ["M9", 406.08, 100.00], ["M9", 406.08, 104.00], ["M9", 406.08, 108.00],
     ["M9", 406.08, 142.00], ["M9", 406.08, 146.00], ["M9", 406.08, 150.00], ["M9", 406.08, 154.00], ["M9", 406.08, 158.00],
     ["M9", 406.08, 192.00], ["M9", 406.08, 196.00], ["M9", 406.08, 200.00], ["M9", 406.08, 204.00], ["M9", 406.08, 208.00],
     ["M9", 406.08, 242.00], ["M9", 406.08, 246.00], ["M9", 406.08, 250.00], ["M9", 406.08, 254.00], ["M9", 406.08, 258.00],
     ["M9", 406.08, 292.00], ["M9", 406.08, 296.00], ["M9", 406.08, 300.00], ["M9", 406.08, 304.00], ["M9", 406.08, 308.00],
+    ["M9", 406.08, 342.00], ["M9", 406.08, 346.00], ["M9", 406.08, 350.00], ["M9", 406.08, 354.00], ["M9", 406.08, 358.00],
     ["M9", 456.08, 42.00], ["M9", 456.08, 46.00], ["M9", 456.08, 50.00], ["M9", 456.08, 54.00], ["M9", 456.08, 58.00],
     ["M9", 456.08, 92.00], ["M9", 456.08, 96.00], ["M9", 456.08, 100.00], ["M9", 456.08, 104.00], ["M9", 456.08, 108.00],
     ["M9", 456.08, 142.00], ["M9", 456.08, 146.00], ["M9", 456.08, 150.00], ["M9", 456.08, 154.00], ["M9", 456.08, 158.00],
     ["M9", 456.08, 192.00], ["M9", 456.08, 196.00], ["M9", 456.08, 200.00], ["M9", 456.08, 204.00], ["M9", 456.08, 208.00],
     ["M9", 456.08, 242.00], ["M9", 456.08, 246.00], ["M9", 456.08, 250.00], ["M9", 456.08, 254.00], ["M9", 456.08, 258.00],
     ["M9", 456.08, 292.00], ["M9", 456.08, 296.00], ["M9", 456.08, 300.00], ["M9", 456.08, 304.00], ["M9", 456.08, 308.00],
+    ["M9", 456.08, 342.00], ["M9", 456.08, 346.00], ["M9", 456.08, 350.00], ["M9", 456.08, 354.00], ["M9", 456.08, 358.00],
 ]

@@ -44,6 +44,12 @@ if {$view eq "flat"} {
 read_verilog [input_file ARRAY_NETLIST build/sce_array/final.v]
 link_design sce_array
 
+# The slack at a pin takes the pessimism-removal credit of whichever launch
+# dominates there, and in the flat view that credit reaches inside the
+# tiles, where the view has no common path. Both views share the array's
+# clock path, so the comparison runs without pessimism removal.
+set sta_crpr_enabled 0
+
 set tiles [get_cells -filter "ref_name == sce_tile" *]
 if {[llength $tiles] != 16} {
     error "sce_array has [llength $tiles] tiles, not 16"
