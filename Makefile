@@ -174,7 +174,7 @@ build/sce_tile/final.spef: build/sce_tile/final_extract.sum
 	LEVEL=sce_tile STAGE=final $(OPENROAD) flow/scripts/extract.tcl > build/sce_tile/logs/extract_final.log 2>&1 \
 		|| (tail -20 build/sce_tile/logs/extract_final.log; exit 1)
 
-build/sce_tile/abstract.sum: flow/scripts/tile_abstract.tcl flow/scripts/open.tcl $(TILE_SOURCE) $(TILE_SOURCE_SPEF) FORCE
+build/sce_tile/abstract.sum: flow/scripts/tile_abstract.tcl flow/scripts/tile_view_derate.tcl constraints/sce_tile.func.sdc flow/scripts/open.tcl $(TILE_SOURCE) $(TILE_SOURCE_SPEF) FORCE
 	$(content)
 
 $(TILE_VIEWS) &: build/sce_tile/abstract.sum

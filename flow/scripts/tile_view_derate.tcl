@@ -1,0 +1,447 @@
+# Tile timing view with the tile's derates, slews and early outputs
+
+# write_timing_model leaves the derates out, times its arcs at ideal slews
+# and gives each output only its late arrival, while the array derates only
+# delay arcs and takes them for hold as well. We time the tile again in this
+# session and rewrite the model's arcs to match.
+set model_view $build/sce_tile_${corner}_model.lib
+set view $build/sce_tile_$corner.lib
+file delete $view
+if {![file readable $model_view]} {
+    utl::error FLW 21 "timing model $model_view is missing"
+}
+
+# model groups
+# Each group of the Liberty text is kept with its header, first and last
+# line, and the pin it belongs to.
+set stream [open $model_view]
+set lines [split [read $stream] "\n"]
+close $stream
+set groups {}
+set open_groups {}
+set pin ""
+set first_cell ""
+set index 0
+foreach line $lines {
+    if {[regexp {^\s*([\w]+)\s*\(\s*"?([^")]*)"?\s*\)\s*\{} $line -> header argument]} {
+        if {$header eq "pin"} {
+            set pin $argument
+        } elseif {$header eq "cell" && $first_cell eq ""} {
+            set first_cell $index
+        }
+        lappend open_groups [list $header $argument $index $pin]
+    }
+    if {[regexp {^\s*\}} $line]} {
+        if {[llength $open_groups] == 0} {
+            utl::error FLW 22 "$model_view line [expr {$index + 1}]: unbalanced braces"
+        }
+        lappend groups [list {*}[lindex $open_groups end] $index]
+        set open_groups [lrange $open_groups 0 end-1]
+    }
+    incr index
+}
+if {[llength $open_groups] > 0 || $first_cell eq ""} {
+    utl::error FLW 23 "$model_view has unbalanced braces or no cell"
+}
+
+# Attributes and tables inside a group, from its lines.
+proc group_attribute {lines first last name} {
+    foreach line [lrange $lines $first $last] {
+        if {[regexp "^\\s*$name\\s*:\\s*\"?(\[^\";\]*)\"?\\s*;" $line -> value]} {
+            return $value
+        }
+    }
+    return ""
+}
+
+proc table_values {lines first last} {
+    foreach line [lrange $lines $first $last] {
+        if {[regexp {^\s*values\s*\(\s*"([^"]*)"\s*\)} $line -> values]} {
+            set numbers [split [string map {" " ""} $values] ,]
+            if {[llength $numbers] == 0} {
+                break
+            }
+            foreach number $numbers {
+                if {![string is double -strict $number]} {
+                    return ""
+                }
+            }
+            return $numbers
+        }
+    }
+    return ""
+}
+
+# arcs of the model
+# checks: pin, check and transition to the constraint and its lines.
+# delays: pin and transition to the delay table and its lines.
+# outputs: pin to the lines of its delay arc.
+set checks {}
+set delays {}
+set outputs_arcs {}
+set loads ""
+set position -1
+foreach group $groups {
+    incr position
+    lassign $group header argument first pin last
+    if {$header ne "timing"} {
+        continue
+    }
+    set type [group_attribute $lines $first $last timing_type]
+    set where "$model_view line [expr {$first + 1}], pin $pin"
+    if {[string match *clock_tree_path $type]} {
+        continue
+    }
+    if {$type ni {setup_rising hold_rising rising_edge}} {
+        utl::error FLW 24 "$where: arc of type \"$type\", which this step does not adjust"
+    }
+    if {[group_attribute $lines $first $last related_pin] ne "clk"} {
+        utl::error FLW 25 "$where: $type arc is not related to clk"
+    }
+    # A group's tables close before it does, so they stand just ahead of it.
+    set found {}
+    for {set table_position [expr {$position - 1}]} {$table_position >= 0} {incr table_position -1} {
+        lassign [lindex $groups $table_position] table_header template table_first table_pin table_last
+        if {$table_first <= $first} {
+            break
+        }
+        set values [table_values $lines $table_first $table_last]
+        if {$values eq ""} {
+            utl::error FLW 26 "$where: $table_header has no values or one that is not a number"
+        }
+        if {$type eq "rising_edge" && [regexp {^cell_(rise|fall)$} $table_header -> transition]} {
+            if {$loads eq ""} {
+                set index_line [lsearch -inline -regexp [lrange $lines $table_first $table_last] {index_1}]
+                regexp {index_1\s*\(\s*"([^"]*)"} $index_line -> loads
+                set loads [split [string map {" " ""} $loads] ,]
+            }
+            if {[llength $values] != [llength $loads]} {
+                utl::error FLW 27 "$where: $table_header has [llength $values] values for [llength $loads] loads"
+            }
+            dict set delays $pin $transition [list $values $table_first $table_last]
+            lappend found $transition
+        } elseif {$type ne "rising_edge" && [regexp {^(rise|fall)_constraint$} $table_header -> transition]} {
+            if {$template ne "scalar"} {
+                utl::error FLW 28 "$where: $table_header has a $template table, not a scalar"
+            }
+            set check [string map {_rising ""} $type]
+            dict set checks $pin $check $transition [list [lindex $values 0] $table_first $table_last]
+            lappend found $transition
+        }
+    }
+    if {[lsort $found] ne {fall rise}} {
+        utl::error FLW 29 "$where: $type arc lacks a rise or fall table"
+    }
+    if {$type eq "rising_edge"} {
+        dict set outputs_arcs $pin [list $first $last]
+    }
+}
+if {[dict size $checks] == 0 || [dict size $delays] == 0} {
+    utl::error FLW 30 "$model_view has no check arcs or no delay arcs"
+}
+
+# inputs and outputs as the model sees them
+# write_timing_model times each input from an input delay of zero, with no
+# driving cell and an ideal clock slew, and each output against the edge.
+set period [get_property [get_clocks clk] period]
+set clock_port [get_ports clk]
+set inputs {}
+set outputs {}
+foreach port [get_ports *] {
+    set name [get_name $port]
+    if {$name in {clk VDD VSS}} {
+        continue
+    }
+    if {[get_property $port direction] eq "input"} {
+        lappend inputs $port
+    } else {
+        lappend outputs $port
+    }
+}
+set_input_delay 0 -clock clk $inputs
+set_output_delay 0 -clock clk $outputs
+
+# A check's margin, as the model gives it, is the period less the input's
+# setup slack, or its hold slack negated.
+proc check_margins {inputs period} {
+    set margins {}
+    foreach port $inputs {
+        foreach check {setup hold} {
+            foreach transition {rise fall} {
+                if {$check eq "setup"} {
+                    set slack [get_property $port slack_max_$transition]
+                    set margin [expr {$slack eq "INF" ? "INF" : $period - $slack}]
+                } else {
+                    set slack [get_property $port slack_min_$transition]
+                    set margin [expr {$slack eq "INF" ? "INF" : -$slack}]
+                }
+                dict set margins [get_name $port] $check $transition $margin
+            }
+        }
+    }
+    return $margins
+}
+
+# Late and early arrival at each output, from an output delay of zero.
+proc output_arrivals {outputs period} {
+    set arrivals {}
+    foreach port $outputs {
+        foreach transition {rise fall} {
+            set late [get_property $port slack_max_$transition]
+            set early [get_property $port slack_min_$transition]
+            if {$late ne "INF" && $early ne "INF"} {
+                dict set arrivals [get_name $port] $transition [list [expr {$period - $late}] $early]
+            }
+        }
+    }
+    return $arrivals
+}
+
+# reference
+# The model's values must be this session's at ideal slews, or the model
+# came from another database, corner or clock. On a placed tile with an
+# ideal clock the delay arcs read up to 0.5 ps apart, so we allow 2 ps.
+set tolerance 2.0
+set mismatch 0.0
+set reference [check_margins $inputs $period]
+set timed 0
+dict for {name entry} $reference {
+    dict for {check transitions} $entry {
+        dict for {transition margin} $transitions {
+            set has_arc [dict exists $checks $name $check $transition]
+            if {$margin eq "INF" && !$has_arc} {
+                continue
+            }
+            if {$margin eq "INF" || !$has_arc} {
+                utl::error FLW 31 "$name $check $transition: margin $margin, but [expr {$has_arc ? {an arc} : {no arc}}] in the model"
+            }
+            set value [lindex [dict get $checks $name $check $transition] 0]
+            set mismatch [expr {max($mismatch, abs($value - $margin))}]
+            if {abs($value - $margin) > $tolerance} {
+                utl::error FLW 32 "$name $check $transition: the model gives $value ps, this session $margin ps"
+            }
+            incr timed
+        }
+    }
+}
+foreach name [concat [dict keys $checks] [dict keys $delays]] {
+    if {[llength [get_ports -quiet $name]] != 1} {
+        utl::error FLW 33 "the model has arcs on $name, which is not a port of the tile"
+    }
+}
+
+# delay arcs by clock slew and load
+# Delay arcs stay underated, since the array derates them as cell delays.
+set clock_slews {1 10 20 40 80}
+set late_tables {}
+set early_tables {}
+foreach clock_slew [concat 0 $clock_slews] {
+    set_input_transition $clock_slew $clock_port
+    foreach load $loads {
+        set_load $load $outputs
+        dict for {name entry} [output_arrivals $outputs $period] {
+            dict for {transition arrival} $entry {
+                lappend arrivals($name,$transition,$clock_slew) $arrival
+            }
+        }
+    }
+}
+set_load 0 $outputs
+dict for {name entry} $delays {
+    dict for {transition record} $entry {
+        if {![info exists arrivals($name,$transition,0)]} {
+            utl::error FLW 34 "$name $transition: the model has a delay arc, but the output is not timed"
+        }
+        set model_values [lindex $record 0]
+        foreach value $model_values arrival $arrivals($name,$transition,0) {
+            set mismatch [expr {max($mismatch, abs($value - [lindex $arrival 0]))}]
+            if {abs($value - [lindex $arrival 0]) > $tolerance} {
+                utl::error FLW 35 "$name $transition: the model gives $value ps, this session [lindex $arrival 0] ps"
+            }
+        }
+        foreach clock_slew $clock_slews {
+            set late_row {}
+            set early_row {}
+            foreach value $model_values reference_arrival $arrivals($name,$transition,0) arrival $arrivals($name,$transition,$clock_slew) {
+                lappend late_row [format "%.5f" [expr {$value - [lindex $reference_arrival 0] + [lindex $arrival 0]}]]
+                lappend early_row [format "%.5f" [expr {$value - [lindex $reference_arrival 0] + [lindex $arrival 1]}]]
+            }
+            dict lappend late_tables [list $name $transition] $late_row
+            dict lappend early_tables [list $name $transition] $early_row
+        }
+    }
+}
+puts [format "tile view: %d check arcs and %d delay arcs match the session's timing within %.2f ps" \
+    $timed [dict size $delays] $mismatch]
+
+# derates
+# The tile's own derates come from its functional constraints, which are not
+# read whole here because their driving cell and delays would enter the arcs.
+set sdc constraints/sce_tile.func.sdc
+set stream [open $sdc]
+set derates [regexp -all -inline -line {^\s*set_timing_derate\s.*$} [read $stream]]
+close $stream
+if {[llength $derates] == 0} {
+    utl::error FLW 36 "$sdc sets no derate"
+}
+set_input_transition 0 $clock_port
+set underated [output_arrivals $outputs $period]
+foreach command $derates {
+    eval $command
+}
+
+# The array derates a delay arc by the cell factors, which is right only if
+# the tile's own paths to its outputs scale by them.
+set factors {late 1.0 early 1.0}
+foreach command $derates {
+    if {[regexp {^\s*set_timing_derate\s+-(early|late)\s+-cell_delay\s+([\d.]+)\s*$} $command -> edge factor]} {
+        dict set factors $edge $factor
+    }
+}
+set deviation 0.0
+dict for {name entry} [output_arrivals $outputs $period] {
+    dict for {transition arrival} $entry {
+        foreach derated $arrival plain [dict get $underated $name $transition] edge {late early} {
+            set difference [expr {$derated - $plain * [dict get $factors $edge]}]
+            if {abs($difference) > abs($deviation)} {
+                set deviation $difference
+            }
+        }
+    }
+}
+puts [format "tile view: derated output arrivals differ from the derated delay arcs by at most %.2f ps" $deviation]
+if {abs($deviation) > 1.0} {
+    utl::error FLW 37 "output arrivals do not scale with the cell derates, so the delay arcs would need them"
+}
+
+# derated check margins by data and clock slew
+set data_slews {1 5 10 20 40 80 160 320}
+foreach clock_slew $clock_slews {
+    set_input_transition $clock_slew $clock_port
+    foreach data_slew $data_slews {
+        set_input_transition $data_slew $inputs
+        dict for {name entry} [check_margins $inputs $period] {
+            dict for {check transitions} $entry {
+                dict for {transition margin} $transitions {
+                    if {![dict exists $checks $name $check $transition]} {
+                        continue
+                    }
+                    set value [lindex [dict get $checks $name $check $transition] 0]
+                    set base [dict get $reference $name $check $transition]
+                    lappend margins($name,$check,$transition,$data_slew) [format "%.5f" [expr {$value - $base + $margin}]]
+                }
+            }
+        }
+    }
+}
+set_input_transition 0 [concat $inputs $clock_port]
+
+# new view
+# Replacements are kept by the first line of the group that they replace,
+# with its last line.
+proc index_text {values} {
+    return [join [lmap value $values {format "%.5f" $value}] ", "]
+}
+
+proc table_text {indent header template index_1 index_2 rows} {
+    set text "$indent$header\($template\) \{\n"
+    append text "$indent  index_1(\"[index_text $index_1]\");\n"
+    append text "$indent  index_2(\"[index_text $index_2]\");\n"
+    append text "$indent  values(\"[join [lmap row $rows {join $row ", "}] {", "}]\");\n"
+    append text "$indent\}"
+    return $text
+}
+
+set edits {}
+set templates "  lu_table_template(data_clock_slew) \{
+    variable_1 : constrained_pin_transition;
+    variable_2 : related_pin_transition;
+    index_1(\"[index_text $data_slews]\");
+    index_2(\"[index_text $clock_slews]\");
+  \}
+
+  lu_table_template(clock_slew_load) \{
+    variable_1 : input_net_transition;
+    variable_2 : total_output_net_capacitance;
+    index_1(\"[index_text $clock_slews]\");
+    index_2(\"[index_text $loads]\");
+  \}
+"
+dict set edits $first_cell [list $first_cell "$templates\n[lindex $lines $first_cell]"]
+
+set largest 0.0
+dict for {name entry} $checks {
+    dict for {check transitions} $entry {
+        dict for {transition record} $transitions {
+            lassign $record value first last
+            regexp {^(\s*)} [lindex $lines $first] -> indent
+            set rows {}
+            foreach data_slew $data_slews {
+                lappend rows $margins($name,$check,$transition,$data_slew)
+            }
+            set text [table_text $indent ${transition}_constraint data_clock_slew $data_slews $clock_slews $rows]
+            dict set edits $first [list $last $text]
+            set shift [expr {[lindex $rows 0 0] - $value}]
+            if {abs($shift) > abs($largest)} {
+                set largest $shift
+            }
+        }
+    }
+}
+
+# OpenSTA keeps only one unconditional arc between two pins, and drops it
+# where a conditional arc between them holds. So both arcs carry a condition
+# that always holds, written in two ways so that they stay apart.
+if {[llength [get_ports -quiet scan_en]] != 1} {
+    utl::error FLW 38 "the tile has no scan_en port for the arcs' conditions"
+}
+dict for {name entry} $delays {
+    lassign [dict get $outputs_arcs $name] arc_first arc_last
+    set early_arc {}
+    set line_index $arc_first
+    while {$line_index <= $arc_last} {
+        set line [lindex $lines $line_index]
+        if {[regexp {^(\s*)timing_type\s*:} $line -> indent]} {
+            dict set edits $line_index [list $line_index "$line\n${indent}when : \"scan_en | !scan_en\";"]
+            lappend early_arc $line "${indent}when : \"!scan_en | scan_en\";"
+            incr line_index
+            continue
+        }
+        set replaced 0
+        dict for {transition record} $entry {
+            lassign $record values first last
+            if {$line_index != $first} {
+                continue
+            }
+            regexp {^(\s*)} [lindex $lines $first] -> indent
+            set key [list $name $transition]
+            dict set edits $first [list $last [table_text $indent cell_$transition clock_slew_load \
+                $clock_slews $loads [dict get $late_tables $key]]]
+            lappend early_arc [table_text $indent cell_$transition clock_slew_load \
+                $clock_slews $loads [dict get $early_tables $key]]
+            set line_index [expr {$last + 1}]
+            set replaced 1
+        }
+        if {!$replaced} {
+            lappend early_arc [lindex $lines $line_index]
+            incr line_index
+        }
+    }
+    dict set edits $arc_last [list $arc_last "[lindex $lines $arc_last]\n[join $early_arc "\n"]"]
+}
+
+set stream [open $view w]
+set index 0
+while {$index < [llength $lines]} {
+    if {[dict exists $edits $index]} {
+        lassign [dict get $edits $index] last text
+        puts $stream $text
+        set index [expr {$last + 1}]
+    } else {
+        puts $stream [lindex $lines $index]
+        incr index
+    }
+}
+close $stream
+puts [format "tile view: %s written, %d check arcs derated (largest change %.1f ps at ideal slews), %d outputs with an early arc" \
+    $view $timed $largest [dict size $delays]]
