@@ -74,12 +74,12 @@ proc table_values {lines first last} {
 
 # arcs of the model
 # checks: pin, check and transition to the constraint and its lines.
-# delays: pin and transition to the delay table and its lines.
+# delays: pin and transition to the delay table, its lines and its loads.
 # outputs: pin to the lines of its delay arc.
 set checks {}
 set delays {}
 set outputs_arcs {}
-set loads ""
+set loads {}
 set position -1
 foreach group $groups {
     incr position
@@ -110,15 +110,20 @@ foreach group $groups {
             utl::error FLW 26 "$where: $table_header has no values or one that is not a number"
         }
         if {$type eq "rising_edge" && [regexp {^cell_(rise|fall)$} $table_header -> transition]} {
-            if {$loads eq ""} {
-                set index_line [lsearch -inline -regexp [lrange $lines $table_first $table_last] {index_1}]
-                regexp {index_1\s*\(\s*"([^"]*)"} $index_line -> loads
-                set loads [split [string map {" " ""} $loads] ,]
+            # Each output's table has the load index of its driver's cell.
+            set index_line [lsearch -inline -regexp [lrange $lines $table_first $table_last] {index_1}]
+            set table_loads ""
+            regexp {index_1\s*\(\s*"([^"]*)"} $index_line -> table_loads
+            set table_loads [split [string map {" " ""} $table_loads] ,]
+            if {[lsearch -not -regexp $table_loads {^[\d.]+$}] >= 0} {
+                utl::error FLW 39 "$where: $table_header has a load index that is not a number"
             }
-            if {[llength $values] != [llength $loads]} {
-                utl::error FLW 27 "$where: $table_header has [llength $values] values for [llength $loads] loads"
+            set table_loads [lmap load $table_loads {format "%.5f" $load}]
+            if {[llength $values] != [llength $table_loads] || [llength $values] < 2} {
+                utl::error FLW 27 "$where: $table_header has [llength $values] values for [llength $table_loads] loads"
             }
-            dict set delays $pin $transition [list $values $table_first $table_last]
+            dict set delays $pin $transition [list $values $table_first $table_last $table_loads]
+            lappend loads {*}$table_loads
             lappend found $transition
         } elseif {$type ne "rising_edge" && [regexp {^(rise|fall)_constraint$} $table_header -> transition]} {
             if {$template ne "scalar"} {
@@ -139,6 +144,7 @@ foreach group $groups {
 if {[dict size $checks] == 0 || [dict size $delays] == 0} {
     utl::error FLW 30 "$model_view has no check arcs or no delay arcs"
 }
+set loads [lsort -real -unique $loads]
 
 # inputs and outputs as the model sees them
 # write_timing_model times each input from an input delay of zero, with no
@@ -199,8 +205,8 @@ proc output_arrivals {outputs period} {
 
 # reference
 # The model's values must be this session's at ideal slews, or the model
-# came from another database, corner or clock. On a placed tile with an
-# ideal clock the delay arcs read up to 0.5 ps apart, so we allow 2 ps.
+# came from another database, corner or clock. They read up to 0.2 ps
+# apart on the routed tile and 0.05 ps on the placed one. We allow 2 ps.
 set tolerance 2.0
 set mismatch 0.0
 set reference [check_margins $inputs $period]
@@ -232,37 +238,84 @@ foreach name [concat [dict keys $checks] [dict keys $delays]] {
 
 # delay arcs by clock slew and load
 # Delay arcs stay underated, since the array derates them as cell delays.
+# write_timing_model adds the driver's delay into each load of an output's
+# table, counting from the output's arrival at the port's own load of zero.
+# A routed session with extracted parasitics times the table's loads, but on
+# a placed tile the estimated parasitics keep the port load they were made
+# with. set_load then changes nothing up to the net's wire capacitance, and
+# above it the timer drops the estimate for a lumped load. So there we time
+# the outputs at zero load only and keep the model's load dependence.
+set session_loads 0
+if {[info exists ::env(SPEF)]} {
+    set session_loads $loads
+}
 set clock_slews {1 10 20 40 80}
-set late_tables {}
-set early_tables {}
 foreach clock_slew [concat 0 $clock_slews] {
     set_input_transition $clock_slew $clock_port
-    foreach load $loads {
+    foreach load $session_loads {
         set_load $load $outputs
         dict for {name entry} [output_arrivals $outputs $period] {
             dict for {transition arrival} $entry {
-                lappend arrivals($name,$transition,$clock_slew) $arrival
+                set arrivals($name,$transition,$clock_slew,$load) $arrival
             }
         }
     }
 }
 set_load 0 $outputs
+
+# Model value at a load, as the timer reads the table, linear between its
+# points and beyond its ends.
+proc table_lookup {loads values load} {
+    set segment 0
+    while {$segment < [llength $loads] - 2 && $load > [lindex $loads $segment+1]} {
+        incr segment
+    }
+    lassign [lrange $loads $segment $segment+1] low high
+    lassign [lrange $values $segment $segment+1] low_value high_value
+    return [expr {$low_value + ($high_value - $low_value) * ($load - $low) / ($high - $low)}]
+}
+
+set late_tables {}
+set early_tables {}
 dict for {name entry} $delays {
+
+    # On a placed tile the model's arrival at zero port load stands in its
+    # table at the capacitance of the tile's own pins on the output's net, as
+    # the timer finds no parasitics for the port.
+    set internal_load 0.0
+    foreach terminal [[[[ord::get_db_block] findBTerm $name] getNet] getITerms] {
+        if {[$terminal isInputSignal]} {
+            set cell [[[$terminal getInst] getMaster] getName]
+            set library_pin [lindex [get_lib_pins */$cell/[[$terminal getMTerm] getName]] 0]
+            set internal_load [expr {$internal_load + [get_property $library_pin capacitance]}]
+        }
+    }
+
     dict for {transition record} $entry {
-        if {![info exists arrivals($name,$transition,0)]} {
+        lassign $record model_values first last table_loads
+        if {[llength $session_loads] > 1} {
+            set timed_loads $table_loads
+            set compared [join [lmap load $table_loads value $model_values {list $load $value}]]
+        } else {
+            set timed_loads [lrepeat [llength $table_loads] 0]
+            set compared [list 0 [table_lookup $table_loads $model_values $internal_load]]
+        }
+        if {![info exists arrivals($name,$transition,0,[lindex $timed_loads 0])]} {
             utl::error FLW 34 "$name $transition: the model has a delay arc, but the output is not timed"
         }
-        set model_values [lindex $record 0]
-        foreach value $model_values arrival $arrivals($name,$transition,0) {
-            set mismatch [expr {max($mismatch, abs($value - [lindex $arrival 0]))}]
-            if {abs($value - [lindex $arrival 0]) > $tolerance} {
-                utl::error FLW 35 "$name $transition: the model gives $value ps, this session [lindex $arrival 0] ps"
+        foreach {load value} $compared {
+            set arrival [lindex $arrivals($name,$transition,0,$load) 0]
+            set mismatch [expr {max($mismatch, abs($value - $arrival))}]
+            if {abs($value - $arrival) > $tolerance} {
+                utl::error FLW 35 "$name $transition at $load fF: the model gives $value ps, this session $arrival ps"
             }
         }
         foreach clock_slew $clock_slews {
             set late_row {}
             set early_row {}
-            foreach value $model_values reference_arrival $arrivals($name,$transition,0) arrival $arrivals($name,$transition,$clock_slew) {
+            foreach value $model_values timed_load $timed_loads {
+                set reference_arrival $arrivals($name,$transition,0,$timed_load)
+                set arrival $arrivals($name,$transition,$clock_slew,$timed_load)
                 lappend late_row [format "%.5f" [expr {$value - [lindex $reference_arrival 0] + [lindex $arrival 0]}]]
                 lappend early_row [format "%.5f" [expr {$value - [lindex $reference_arrival 0] + [lindex $arrival 1]}]]
             }
@@ -409,16 +462,16 @@ dict for {name entry} $delays {
         }
         set replaced 0
         dict for {transition record} $entry {
-            lassign $record values first last
+            lassign $record values first last table_loads
             if {$line_index != $first} {
                 continue
             }
             regexp {^(\s*)} [lindex $lines $first] -> indent
             set key [list $name $transition]
             dict set edits $first [list $last [table_text $indent cell_$transition clock_slew_load \
-                $clock_slews $loads [dict get $late_tables $key]]]
+                $clock_slews $table_loads [dict get $late_tables $key]]]
             lappend early_arc [table_text $indent cell_$transition clock_slew_load \
-                $clock_slews $loads [dict get $early_tables $key]]
+                $clock_slews $table_loads [dict get $early_tables $key]]
             set line_index [expr {$last + 1}]
             set replaced 1
         }
