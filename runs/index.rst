@@ -101,6 +101,16 @@ extracted tile.
      - not run
      -
      - die 514.5 x 360.7 um
+   * - :doc:`array-third-pass`
+     - array
+     - global route and repair; detailed routing trial stopped
+     - -101.0 on the global routes after repair (functional-mode scan outputs only)
+     - -954.3
+     - +10.0 FF
+     - 0
+     - 24,367 after four iterations of detailed routing
+     -
+     - die 514.5 x 360.7 um
 
 Cells count every placed instance but taps and end caps (the ``report-tile``
 and ``report-array`` targets). The array's figures are its own cells, with the

@@ -14,12 +14,14 @@ The tile is hardened once and placed 16 times.
 
 The design is **not signed off**. The tile is signed off: its whole sign-off
 run on the routed tile gives SIGNOFF PASS (run 4, RTL of commit b1ea21b, the
-figures in `runs/signoff.csv`). The array is placed with its clock tree and
-globally routed without overflow. Routed without regard to resistance, its
-setup read -2.4 ns before repair; resistance-aware routing reads -346 ps
-(hold -64 ps) on the same database. The stage has not yet run whole with it,
-so the top has no detailed route, GDS or sign-off run yet (run record
-array-second-pass).
+figures in `runs/signoff.csv`). The array is placed with its clock tree,
+globally routed without overflow and repaired on its global routes: setup
+-101.0 ps at SS, where every failing endpoint is a functional-mode scan
+output from the top row of tiles, and hold +10.0 ps at FF (run record
+array-third-pass, commit aebd84c). Its detailed routing did not converge,
+with 24,367 violations after four iterations, where the band is packed to
+87-92% in 25 um stretches. The top has no detailed route, GDS or sign-off
+run yet.
 
 ## Targets
 
@@ -32,7 +34,7 @@ clocks before the clock tree and propagated clocks after it.
 |---|---|---|---|---|
 | AES-128 and ARIA results bit-exact | FIPS-197, RFC 5794 | all bench runs pass on RTL and on the synthesized netlists | CI bench; gatesim on `synth.v` | closed on RTL |
 | AES-128 throughput | 16 blocks in 48 cycles | 42.0 cycles (`FIGURE aes_batch_cycles`) | CI bench, run `test=workload` | closed on RTL |
-| Core clock at SS | 1.25 ns | tile, routed and extracted: setup +145.1 ps (SS), hold +6.0 ps (func, FF), +6.2 ps (shift, FF); array after its tree: setup -39.7 ps, hold +5.6 ps (placement parasitics) | [tile-first-pass](runs/tile-first-pass.rst), [array-second-pass](runs/array-second-pass.rst) | tile met; array open |
+| Core clock at SS | 1.25 ns | tile, routed and extracted: setup +145.1 ps (SS), hold +6.0 ps (func, FF), +6.2 ps (shift, FF); array on its global routes after repair: setup -101.0 ps (functional-mode scan outputs only), hold +10.0 ps (FF) | [tile-first-pass](runs/tile-first-pass.rst), [array-third-pass](runs/array-third-pass.rst) | tile met; array open |
 | Tile cells | about 26,000 | 34,110 synthesized, 33,650 placed, `RF_ENTRIES` 6 | [trial-rf6](runs/trial-rf6.rst) | estimate exceeded, see run record |
 | Top cells of its own | about 13,000 | 12,796 placed | [trial-rf6](runs/trial-rf6.rst) | met |
 | Tile outline and utilization | about 1.5:1, 54% | die 115.56 x 78.30 um (1.48:1), 54% of the core | [trial-rf6](runs/trial-rf6.rst) | met at floorplan |
@@ -40,7 +42,7 @@ clocks before the clock tree and propagated clocks after it.
 | Tile clock latency and skew | 350 ps, 80 ps | 261.5 ps max at SS, 37.1 ps skew (our script); 233 ps mean and 38.1 ps skew (sign-off) | [tile-first-pass](runs/tile-first-pass.rst) | met at every corner |
 | Array channels | at most 10 um | 8.424 and 8.100 um | [trial-rf6](runs/trial-rf6.rst) | met |
 | Control band start | 52% | band rows 8.10 um high from the top's cells at 52%, with a 9.72 um routing channel above them (band 17.82 um) | [array-second-pass](runs/array-second-pass.rst) | met at floorplan |
-| Insertion delay, root to any flop | 600 ps | band flops up to 571 ps at SS, mean 474 ps; tile pins 323 ps and tile flops 533 ps (mean), on placement parasitics | [array-second-pass](runs/array-second-pass.rst) | estimate; open until routed |
+| Insertion delay, root to any flop | 600 ps | on the global routes at SS without derates: band flops up to 521 ps, tile clock pins 271 to 276 ps plus up to 262 ps inside a tile (probe) | [array-third-pass](runs/array-third-pass.rst) | estimate; open until routed |
 | Static IR drop | 3% (1% tile, 2% top) | tile 0.22%; top not measured (its bump feed points are configured) | [tile-first-pass](runs/tile-first-pass.rst) | tile met; top open |
 | SLVT share | at most 32% a level | tile 29.0%, array 12.8% | [trial-rf6](runs/trial-rf6.rst) | met at placement |
 | Stream, AXI4-Lite, irq and status budgets | 812, 1000, 625 ps | constrained from the mean clock arrival, as the sign-off command counts them (review row R12 closed that way); early sign-off passes | CI `signoff --early` | open: needs the routed top |
@@ -48,9 +50,9 @@ clocks before the clock tree and propagated clocks after it.
 | No unknown control output after reset | four-state RTL simulation | 0 cycles with an unknown output in 400 | [scan-and-xprop](runs/scan-and-xprop.rst) | met on RTL |
 | Coverage and mutants | 90% lines and branches; 85% and 70% of mutants | tile 100%, 100%, 30/30, 20/20; array 100% lines, 98.9% branches, 29/30, 20/20 | CI run on the commit that added the back-end stages | met |
 | Sign-off, tile and top | SIGNOFF PASS | tile: SIGNOFF PASS (run 4); top: not run whole | [tile-first-pass](runs/tile-first-pass.rst) | tile met; top open |
-| Array routing | no overflow, no router or deck violations | global route without overflow at pass 22 of 50 (9.72 um routing channel above the band); no detailed route yet | [array-second-pass](runs/array-second-pass.rst) | open |
-| Flat timing against tile models | within 10 ps | `make flat-timing` exists; not run on a routed top. On a stand-in top (placement parasitics) the tile views read 20 to 35 ps optimistic on the chain pins, because the views' check arcs leave out the tile's derated tree | flat timing script trial | open |
-| Hand-off views | GDS, LEF, Liberty per corner | tile GDS; LEF and Liberty at SS, TT and FF written from the routed tile with its tree propagated, one corner a session (`make abstract-tile`) | [array-second-pass](runs/array-second-pass.rst) | tile met; array open |
+| Array routing | no overflow, no router or deck violations | global route without overflow; detailed routing stopped at 24,367 violations after four iterations, the band packed to 87-92% in 25 um stretches | [array-third-pass](runs/array-third-pass.rst) | open |
+| Flat timing against tile models | within 10 ps | tile views now carry the tile's derates: within 3 ps of flat timing on every tile pin at SS, TT and FF on a stand-in top (placement parasitics); port paths up to 23 ps apart through the SDC's reference register; not run on a routed top | [array-third-pass](runs/array-third-pass.rst) | open |
+| Hand-off views | GDS, LEF, Liberty per corner | tile GDS; LEF and Liberty at SS, TT and FF written from the routed tile with its tree propagated, one corner a session, with the tile's derates on the check arcs and early output arcs (`make abstract-tile`) | [array-third-pass](runs/array-third-pass.rst) | tile met; array open |
 
 ## Building and testing
 
@@ -65,13 +67,15 @@ floorplan, pin and scan targets.
 
 Other targets: `make place-tile report-tile`, `make gds-tile` (the tile from
 its tree to GDS), `make clock-latency-tile`, `make abstract-tile`,
-`make place-array report-array`, `make cts-array global-route-array`,
+`make place-array report-array`, `make cts-array global-route-array` (the
+resistance-aware global routing and the repair on it, as two stages),
 `make gds-array insertion-array flat-timing`, `make scan-sim`,
 `make xprop-sim`, `make cases` and `make pictures`. `make signoff` builds both
 levels to GDS, runs `signoff run ... --record` on each and then our own
 scripts (clock latency, floorplan checks, insertion, flat timing, scan shift
 and four-state simulation), and counts the steps that fail. It takes hours
-and has not yet run through, since the array does not route.
+and has not yet run through, since the array's detailed routing does not
+converge.
 
 The project needs the tools of this machine kind: the `signoff` command (the
 project's sign-off, configured in `signoff/`), OpenROAD-flow-scripts with its
