@@ -95,15 +95,25 @@ finished first. A microcode write while the sequencer runs gets SLVERR.
 Hand-off views
 --------------
 
-The Makefile builds every view from a clean checkout. None has been built yet.
+The Makefile builds every view from a clean checkout. The tile's views come
+from its signed-off layout (run record tile-first-pass). The array's wait
+for its detailed route.
 
-=================  ======================================  =============
+=================  ======================================  ==========================================
 View               Levels                                  Status
-=================  ======================================  =============
-GDS, LEF, netlist  tile and array                          not yet built
-Liberty, SPEF      tile and array, at SS, TT and FF        not yet built
-SDC                tile and array, ``func`` and ``shift``  not yet built
-=================  ======================================  =============
+=================  ======================================  ==========================================
+GDS, LEF, netlist  tile (``make gds-tile abstract-tile``)  built
+Liberty            tile, at SS, TT and FF                  built, one corner a session, with the
+                                                           tile's derates on its setup and hold arcs
+                                                           and an early arc on each output
+SPEF               tile                                    built (``build/sce_tile/final.spef``)
+SDC                tile and array, ``func`` and ``shift``  in ``constraints/``
+Every view         array                                   not yet built
+=================  ======================================  ==========================================
+
+The tile's Liberty views are timing models of the routed tile with its own
+clock tree. The array's SDC derates their delay arcs again, and not their
+check arcs, which is why the check arcs carry the derates inside the tile.
 
 The SRAM has one typical timing view, and timing through it is an estimate.
 

@@ -54,12 +54,12 @@ Probe on the tree database                     Setup   Hold    Band    Band    B
 Resistance-aware, channel buffers on clocks    -346.0  -64.2   396.3   457.4   649.7   271.7
 Same, tree's non-default rules off             -347.0  -24.5   396.2   454.6   603.0   274.0
 Clocks left alone, non-default rules off       -183.8  -3.5    395.8   453.0   520.9   271.4
-Clocks left alone, as the stage runs           -163.8  -2.2    not measured
+Clocks left alone, as the stage runs           -163.8  -2.2    ..      ..      ..      ..
 =============================================  ======  ======  ======  ======  ======  ======
 
-Setup and hold are before repair. Band figures are band flops' clock pins;
-tile pins are the mean over the 16 tiles' clock pins, to which the tile's
-own latency adds. A probe without resistance-aware routing, clocks left
+Setup and hold are before repair, and .. marks a figure not measured. Band
+figures are band flops' clock pins; tile pins are the mean over the 16
+tiles' clock pins, to which the tile's own latency adds. A probe without resistance-aware routing, clocks left
 alone, put 79 band flops between 925 and 1,050 ps.
 
 Long wires and the scan outputs
