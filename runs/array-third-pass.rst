@@ -212,3 +212,27 @@ The array's port paths still differ by up to 23 ps, because the SDC's
 reference register for the port budgets is the one nearest the mean clock
 arrival, which in the flat view counts the tiles' flops and on the views
 counts only the band's.
+
+Rerun on the new views
+----------------------
+
+With the fences out again and the tile's new views, the array ran from
+placement to global routing once more (``make global-route-array
+THREADS=4``, commit 1e41533):
+
+=========================================  ============================================
+Stage                                      Result
+=========================================  ============================================
+Tree, placement parasitics                 band flops 490.5 ps on average, 579.2 ps at
+                                           most; tile flops 535.9 ps; 7,306 hold
+                                           buffers; setup -33.3 ps, hold +7.5 ps after
+                                           repair
+Guides, before repair                      setup -286.1 ps, hold -0.8 ps; 208 channel
+                                           buffers, 1,651 repeaters
+Global routes, after repair                setup -89.1 ps at SS (TNS -741.4 ps), hold
+                                           +9.5 ps at FF; at FF setup +38.8 ps
+=========================================  ============================================
+
+Again every failing setup endpoint is a functional-mode scan output, and
+the band is packed as before: 88% at x 25-50 um and 91% at x 125-150 and
+375-400 um. Detailed routing was not run on this database.

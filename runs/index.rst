@@ -104,9 +104,9 @@ extracted tile.
    * - :doc:`array-third-pass`
      - array
      - global route and repair; detailed routing trial stopped
-     - -101.0 on the global routes after repair (functional-mode scan outputs only)
-     - -954.3
-     - +10.0 FF
+     - -101.0 on the global routes after repair (functional-mode scan outputs only); -89.1 on the new tile views
+     - -954.3; -741.4 on the new tile views
+     - +10.0 FF; +9.5 on the new tile views
      - 0
      - 24,367 after four iterations of detailed routing
      -

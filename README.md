@@ -16,11 +16,12 @@ The design is **not signed off**. The tile is signed off: its whole sign-off
 run on the routed tile gives SIGNOFF PASS (run 4, RTL of commit b1ea21b, the
 figures in `runs/signoff.csv`). The array is placed with its clock tree,
 globally routed without overflow and repaired on its global routes: setup
--101.0 ps at SS, where every failing endpoint is a functional-mode scan
-output from the top row of tiles, and hold +10.0 ps at FF (run record
-array-third-pass, commit aebd84c). Its detailed routing did not converge,
-with 24,367 violations after four iterations, where the band is packed to
-87-92% in 25 um stretches. The top has no detailed route, GDS or sign-off
+-89.1 ps at SS, where every failing endpoint is a functional-mode scan
+output from the top row of tiles, and hold +9.5 ps at FF (run record
+array-third-pass, commit 1e41533). A detailed routing trial on the routes
+of the same scripts with the earlier tile views did not converge, with
+24,367 violations after four iterations, where the band is packed to 87-92%
+in 25 um stretches. The top has no detailed route, GDS or sign-off
 run yet.
 
 ## Targets
@@ -34,7 +35,7 @@ clocks before the clock tree and propagated clocks after it.
 |---|---|---|---|---|
 | AES-128 and ARIA results bit-exact | FIPS-197, RFC 5794 | all bench runs pass on RTL and on the synthesized netlists | CI bench; gatesim on `synth.v` | closed on RTL |
 | AES-128 throughput | 16 blocks in 48 cycles | 42.0 cycles (`FIGURE aes_batch_cycles`) | CI bench, run `test=workload` | closed on RTL |
-| Core clock at SS | 1.25 ns | tile, routed and extracted: setup +145.1 ps (SS), hold +6.0 ps (func, FF), +6.2 ps (shift, FF); array on its global routes after repair: setup -101.0 ps (functional-mode scan outputs only), hold +10.0 ps (FF) | [tile-first-pass](runs/tile-first-pass.rst), [array-third-pass](runs/array-third-pass.rst) | tile met; array open |
+| Core clock at SS | 1.25 ns | tile, routed and extracted: setup +145.1 ps (SS), hold +6.0 ps (func, FF), +6.2 ps (shift, FF); array on its global routes after repair: setup -89.1 ps (functional-mode scan outputs only), hold +9.5 ps (FF) | [tile-first-pass](runs/tile-first-pass.rst), [array-third-pass](runs/array-third-pass.rst) | tile met; array open |
 | Tile cells | about 26,000 | 34,110 synthesized, 33,650 placed, `RF_ENTRIES` 6 | [trial-rf6](runs/trial-rf6.rst) | estimate exceeded, see run record |
 | Top cells of its own | about 13,000 | 12,796 placed | [trial-rf6](runs/trial-rf6.rst) | met |
 | Tile outline and utilization | about 1.5:1, 54% | die 115.56 x 78.30 um (1.48:1), 54% of the core | [trial-rf6](runs/trial-rf6.rst) | met at floorplan |
