@@ -118,10 +118,30 @@ Iteration  Violations  Elapsed
 
 Most violations are shorts and end-of-line keep-outs on M2 to M4.
 3          24,367      32 min
+4          22,270      about 30 min
+5          21,141      about 35 min
 =========  ==========  ============
 
-Most violations are shorts and end-of-line keep-outs on M2 to M4. The run
-was a trial on a copy of the kept database, outside the Makefile's stages.
+The run was a trial on a copy of the kept database, outside the Makefile's
+stages, and we stopped it after iteration 5. The router's report after that
+iteration (``-drc_report_iter_step 5``) puts 21,095 of the 21,141
+violations in the band's rows and 46 in the west strip. By layer they are
+6,685 on M2, 4,221 on M3, 6,537 on M4 and 1,176 on M5, the rest on M6, M7
+and vias. Along the band, in 25 um stretches:
+
+=============  ==========
+x (um)         Violations
+=============  ==========
+75-100         1,183
+125-150        6,084
+150-175        2,966
+250-275        2,523
+275-300        623
+325-350        887
+375-400        3,519
+400-425        2,820
+others         490
+=============  ==========
 
 The band's density
 ------------------
@@ -140,8 +160,7 @@ Probe: placement again inside fences     45%     63% at x 75-100, no stretch abo
 
 The densest stretches sit under the vertical channels at x 148 and 403 um,
 where the cells that the placer put in the channels (2,628) were moved down
-into the band's top rows. We take these stretches as the cause of the
-detailed routing violations.
+into the band's top rows, and they are where the router's violations are.
 
 Three ways of spreading them were tried at placement:
 

@@ -108,7 +108,7 @@ extracted tile.
      - -954.3; -741.4 on the new tile views
      - +10.0 FF; +9.5 on the new tile views
      - 0
-     - 24,367 after four iterations of detailed routing
+     - 21,141 after six iterations of detailed routing
      -
      - die 514.5 x 360.7 um
 

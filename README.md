@@ -20,9 +20,9 @@ globally routed without overflow and repaired on its global routes: setup
 output from the top row of tiles, and hold +9.5 ps at FF (run record
 array-third-pass, commit 1e41533). A detailed routing trial on the routes
 of the same scripts with the earlier tile views did not converge, with
-24,367 violations after four iterations, where the band is packed to 87-92%
-in 25 um stretches. The top has no detailed route, GDS or sign-off
-run yet.
+21,141 violations after six iterations, nearly all in the band's rows
+where it is packed to 87-92% in 25 um stretches. The top has no detailed
+route, GDS or sign-off run yet.
 
 ## Targets
 
@@ -51,7 +51,7 @@ clocks before the clock tree and propagated clocks after it.
 | No unknown control output after reset | four-state RTL simulation | 0 cycles with an unknown output in 400 | [scan-and-xprop](runs/scan-and-xprop.rst) | met on RTL |
 | Coverage and mutants | 90% lines and branches; 85% and 70% of mutants | tile 100%, 100%, 30/30, 20/20; array 100% lines, 98.9% branches, 29/30, 20/20 | CI run on the commit that added the back-end stages | met |
 | Sign-off, tile and top | SIGNOFF PASS | tile: SIGNOFF PASS (run 4); top: not run whole | [tile-first-pass](runs/tile-first-pass.rst) | tile met; top open |
-| Array routing | no overflow, no router or deck violations | global route without overflow; detailed routing stopped at 24,367 violations after four iterations, the band packed to 87-92% in 25 um stretches | [array-third-pass](runs/array-third-pass.rst) | open |
+| Array routing | no overflow, no router or deck violations | global route without overflow; detailed routing trial at 21,141 violations after six iterations, nearly all in the band's rows, the band packed to 87-92% in 25 um stretches | [array-third-pass](runs/array-third-pass.rst) | open |
 | Flat timing against tile models | within 10 ps | tile views now carry the tile's derates: within 3 ps of flat timing on every tile pin at SS, TT and FF on a stand-in top (placement parasitics); port paths up to 23 ps apart through the SDC's reference register; not run on a routed top | [array-third-pass](runs/array-third-pass.rst) | open |
 | Hand-off views | GDS, LEF, Liberty per corner | tile GDS; LEF and Liberty at SS, TT and FF written from the routed tile with its tree propagated, one corner a session, with the tile's derates on the check arcs and early output arcs (`make abstract-tile`) | [array-third-pass](runs/array-third-pass.rst) | tile met; array open |
 
