@@ -255,3 +255,43 @@ Global routes, after repair                setup -89.1 ps at SS (TNS -741.4 ps),
 Again every failing setup endpoint is a functional-mode scan output, and
 the band is packed as before: 88% at x 25-50 um and 91% at x 125-150 and
 375-400 um. Detailed routing was not run on this database.
+
+Fences again, with the strip's chain fixed
+------------------------------------------
+
+The tree of the fenced placement went wrong in one place: the west strip
+started early, and the script's delay chain for the strip put its buffer at
+the band's tap, in the middle of the south edge, while the strip net's
+driver stood in the strip. The chain's one buffer drew two wires across
+235 um of band (154 and 155 ps). The chain now stands beside the strip
+net's driver (``array_cts.tcl``). The kept placement never needs the chain,
+so its tree does not change.
+
+With the fences and the fixed chain, from placement to global routing
+(``make global-route-array THREADS=4``; the fences and a wider legalizer
+reach, ``-max_displacement {100 20}``, were in the scripts for this run
+only):
+
+=========================================  ============================================
+Stage                                      Result
+=========================================  ============================================
+Tree, placement parasitics                 strip flops 312.1 ps (2 chain buffers), band
+                                           flops 496.4 ps on average, 565.3 ps at most;
+                                           tile flops 535.8 ps; 2,898 hold buffers;
+                                           setup +5.3 ps, hold +9.0 ps after repair
+Guides, before repair                      setup -281.8 ps, hold -15.2 ps; 489,534 um
+                                           of wire (543,795 um unfenced); no overflow
+Global routes, after repair                setup -95.7 ps at SS (TNS -492.5 ps), hold
+                                           +3.0 ps at FF
+=========================================  ============================================
+
+Legalization after the repeaters and after repair failed on 17 cells with
+the default reach (DPL-0036), so this run widened it. After repair the band
+is 59% full, but its west end is now the densest part: 96% at x 25-50 um,
+91% at 50-75 um and 82% at 75-100 um, where the sequencer and the input
+FIFO sit. The stretches under the channels fell to
+63% (x 125-150) and 71% (x 375-400). Since the densest stretch is denser than
+before, we did not keep the fences, and detailed routing was not run on this
+database. The next pass needs room at the band's west end as well, for
+example by holding part of the band's target density back for the tree's
+and repair's cells.

@@ -376,10 +376,18 @@ for {set round 0} {$round < 4 && $free_mean + 15 < $gated_mean} {incr round} {
     estimate_parasitics -placement
     lassign [kind_means] gated_mean free_mean strip_mean
 }
+# The strip's chain stands beside the strip net's driver, which the tree
+# builder moves into the strip. Placed at the band's tap, one buffer of the
+# chain drew two wires across 235 um of band and added about 260 ps.
 set strip_chain 0
 while {$strip_mean > 0 && $strip_mean + 15 < $gated_mean && $strip_chain < 12} {
+    foreach iterm [[$block findNet clk_band_strip_net] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lassign [[$iterm getInst] getLocation] strip_x strip_y
+        }
+    }
     insert_buffer -net clk_band_strip_net -buffer_cell BUFx12f_ASAP7_75t_L -location [list \
-        [ord::dbu_to_microns $tap_x] [ord::dbu_to_microns $tap_y]] -buffer_name clk_strip_delay_$strip_chain
+        [ord::dbu_to_microns $strip_x] [ord::dbu_to_microns $strip_y]] -buffer_name clk_strip_delay_$strip_chain
     estimate_parasitics -placement
     lassign [kind_means] gated_mean free_mean strip_mean
     incr strip_chain
