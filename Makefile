@@ -328,7 +328,9 @@ ARRAY_CORNERS := flow/scripts/array_corners.tcl $(TILE_VIEWS)
 $(eval $(call corner_stage,sce_array,cts,array_cts.tcl,build/sce_array/placed.odb $(ARRAY_CORNERS),$(THREADS)))
 $(eval $(call corner_stage,sce_array,guides,array_guides.tcl,build/sce_array/cts.odb $(ARRAY_CORNERS),$(THREADS)))
 $(eval $(call corner_stage,sce_array,global_route,array_global_route.tcl,build/sce_array/guides.odb $(ARRAY_CORNERS),$(THREADS)))
-$(eval $(call corner_stage,sce_array,route,array_detail_route.tcl,build/sce_array/global_route.odb $(ARRAY_CORNERS),$(ROUTE_THREADS)))
+# The array's detailed routing runs on 12 threads, alone on the machine.
+ARRAY_ROUTE_THREADS ?= 12
+$(eval $(call corner_stage,sce_array,route,array_detail_route.tcl,build/sce_array/global_route.odb $(ARRAY_CORNERS),$(ARRAY_ROUTE_THREADS)))
 build/sce_array/extract.sum: flow/scripts/extract.tcl build/sce_array/route.odb FORCE
 	$(content)
 

@@ -75,10 +75,15 @@ for {set chain 0} {$chain < 36} {incr chain} {
 }
 set_input_delay {*}$outside -max 625 [get_ports $core_scan_in]
 set_input_delay {*}$outside -min 0 [get_ports $core_scan_in]
-set_output_delay {*}$outside -max 625 [get_ports $core_scan_out]
+
+# The test controller reads the scan outputs only in shift mode. In
+# functional mode they carry a register of the top tile row, 300 um from
+# the south edge, so they leave 400 ps outside the array and keep the rest
+# for that wire.
+set_output_delay {*}$outside -max 400 [get_ports $core_scan_out]
 set_output_delay {*}$outside -min 0 [get_ports $core_scan_out]
 
 set_input_delay {*}$lite_outside -max 625 [get_ports {scan_in[36]}]
 set_input_delay {*}$lite_outside -min 0 [get_ports {scan_in[36]}]
-set_output_delay {*}$lite_outside -max 625 [get_ports {scan_out[36]}]
+set_output_delay {*}$lite_outside -max 400 [get_ports {scan_out[36]}]
 set_output_delay {*}$lite_outside -min 0 [get_ports {scan_out[36]}]

@@ -16,12 +16,21 @@ sdc = ["constraints/sce_array.func.sdc"]
 name = "shift"
 sdc = ["constraints/sce_array.shift.sdc"]
 
-# Clocks, core reset and scan ports in functional mode, on the status budget
+# Clocks, core reset and scan inputs in functional mode, on the status budget
 [[timing.port]]
-name = ["clk", "lite_clk", "rst_n", "scan_*"]
+name = ["clk", "lite_clk", "rst_n", "scan_en", "scan_in*"]
 modes = ["func"]
 input_ns = [0.0, 0.625]
 output_ns = [0.0, 0.625]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+# Scan outputs in functional mode, read by the test controller in shift mode only
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+input_ns = [0.0, 0.625]
+output_ns = [0.0, 0.4]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
 

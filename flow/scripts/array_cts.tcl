@@ -450,10 +450,15 @@ save_stage cts_tree
 
 # timing repair
 # The band's gated and free branches stand up to 300 ps apart, and the
-# scan chains hop between them, so hold takes several thousand buffers,
-# more than the resizer's default share allows. They add under 1% of area.
+# scan chains hop between them, so hold takes a few thousand cells, more
+# than the resizer's default share allows. Hold repair may use the kit's
+# delay cells, which the platform bars with its other *xp* cells. On the
+# fenced placement they took 232 um2 where plain buffers took 371 and
+# still left hold at -48 ps.
 repair_timing -setup -setup_margin 5 -verbose
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7*]
 repair_timing -hold -hold_margin 10 -max_buffer_percent 60 -verbose
+set_dont_use [get_lib_cells */HB*xp67_ASAP7*]
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -39,7 +39,9 @@ foreach inst [$block getInsts] {
 set_routing_layers -signal M2-M7 -clock M4-M7
 global_route -start_incremental
 repair_timing -setup -setup_margin 5 -verbose
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7*]
 repair_timing -hold -hold_margin 10 -verbose
+set_dont_use [get_lib_cells */HB*xp67_ASAP7*]
 
 # Only new and resized cells move in legalization.
 set locked {}

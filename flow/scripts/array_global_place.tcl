@@ -9,15 +9,15 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # diverged here (GPL-0305) in two of three runs, so it is left off.
 global_placement -timing_driven -density 0.62 -pad_left 1 -pad_right 1
 
-# channels
-# The top's cells stay in the band and the west strip. Cells in the
-# channels between the tiles made nets that could only cross the tiles, and
-# the first routing overflowed over them. Placed with a blockage there, the
-# placer diverged, so the cells that it puts in the channels are moved
-# straight down to the band's top row instead, and the legalizer spreads
-# them from there with a blockage over the channels in place. The blockage
-# then comes off, so that buffers added later for the nets between the
-# tiles and the clock tree's trunk can stand in the channels.
+# fences
+# The first placement decides which cells belong to the west strip, and a
+# second one keeps every cell in its fence. Without fences the placer put
+# cells in the channels between the tiles, and once moved down they packed
+# the band to 87-92% under each channel, where detailed routing left 21,000
+# violations. The band's fence is placed at 55%, so that the input FIFO and
+# the output side spread along it and leave room for the hold buffers at
+# the stream ports. The fences come off afterwards, so that the tree's and
+# repair's buffers can stand in the channels.
 set block [ord::get_db_block]
 set west_edge 1e12
 set south_edge 1e12
@@ -27,25 +27,61 @@ foreach inst [$block getInsts] {
         set south_edge [expr {min($south_edge, [[$inst getBBox] yMin])}]
     }
 }
-set blockage_x [expr {$west_edge - 2000}]
-set blockage_y 0
+set strip_east [expr {$west_edge - 2000}]
+set band_top 0
 foreach row [$block getRows] {
     set top [[$row getBBox] yMax]
     if {$top <= $south_edge} {
-        set blockage_y [expr {max($blockage_y, $top)}]
+        set band_top [expr {max($band_top, $top)}]
     }
 }
 set die [$block getDieArea]
-set blockage [odb::dbBlockage_create $block $blockage_x $blockage_y [$die xMax] [$die yMax]]
 
+set band_region [odb::dbRegion_create $block band]
+odb::dbBox_create $band_region 0 0 [$die xMax] $band_top
+set band_group [odb::dbGroup_create $band_region band]
+set west_region [odb::dbRegion_create $block west]
+odb::dbBox_create $west_region 0 $band_top $strip_east [$die yMax]
+set west_group [odb::dbGroup_create $west_region west]
+set west_cells 0
+set band_cells 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$inst isFixed] || [$master getType] ne "CORE"} {
+        continue
+    }
+    lassign [$inst getLocation] x y
+    if {$x < $strip_east && $y >= $band_top} {
+        $west_group addInst $inst
+        incr west_cells
+    } else {
+        $band_group addInst $inst
+        incr band_cells
+    }
+}
+utl::info FLW 16 "fences: $band_cells cells in the band, $west_cells in the west strip"
+global_placement -timing_driven -density 0.55 -pad_left 1 -pad_right 1
+foreach group [list $band_group $west_group] {
+    odb::dbGroup_destroy $group
+}
+foreach region [list $band_region $west_region] {
+    odb::dbRegion_destroy $region
+}
+
+# channels
+# The placer's own buffers join no fence. Those that it puts in the
+# channels between the tiles are moved straight down to the band's top row,
+# and the legalizer spreads them from there with a blockage over the
+# channels in place.
+set blockage [odb::dbBlockage_create $block $strip_east $band_top [$die xMax] [$die yMax]]
 set moved 0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock] || [$inst isFixed]} {
         continue
     }
     lassign [$inst getLocation] x y
-    if {$x + [[$inst getMaster] getWidth] > $blockage_x && $y + [[$inst getMaster] getHeight] > $blockage_y} {
-        $inst setLocation $x [expr {$blockage_y - [[$inst getMaster] getHeight]}]
+    if {$x + [[$inst getMaster] getWidth] > $strip_east && $y + [[$inst getMaster] getHeight] > $band_top} {
+        $inst setLocation $x [expr {$band_top - [[$inst getMaster] getHeight]}]
         incr moved
     }
 }

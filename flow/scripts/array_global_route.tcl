@@ -20,15 +20,21 @@ report_worst_slack -min
 # electrical repair
 repair_design
 global_route -start_incremental
-detailed_placement
+detailed_placement -max_displacement {100 20}
 global_route -end_incremental -congestion_report_file $build/reports/congestion_repair_design.rpt
 
 # timing repair
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 5 -verbose
+# Delay cells take the bulk of hold. Where one would break setup at SS,
+# as at the stream FIFO's inputs after the tree, plain buffers take the
+# last picoseconds.
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7*]
+repair_timing -hold -hold_margin 10 -verbose
+set_dont_use [get_lib_cells */HB*xp67_ASAP7*]
 repair_timing -hold -hold_margin 10 -verbose
 global_route -start_incremental
-detailed_placement
+detailed_placement -max_displacement {100 20}
 global_route -end_incremental -congestion_report_file $build/reports/congestion_repair_timing.rpt
 check_placement -verbose
 

@@ -122,9 +122,11 @@ utl::info FLW 75 "$inserted loads across the tiles buffered in the channels"
 # south edge, and one buffer on such a wire read 382 ps on the global routes
 # (functional mode, 163 ps short of the status budget). Repair after global
 # routing reroutes what it touches without regard to resistance, so the
-# repeaters go in here, ahead of the resistance-aware routing.
+# repeaters go in here, ahead of the resistance-aware routing. Where the
+# band is full, the legalizer's default reach left 17 cells unplaced on the
+# fenced placement, so it may go 100 um along a row and 20 um across.
 repair_design -max_wire_length 80
-detailed_placement
+detailed_placement -max_displacement {100 20}
 global_connect
 
 file mkdir $build/reports

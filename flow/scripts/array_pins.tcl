@@ -66,13 +66,17 @@ foreach inst [$block getInsts] {
 # AXI4-Stream
 # The input FIFO sits with the sequencer under column 0, and the output side
 # at the end of the merge chain under column 3, each with its port registers
-# over its pins. The column's middle 12 um stay free for its scan pins, and
-# the output side's handshake pins sit at the west end of its range, next
-# to its control logic.
+# over its pins. Each side spreads over its column's width, so that the
+# FIFO and the hold buffers at its inputs spread along the band too. The
+# column's middle 12 um stay free for its scan pins, and the handshake pins
+# sit at the west end of each range, next to the control logic.
 set west [dict get $column_west 0]
 set east [dict get $column_east 0]
 set centre [expr {($west + $east) / 2}]
-spread [ports {s_axis_*}] south [expr {$west + 4}] [expr {$centre - 6}]
+set input_pins [concat {s_axis_tvalid s_axis_tready s_axis_tlast} [ports {s_axis_tdata*}]]
+set half [expr {[llength $input_pins] / 2}]
+spread [lrange $input_pins 0 [expr {$half - 1}]] south [expr {$west + 4}] [expr {$centre - 6}]
+spread [lrange $input_pins $half end] south [expr {$centre + 6}] [expr {$east - 4}]
 set west [dict get $column_west 3]
 set east [dict get $column_east 3]
 set centre [expr {($west + $east) / 2}]
