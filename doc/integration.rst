@@ -1,8 +1,8 @@
 Integration notes
 =================
 
-The array (``sce_array``) is a hard macro of 514.51 x 360.72 um (run record
-array-second-pass) with its own clock tree, control registers and microcode. The chip places four
+The array (``sce_array``) is a hard macro of 520.56 x 360.72 um (run record
+array-fourth-pass) with its own clock tree, control registers and microcode. The chip places four
 of them, and no signal runs between two arrays. Ports and registers are
 specified in :doc:`interface`.
 
@@ -57,6 +57,11 @@ Bits      Chain                                              Length (estimate)
 
 The ASAP7 scan flop has only an inverted output, so test patterns must allow
 for a chain that inverts once per flop.
+
+In shift mode every scan port has 5 ns outside the array. In functional mode
+the scan inputs and ``scan_en`` keep 625 ps, but the scan outputs keep only
+400 ps. Each of the tile chains ends in the top row of tiles, 300 um from its
+pin, and the chip's test controller reads the outputs in shift mode only.
 
 Streams
 -------

@@ -295,9 +295,9 @@ Top floorplan
 ~~~~~~~~~~~~~
 
 The tiles form four columns of four with 8 um channels, within the 10 um limit,
-which takes 4 x 100 + 3 x 8 = 424 um by 4 x 67 + 3 x 8 = 292 um. A 25 um strip
-on the west edge holds the SRAM (16.72 um wide) and an 8 um column of cells
-beside it. The top's own 13,000 cells are about 2,300 um2 (estimate), most of
+which takes 4 x 100 + 3 x 8 = 424 um by 4 x 67 + 3 x 8 = 292 um. A 31 um strip
+on the west edge holds the SRAM (16.72 um wide) and a 14 um column of cells
+beside it, where the SRAM's 267 nets turn south to the band. The top's own 13,000 cells are about 2,300 um2 (estimate), most of
 them in the control band below the tiles. At 52% over 424 um the band's rows
 are about 10 um high. With pin clearance the top is about 451 x 305 um.
 
@@ -309,9 +309,11 @@ rows are therefore sized at 52% as planned, and a routing channel of 9.72 um
 without rows lies between them and the tiles (6.48 um still overflowed beside
 the FIFOs). A strip of four rows 2 um above
 the top row of tiles holds the tie cells of that row's unused result inputs.
-With the routed tile the die is 514.51 x 360.72 um, the band 17.82 um high
+With the routed tile the die is 520.56 x 360.72 um, the band 17.82 um high
 (8.10 um of rows) and the channels 8.42 and 8.10 um (run record
-array-second-pass).
+array-fourth-pass). The interface column was first 8 um, which left 6.1 um
+for cells, and detailed routing could not clear it (run record
+array-fourth-pass).
 
 .. code-block:: text
 

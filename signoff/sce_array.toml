@@ -52,7 +52,7 @@ reason = "scan flops, their chains and the clock gates' test enables are added a
 
 # Supplies are fed at the chip's bumps, not over the whole M9 mesh.
 [power]
-# bump feed points, 70 VDD pads and 63 VSS pads,
+# bump feed points, 70 VDD pads and 70 VSS pads,
 # written by flow/scripts/array_bumps.tcl from the array's grid
 sources.VDD = [
     ["M9", 34.28, 17.00], ["M9", 34.28, 21.00], ["M9", 34.28, 25.00], ["M9", 34.28, 29.00], ["M9", 34.28, 33.00],
@@ -190,4 +190,11 @@ sources.VSS = [
     ["M9", 456.08, 242.00], ["M9", 456.08, 246.00], ["M9", 456.08, 250.00], ["M9", 456.08, 254.00], ["M9", 456.08, 258.00],
     ["M9", 456.08, 292.00], ["M9", 456.08, 296.00], ["M9", 456.08, 300.00], ["M9", 456.08, 304.00], ["M9", 456.08, 308.00],
     ["M9", 456.08, 342.00], ["M9", 456.08, 346.00], ["M9", 456.08, 350.00], ["M9", 456.08, 354.00], ["M9", 456.08, 358.00],
+    ["M9", 506.08, 42.00], ["M9", 506.08, 46.00], ["M9", 506.08, 50.00], ["M9", 506.08, 54.00], ["M9", 506.08, 58.00],
+    ["M9", 506.08, 92.00], ["M9", 506.08, 96.00], ["M9", 506.08, 100.00], ["M9", 506.08, 104.00], ["M9", 506.08, 108.00],
+    ["M9", 506.08, 142.00], ["M9", 506.08, 146.00], ["M9", 506.08, 150.00], ["M9", 506.08, 154.00], ["M9", 506.08, 158.00],
+    ["M9", 506.08, 192.00], ["M9", 506.08, 196.00], ["M9", 506.08, 200.00], ["M9", 506.08, 204.00], ["M9", 506.08, 208.00],
+    ["M9", 506.08, 242.00], ["M9", 506.08, 246.00], ["M9", 506.08, 250.00], ["M9", 506.08, 254.00], ["M9", 506.08, 258.00],
+    ["M9", 506.08, 292.00], ["M9", 506.08, 296.00], ["M9", 506.08, 300.00], ["M9", 506.08, 304.00], ["M9", 506.08, 308.00],
+    ["M9", 506.08, 342.00], ["M9", 506.08, 346.00], ["M9", 506.08, 350.00], ["M9", 506.08, 354.00], ["M9", 506.08, 358.00],
 ]

@@ -20,13 +20,17 @@ set sram_master [$db findMaster fakeram_256x128]
 set sram_width [microns [$sram_master getWidth]]
 
 # west strip
-# The SRAM stands upright in the south-west corner with an 8 um column of
+# The SRAM stands upright in the south-west corner with a 14 um column of
 # cells east of it for its interface registers, so the first tile column
-# starts past both. Tile positions are whole multiples of 0.432 um in x,
-# which puts every tile on the same M5 tracks and sites.
+# starts past both. The column's 267 SRAM nets turn south there to the
+# band. With 8 um, which left 6.1 um for cells, the interface packed to 65%
+# and held every one of the 5,935 routing violations left after five
+# iterations of detailed routing. Tile positions are whole multiples of
+# 0.432 um in x, which puts every tile on the same M5 tracks and sites.
 set margin 1.08
 set channel 8.0
-set tiles_x [round_up [expr {$margin + $sram_width + 8.0}] 0.432]
+set interface_column 14.0
+set tiles_x [round_up [expr {$margin + $sram_width + $interface_column}] 0.432]
 set pitch_x [round_up [expr {$tile_width + $channel}] 0.432]
 set pitch_y [round_up [expr {$tile_height + $channel}] 0.54]
 set die_width [expr {$tiles_x + 3 * $pitch_x + $tile_width + $margin}]
@@ -83,6 +87,7 @@ foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {$master eq "fakeram_256x128"} {
         place_macro -macro_name [$inst getName] -location [list $margin $margin] -orientation MY
+        set sram $inst
     } elseif {$master eq "sce_tile"} {
         if {![regexp {g_column\\?\[(\d)\\?\]\.g_row\\?\[(\d)\\?\]} [$inst getName] -> column row]} {
             utl::error FLW 10 "tile [$inst getName] has no column and row"
@@ -97,5 +102,12 @@ foreach inst [$block getInsts] {
         $inst setPlacementStatus FIRM
     }
 }
+
+# SRAM pin halo
+# The SRAM's pins on M4 line its east edge, and the first micron beside
+# them stays free of cells so that every pin can leave on M4.
+set sram_box [$sram getBBox]
+odb::dbBlockage_create $block [$sram_box xMax] [$sram_box yMin] \
+    [expr {[$sram_box xMax] + [ord::microns_to_dbu 1.08]}] [$sram_box yMax]
 
 save_stage floorplan

@@ -36,6 +36,18 @@ repair_timing -hold -hold_margin 10 -verbose
 global_route -start_incremental
 detailed_placement -max_displacement {100 20}
 global_route -end_incremental -congestion_report_file $build/reports/congestion_repair_timing.rpt
+
+# second round
+# The incremental reroutes ignore resistance, so nets that repair touched
+# can land on M2 and M3 and lose what repair gained. After the first round
+# four clock-gate enables fell from +5.6 to -35.3 ps that way. Setup repair
+# then left the stream FIFO's inputs 13 ps short of hold, so hold follows.
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 5 -verbose
+repair_timing -hold -hold_margin 10 -verbose
+global_route -start_incremental
+detailed_placement -max_displacement {100 20}
+global_route -end_incremental -congestion_report_file $build/reports/congestion_repair_setup.rpt
 check_placement -verbose
 
 # antennas
