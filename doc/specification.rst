@@ -297,8 +297,9 @@ Top floorplan
 The tiles form four columns of four with 8 um channels, within the 10 um limit,
 which takes 4 x 100 + 3 x 8 = 424 um by 4 x 67 + 3 x 8 = 292 um. A 31 um strip
 on the west edge holds the SRAM (16.72 um wide) and a 14 um column of cells
-beside it, where the SRAM's 267 nets turn south to the band. The top's own 13,000 cells are about 2,300 um2 (estimate), most of
-them in the control band below the tiles. At 52% over 424 um the band's rows
+beside it, where the SRAM's 267 nets turn south to the band. The top's own
+13,000 cells are about 2,300 um2 (estimate), most of them in the control band
+below the tiles. At 52% over 424 um the band's rows
 are about 10 um high. With pin clearance the top is about 451 x 305 um.
 
 The band's buses need more room than its rows leave. The instruction, block

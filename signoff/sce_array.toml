@@ -3,6 +3,9 @@ include = "signoff/sce_array.limits.toml"
 design = "designs/sce_array.json"
 related_clocks = [["clk", "lite_clk"]]
 
+# The top holds 16 tiles: its decks and extraction take hours, not minutes.
+patience = 4
+
 [files]
 synth = "build/sce_array/synth.v"
 odb = "build/sce_array/final.odb"

@@ -252,6 +252,14 @@ $sram_clock connect $nearest
 utl::info FLW 60 [format "SRAM clock on %s, %.1f um from its driver" [$nearest getName] \
     [ord::dbu_to_microns $best_distance]]
 
+# A buffer at the SRAM's clock pin takes the pin's 25 fF off the end of that
+# wire. Without it the wire read 102 ps on placement parasitics and 47 ps on
+# the global routes, and hold repair sized the SRAM's inputs for the first:
+# their hold slack was then about +100 ps at FF.
+insert_buffer -net [$nearest getName] -load_pins [list [sta::find_pin "[$sram getName]/clk"]] \
+    -buffer_cell BUFx12f_ASAP7_75t_L -location [list [ord::dbu_to_microns [expr {$sram_x + 1500}]] \
+    [ord::dbu_to_microns $sram_y]] -buffer_name sram_clock_buffer
+
 estimate_parasitics -placement
 detailed_placement
 estimate_parasitics -placement

@@ -22,9 +22,8 @@ if {$setup >= 0 && $hold >= 0} {
     return
 }
 
-# A round costs a detailed route of the whole array, so it runs only when
-# asked for (ECO_ROUND=1).
-if {![info exists ::env(ECO_ROUND)] || $::env(ECO_ROUND) ne "1"} {
+# A round ends in a detailed route of the whole array. ECO_ROUND=0 skips it.
+if {[info exists ::env(ECO_ROUND)] && $::env(ECO_ROUND) eq "0"} {
     utl::info FLW 65 "setup or hold fails, the routed array is kept without a round"
     save_stage eco
     return

@@ -40,18 +40,39 @@ set die [$block getDieArea]
 set band_region [odb::dbRegion_create $block band]
 odb::dbBox_create $band_region 0 0 [$die xMax] $band_top
 set band_group [odb::dbGroup_create $band_region band]
+set sram_box ""
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "fakeram_256x128"} {
+        set sram_box [$inst getBBox]
+    }
+}
+set write_bottom [expr {[$sram_box yMax] + 1080}]
+set write_top [expr {$write_bottom + 20000}]
 set west_region [odb::dbRegion_create $block west]
-odb::dbBox_create $west_region 0 $band_top $strip_east [$die yMax]
+odb::dbBox_create $west_region 0 $band_top $strip_east $write_bottom
+odb::dbBox_create $west_region 0 $write_top $strip_east [$die yMax]
 set west_group [odb::dbGroup_create $west_region west]
+
+# The microcode write data registers drive the SRAM's 128 write data pins,
+# which span 37 um of its east edge. Placed beside them, they and their hold
+# cells packed 20 um of the interface column to 81%, where detailed routing
+# stalled, so they get a fence of their own in the strip above the SRAM.
+set write_region [odb::dbRegion_create $block sram_write]
+odb::dbBox_create $write_region 0 $write_bottom $strip_east $write_top
+set write_group [odb::dbGroup_create $write_region sram_write]
 set west_cells 0
 set band_cells 0
+set write_cells 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [$inst isFixed] || [$master getType] ne "CORE"} {
         continue
     }
     lassign [$inst getLocation] x y
-    if {$x < $strip_east && $y >= $band_top} {
+    if {[string match {u_control_regs.ucode_data*} [$inst getName]]} {
+        $write_group addInst $inst
+        incr write_cells
+    } elseif {$x < $strip_east && $y >= $band_top} {
         $west_group addInst $inst
         incr west_cells
     } else {
@@ -59,12 +80,18 @@ foreach inst [$block getInsts] {
         incr band_cells
     }
 }
-utl::info FLW 16 "fences: $band_cells cells in the band, $west_cells in the west strip"
+utl::info FLW 16 "fences: $band_cells cells in the band, $west_cells in the west strip, $write_cells above the SRAM"
+
+# A partial blockage holds the interface column to half its area in the
+# placer.
+set column_blockage [odb::dbBlockage_create $block [expr {[$sram_box xMax] + 1080}] $band_top $strip_east [$sram_box yMax]]
+$column_blockage setMaxDensity 50
 global_placement -timing_driven -density 0.55 -pad_left 1 -pad_right 1
-foreach group [list $band_group $west_group] {
+odb::dbBlockage_destroy $column_blockage
+foreach group [list $band_group $west_group $write_group] {
     odb::dbGroup_destroy $group
 }
-foreach region [list $band_region $west_region] {
+foreach region [list $band_region $west_region $write_region] {
     odb::dbRegion_destroy $region
 }
 

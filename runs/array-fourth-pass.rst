@@ -1,0 +1,105 @@
+Array, fourth pass: fences, the SRAM's interface column and detailed routing
+============================================================================
+
+The array rebuilt from synthesis with ``make route-array`` (stages on 4
+threads, detailed routing on 12), on the tile views of the third pass.
+Setup is at SS and hold at FF, from each stage's own reports.
+
+Placement in fences
+-------------------
+
+``array_global_place.tcl`` now places twice. The first placement decides
+which cells belong to the west strip, and the second keeps each cell in a
+fence, one over the band's rows and one over the west strip, at a target
+density of 55% (the first stays at 62%). The fences come off before
+legalization. The third pass's trial of fences at 62% left the band's west
+end at 96% after the tree and repair, under the stream FIFO and the hold
+buffers of its inputs; the stream input pins now spread over the whole
+width of column 0, as the output pins did over column 3.
+
+Hold repair takes the kit's HB delay cells first, which the platform bars
+with its other ``*xp*`` cells, and plain buffers after them. On the tree
+database of the third pass's fence trial the delay cells took 232 um2 of
+hold cells (2,277 ``HB4xp67``) and met hold at +9.7 ps, where buffers alone
+took 371 um2 (5,084 ``BUFx2``) and stopped at -47.9 ps.
+
+Cell area over row area in 25 um stretches of the band's rows, after
+repair on the global routes:
+
+================================  ======  ===========================================
+Database                          Band    Densest stretches
+================================  ======  ===========================================
+Third pass, routed trial          61%     87-88% at x 25-50 and 125-150, 92% at 375-400
+Fourth pass, first run            61%     76% at x 75-100, 78% at 100-125
+================================  ======  ===========================================
+
+The SRAM's interface column
+---------------------------
+
+Detailed routing on the first run's global routes went from 19,026
+violations after iteration 0 to 11,689, 9,715, 7,063, 6,375 and 5,935 after
+iterations 1 to 5. The router's report after iteration 5 put every one of
+the 5,935 in the west strip, at x 18 to 24 um and y 20 to 90 um: the
+column of cells between the SRAM's pins and the first tile column. The band
+had none. The column was 6.1 um wide and packed to 64-66% over y 30 to
+80 um, with the SRAM's 267 signal nets on M4 turning south through it to
+the band. We stopped the run after iteration 6.
+
+The column is now 14 um from the SRAM to the tiles (12.2 um of cells), and
+the micron beside the SRAM's pins is kept free of cells. The die grew from
+514.51 to 520.56 um wide, and the bump feed points were written again for
+it (70 VDD and 70 VSS pads).
+
+Repair on the global routes
+---------------------------
+
+After the first round of repair, setup was +5.6 ps in the resizer's own
+report, and -35.3 ps after the incremental reroute, on four clock-gate
+enables. The nets that repair touched were routed again without regard to
+resistance. A second round of setup and hold repair now follows, and then
+a second reroute. Setup repair in that round left the stream FIFO's inputs
+13 ps short of hold until hold repair was added to it.
+
+=====================================  =======  ========  =======
+Global routes after repair             Setup    TNS       Hold
+                                       (ps)     (ps)      (ps)
+=====================================  =======  ========  =======
+Third pass (kept)                      -89.1    -741.4    +9.5
+Fourth pass, first run                 -35.3    -115.5    +9.8
+Fourth pass, 14 um column, two rounds  -34.5    -395.5    +10.0
+=====================================  =======  ========  =======
+
+The failing endpoints are the enables of two band clock gates' copies,
+``_12283__split_4`` to ``_7`` and ``_12281__split_4`` and ``_7``. Their
+path starts at ``m_axis_tready``, 812 ps into the cycle, and runs through
+four gates and two buffers to clock gates whose clock pins sit about
+120 ps before the mean flop arrival. Global routing had no overflow.
+
+The functional-mode scan outputs now keep 400 ps outside the array (they
+had the status budget of 625 ps), and they pass with 4 ps or more.
+
+The SRAM's write data
+---------------------
+
+Detailed routing with the wider column went from 13,373 violations after
+iteration 0 to 5,649, 5,707, 3,783, 3,419, 3,407 and 3,372 after
+iterations 1 to 6, and we stopped it there. The report after iteration 5
+put all 3,407 in x 23 to 29 um and y 50 to 70 um. Cells now packed that
+part of the column to 72% and 81% in 10 um steps of height, while the rest
+of it stood below 30%:
+
+- the 128 microcode write data registers (``u_control_regs.ucode_data``,
+  36 um2), which drive the SRAM's write data pins at y 40 to 77 um;
+- 32 um2 of hold delay cells on those pins.
+
+Hold repair had sized those pins for the SRAM's clock wire as placement
+parasitics read it: the SRAM joins the nearest leaf of the band's tree,
+100 um from its clock pin, and that wire read 102 ps with the pin's 25 fF
+at its end. On the global routes the same wire read 47 ps, and the write
+data pins then had +99 to +127 ps of hold slack at FF (+332 to +400 ps at
+SS). Two changes followed:
+
+- ``array_cts.tcl`` puts a buffer at the SRAM's clock pin;
+- ``array_global_place.tcl`` places the write data registers in a fence of
+  their own, 20 um high, in the strip just above the SRAM, and a partial
+  blockage holds the column to half its area in the placer.
