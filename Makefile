@@ -328,7 +328,8 @@ ARRAY_CORNERS := flow/scripts/array_corners.tcl $(TILE_VIEWS)
 $(eval $(call corner_stage,sce_array,cts,array_cts.tcl,build/sce_array/placed.odb $(ARRAY_CORNERS),$(THREADS)))
 $(eval $(call corner_stage,sce_array,guides,array_guides.tcl,build/sce_array/cts.odb $(ARRAY_CORNERS),$(THREADS)))
 $(eval $(call corner_stage,sce_array,global_route,array_global_route.tcl,build/sce_array/guides.odb $(ARRAY_CORNERS),$(THREADS)))
-# The array's detailed routing runs on 12 threads, alone on the machine.
+# The array's detailed routing and its ECO round run on 12 threads, alone on
+# the machine.
 ARRAY_ROUTE_THREADS ?= 12
 $(eval $(call corner_stage,sce_array,route,array_detail_route.tcl,build/sce_array/global_route.odb $(ARRAY_CORNERS),$(ARRAY_ROUTE_THREADS)))
 build/sce_array/extract.sum: flow/scripts/extract.tcl build/sce_array/route.odb FORCE
@@ -338,7 +339,7 @@ build/sce_array/route.spef: build/sce_array/extract.sum
 	LEVEL=sce_array STAGE=route $(OPENROAD) flow/scripts/extract.tcl > build/sce_array/logs/extract.log 2>&1 \
 		|| (tail -20 build/sce_array/logs/extract.log; exit 1)
 
-$(eval $(call corner_stage,sce_array,eco,array_eco.tcl,build/sce_array/route.odb build/sce_array/route.spef $(ARRAY_CORNERS),$(THREADS)))
+$(eval $(call corner_stage,sce_array,eco,array_eco.tcl,build/sce_array/route.odb build/sce_array/route.spef $(ARRAY_CORNERS),$(ARRAY_ROUTE_THREADS)))
 $(eval $(call corner_stage,sce_array,final,array_final.tcl,build/sce_array/eco.odb $(ARRAY_CORNERS),$(THREADS)))
 
 build/sce_array/final.def build/sce_array/final.v: build/sce_array/final.odb ;

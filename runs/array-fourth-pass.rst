@@ -103,3 +103,69 @@ SS). Two changes followed:
 - ``array_global_place.tcl`` places the write data registers in a fence of
   their own, 20 um high, in the strip just above the SRAM, and a partial
   blockage holds the column to half its area in the placer.
+
+Detailed routing
+----------------
+
+With the write data registers above the SRAM, the column stood at 44% or
+less and the band at 70% or less after repair on the global routes (setup
+-22.1 ps on clock-gate enables, hold +10.0 ps, no overflow). Detailed
+routing on 12 threads (``make route-array``) then converged:
+
+=========  ==========
+Iteration  Violations
+=========  ==========
+0          10,817
+1          3,193
+2          2,738
+3          684
+4          559
+5          476
+6          387
+7          342
+8          233
+9          152
+10         59
+11         1
+12         0
+=========  ==========
+
+It took 36 minutes. The report after iteration 5 put 451 of its 476
+violations in the band's rows at x 20 to 30 um, where the SRAM's nets come
+down the column into the band. Antenna checking found no violation (the
+kit's technology LEF has no antenna rules).
+
+Timing on the routed array
+--------------------------
+
+On the extracted routes, setup was -91.3 ps at SS and hold -6.7 ps at FF.
+Every failing setup endpoint was the enable of an output clock-gate copy
+(``_12276__split_*`` to ``_12283__split_*``). The worst path starts at a
+column port's ``landed_valid`` register, whose clock came 74 ps late from a
+free flops' buffer (``clk_free7469``, a BUFx2 driving six flops over 47 fF
+with 298 ps of slew), runs through the four column ports' merge chain and
+the band's long wires, and ends at a gate whose clock pin is 120 ps ahead of
+the mean flop arrival.
+
+The routed array also had 248 slew violations against the library's
+320 ps. 203 were the test enables of the clock-gate copies, on ``scan_en``,
+which repair leaves alone because the SDC holds it at 0 in functional mode,
+and the rest the inputs of channel buffers.
+
+``array_eco.tcl`` now runs a round whenever setup or hold fails. The round:
+
+- lifts the case on ``scan_en`` for one ``repair_design``;
+- resizes each free flops' clock buffer whose slew exceeds 80 ps to BUFx4f;
+- puts buffers ahead of the clock pin of each clock gate whose enable
+  misses setup while its flops launch with room to spare (useful skew);
+- repairs setup and hold, legalizes only new and resized cells, and routes
+  the nets that changed.
+
+The first rounds rerouted only the nets of new, resized or moved cells, and
+then those of their neighbours within 1 um as well. Each time the router
+stopped about ten minutes into its first iteration::
+
+    [ERROR DRT-1231] Pin u_control_regs.ucode_data\[35\]$_DFFE_PP_/D does not have access point
+
+The register was not touched by the round. The round now keeps the global
+routes and routes every signal net again.

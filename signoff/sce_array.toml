@@ -46,6 +46,13 @@ lef = "build/sce_tile/sce_tile.lef"
 gds = "build/sce_tile/final.gds"
 lib = { slow = "build/sce_tile/sce_tile_SS.lib", typical = "build/sce_tile/sce_tile_TT.lib", fast = "build/sce_tile/sce_tile_FF.lib" }
 
+# The control registers answer only OKAY (0) or SLVERR (2), so bit 0 of each
+# response is always 0 and synthesis ties it.
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp[0]", "s_axil_rresp[0]"]
+reason = "AXI4-Lite responses are OKAY or SLVERR only, and both have bit 0 low"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

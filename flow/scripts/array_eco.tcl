@@ -19,14 +19,14 @@ set hold [sta::worst_slack_cmd min]
 if {$setup >= 0 && $hold >= 0} {
     utl::info FLW 63 "setup and hold are met, the routed array is kept"
     save_stage eco
-    return
+    exit
 }
 
 # A round ends in a detailed route of the whole array. ECO_ROUND=0 skips it.
 if {[info exists ::env(ECO_ROUND)] && $::env(ECO_ROUND) eq "0"} {
     utl::info FLW 65 "setup or hold fails, the routed array is kept without a round"
     save_stage eco
-    return
+    exit
 }
 
 # Each cell's master and place, to find the nets that the round touches.
@@ -37,6 +37,69 @@ foreach inst [$block getInsts] {
 
 set_routing_layers -signal M2-M7 -clock M4-M7
 global_route -start_incremental
+detailed_placement
+
+# electrical repair
+# The SDC holds scan_en at 0 in functional mode, so repair has left its net
+# alone, and the 249 clock-gate copies' test enables read up to 1.33 ns of
+# slew on the routed array. The case is lifted for this repair only.
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+
+# free flops' clock buffers
+# The buffers that bring free flops level with gated ones are BUFx2. One that
+# drove six flops over 47 fF read 298 ps of slew and put its flops 74 ps late.
+set resized_clock 0
+foreach buffer [get_cells clk_free*] {
+    set output [get_pins -of_objects $buffer -filter "direction==output"]
+    if {[get_property $output slew_max] > 80} {
+        replace_cell $buffer BUFx4f_ASAP7_75t_L
+        incr resized_clock
+    }
+}
+utl::info FLW 85 "$resized_clock free flops' clock buffers resized"
+
+# useful skew at late clock-gate enables
+# The output FIFO's clock gates take their enables from m_axis_tready, 812 ps
+# into the cycle, and each gate's clock pin stands a gate's delay and part of
+# a leaf ahead of its flops. On the global routes they missed setup by up to
+# 22 ps, while their flops launched with 218 ps or more to spare. Such a
+# gate gets buffers ahead of its clock pin, about 18 ps each at SS, which
+# move the gate and its flops later together. Hold at the flops is repaired
+# below.
+set skew_buffers 0
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name=~ICG*" *] -filter "name==ENA"] {
+    set slack [get_property $pin slack_max]
+    if {$slack eq "INF" || $slack >= 0} {
+        continue
+    }
+    set gate [get_cells -of_objects $pin]
+    set gated_clock [get_pins -of_objects $gate -filter "name==GCLK"]
+    set launch 1e9
+    foreach flop [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $gated_clock] -filter "direction==input"]] {
+        foreach output [get_pins -of_objects $flop -filter "direction==output"] {
+            set launch [expr {min($launch, [get_property $output slack_max])}]
+        }
+    }
+    set needed [expr {5 - $slack}]
+    if {$launch < 2 * $needed + 50} {
+        utl::warn FLW 82 [format "%s: enable %.1f ps, launch %.1f ps, left as it is" [get_full_name $gate] $slack $launch]
+        continue
+    }
+    set count [expr {int(ceil($needed / 18.0))}]
+    set clock_pin [get_pins -of_objects $gate -filter "name==CLK"]
+    lassign [[sta::sta_to_db_inst $gate] getLocation] x y
+    for {set k 0} {$k < $count} {incr k} {
+        insert_buffer -net [get_full_name [get_nets -of_objects $clock_pin]] -load_pins [list $clock_pin] \
+            -buffer_cell BUFx4f_ASAP7_75t_L -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+            -buffer_name clk_skew
+        incr skew_buffers
+    }
+    utl::info FLW 83 [format "%s: enable %.1f ps, launch %.1f ps, %d clock buffers" [get_full_name $gate] $slack $launch $count]
+}
+utl::info FLW 84 "$skew_buffers clock buffers for late clock-gate enables"
+
 repair_timing -setup -setup_margin 5 -verbose
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7*]
 repair_timing -hold -hold_margin 10 -verbose
@@ -59,21 +122,21 @@ foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 
-# The wires of every net on a new, resized or moved cell are redone.
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
-        continue
-    }
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
+# rerouted nets
+# Rerouting only the nets of new, resized or moved cells (and of their
+# neighbours) stopped the router three times on the same untouched
+# register's data pin, left without an access point (DRT-1231). The round
+# therefore keeps the global routes and routes every signal net again.
+global_route -end_incremental
+set destroyed 0
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr destroyed
     }
 }
-global_route -end_incremental
-detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1
+utl::info FLW 86 "wires of $destroyed nets destroyed, global routes kept"
+detailed_route -output_drc $build/reports/eco_drc.rpt -drc_report_iter_step 5 -verbose 1
 global_connect
 utl::info FLW 64 "$changed cells added or resized"
 
