@@ -237,6 +237,10 @@ pictures: build/sce_tile/placed.odb build/sce_array/placed.odb
 			klayout -zz -r flow/scripts/layout_picture.py || exit 1; \
 	done
 
+picture-array-routed: build/sce_array/final.def
+	DEF=build/sce_array/final.def PNG=doc/images/sce_array_routed.png WIDTH=900 EXTRA_LEF=build/sce_tile/sce_tile.lef \
+		klayout -zz -r flow/scripts/layout_picture.py
+
 # continuous integration
 # The function checks run beside the flow, since mutants take the longest.
 # Every step runs even after another fails, and the last line counts them.
@@ -409,7 +413,7 @@ eco-array: build/sce_array/eco.odb
 final-array: build/sce_array/final.odb
 gds-array: build/sce_array/final.gds
 
-.PHONY: cts-array global-route-array route-array eco-array final-array gds-array insertion-array flat-timing
+.PHONY: cts-array global-route-array route-array eco-array final-array gds-array insertion-array flat-timing picture-array-routed
 
 # sign-off
 # Both levels are built to GDS from the committed sources, ECOs included,

@@ -169,3 +169,62 @@ stopped about ten minutes into its first iteration::
 
 The register was not touched by the round. The round now keeps the global
 routes and routes every signal net again.
+
+The round added 194 clock buffers ahead of 57 clock-gate copies, resized 4
+free flops' clock buffers and 27 other cells, and inserted 306 hold cells
+and 17 buffers on 15 nets in its electrical repair (``scan_en`` among them). Detailed routing of every net on the kept
+global routes went from 11,097 violations after iteration 0 to 0 after
+iteration 16, in 44 minutes on 12 threads.
+
+Sign-off
+--------
+
+``signoff run signoff/sce_array.toml --record`` on the final database and
+GDS (commit ca0935c), every check but ``drc`` and ``faults``, on 8 threads:
+
+==========================================  =====================  ======================
+Item                                        Before the ECO round   After it (final)
+==========================================  =====================  ======================
+Setup, functional, SS                       -91.3 ps (62 ends)     -38.3 ps (35 ends)
+Scan outputs, functional, SS                -56.8 ps               -2.7 ps
+Hold, functional, FF                        -1.9 ps                -0.4 ps
+Hold, functional, SS                        -6.7 ps                met
+AXI4-Lite ready, shift mode, SS             -348.1 ps              -347.7 ps
+Slew over the library's 320 ps              234 pins               41 pins
+Clock slew over 60 ps, TT                   320 pins               297 pins
+Port register skew, SS                      71.8 ps                88.3 ps
+Static drop, VSS                            2.70%                  2.70%
+==========================================  =====================  ======================
+
+The run before the round was made on a copy of the routed database with
+``ECO_ROUND=0``, outside the Makefile's stages. Every other check that ran
+passed on both: equivalence with the synthesized netlist and with the RTL,
+structure, crossings, placement, macros, grid, routing (no open, short or
+rule violation), antennas, power, LVS by tracing, corners, parasitics,
+the SDC checks, the bench, coverage and the gate-level simulation.
+
+- The remaining setup misses are the output clock gates' enables from
+  ``m_axis_tready``. The round skewed only gates whose flops had twice the
+  needed margin, and the reroute of every net read worse than the
+  estimate that the round worked on.
+- The AXI4-Lite write ready is a combinational function of
+  ``s_axil_awvalid`` and ``s_axil_wvalid`` (``write_accept``). In shift
+  mode each port keeps 5 ns of the 10 ns period outside the array, so no
+  path from an input to an output can meet it. The fix is a registered
+  ready in the RTL.
+- The slew misses are the test enables of column-port clock-gate copies
+  (0.397 ns).
+- The clock slew misses (210 ps at TT at ``key[240]``) and the port
+  register skew come from the band's and the lite_clk tree's leaves.
+- The drop on VSS is at the SRAM, whose 4 mW reach the grid through its
+  own pins.
+
+Clock insertion (``make insertion-array``, the tiles' own latency from
+their views) is at most 569.3 ps at SS, 424.3 ps at TT and 350.8 ps at FF,
+within 600 ps. The 16 tile clock pins spread over 26.3 ps at SS, against
+20 ps for the trunk. The band's flops average 474.5 ps at SS against
+484.2 ps at the tiles' flops (tile pins 248.9 ps plus the view's 235.3 ps).
+
+The whole-array DRC deck ran only on the GDS from before the round (a
+copy, outside the Makefile's stages) and had not finished at the end of
+the session.

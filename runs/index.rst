@@ -111,6 +111,36 @@ extracted tile.
      - 21,141 after six iterations of detailed routing
      -
      - die 514.5 x 360.7 um
+   * - :doc:`array-fourth-pass`
+     - array
+     - detailed routing, stopped at 5,935 (8 um SRAM column)
+     - -35.3 on the global routes
+     - -115.5
+     - +9.8 FF
+     - 0
+     - 5,935 after five iterations, all beside the SRAM
+     -
+     - die 514.5 x 360.7 um
+   * - :doc:`array-fourth-pass`
+     - array
+     - detailed routing, stopped at 3,372 (14 um column)
+     - -34.5 on the global routes
+     - -395.5
+     - +10.0 FF
+     - 0
+     - 3,372 after six iterations, all at the write data pins
+     -
+     - die 520.6 x 360.7 um
+   * - :doc:`array-fourth-pass`
+     - array
+     - GDS after the ECO round; sign-off without DRC
+     - -38.3 (sign-off, SS); -91.3 before the round
+     - -610 (sign-off)
+     - -0.4 FF (sign-off)
+     - 0
+     - 0 router violations; DRC deck not run
+     -
+     - die 520.6 x 360.7 um
 
 Cells count every placed instance but taps and end caps (the ``report-tile``
 and ``report-array`` targets). The array's figures are its own cells, with the
