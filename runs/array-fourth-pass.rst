@@ -171,10 +171,11 @@ The register was not touched by the round. The round now keeps the global
 routes and routes every signal net again.
 
 The round added 194 clock buffers ahead of 57 clock-gate copies, resized 4
-free flops' clock buffers and 27 other cells, and inserted 306 hold cells
-and 17 buffers on 15 nets in its electrical repair (``scan_en`` among them). Detailed routing of every net on the kept
-global routes went from 11,097 violations after iteration 0 to 0 after
-iteration 16, in 44 minutes on 12 threads.
+free flops' clock buffers and 27 other cells, and inserted 306 hold cells,
+and its electrical repair put 17 buffers on 15 nets (``scan_en`` among
+them). Detailed routing of every net on the kept global routes went from
+11,097 violations after iteration 0 to 0 after iteration 16, in 44 minutes
+on 12 threads.
 
 Sign-off
 --------
@@ -195,6 +196,10 @@ Clock slew over 60 ps, TT                   320 pins               297 pins
 Port register skew, SS                      71.8 ps                88.3 ps
 Static drop, VSS                            2.70%                  2.70%
 ==========================================  =====================  ======================
+
+The ``levels`` check needs the tile's own whole run on the same GDS and RTL
+under ``build/signoff/sce_tile``. ``make signoff-tile`` ran there after the
+array's run and gave SIGNOFF PASS, and ``levels`` alone then passed.
 
 The run before the round was made on a copy of the routed database with
 ``ECO_ROUND=0``, outside the Makefile's stages. Every other check that ran
@@ -228,3 +233,24 @@ within 600 ps. The 16 tile clock pins spread over 26.3 ps at SS, against
 The whole-array DRC deck ran only on the GDS from before the round (a
 copy, outside the Makefile's stages) and had not finished at the end of
 the session.
+
+Flat timing
+-----------
+
+``make flat-timing`` compares the array timed on the tile's views with the
+array timed flat (both netlists, every tile copy's parasitics), pin by pin
+at the tiles' boundaries, in one ``sta`` session a view and corner:
+
+======  ============  ===================  ==============================
+Corner  Pins timed    Other 124 groups     8 groups on the scan ports
+======  ============  ===================  ==============================
+SS      10,968        within 2.7 ps        up to 31.8 ps
+TT      10,968        within 2.7 ps        up to 19.8 ps
+FF      10,968        within 2.8 ps        up to 40.3 ps
+======  ============  ===================  ==============================
+
+The groups that differ are the scan inputs of row 0, fed from the array's
+scan input ports, and the scan outputs of row 3, which drive its scan
+output ports. The SDC times ports from the register nearest the mean clock
+arrival, and that mean counts the tiles' flops only in the flat view. The
+script fails, as it must, on the 128 pin checks beyond 10 ps.

@@ -14,7 +14,8 @@ The tile is hardened once and placed 16 times.
 
 The design is **not signed off**. The tile is signed off: its whole sign-off
 run on the routed tile gives SIGNOFF PASS (run 4, RTL of commit b1ea21b, the
-figures in `runs/signoff.csv`). The array is routed to GDS with no router
+figures in `runs/signoff.csv`), and again on the same GDS in the array's
+fourth pass. The array is routed to GDS with no router
 violation, after an ECO round on the routed database (run record
 array-fourth-pass, commit ca0935c). Its sign-off run, every check but the
 DRC deck, leaves open setup (-38.3 ps at SS on output clock-gate enables),
@@ -51,7 +52,7 @@ clocks before the clock tree and propagated clocks after it.
 | Coverage and mutants | 90% lines and branches; 85% and 70% of mutants | tile 100%, 100%, 30/30, 20/20; array 100% lines, 98.9% branches, 29/30, 20/20 | CI run on the commit that added the back-end stages | met |
 | Sign-off, tile and top | SIGNOFF PASS | tile: SIGNOFF PASS (run 4); top: every check but DRC run on the final GDS, open on slack, electrical, clocks and IR drop | [tile-first-pass](runs/tile-first-pass.rst), [array-fourth-pass](runs/array-fourth-pass.rst) | tile met; top open |
 | Array routing | no overflow, no router or deck violations | global route without overflow; detailed routing and the ECO round's reroute end at 0 violations; sign-off's routing check passes; the DRC deck has not run on the final GDS | [array-fourth-pass](runs/array-fourth-pass.rst) | router clean; deck open |
-| Flat timing against tile models | within 10 ps | tile views now carry the tile's derates: within 3 ps of flat timing on every tile pin at SS, TT and FF on a stand-in top (placement parasitics); port paths up to 23 ps apart through the SDC's reference register; not run on a routed top | [array-third-pass](runs/array-third-pass.rst) | open |
+| Flat timing against tile models | within 10 ps | routed array, both netlists with every copy's parasitics: 124 of 132 tile-pin groups within 2.8 ps at SS, TT and FF, the band to row 0 included; the 8 groups on the array's scan ports differ by up to 40.3 ps through the SDC's reference register | [array-fourth-pass](runs/array-fourth-pass.rst) | open on the scan ports |
 | Hand-off views | GDS, LEF, Liberty per corner | tile GDS; LEF and Liberty at SS, TT and FF written from the routed tile with its tree propagated, one corner a session, with the tile's derates on the check arcs and early output arcs (`make abstract-tile`); array GDS, netlist and DEF (`make gds-array`) | [array-third-pass](runs/array-third-pass.rst), [array-fourth-pass](runs/array-fourth-pass.rst) | tile met; array built, not signed off |
 
 ## Building and testing
