@@ -22,7 +22,8 @@ DRC deck, leaves open setup (-38.3 ps at SS on output clock-gate enables),
 a shift-mode path from the AXI4-Lite valids to the ready outputs that the
 port budgets cannot hold (-347.7 ps, an RTL fix), 41 slew misses, clock
 slew and port-register skew, and 2.70% drop on VSS. Every other check that
-ran passes. The DRC deck has not run on the final GDS.
+ran passes. The DRC deck has not run on the final GDS. RTL freeze is not
+declared, since the shift-mode path calls for a registered AXI4-Lite ready.
 
 ## Targets
 
