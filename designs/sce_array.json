@@ -17,6 +17,7 @@
     "rtl/top/sce_control_regs.sv",
     "rtl/top/sce_sequencer.sv",
     "rtl/top/sce_stream_in.sv",
+    "rtl/top/sce_load_select.sv",
     "rtl/top/sce_stream_out.sv",
     "rtl/top/sce_column_port.sv",
     "rtl/top/sce_array.sv"

@@ -415,12 +415,16 @@ Outcomes where requests meet
    * - Write address without write data, or the reverse
      - neither is accepted until both are valid, and ``awready`` and ``wready`` rise together
 
-The slave accepts one write and one read at a time. ``awready`` and ``wready``
-are high together, in a cycle where ``awvalid`` and ``wvalid`` are both high,
-``s_axil_aresetn`` is released and no write response is waiting.
-``bvalid`` rises in the cycle after acceptance and stays until ``bready``.
-``arready`` is high when no read response is waiting, and ``rvalid`` rises in the
-cycle after acceptance.
+The slave accepts one write and one read at a time, and every ready is a
+register output, so no path runs from a valid to a ready within a cycle.
+``awready`` and ``wready`` rise together for one cycle, in the cycle after one
+in which ``awvalid`` and ``wvalid`` were both high, ``s_axil_aresetn`` was
+released, the readies were low and no write response was waiting (or
+``bready`` took it). ``arready`` rises for one cycle in the same way after a
+cycle with ``arvalid`` high and no read response waiting (or ``rready`` taking
+it). So a write and a read offered in the same cycle are accepted together,
+one cycle later. ``bvalid`` and ``rvalid`` rise in the cycle after acceptance
+and stay until ``bready`` and ``rready``.
 
 Resets
 ------
@@ -449,6 +453,6 @@ AXI4-Lite transfer without a response. While it is asserted ``awready``,
 running the program. The tiles keep the key they hold, and a key broadcast
 after the reset sends the reset key (zero).
 
-An access in the first ``lite_clk`` cycle after ``s_axil_aresetn`` is released is
-accepted. A block offered in the second ``clk`` cycle after ``rst_n`` is released
+An access offered in the first ``lite_clk`` cycle after ``s_axil_aresetn`` is
+released is accepted in the second. A block offered in the second ``clk`` cycle after ``rst_n`` is released
 is accepted if ``s_axis_tready`` is high (the core must first be started).
