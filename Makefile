@@ -200,6 +200,11 @@ $(eval $(call stage,sce_array,stitch,scan_stitch.tcl,build/sce_array/global_plac
 $(eval $(call stage,sce_array,repair,repair.tcl,build/sce_array/stitch.odb))
 $(eval $(call stage,sce_array,placed,detail_place.tcl,build/sce_array/repair.odb))
 
+# The array's two global placements take most of an hour on 4 threads, so
+# they run on 8.
+ARRAY_PLACE_THREADS ?= 8
+build/sce_array/global_place.odb: private OPENROAD = openroad -exit -no_init -threads $(ARRAY_PLACE_THREADS)
+
 synth-array: build/sce_array/synth.v
 scan-array: build/sce_array/scan.odb
 floorplan-array: build/sce_array/floorplan.odb
@@ -392,17 +397,21 @@ build/sce_array/final.spef: build/sce_array/final_extract.sum
 FLAT_INPUTS := flow/scripts/flat_timing.tcl constraints/sce_array.func.sdc build/sce_tile/final.v \
 	build/sce_tile/final.spef build/sce_array/final.v build/sce_array/final.spef
 
-build/flat/%/flat.slacks: $(FLAT_INPUTS)
-	@mkdir -p build/flat/logs
-	CORNER=$* VIEW=flat sta -no_init -exit -threads $(THREADS) flow/scripts/flat_timing.tcl \
-		> build/flat/logs/flat_$*.log 2>&1 || (tail -20 build/flat/logs/flat_$*.log; exit 1)
+FLAT_DIR ?= build/flat
 
-flat-timing: build/flat/SS/flat.slacks build/flat/TT/flat.slacks build/flat/FF/flat.slacks $(TILE_VIEWS)
+# The flat run reads the registers that the model run's port delays count
+# from, and compares, so the model run at each corner goes first.
+$(FLAT_DIR)/%/model.slacks: $(FLAT_INPUTS) $(TILE_VIEWS)
+	@mkdir -p $(FLAT_DIR)/logs
+	FLAT_DIR=$(FLAT_DIR) CORNER=$* VIEW=model sta -no_init -exit -threads $(THREADS) flow/scripts/flat_timing.tcl \
+		> $(FLAT_DIR)/logs/model_$*.log 2>&1 || (tail -20 $(FLAT_DIR)/logs/model_$*.log; exit 1)
+
+flat-timing: $(FLAT_DIR)/SS/model.slacks $(FLAT_DIR)/TT/model.slacks $(FLAT_DIR)/FF/model.slacks
 	failed=0; \
 	for corner in SS TT FF; do \
-		CORNER=$$corner VIEW=model sta -no_init -exit -threads $(THREADS) flow/scripts/flat_timing.tcl \
-			> build/flat/logs/model_$$corner.log 2>&1 || failed=1; \
-		grep -E "^(corner|PASS|FAIL [0-9])" build/flat/logs/model_$$corner.log; \
+		FLAT_DIR=$(FLAT_DIR) CORNER=$$corner VIEW=flat sta -no_init -exit -threads $(THREADS) flow/scripts/flat_timing.tcl \
+			> $(FLAT_DIR)/logs/flat_$$corner.log 2>&1 || failed=1; \
+		grep -E "^(corner|PASS|FAIL [0-9]|Error)" $(FLAT_DIR)/logs/flat_$$corner.log; \
 	done; \
 	test $$failed -eq 0
 

@@ -68,6 +68,25 @@ utl::info FLW 85 "$resized_clock free flops' clock buffers resized"
 # gate gets buffers ahead of its clock pin, about 18 ps each at SS, which
 # move the gate and its flops later together. Hold at the flops is repaired
 # below.
+# Gates of port registers are left alone. On the fourth pass such skew took
+# the port register skew from 71.8 to 88.3 ps, against sign-off's 62.5.
+proc port_registers {gate} {
+    set gated_clock [get_pins -of_objects $gate -filter "name==GCLK"]
+    foreach flop [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $gated_clock] -filter "direction==input"]] {
+        foreach output [get_pins -of_objects $flop -filter "direction==output"] {
+            if {[llength [get_ports -quiet [all_fanout -from $output -endpoints_only]]] > 0} {
+                return 1
+            }
+        }
+        foreach input [get_pins -of_objects $flop -filter "name==D"] {
+            if {[llength [get_ports -quiet [all_fanin -to $input -startpoints_only]]] > 0} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+
 set skew_buffers 0
 foreach pin [get_pins -of_objects [get_cells -filter "ref_name=~ICG*" *] -filter "name==ENA"] {
     set slack [get_property $pin slack_max]
@@ -83,6 +102,10 @@ foreach pin [get_pins -of_objects [get_cells -filter "ref_name=~ICG*" *] -filter
         }
     }
     set needed [expr {5 - $slack}]
+    if {[port_registers $gate]} {
+        utl::warn FLW 87 [format "%s: enable %.1f ps, clocks port registers, left as it is" [get_full_name $gate] $slack]
+        continue
+    }
     if {$launch < 2 * $needed + 50} {
         utl::warn FLW 82 [format "%s: enable %.1f ps, launch %.1f ps, left as it is" [get_full_name $gate] $slack $launch]
         continue

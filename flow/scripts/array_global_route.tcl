@@ -18,7 +18,12 @@ report_worst_slack -max
 report_worst_slack -min
 
 # electrical repair
+# The SDC holds scan_en at 0 in functional mode, so repair would leave its
+# net alone. On the routed array of the fourth pass the clock-gate copies'
+# test enables read up to 1.33 ns of slew, so the case is lifted here.
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 global_route -start_incremental
 detailed_placement -max_displacement {100 20}
 global_route -end_incremental -congestion_report_file $build/reports/congestion_repair_design.rpt
@@ -42,8 +47,10 @@ global_route -end_incremental -congestion_report_file $build/reports/congestion_
 # can land on M2 and M3 and lose what repair gained. After the first round
 # four clock-gate enables fell from +5.6 to -35.3 ps that way. Setup repair
 # then left the stream FIFO's inputs 13 ps short of hold, so hold follows.
+# The band's long nets read up to 69 ps worse once routed and extracted
+# than on the global routes (fourth pass), so this round keeps 20 ps.
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 5 -verbose
+repair_timing -setup -setup_margin 20 -verbose
 repair_timing -hold -hold_margin 10 -verbose
 global_route -start_incremental
 detailed_placement -max_displacement {100 20}

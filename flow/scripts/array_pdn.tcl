@@ -13,13 +13,18 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # over the tile columns and drop onto the tiles' M6 pins. Between the tiles,
 # in the band and the west strip, M5 and M6 straps take it down to the rails
 # on M1 and M2.
+#
+# M8 runs at 6.4 um, the closest pitch for its width and spacing. The SRAM
+# and the west end of the band are about 40 um from the nearest VSS bumps,
+# and with M8 at a 25 um pitch their current dropped 2.7% of VSS on its
+# way east.
 define_pdn_grid -name array -voltage_domains CORE -pins M9
 add_pdn_stripe -grid array -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid array -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid array -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid array -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid array -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid array -layer M8 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 5.0
+add_pdn_stripe -grid array -layer M8 -width 1.6 -spacing 1.6 -pitch 6.4 -offset 5.0
 add_pdn_stripe -grid array -layer M9 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 5.0
 add_pdn_connect -grid array -layers {M1 M2}
 add_pdn_connect -grid array -layers {M2 M5}

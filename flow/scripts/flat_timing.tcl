@@ -57,12 +57,74 @@ if {[llength $tiles] != 16} {
 
 # constraints
 set clock_tree_built 1
+
+# The SDC's port delays count from the register that at_mean_arrival finds
+# nearest the mean clock arrival. The tiles' own flops move that mean in the
+# flat view. The flat run therefore takes the model run's register of each
+# clock, by name, and both views are timed against the same reference.
+if {$view eq "flat"} {
+    set reference_pins {}
+    set stream [open [input_file MODEL_REFERENCES $out/model.references]]
+    while {[gets $stream line] >= 0} {
+        lassign $line clock name
+        set pin [get_pins -quiet $name]
+        if {[llength $pin] != 1} {
+            error "reference register pin $name of $clock is not in the flat netlist"
+        }
+        dict set reference_pins $clock $pin
+        puts "flat view: $clock port delays count from $name, as in the model view"
+    }
+    close $stream
+
+    # The SDC sources the file that defines at_mean_arrival, and we replace
+    # the procedure again after every source.
+    proc model_reference {args} {
+        proc ::at_mean_arrival {clock} {
+            set name [get_name [get_clocks $clock]]
+            if {![dict exists $::reference_pins $name]} {
+                error "the model view has no reference register of $name"
+            }
+            set pin [dict get $::reference_pins $name]
+            set ::clock_arrival::chosen($name,[get_full_name $pin]) $pin
+            return [list -clock $name -reference_pin $pin]
+        }
+    }
+    trace add execution source leave model_reference
+}
+
 sta::redirect_string_begin
 read_sdc constraints/sce_array.func.sdc
 set messages [sta::redirect_string_end]
 puts -nonewline $messages
 if {[string match "*not found*" $messages]} {
     error "constraints/sce_array.func.sdc names objects that are not in the netlist"
+}
+
+# reference registers
+set references {}
+foreach key [lsort [array names ::clock_arrival::chosen]] {
+    regexp {^([^,]*),(.*)$} $key -> clock name
+    if {[dict exists $references $clock]} {
+        error "$clock port delays count from two registers"
+    }
+    dict set references $clock $name
+}
+if {$view eq "model"} {
+    set stream [open $out/model.references w]
+    dict for {clock name} $references {
+        puts $stream [list $clock $name]
+    }
+    close $stream
+    puts "model view: reference registers written to $out/model.references"
+} else {
+    dict for {clock name} $references {
+        if {![dict exists $reference_pins $clock] || [get_full_name [dict get $reference_pins $clock]] ne $name} {
+            error "$clock port delays count from $name, not from the model view's register"
+        }
+    }
+    if {[dict size $references] != [dict size $reference_pins]} {
+        error "the SDC used [dict size $references] of the model view's [dict size $reference_pins] reference registers"
+    }
 }
 
 # SPEF nets
@@ -324,12 +386,12 @@ foreach tile $tiles {
 }
 close $stream
 puts "$view view: slacks written to $out/$view.slacks"
-if {$view eq "flat"} {
+if {$view eq "model"} {
     exit 0
 }
 
 # comparison
-# The model run compares, so the flat run at the same corner goes first.
+# The flat run compares, so the model run at the same corner goes first.
 proc read_slacks {path} {
     if {![file readable $path]} {
         error "$path is missing"
