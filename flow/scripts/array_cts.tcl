@@ -22,15 +22,17 @@ $sram_clock disconnect
 # A band clock gate drives up to 130 flops spread along the band, and the
 # tree under it put its clock pin 200 ps ahead of its flops, which the
 # stream ports' enables could not meet. Each gate is cloned until a copy
-# drives at most 16 flops, split by halving the group across its longer
-# side, and the copies sit among their flops at the leaves of the tree.
-set split_size 16
+# drives at most 12 flops within 24 um (width plus height), split by halving
+# the group across its longer side, and every copy, the gate itself too,
+# sits among its flops at the leaves of the tree. With 16 flops a copy and
+# the first group left at the gate's own place, a copy drove 140 um of wire,
+# and its flops read 253 ps of clock slew at TT on the placement of the
+# fourth pass.
+set split_size 12
+set split_spread [ord::microns_to_dbu 24]
 
 proc split_groups {iterms} {
-    global split_size
-    if {[llength $iterms] <= $split_size} {
-        return [list $iterms]
-    }
+    global split_size split_spread
     set xs {}
     set ys {}
     set points {}
@@ -42,11 +44,26 @@ proc split_groups {iterms} {
     }
     set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
     set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $iterms] <= $split_size && $width + $height <= $split_spread} {
+        return [list $iterms]
+    }
     set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $points]
     set half [expr {[llength $sorted] / 2}]
     set low [lmap point [lrange $sorted 0 [expr {$half - 1}]] {lindex $point 2}]
     set high [lmap point [lrange $sorted $half end] {lindex $point 2}]
     return [concat [split_groups $low] [split_groups $high]]
+}
+
+# Centre of a group of pins, as a location in database units.
+proc group_centre {iterms} {
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $iterms {
+        lassign [[$iterm getInst] getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    return [list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]]
 }
 
 set gates {}
@@ -65,6 +82,7 @@ foreach gate $gates {
         }
     }
     set groups [split_groups $sinks]
+    $gate setLocation {*}[group_centre [lindex $groups 0]]
     set copy 0
     foreach group [lrange $groups 1 end] {
         set name "[$gate getName]_split_$copy"
@@ -75,16 +93,11 @@ foreach gate $gates {
         set net [odb::dbNet_create $block ${name}_gclk]
         $net setSigType CLOCK
         [$clone findITerm GCLK] connect $net
-        set sum_x 0
-        set sum_y 0
         foreach iterm $group {
             $iterm disconnect
             $iterm connect $net
-            lassign [[$iterm getInst] getLocation] x y
-            incr sum_x $x
-            incr sum_y $y
         }
-        $clone setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+        $clone setLocation {*}[group_centre $group]
         $clone setPlacementStatus PLACED
         incr copy
         incr clones
@@ -141,6 +154,28 @@ foreach inst [$block getInsts] {
     set channel($row) [expr {[[$inst getBBox] yMin] - 3 * 1350}]
 }
 
+# Each leaf buffer stands on the highest row 2 um or more below its tile's
+# pin, and each pair buffer midway between its two leaves. Row 0 has no rows
+# in the channel above the band, so its leaves stand on the band's top row.
+# Placed 2 um under the pin like the others, they were legalized 7 um lower,
+# and on the routed array of the fourth pass row 0 clocked 8 to 17 ps after
+# row 1.
+proc row_below {x y} {
+    global block half_buffer
+    set best ""
+    foreach site_row [$block getRows] {
+        set box [$site_row getBBox]
+        if {[$box xMin] <= $x && [$box xMax] >= $x + 2 * $half_buffer && [$box yMin] <= $y
+                && ($best eq "" || [$box yMin] > $best)} {
+            set best [$box yMin]
+        }
+    }
+    return $best
+}
+foreach row {0 1 2 3} {
+    set leaf_y($row) [row_below [expr {$pin_x(0) - $half_buffer}] [expr {$pin_y($row) - 2 * 1350}]]
+}
+
 set clock_port [$block findBTerm clk]
 set clock_net [$clock_port getNet]
 set port_box [$clock_port getBBox]
@@ -150,19 +185,34 @@ set h_right_x [expr {($west(2) + $west(3)) / 2}]
 set root_net [trunk_buffer clk_trunk_root [expr {($h_left_x + $h_right_x) / 2}] $channel(1) $port_net]
 set half_net(0) [trunk_buffer clk_trunk_half_0 $h_left_x $channel(1) $root_net]
 set half_net(1) [trunk_buffer clk_trunk_half_1 $h_right_x $channel(1) $root_net]
-set pair_y(0) [expr {($pin_y(0) + $pin_y(1)) / 2}]
-set pair_y(1) [expr {($pin_y(2) + $pin_y(3)) / 2}]
+set pair_y(0) [expr {($leaf_y(0) + $leaf_y(1)) / 2}]
+set pair_y(1) [expr {($leaf_y(2) + $leaf_y(3)) / 2}]
 for {set column 0} {$column < 4} {incr column} {
     set column_net [trunk_buffer clk_trunk_column_$column $west($column) [expr {($pair_y(0) + $pair_y(1)) / 2}] \
         $half_net([expr {$column / 2}])]
     for {set pair 0} {$pair < 2} {incr pair} {
         set pair_net [trunk_buffer clk_trunk_pair_${column}_$pair $west($column) $pair_y($pair) $column_net]
         foreach row [list [expr {2 * $pair}] [expr {2 * $pair + 1}]] {
-            set leaf_net [trunk_buffer clk_trunk_leaf_${column}_$row $pin_x($column) \
-                [expr {$pin_y($row) - 2 * 1350}] $pair_net]
+            set leaf_net [trunk_buffer clk_trunk_leaf_${column}_$row $pin_x($column) $leaf_y($row) $pair_net]
             $tile_pin($column,$row) disconnect
             $tile_pin($column,$row) connect $leaf_net
         }
+    }
+}
+
+# trunk wires
+# The trunk's nets above its leaves get twice the width and spacing, which
+# halves what the router's choice of layer can change. On the routed array
+# of the fourth pass the root net's two halves ran on M4 and on M6, and the
+# right half of the array clocked 3 to 6 ps later. The rule is set ahead of
+# the band's delay chains, since it brings the tile pins 63 ps earlier on
+# placement parasitics. The leaf nets, a few microns long, keep the default
+# rule: with it on them too, global routing still had overflow after 38
+# extra iterations, where 8 sufficed without.
+create_ndr -name clock_trunk -width *2 -spacing *2
+foreach net [$block getNets] {
+    if {[string match clk_trunk_*_net [$net getName]] && ![string match clk_trunk_leaf_* [$net getName]]} {
+        assign_ndr -ndr clock_trunk -net [$net getName]
     }
 }
 
@@ -308,31 +358,31 @@ foreach inst [$block getInsts] {
 # free flops
 # A gated flop sees its clock one gate's delay after the tree's leaf, and a
 # free flop on the same leaf does not. Each leaf's free flops therefore get
-# a buffer of their own, which brings them within a few picoseconds of the
-# gated ones.
+# buffers of their own, grouped like the gates' copies, which brings them
+# within a few picoseconds of the gated ones. One BUFx2 for all the free
+# flops of a leaf drove six flops over 165 um and read 138 ps of slew at TT
+# on the placement of the fourth pass, so the buffers are BUFx4f.
 set free_buffers 0
 set free_loads {}
 foreach net [concat [leaf_nets $register_net] [leaf_nets $strip_net]] {
-    set pins {}
-    set sum_x 0
-    set sum_y 0
+    set flops {}
     foreach iterm [$net getITerms] {
         set master [[$iterm getInst] getMaster]
         if {[$iterm isInputSignal] && ([string match *DFF* [$master getName]] || [string match SDF* [$master getName]])} {
-            lappend pins [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-            lassign [[$iterm getInst] getLocation] x y
-            incr sum_x $x
-            incr sum_y $y
+            lappend flops $iterm
         }
     }
-    if {[llength $pins] == 0} {
+    if {[llength $flops] == 0} {
         continue
     }
-    insert_buffer -net [$net getName] -load_pins $pins -buffer_cell BUFx2_ASAP7_75t_L \
-        -location [list [ord::dbu_to_microns [expr {$sum_x / [llength $pins]}]] \
-        [ord::dbu_to_microns [expr {$sum_y / [llength $pins]}]]] -buffer_name clk_free
-    lappend free_loads [lindex $pins 0]
-    incr free_buffers
+    foreach group [split_groups $flops] {
+        set pins [lmap iterm $group {sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]
+        lassign [group_centre $group] x y
+        insert_buffer -net [$net getName] -load_pins $pins -buffer_cell BUFx4f_ASAP7_75t_L \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name clk_free
+        lappend free_loads [lindex $pins 0]
+        incr free_buffers
+    }
 }
 estimate_parasitics -placement
 detailed_placement
@@ -378,7 +428,7 @@ for {set round 0} {$round < 4 && $free_mean + 15 < $gated_mean} {incr round} {
         set net [sta::sta_to_db_net [get_nets -of_objects $load]]
         set driver [[lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] getInst]
         lassign [$driver getLocation] x y
-        insert_buffer -net [$net getName] -buffer_cell BUFx2_ASAP7_75t_L \
+        insert_buffer -net [$net getName] -buffer_cell BUFx4f_ASAP7_75t_L \
             -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name clk_free
     }
     estimate_parasitics -placement

@@ -40,9 +40,9 @@ global_route -start_incremental
 detailed_placement
 
 # electrical repair
-# The SDC holds scan_en at 0 in functional mode, so repair has left its net
-# alone, and the 249 clock-gate copies' test enables read up to 1.33 ns of
-# slew on the routed array. The case is lifted for this repair only.
+# The SDC holds scan_en at 0 in functional mode, and repair with the case
+# in place leaves its net alone. The global-route stage repairs it with the
+# case lifted, and so does this round, for what routing changed.
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
