@@ -68,24 +68,99 @@ utl::info FLW 85 "$resized_clock free flops' clock buffers resized"
 # gate gets buffers ahead of its clock pin, about 18 ps each at SS, which
 # move the gate and its flops later together. Hold at the flops is repaired
 # below.
-# Gates of port registers are left alone. On the fourth pass such skew took
-# the port register skew from 71.8 to 88.3 ps, against sign-off's 62.5.
-proc port_registers {gate} {
-    set gated_clock [get_pins -of_objects $gate -filter "name==GCLK"]
-    foreach flop [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $gated_clock] -filter "direction==input"]] {
-        foreach output [get_pins -of_objects $flop -filter "direction==output"] {
-            if {[llength [get_ports -quiet [all_fanout -from $output -endpoints_only]]] > 0} {
-                return 1
+# A gate of port registers takes only so many buffers that its flops stay
+# within 40 ps after the mean arrival of the band's flops. On the fourth pass
+# unbounded skew took the port register skew from 71.8 to 88.3 ps, against
+# sign-off's 62.5.
+# A port register's output reaches a port, or its data input comes from
+# one, through buffers and inverters only.
+proc buffer_like {inst} {
+    return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
+}
+
+proc drives_port {net depth} {
+    if {[llength [$net getBTerms]] > 0} {
+        return 1
+    }
+    if {$depth > 20} {
+        return 0
+    }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [buffer_like $inst]} {
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [drives_port [$output getNet] [expr {$depth + 1}]]} {
+                    return 1
+                }
             }
         }
-        foreach input [get_pins -of_objects $flop -filter "name==D"] {
-            if {[llength [get_ports -quiet [all_fanin -to $input -startpoints_only]]] > 0} {
+    }
+    return 0
+}
+
+proc driven_by_port {net depth} {
+    if {[llength [$net getBTerms]] > 0} {
+        return 1
+    }
+    if {$depth > 20} {
+        return 0
+    }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isOutputSignal] && [buffer_like $inst]} {
+            foreach input [$inst getITerms] {
+                if {[$input isInputSignal] && [$input getNet] ne "NULL" && [driven_by_port [$input getNet] [expr {$depth + 1}]]} {
+                    return 1
+                }
+            }
+        }
+    }
+    return 0
+}
+
+proc port_registers {gate} {
+    set gated_net [[sta::sta_to_db_inst $gate] findITerm GCLK]
+    foreach iterm [[$gated_net getNet] getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        foreach pin [[$iterm getInst] getITerms] {
+            set net [$pin getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+                continue
+            }
+            if {[$pin isOutputSignal] && [drives_port $net 0]} {
+                return 1
+            }
+            if {[[$pin getMTerm] getName] eq "D" && [driven_by_port $net 0]} {
                 return 1
             }
         }
     }
     return 0
 }
+
+proc gated_arrival {gate} {
+    set gated_clock [get_pins -of_objects $gate -filter "name==GCLK"]
+    set latest 0.0
+    foreach pin [get_pins -of_objects [get_nets -of_objects $gated_clock] -filter "direction==input"] {
+        set latest [expr {max($latest, [clock_arrival $pin])}]
+    }
+    return $latest
+}
+
+sta::worst_slack_cmd max
+set arrival_sum 0.0
+set arrival_count 0
+foreach pin [all_registers -edge_triggered -clock_pins -clock clk] {
+    if {[get_property [get_cells -of_objects $pin] ref_name] in {sce_tile fakeram_256x128}} {
+        continue
+    }
+    set arrival_sum [expr {$arrival_sum + [clock_arrival $pin]}]
+    incr arrival_count
+}
+set band_mean [expr {$arrival_sum / $arrival_count}]
+utl::info FLW 88 [format "band flops' mean clock arrival %.1f ps" $band_mean]
 
 set skew_buffers 0
 foreach pin [get_pins -of_objects [get_cells -filter "ref_name=~ICG*" *] -filter "name==ENA"] {
@@ -102,15 +177,21 @@ foreach pin [get_pins -of_objects [get_cells -filter "ref_name=~ICG*" *] -filter
         }
     }
     set needed [expr {5 - $slack}]
-    if {[port_registers $gate]} {
-        utl::warn FLW 87 [format "%s: enable %.1f ps, clocks port registers, left as it is" [get_full_name $gate] $slack]
-        continue
-    }
     if {$launch < 2 * $needed + 50} {
         utl::warn FLW 82 [format "%s: enable %.1f ps, launch %.1f ps, left as it is" [get_full_name $gate] $slack $launch]
         continue
     }
     set count [expr {int(ceil($needed / 18.0))}]
+    set room ""
+    if {[port_registers $gate]} {
+        set room [expr {$band_mean + 40 - [gated_arrival $gate]}]
+        set count [expr {min($count, int(floor($room / 18.0)))}]
+        if {$count <= 0} {
+            utl::warn FLW 87 [format "%s: enable %.1f ps, port registers %.1f ps after the mean, left as it is" \
+                [get_full_name $gate] $slack [expr {40 - $room}]]
+            continue
+        }
+    }
     set clock_pin [get_pins -of_objects $gate -filter "name==CLK"]
     lassign [[sta::sta_to_db_inst $gate] getLocation] x y
     for {set k 0} {$k < $count} {incr k} {
@@ -119,7 +200,8 @@ foreach pin [get_pins -of_objects [get_cells -filter "ref_name=~ICG*" *] -filter
             -buffer_name clk_skew
         incr skew_buffers
     }
-    utl::info FLW 83 [format "%s: enable %.1f ps, launch %.1f ps, %d clock buffers" [get_full_name $gate] $slack $launch $count]
+    utl::info FLW 83 [format "%s: enable %.1f ps, launch %.1f ps, %d clock buffers%s" [get_full_name $gate] $slack $launch $count \
+        [expr {$room eq "" ? "" : [format ", port registers with %.1f ps of room" $room]}]]
 }
 utl::info FLW 84 "$skew_buffers clock buffers for late clock-gate enables"
 
