@@ -335,8 +335,8 @@ xprop-sim:
 ARRAY_CORNERS := flow/scripts/array_corners.tcl $(TILE_VIEWS)
 
 $(eval $(call corner_stage,sce_array,cts,array_cts.tcl,build/sce_array/placed.odb $(ARRAY_CORNERS),$(THREADS)))
-$(eval $(call corner_stage,sce_array,guides,array_guides.tcl,build/sce_array/cts.odb $(ARRAY_CORNERS),$(THREADS)))
-$(eval $(call corner_stage,sce_array,global_route,array_global_route.tcl,build/sce_array/guides.odb $(ARRAY_CORNERS),$(THREADS)))
+$(eval $(call corner_stage,sce_array,guides,array_guides.tcl,build/sce_array/cts.odb flow/scripts/array_padding.tcl $(ARRAY_CORNERS),$(THREADS)))
+$(eval $(call corner_stage,sce_array,global_route,array_global_route.tcl,build/sce_array/guides.odb flow/scripts/array_padding.tcl $(ARRAY_CORNERS),$(THREADS)))
 # The array's detailed routing and its ECO round run on 12 threads, alone on
 # the machine.
 ARRAY_ROUTE_THREADS ?= 12

@@ -17,6 +17,8 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 
+source [file join [file dirname [info script]] array_padding.tcl]
+
 # electrical repair
 # The SDC holds scan_en at 0 in functional mode, so repair would leave its
 # net alone. On the routed array of the fourth pass the clock-gate copies'
@@ -25,6 +27,7 @@ unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 global_route -start_incremental
+pad_band_west
 detailed_placement -max_displacement {100 20}
 global_route -end_incremental -congestion_report_file $build/reports/congestion_repair_design.rpt
 
@@ -39,6 +42,7 @@ repair_timing -hold -hold_margin 10 -verbose
 set_dont_use [get_lib_cells */HB*xp67_ASAP7*]
 repair_timing -hold -hold_margin 10 -verbose
 global_route -start_incremental
+pad_band_west
 detailed_placement -max_displacement {100 20}
 global_route -end_incremental -congestion_report_file $build/reports/congestion_repair_timing.rpt
 
@@ -53,6 +57,7 @@ estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 20 -verbose
 repair_timing -hold -hold_margin 10 -verbose
 global_route -start_incremental
+pad_band_west
 detailed_placement -max_displacement {100 20}
 global_route -end_incremental -congestion_report_file $build/reports/congestion_repair_setup.rpt
 check_placement -verbose

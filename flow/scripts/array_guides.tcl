@@ -126,6 +126,8 @@ utl::info FLW 75 "$inserted loads across the tiles buffered in the channels"
 # band is full, the legalizer's default reach left 17 cells unplaced on the
 # fenced placement, so it may go 100 um along a row and 20 um across.
 repair_design -max_wire_length 80
+source [file join [file dirname [info script]] array_padding.tcl]
+pad_band_west
 detailed_placement -max_displacement {100 20}
 global_connect
 
