@@ -22,13 +22,15 @@ $sram_clock disconnect
 # A band clock gate drives up to 130 flops spread along the band, and the
 # tree under it put its clock pin 200 ps ahead of its flops, which the
 # stream ports' enables could not meet. Each gate is cloned until a copy
-# drives at most 12 flops within 24 um (width plus height), split by halving
+# drives at most 16 flops within 24 um (width plus height), split by halving
 # the group across its longer side, and every copy, the gate itself too,
-# sits among its flops at the leaves of the tree. With 16 flops a copy and
-# the first group left at the gate's own place, a copy drove 140 um of wire,
-# and its flops read 253 ps of clock slew at TT on the placement of the
-# fourth pass.
-set split_size 12
+# sits among its flops at the leaves of the tree. With no bound on the
+# spread and the first group left at the gate's own place, a copy drove
+# 140 um of wire, and its flops read 253 ps of clock slew at TT on the
+# placement of the fourth pass. At 12 flops a copy, 31 gates stood among
+# the stream FIFO's and the key's flops at the band's west end, and
+# detailed routing stalled there at about 1,800 violations.
+set split_size 16
 set split_spread [ord::microns_to_dbu 24]
 
 proc split_groups {iterms} {
