@@ -19,11 +19,16 @@ flop is at most 600 ps.
 The stream budgets (812 ps in and out) and the 625 ps of ``irq`` and ``status``
 count from the mean clock arrival at the array's registers, as the sign-off
 command counts them, and the port registers are clocked at that mean. That
-mean was 474 ps after the ``clk`` pin at SS after the array's tree (run
-record array-second-pass). A chip that times our ports
+mean was 452 ps after the ``clk`` pin at SS, and 442 ps after the
+``lite_clk`` pin, in sign-off's run on the fifth pass (run record
+array-fifth-pass). A chip that times our ports
 from the clock at the pin must add it: an input is then due 812 ps after the
 pin's edge plus the mean insertion, and an output is valid that long after
 it. AXI4-Lite ports have 1,000 ps on ``lite_clk``, counted the same way.
+
+Every AXI4-Lite ready is a register output, with no path from a valid
+within the cycle. A ready rises in the cycle after its valid, so the slave
+takes at most one write and one read every second ``lite_clk`` cycle.
 
 Resets
 ------

@@ -148,3 +148,23 @@ tiles as macros.
 
 Other records: :doc:`scan-and-xprop` (scan shift through every chain of both
 levels, and the four-state simulation of the array's RTL).
+   * - :doc:`array-fifth-pass`
+     - array
+     - global routes (copies of 16 flops, band padded)
+     - +17.0
+     - 0
+     - +10.0 FF
+     - 0
+     - not routed in this run
+     -
+     - die 520.6 x 360.7 um
+   * - :doc:`array-fifth-pass`
+     - array
+     - GDS, routing stopped after five iterations, no ECO round; sign-off without DRC
+     - -67.3 (sign-off, SS)
+     - -1,153 (sign-off)
+     - -2.2 FF (sign-off)
+     - 0
+     - 1,708 router violations at the band's west end; DRC deck not run
+     -
+     - die 520.6 x 360.7 um
