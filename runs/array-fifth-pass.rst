@@ -127,9 +127,11 @@ fourth pass had 451 violations there after five iterations and converged.
   in that stretch (341 copies in all, 463 at 12). The global routes met
   setup (+16.95 ps) and hold (+10.01 ps) with no overflow.
 
-Placement differs from the fourth pass too: its two global placements now
-run on 8 threads (4 before), and the placer does not give the same result
-on another thread count. We have not separated the two causes.
+Placement differs from the fourth pass too, since the RTL changed. The
+two global placements now run on 8 threads (4 before), but a rerun on 4
+threads gave a database identical to the byte, so the thread count is not
+the cause. We have not separated the new RTL's placement from the tree's
+change.
 
 The routed database
 -------------------
