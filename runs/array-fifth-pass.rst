@@ -110,6 +110,7 @@ Fourth pass, for comparison            10,817  3,193  2,738  684    559    476
 Copies of 12 flops                     12,585  4,757  4,156  2,130  1,931  1,788
 Copies of 12 flops, band padded        14,686  6,291  5,510  2,678  2,223
 Copies of 16 flops, band padded        13,475  5,346  4,565  2,159  1,898  1,708
+Fourth pass's tree, band padded        11,226  3,800  2,624  602
 =====================================  ======  =====  =====  =====  =====  =====
 
 The router's report after iteration 5 of the first run put 1,576 of its
@@ -130,8 +131,15 @@ fourth pass had 451 violations there after five iterations and converged.
 Placement differs from the fourth pass too, since the RTL changed. The
 two global placements now run on 8 threads (4 before), but a rerun on 4
 threads gave a database identical to the byte, so the thread count is not
-the cause. We have not separated the new RTL's placement from the tree's
-change.
+the cause. The last row separates the rest: the same placement and
+global-route stages with the fourth pass's tree stage (``array_cts.tcl`` of
+commit db46718) reached 602 violations after iteration 3, as the fourth
+pass did, with setup -7.3 ps and hold +9.2 ps after the tree stage's
+repair. It was stopped
+there at the end of the session. The new tree's copies at their flops'
+centre and the grouped free-flop buffers are what crowd the band's west
+end; the next tree has to keep the clock slew and port skew that they won
+without that.
 
 The routed database
 -------------------

@@ -29,7 +29,11 @@ against 62.5 ps), static drop (VSS 1.32%, VDD 0.84% against 2%), the
 trunk's balance (tile clock pins within 13.0 ps against 20 ps) and flat
 timing against the tile models. Its detailed routing did not converge at
 the band's west end, where the SRAM's nets come down: it was stopped at
-1,708 violations and taken to GDS without an ECO round. Sign-off on that
+1,708 violations and taken to GDS without an ECO round. With the fourth
+pass's tree stage the same placement routed as the fourth pass did (602
+violations after three iterations), so the new tree's gate copies and
+free-flop buffers at the band's west end are the cause, and the next tree
+has to keep their clock slew and skew without them. Sign-off on that
 database, every check but the DRC deck, leaves open setup (-67.3 ps at SS
 from the SRAM's read data to column 3's clock-gate enables, through that
 corner; scan outputs -54.5 ps), hold (-2.2 ps at FF), 164 slew misses on
