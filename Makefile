@@ -334,7 +334,7 @@ xprop-sim:
 # both corners. TILE_VIEW_DIR names another folder of views for a trial.
 ARRAY_CORNERS := flow/scripts/array_corners.tcl $(TILE_VIEWS)
 
-$(eval $(call corner_stage,sce_array,cts,array_cts.tcl,build/sce_array/placed.odb $(ARRAY_CORNERS),$(THREADS)))
+$(eval $(call corner_stage,sce_array,cts,array_cts.tcl,build/sce_array/placed.odb flow/scripts/groups.tcl $(ARRAY_CORNERS),$(THREADS)))
 $(eval $(call corner_stage,sce_array,guides,array_guides.tcl,build/sce_array/cts.odb flow/scripts/array_padding.tcl $(ARRAY_CORNERS),$(THREADS)))
 $(eval $(call corner_stage,sce_array,global_route,array_global_route.tcl,build/sce_array/guides.odb flow/scripts/array_padding.tcl $(ARRAY_CORNERS),$(THREADS)))
 # The array's detailed routing and its ECO round run on 12 threads, alone on
@@ -348,7 +348,7 @@ build/sce_array/route.spef: build/sce_array/extract.sum
 	LEVEL=sce_array STAGE=route $(OPENROAD) flow/scripts/extract.tcl > build/sce_array/logs/extract.log 2>&1 \
 		|| (tail -20 build/sce_array/logs/extract.log; exit 1)
 
-$(eval $(call corner_stage,sce_array,eco,array_eco.tcl,build/sce_array/route.odb build/sce_array/route.spef $(ARRAY_CORNERS),$(ARRAY_ROUTE_THREADS)))
+$(eval $(call corner_stage,sce_array,eco,array_eco.tcl,build/sce_array/route.odb build/sce_array/route.spef flow/scripts/groups.tcl $(ARRAY_CORNERS),$(ARRAY_ROUTE_THREADS)))
 $(eval $(call corner_stage,sce_array,final,array_final.tcl,build/sce_array/eco.odb $(ARRAY_CORNERS),$(THREADS)))
 
 build/sce_array/final.def build/sce_array/final.v: build/sce_array/final.odb ;

@@ -1,8 +1,8 @@
 Integration notes
 =================
 
-The array (``sce_array``) is a hard macro of 520.56 x 360.72 um (run record
-array-fourth-pass) with its own clock tree, control registers and microcode. The chip places four
+The array (``sce_array``) is a hard macro of 520.56 x 361.80 um (run record
+array-sixth-pass) with its own clock tree, control registers and microcode. The chip places four
 of them, and no signal runs between two arrays. Ports and registers are
 specified in :doc:`interface`.
 

@@ -306,13 +306,17 @@ The band's buses need more room than its rows leave. The instruction, block
 and merge words cross every cut of the band, about 390 nets, and the rows use
 most of M2 for the cells' pins. A band of 9.72 um with 2 um of halo under the
 tiles overflowed in global routing (run record array-first-pass). The band's
-rows are therefore sized at 52% as planned, and a routing channel of 9.72 um
+rows were therefore sized at 52% as planned, and a routing channel of 9.72 um
 without rows lies between them and the tiles (6.48 um still overflowed beside
 the FIFOs). A strip of four rows 2 um above
 the top row of tiles holds the tie cells of that row's unused result inputs.
-With the routed tile the die is 520.56 x 360.72 um, the band 17.82 um high
-(8.10 um of rows) and the channels 8.42 and 8.10 um (run record
-array-fourth-pass). The interface column was first 8 um, which left 6.1 um
+At 52% (8.10 um of rows) the band's west end, where the input FIFO's entries
+and read multiplexer meet the interface column, held 72 to 75% of cell area
+after placement, and detailed routing did not converge there (run record
+array-fifth-pass). Changed from the plan: the band's rows are sized at 46%
+and the band is placed at 50%. With the routed tile the die is 520.56 x
+361.80 um, the band 18.90 um high (9.18 um of rows) and the channels 8.42
+and 8.10 um (run record array-sixth-pass). The interface column was first 8 um, which left 6.1 um
 for cells, and detailed routing could not clear it (run record
 array-fourth-pass).
 

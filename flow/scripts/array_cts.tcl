@@ -33,40 +33,7 @@ $sram_clock disconnect
 set split_size 16
 set split_spread [ord::microns_to_dbu 24]
 
-proc split_groups {iterms} {
-    global split_size split_spread
-    set xs {}
-    set ys {}
-    set points {}
-    foreach iterm $iterms {
-        lassign [[$iterm getInst] getLocation] x y
-        lappend xs $x
-        lappend ys $y
-        lappend points [list $x $y $iterm]
-    }
-    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    if {[llength $iterms] <= $split_size && $width + $height <= $split_spread} {
-        return [list $iterms]
-    }
-    set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $points]
-    set half [expr {[llength $sorted] / 2}]
-    set low [lmap point [lrange $sorted 0 [expr {$half - 1}]] {lindex $point 2}]
-    set high [lmap point [lrange $sorted $half end] {lindex $point 2}]
-    return [concat [split_groups $low] [split_groups $high]]
-}
-
-# Centre of a group of pins, as a location in database units.
-proc group_centre {iterms} {
-    set sum_x 0
-    set sum_y 0
-    foreach iterm $iterms {
-        lassign [[$iterm getInst] getLocation] x y
-        incr sum_x $x
-        incr sum_y $y
-    }
-    return [list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]]
-}
+source [file join [file dirname [info script]] groups.tcl]
 
 set gates {}
 foreach inst [$block getInsts] {
@@ -83,7 +50,7 @@ foreach gate $gates {
             lappend sinks $iterm
         }
     }
-    set groups [split_groups $sinks]
+    set groups [split_groups $sinks $split_size $split_spread]
     $gate setLocation {*}[group_centre [lindex $groups 0]]
     set copy 0
     foreach group [lrange $groups 1 end] {
@@ -203,15 +170,19 @@ for {set column 0} {$column < 4} {incr column} {
 }
 
 # trunk wires
-# The trunk's nets above its leaves get twice the width and spacing, which
-# halves what the router's choice of layer can change. On the routed array
-# of the fourth pass the root net's two halves ran on M4 and on M6, and the
-# right half of the array clocked 3 to 6 ps later. The rule is set ahead of
-# the band's delay chains, since it brings the tile pins 63 ps earlier on
-# placement parasitics. The leaf nets, a few microns long, keep the default
-# rule: with it on them too, global routing still had overflow after 38
-# extra iterations, where 8 sufficed without.
-create_ndr -name clock_trunk -width *2 -spacing *2
+# The trunk's nets above its leaves get twice the spacing of other wires.
+# The leaf nets, a few microns long, keep the default rule: with a rule on
+# them too, global routing still had overflow after 38 extra iterations,
+# where 8 sufficed without. The rule keeps the default width. Twice the
+# width (48 nm on M4 and M5) is not among the widths that the kit's width
+# tables allow on M4 to M7 (24 nm, then 120 nm on M4 and M5; 32 nm, then
+# 160 nm on M6 and M7), and in the sixth pass's first run detailed routing
+# kept 160 to 170 Rect Only violations on the trunk's nets, mostly on M5,
+# from its tenth to its thirteenth iteration, when it was stopped. That
+# width had brought the tile pins 63 ps earlier on placement parasitics,
+# and the band's delay chain below now balances the band against the
+# trunk as it is.
+create_ndr -name clock_trunk -spacing *2
 foreach net [$block getNets] {
     if {[string match clk_trunk_*_net [$net getName]] && ![string match clk_trunk_leaf_* [$net getName]]} {
         assign_ndr -ndr clock_trunk -net [$net getName]
@@ -377,7 +348,7 @@ foreach net [concat [leaf_nets $register_net] [leaf_nets $strip_net]] {
     if {[llength $flops] == 0} {
         continue
     }
-    foreach group [split_groups $flops] {
+    foreach group [split_groups $flops $split_size $split_spread] {
         set pins [lmap iterm $group {sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]
         lassign [group_centre $group] x y
         insert_buffer -net [$net getName] -load_pins $pins -buffer_cell BUFx4f_ASAP7_75t_L \

@@ -12,12 +12,41 @@ foreach corner $corners {
 report_worst_slack -max
 report_worst_slack -min
 
-# A round runs only where setup or hold fails, with the margins of the
-# earlier repairs.
+source [file join [file dirname [info script]] groups.tcl]
+
+# Pins over 300 ps of slew at SS and FF on the extracted routes, the test
+# enables included, 20 ps under the library's 320. The report is read back
+# line by line, and a line in the table that is not understood stops the
+# stage.
+proc slew_violators {} {
+    global build
+    unset_case_analysis [get_ports scan_en]
+    set_max_transition 300 [current_design]
+    file mkdir $build/reports
+    report_check_types -max_slew -violators > $build/reports/eco_slew.rpt
+    set_case_analysis 0 [get_ports scan_en]
+    set stream [open $build/reports/eco_slew.rpt]
+    set lines [split [read $stream] "\n"]
+    close $stream
+    set pins {}
+    foreach line $lines {
+        if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)$} $line -> pin]} {
+            lappend pins $pin
+        } elseif {[regexp {VIOLATED} $line]} {
+            utl::error FLW 90 "slew report line not understood: $line"
+        }
+    }
+    return [lsort -unique $pins]
+}
+
+# A round runs only where setup, hold or slew fails, with the margins of
+# the earlier repairs.
 set setup [sta::worst_slack_cmd max]
 set hold [sta::worst_slack_cmd min]
-if {$setup >= 0 && $hold >= 0} {
-    utl::info FLW 63 "setup and hold are met, the routed array is kept"
+set slow_pins [slew_violators]
+utl::info FLW 91 "[llength $slow_pins] pins over 300 ps of slew on the extracted routes"
+if {$setup >= 0 && $hold >= 0 && [llength $slow_pins] == 0} {
+    utl::info FLW 63 "setup, hold and slew are met, the routed array is kept"
     save_stage eco
     exit
 }
@@ -38,6 +67,40 @@ foreach inst [$block getInsts] {
 set_routing_layers -signal M2-M7 -clock M4-M7
 global_route -start_incremental
 detailed_placement
+
+# slow nets
+# On the routed array of the fifth pass 164 pins read over the library's
+# 320 ps of slew at SS, up to 419 ps: one BUFx24 drove 75 test enables of
+# the column ports' clock-gate copies over 180 um, and the resizer's own
+# estimate of such a net stays under the limit, so repair alone left 41
+# such pins in the fourth pass. The loads of each net with a pin over 300
+# ps on the extracted routes are grouped like the tree's gate copies, at
+# most 12 within 30 um, and each group gets a buffer at its centre. The
+# nets are found before any repair, while every net still has its
+# extracted parasitics.
+set slow_nets {}
+foreach name $slow_pins {
+    set net [[sta::sta_to_db_pin [get_pins $name]] getNet]
+    if {[$net getSigType] ne "CLOCK" && [lsearch -exact $slow_nets $net] < 0} {
+        lappend slow_nets $net
+    }
+}
+set slew_buffers 0
+foreach net $slow_nets {
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    set groups [split_groups $loads 12 [ord::microns_to_dbu 30]]
+    if {[llength $groups] < 2} {
+        continue
+    }
+    foreach group $groups {
+        set pins [lmap iterm $group {sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]
+        lassign [group_centre $group] x y
+        insert_buffer -net [$net getName] -load_pins $pins -buffer_cell BUFx4f_ASAP7_75t_L \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name slew_split
+        incr slew_buffers
+    }
+}
+utl::info FLW 92 "[llength $slow_nets] slow nets, $slew_buffers buffers for their load groups"
 
 # electrical repair
 # The SDC holds scan_en at 0 in functional mode, and repair with the case
@@ -162,10 +225,14 @@ foreach pin [all_registers -edge_triggered -clock_pins -clock clk] {
 set band_mean [expr {$arrival_sum / $arrival_count}]
 utl::info FLW 88 [format "band flops' mean clock arrival %.1f ps" $band_mean]
 
+# The round repairs to 20 ps of setup slack. In the fourth pass it worked
+# to 5 ps on the extracted routes, and the routed result read up to 43 ps
+# worse (-38.3 ps at SS).
+set eco_margin 20
 set skew_buffers 0
 foreach pin [get_pins -of_objects [get_cells -filter "ref_name=~ICG*" *] -filter "name==ENA"] {
     set slack [get_property $pin slack_max]
-    if {$slack eq "INF" || $slack >= 0} {
+    if {$slack eq "INF" || $slack >= $eco_margin} {
         continue
     }
     set gate [get_cells -of_objects $pin]
@@ -176,7 +243,7 @@ foreach pin [get_pins -of_objects [get_cells -filter "ref_name=~ICG*" *] -filter
             set launch [expr {min($launch, [get_property $output slack_max])}]
         }
     }
-    set needed [expr {5 - $slack}]
+    set needed [expr {$eco_margin - $slack}]
     if {$launch < 2 * $needed + 50} {
         utl::warn FLW 82 [format "%s: enable %.1f ps, launch %.1f ps, left as it is" [get_full_name $gate] $slack $launch]
         continue
@@ -205,7 +272,7 @@ foreach pin [get_pins -of_objects [get_cells -filter "ref_name=~ICG*" *] -filter
 }
 utl::info FLW 84 "$skew_buffers clock buffers for late clock-gate enables"
 
-repair_timing -setup -setup_margin 5 -verbose
+repair_timing -setup -setup_margin $eco_margin -verbose
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7*]
 repair_timing -hold -hold_margin 10 -verbose
 set_dont_use [get_lib_cells */HB*xp67_ASAP7*]
@@ -232,6 +299,10 @@ foreach inst $locked {
 # neighbours) stopped the router three times on the same untouched
 # register's data pin, left without an access point (DRT-1231). The round
 # therefore keeps the global routes and routes every signal net again.
+# Global routes made again from scratch after the round, resistance-aware
+# as in the guides stage, read -78.7 ps on their estimates where the kept
+# ones had been repaired to +17.0 ps (fifth pass's routed database, a
+# probe), so the kept routes stay.
 global_route -end_incremental
 set destroyed 0
 foreach net [$block getNets] {

@@ -5,7 +5,8 @@ open_stage pins
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # The tiles fill most of the core, so the uniform density says nothing. The
-# band's 52% plus 10 points serves instead. Routability-driven placement
+# band's density plus 10 points serves instead (0.62, from the band's rows
+# when they were sized at 52%). Routability-driven placement
 # diverged here (GPL-0305) in two of three runs, so it is left off.
 global_placement -timing_driven -density 0.62 -pad_left 1 -pad_right 1
 
@@ -14,9 +15,12 @@ global_placement -timing_driven -density 0.62 -pad_left 1 -pad_right 1
 # second one keeps every cell in its fence. Without fences the placer put
 # cells in the channels between the tiles, and once moved down they packed
 # the band to 87-92% under each channel, where detailed routing left 21,000
-# violations. The band's fence is placed at 55%, so that the input FIFO and
+# violations. The band's fence is placed at 50%, so that the input FIFO and
 # the output side spread along it and leave room for the hold buffers at
-# the stream ports. The fences come off afterwards, so that the tree's and
+# the stream ports. At 55% on rows sized at 52% the band's west end held
+# 72 to 75% of cell area after placement. A partial blockage at the west
+# end instead made the placer diverge (GPL-0305) in the SRAM write
+# registers' fence. The fences come off afterwards, so that the tree's and
 # repair's buffers can stand in the channels.
 set block [ord::get_db_block]
 set west_edge 1e12
@@ -86,7 +90,7 @@ utl::info FLW 16 "fences: $band_cells cells in the band, $west_cells in the west
 # placer.
 set column_blockage [odb::dbBlockage_create $block [expr {[$sram_box xMax] + 1080}] $band_top $strip_east [$sram_box yMax]]
 $column_blockage setMaxDensity 50
-global_placement -timing_driven -density 0.55 -pad_left 1 -pad_right 1
+global_placement -timing_driven -density 0.50 -pad_left 1 -pad_right 1
 odb::dbBlockage_destroy $column_blockage
 foreach group [list $band_group $west_group $write_group] {
     odb::dbGroup_destroy $group
