@@ -44,7 +44,7 @@ second review of the fixed plan. Every fix below is in :doc:`specification`,
    * - R7. The SRAM laid flat put its M4 pins on an edge M4 cannot reach, ran its M4 stripes along the M5 straps, and left 1.3 um for halo and hold buffers in a band near 30% utilization.
      - high
      - The SRAM stands upright and mirrored (MY) in the south-west corner beside an 8 um cell column, and the band is sized from its cells at 52%.
-     - ``flow/scripts/check_floorplan.tcl``, and routing of the top, due at the first full pass
+     - ``flow/scripts/check_floorplan.tcl``, and routing of the top. Changed later from the plan, on routing results: the column is 14 um (run record array-fourth-pass) and the band's rows are sized at 46% (run record array-sixth-pass), where the top routes with no violation. These changes had no review of their own.
    * - R8. The band's chain launch and landing registers face row 0, clocked near 530 ps at SS, while a band tree built alone lands near 250 to 300 ps. About 1,050 bits needed hold buffers.
      - medium
      - The band tree is balanced to the mean arrival at the tiles' flops.

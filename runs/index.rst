@@ -168,3 +168,33 @@ levels, and the four-state simulation of the array's RTL).
      - 1,708 router violations at the band's west end; DRC deck not run
      -
      - die 520.6 x 360.7 um
+   * - :doc:`array-sixth-pass`
+     - array
+     - detailed routing, wide trunk rule (stopped after iteration 13)
+     - -78.5 (global routes, ``scan_out[0]``)
+     - -78.5
+     - +10.1 FF
+     - 0
+     - 160 router violations, Rect Only on the trunk's nets
+     -
+     - die 520.6 x 361.8 um
+   * - :doc:`array-sixth-pass`
+     - array
+     - global routes (trunk rule of double spacing)
+     - +20.3
+     - 0
+     - +10.1 FF
+     - 0
+     - not routed in this run
+     -
+     - die 520.6 x 361.8 um
+   * - :doc:`array-sixth-pass`
+     - array
+     - GDS after the ECO round; sign-off, DRC in a run of its own
+     - -12.2 (sign-off, SS)
+     - -82.4 (sign-off)
+     - +2.3 FF (sign-off)
+     - 0
+     - 0 router violations; DRC deck: no marker beyond the stock blocks' rules (393 of 1,961 windows)
+     -
+     - die 520.6 x 361.8 um
