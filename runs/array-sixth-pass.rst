@@ -159,11 +159,12 @@ Power at TT, workload                       115.0 mW                115.4 mW
   -9.9 ps). The round's own estimate had them above +20 ps.
 - The skew miss is ``g_column[2].u_column_port/block_chain[70]``, 67.5 ps
   after the mean at SS. The round put three clock buffers ahead of its
-  gate, ``_1087__split_4``, whose enable missed by 32.6 ps. Sign-off counts
-  the register among the port registers; the round's own test (a port
-  reached from a data pin or an output through buffers and inverters
-  alone) did not, since its data input comes through the ``chain_data``
-  multiplexer, so the 40 ps bound did not apply.
+  gate, ``_1087__split_4``, whose enable missed by 32.6 ps. The register
+  heads a scan chain: its scan input comes from ``scan_in[34]`` through
+  buffers and a hold cell (a probe that walked its fan-in cones back
+  through everything but registers found that port at SI and none at D).
+  The round's own test for port registers follows buffers and inverters
+  from the D pin and the outputs only, so the 40 ps bound did not apply.
 - Every other check that ran passes: lock, design, size, structure, equiv,
   rtl, bench, placement, coverage, grid, parasitics, corners, macros,
   power, gatesim, exceptions, constrained, sdc, ir, mutants, levels and
@@ -196,9 +197,8 @@ Open
   read worse. A hold repair that keeps some setup margin, or a lighter
   delay cell on those inputs, is the next step.
 - Port register skew, 67.5 ps against 62.5 ps, on one register. The
-  round's test for port registers has to agree with sign-off's, which
-  counted this register through the ``chain_data`` multiplexer; with the
-  40 ps bound applied there, the gate's enable (-32.6 ps before the round)
-  needs repair of its own.
+  round's test for port registers has to look at the scan input as well;
+  with the 40 ps bound applied there, the gate's enable (-32.6 ps before
+  the round) needs repair of its own.
 - The insertion at SS (597.7 ps) leaves 2.3 ps under 600 ps: the useful
   skew at clock gates now also has to respect the insertion limit.
