@@ -195,7 +195,7 @@ proc port_registers {gate} {
             if {[$pin isOutputSignal] && [drives_port $net 0]} {
                 return 1
             }
-            if {[[$pin getMTerm] getName] eq "D" && [driven_by_port $net 0]} {
+            if {[[$pin getMTerm] getName] in {D SI} && [driven_by_port $net 0]} {
                 return 1
             }
         }
@@ -274,7 +274,7 @@ utl::info FLW 84 "$skew_buffers clock buffers for late clock-gate enables"
 
 repair_timing -setup -setup_margin $eco_margin -verbose
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7*]
-repair_timing -hold -hold_margin 10 -verbose
+repair_timing -hold -hold_margin 10 -setup_margin 20 -verbose
 set_dont_use [get_lib_cells */HB*xp67_ASAP7*]
 
 # Only new and resized cells move in legalization.
