@@ -126,8 +126,8 @@ Iteration              0       1      2      3    4    5   6   7   8   9   10  1
 Violations             11,847  2,935  2,510  300  134  64  63  63  10  2   2   0
 =====================  ======  =====  =====  ===  ===  ==  ==  ==  ==  ==  ==  ==
 
-Sign-off
---------
+Sign-off of the first round
+---------------------------
 
 ``signoff run signoff/sce_array.toml --record -j 5`` with every check but
 ``drc``, ``faults``, ``frozen`` and ``rebuilt`` (the last two have nothing
@@ -135,7 +135,7 @@ listed), on the final database and GDS of commit 38dfde4, beside a run of
 ``drc`` alone on 10 threads:
 
 ==========================================  ======================  ======================
-Item                                        Fifth pass              Sixth pass
+Item                                        Fifth pass              Sixth, first round
 ==========================================  ======================  ======================
 Setup, functional, SS                       -67.3 ps (59 ends)      -12.2 ps (13 ends)
 Scan outputs, functional, SS                -54.5 ps (12 ports)     +22.9 ps
@@ -171,34 +171,96 @@ Power at TT, workload                       115.0 mW                115.4 mW
   goals. Routing, LVS and electrical fail only on their pending rows,
   which no longer have a miss to name and are removed.
 
-The deck ran alone (``signoff run signoff/sce_array.toml --only drc -j 10``,
-41 minutes beside the other run) on the same GDS. It held the GDS to the
-database (no wire, via, pin or cell missing or different), ran 258 rules
-on 393 of the die's 1,961 windows of 10 um (the command's own sample) and
-found no marker in a rule that the kit's stock blocks do not break; the
-315,032 markers in 18 rules that stock blocks break too are not judged.
-It failed only on its pending row, which is removed.
+This database and its sign-off are kept in the build as the first round's
+(commit 38dfde4); the figures below that follow the second round replace
+them.
 
-Clock insertion (``make insertion-array``, the tiles' own latency from
-their views, one corner a session) is at most 597.7 ps at SS, a band flop
-behind the round's clock buffers (the tiles' flops at most 479.4 ps),
-449.0 ps at TT and 365.7 ps at FF. The 16 tile clock pins spread over
-14.3 ps at SS, 12.9 at TT and 12.3 at FF, within the trunk's 20 ps.
+The deck ran alone (``signoff run signoff/sce_array.toml --only drc -j 10``,
+41 minutes beside the other run) on the first round's GDS. It held the GDS
+to the database (no wire, via, pin or cell missing or different), ran 258
+rules on 393 of the die's 1,961 windows of 10 um (the command's own sample)
+and found no marker in a rule that the kit's stock blocks do not break; the
+315,032 markers in 18 rules that stock blocks break too are not judged.
+Clock insertion on that database was at most 597.7 ps at SS, and flat
+timing agreed within 2.5 ps at every corner.
+
+Second ECO round
+----------------
+
+Two lines of ``array_eco.tcl`` changed, from the first round's misses, and
+the round ran again on the same routed database and its extracted routes:
+
+- The test for port registers also follows buffers and inverters back from
+  the scan input (SI), not only from D. A probe that walked the skewed
+  register's fan-in cones back through everything but registers found
+  ``scan_in[34]`` at SI and no port at D: the register heads a scan chain.
+  The round now leaves its gate, ``g_column[2].u_column_port/_1087__split_4``,
+  without clock buffers (FLW-0087: its registers already 29.6 ps after the
+  mean), and setup repair takes its enable.
+- Hold repair keeps 20 ps of setup slack (``-setup_margin 20``), so that
+  it no longer puts an HB4xp67 on the stream inputs' setup paths.
+
+The round put 148 clock buffers ahead of clock gates, 125 buffers on 17
+slow nets as before, and added or resized 757 cells in all; setup repair
+reached +20.3 ps and hold repair -0.6 ps on its estimates. Detailed routing
+of every net ended at 0 violations after iteration 9, in 41.7 minutes:
+
+=====================  ======  =====  =====  ===  ==  ==  ==  ==  ==  ==
+Iteration              0       1      2      3    4   5   6   7   8   9
+=====================  ======  =====  =====  ===  ==  ==  ==  ==  ==  ==
+Violations             11,474  2,850  2,344  270  89  85  69  42  42  0
+=====================  ======  =====  =====  ===  ==  ==  ==  ==  ==  ==
+
+Sign-off
+--------
+
+The same two runs, on the second round's final database and GDS (scripts
+of commit 869f732):
+
+==========================================  ======================  ======================
+Item                                        First round             Second round
+==========================================  ======================  ======================
+Setup, functional, SS                       -12.2 ps (13 ends)      +1.4 ps
+Scan outputs, functional, SS                +22.9 ps                +20.9 ps
+Hold, functional, FF                        +2.3 ps                 +3.5 ps
+Slew over the library's 320 ps              none                    15 pins at FF (329.5 ps)
+Clock slew at TT (at most 60 ps)            45.6 ps                 46.0 ps
+Port register skew, clk, SS (62.5 ps)       67.5 ps (1 of 669)      44.0 ps
+Port register skew, lite_clk, SS (125 ps)   14.8 ps                 14.8 ps
+Static drop, VSS and VDD (at most 2%)       1.41%, 0.84%            1.41%, 0.84%
+Routing and LVS                             pass                    pass
+Power at TT, workload                       115.4 mW                115.4 mW
+Insertion at SS (``make insertion-array``)  597.7 ps                602.0 ps
+==========================================  ======================  ======================
+
+- Every check that ran passes but ``electrical``: 15 pins at FF read up to
+  329.5 ps of slew against 320 ps, the test enables (SE) of column 0's
+  block chain registers and of two clock-gate copies in column 3, on
+  ``scan_en``. SS and TT have none over (worst 314.5 and 312.3 ps). The
+  first round's reroute had none over at any corner; the round's slow-net
+  test runs on the routes before its own reroute.
+- ``slack`` and ``clocks`` fail only on their pending rows, which are
+  removed.
+- Clock insertion at SS is 602.0 ps, 2.0 ps over the 600 ps target, at a
+  band flop behind the round's clock buffers (the tiles' flops at most
+  479.6 ps). Our insertion script fails on it and stops there, so TT and
+  FF ran by hand with the same script, one corner a session: 452.8 ps and
+  369.4 ps, tile clock pins spread 14.4, 13.0 and 12.4 ps at SS, TT and FF.
 
 Flat timing (``make flat-timing``) agrees with the model timing within
 2.5 ps at SS, TT and FF for all 132 groups (10,968 pins a corner, 596
 untimed in both views).
 
+The deck, alone on 10 threads (43 minutes), passes on the second round's
+GDS: the GDS matches the database, and the 258 rules on the command's
+sample of 393 windows find no marker beyond the 18 rules that the kit's
+stock blocks break too (314,879 markers there, not judged).
+
 Open
 ----
 
-- Setup at SS, -12.2 ps on 13 endpoints (the worst five stream inputs). The round's hold repair at FF
-  may spend setup down to zero on its own estimate, and the routes then
-  read worse. A hold repair that keeps some setup margin, or a lighter
-  delay cell on those inputs, is the next step.
-- Port register skew, 67.5 ps against 62.5 ps, on one register. The
-  round's test for port registers has to look at the scan input as well;
-  with the 40 ps bound applied there, the gate's enable (-32.6 ps before
-  the round) needs repair of its own.
-- The insertion at SS (597.7 ps) leaves 2.3 ps under 600 ps: the useful
-  skew at clock gates now also has to respect the insertion limit.
+- Slew at FF on 15 test-enable pins, up to 9.5 ps over. The round's
+  slow-net grouping has to run with some margin at FF too, or on the
+  rerouted result.
+- Insertion at SS, 2.0 ps over 600 ps: the useful skew at clock gates has
+  to respect the insertion limit as well as the port registers' bound.

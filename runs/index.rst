@@ -190,11 +190,21 @@ levels, and the four-state simulation of the array's RTL).
      - die 520.6 x 361.8 um
    * - :doc:`array-sixth-pass`
      - array
-     - GDS after the ECO round; sign-off, DRC in a run of its own
+     - GDS after the first ECO round; sign-off, DRC in a run of its own
      - -12.2 (sign-off, SS)
      - -82.4 (sign-off)
      - +2.3 FF (sign-off)
      - 0
      - 0 router violations; DRC deck: no marker beyond the stock blocks' rules (393 of 1,961 windows)
+     -
+     - die 520.6 x 361.8 um
+   * - :doc:`array-sixth-pass`
+     - array
+     - GDS after the second ECO round; sign-off, DRC in a run of its own
+     - +1.4 (sign-off, SS)
+     - 0 (sign-off)
+     - +3.5 FF (sign-off)
+     - 0
+     - 0 router violations; DRC deck passes (393 of 1,961 windows)
      -
      - die 520.6 x 361.8 um

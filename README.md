@@ -23,23 +23,24 @@ path from the valids to the readies missed by 347.7 ps) and the output
 FIFO's load enables one select from `m_axis_tready`. Later RTL changes need
 a reason from a report, a review or a failing test.
 
-The array's sixth pass (run record array-sixth-pass, commit 38dfde4) routes
-clean again, with the fifth pass's clock tree: the band's rows are sized at
-46% and placed at 50%, which cleared the stall at the band's west end, and
-the trunk's non-default rule doubles only the spacing, since twice the
-width is off the kit's width tables (the router could not clear 160 Rect
-Only violations on it). Detailed routing and the ECO round's reroute both
-end at 0 violations. Sign-off on the final database and GDS passes routing,
-LVS, electrical (no pin over the library's slew), hold at every corner,
-the scan outputs, clock slew and IR drop (VSS 1.41%, VDD 0.84%), and
-leaves open setup (-12.2 ps at SS, 13 endpoints, the worst five from the
-stream input port into the input FIFO) and port
-register skew (67.5 ps against 62.5 ps, one of 669 registers, where the
-ECO round's useful skew did not see a port register). The DRC deck ran
-on the final GDS (the command's sample of 393 of 1,961 windows) and found
-no marker beyond those that the kit's stock blocks share. The fifth pass's
-run record keeps the stall's diagnosis. Our flat timing agrees with the
-tile models within 2.5 ps at every corner.
+The array's sixth pass (run record array-sixth-pass) routes clean again,
+with the fifth pass's clock tree: the band's rows are sized at 46% and
+placed at 50%, which cleared the stall at the band's west end, and the
+trunk's non-default rule doubles only the spacing, since twice the width is
+off the kit's width tables (the router could not clear 160 Rect Only
+violations on it). Detailed routing and both ECO rounds' reroutes end at 0
+violations. After the second ECO round (scripts of commit 869f732),
+sign-off on the final database and GDS, in one run for the DRC deck and
+one for every other check but faults, frozen and rebuilt (the array lists
+no fault, and nothing to freeze or rebuild), passes all but electrical:
+setup (+1.4 ps at SS), hold (+3.5 ps at FF), port register skew (44.0 ps),
+clock slew, routing, LVS, IR drop (VSS 1.41%, VDD 0.84%) and the DRC deck
+(the command's sample of 393 of 1,961 windows, no marker beyond the rules
+that the kit's stock blocks break) pass, and electrical fails on 15
+test-enable pins at FF, up to 329.5 ps of slew against 320 ps. Our
+insertion script reads 602.0 ps at SS, 2.0 ps over the 600 ps target, and
+our flat timing agrees with the tile models within 2.5 ps at SS, TT and
+FF. The fifth pass's run record keeps the stall's diagnosis.
 
 ## Targets
 
@@ -52,7 +53,7 @@ clocks before the clock tree and propagated clocks after it.
 |---|---|---|---|---|
 | AES-128 and ARIA results bit-exact | FIPS-197, RFC 5794 | all bench runs pass on RTL and on the synthesized netlists | CI bench; gatesim on `synth.v` | closed on RTL |
 | AES-128 throughput | 16 blocks in 48 cycles | 42.0 cycles (`FIGURE aes_batch_cycles`) | CI bench, run `test=workload` | closed on RTL |
-| Core clock at SS | 1.25 ns | tile, routed and extracted: setup +145.1 ps (SS), hold +6.0 ps (func, FF), +6.2 ps (shift, FF); array, sixth pass, global routes: setup +20.3 ps, hold +10.1 ps; array, sixth pass, after its ECO round (sign-off): setup -12.2 ps at SS (13 endpoints; the worst five from the stream input port into the input FIFO), scan outputs +22.9 ps, hold +2.3 ps at FF | [tile-first-pass](runs/tile-first-pass.rst), [array-sixth-pass](runs/array-sixth-pass.rst) | tile met; array open by 12.2 ps |
+| Core clock at SS | 1.25 ns | tile, routed and extracted: setup +145.1 ps (SS), hold +6.0 ps (func, FF), +6.2 ps (shift, FF); array, sixth pass, global routes: setup +20.3 ps, hold +10.1 ps; array, sixth pass after its second ECO round (sign-off): setup +1.4 ps at SS, scan outputs +20.9 ps, hold +3.5 ps at FF | [tile-first-pass](runs/tile-first-pass.rst), [array-sixth-pass](runs/array-sixth-pass.rst) | met |
 | Tile cells | about 26,000 | 34,110 synthesized, 33,650 placed, `RF_ENTRIES` 6 | [trial-rf6](runs/trial-rf6.rst) | estimate exceeded, see run record |
 | Top cells of its own | about 13,000 | 12,796 placed | [trial-rf6](runs/trial-rf6.rst) | met |
 | Tile outline and utilization | about 1.5:1, 54% | die 115.56 x 78.30 um (1.48:1), 54% of the core | [trial-rf6](runs/trial-rf6.rst) | met at floorplan |
@@ -60,15 +61,15 @@ clocks before the clock tree and propagated clocks after it.
 | Tile clock latency and skew | 350 ps, 80 ps | 261.5 ps max at SS, 37.1 ps skew (our script); 233 ps mean and 38.1 ps skew (sign-off) | [tile-first-pass](runs/tile-first-pass.rst) | met at every corner |
 | Array channels | at most 10 um | 8.424 and 8.100 um | [trial-rf6](runs/trial-rf6.rst) | met |
 | Control band start | 52% | changed from the plan after the fifth pass: band rows 9.18 um high from the top's cells at 46%, placed at 50%, with a 9.72 um routing channel above them (band 18.90 um, die 520.56 x 361.80 um); at 52% the band's west end held 72 to 75% of cell area after placement and routing stalled there | [array-sixth-pass](runs/array-sixth-pass.rst) | changed; met at floorplan |
-| Insertion delay, root to any flop | 600 ps | sixth pass, the tiles' latency from their views: 597.7 ps at SS (a band flop behind the ECO round's clock buffers; tiles' flops 479.4 ps), 449.0 ps at TT, 365.7 ps at FF (`make insertion-array`); tile clock pins spread 14.3, 12.9 and 12.3 ps against the trunk's 20 ps | [array-sixth-pass](runs/array-sixth-pass.rst) | met, 2.3 ps to spare at SS |
+| Insertion delay, root to any flop | 600 ps | sixth pass after its second ECO round, the tiles' latency from their views: 602.0 ps at SS, at a band flop behind the round's clock buffers (tiles' flops 479.6 ps; 597.7 ps after the first round) (`make insertion-array`); tile clock pins spread 14.4 ps at SS against the trunk's 20 ps | [array-sixth-pass](runs/array-sixth-pass.rst) | open by 2.0 ps at SS |
 | Static IR drop | 3% (1% tile, 2% top) | tile 0.22%; top VSS 1.41%, VDD 0.84% (sign-off, sixth pass, bump feed points, M8 at 6.4 um) | [tile-first-pass](runs/tile-first-pass.rst), [array-sixth-pass](runs/array-sixth-pass.rst) | met |
 | SLVT share | at most 32% a level | tile 29.0%, array 12.8% | [trial-rf6](runs/trial-rf6.rst) | met at placement |
-| Stream, AXI4-Lite, irq and status budgets | 812, 1000, 625 ps | constrained from the mean clock arrival, as the sign-off command counts them (review row R12 closed that way); sixth pass: the scan outputs' 400 ps meet (+22.9 ps); 13 endpoints miss by up to 12.2 ps, the worst five stream inputs into the input FIFO | [array-sixth-pass](runs/array-sixth-pass.rst) | open on stream inputs |
+| Stream, AXI4-Lite, irq and status budgets | 812, 1000, 625 ps | constrained from the mean clock arrival, as the sign-off command counts them (review row R12 closed that way); sixth pass after its second ECO round: every port meets its budget, the worst a stream input at +1.4 ps, and the scan outputs their 400 ps (+20.9 ps) | [array-sixth-pass](runs/array-sixth-pass.rst) | met |
 | Scan chains shift | every chain | 8 tile chains and 37 array chains shift a PRBS31 pattern with 0 mismatches | [scan-and-xprop](runs/scan-and-xprop.rst) | met on placed netlists |
 | No unknown control output after reset | four-state RTL simulation | 0 cycles with an unknown output in 400 | [scan-and-xprop](runs/scan-and-xprop.rst) | met on RTL |
 | Coverage and mutants | 90% lines and branches; 85% and 70% of mutants | tile 100%, 100%, 30/30, 20/20; array 100% lines, 98.9% branches, 29/30, 20/20 | CI run on the commit that added the back-end stages | met |
-| Sign-off, tile and top | SIGNOFF PASS | tile: SIGNOFF PASS (run 4); top, sixth pass: every check run on the final GDS; routing, LVS, electrical, IR drop and hold pass; open on setup (-12.2 ps) and port register skew (67.5 ps); the DRC deck passes (its own run) | [tile-first-pass](runs/tile-first-pass.rst), [array-sixth-pass](runs/array-sixth-pass.rst) | tile met; top open |
-| Array routing | no overflow, no router or deck violations | sixth pass: global routes without overflow; detailed routing and the ECO round's reroute end at 0 violations, and sign-off finds 0 opens, 0 shorts and 0 rule violations; the DRC deck finds no marker beyond the stock blocks' own on the command's sample of 393 windows | [array-sixth-pass](runs/array-sixth-pass.rst) | met |
+| Sign-off, tile and top | SIGNOFF PASS | tile: SIGNOFF PASS (run 4); top, sixth pass after its second ECO round: every check run on the final GDS, all pass but electrical (15 test-enable pins at FF, up to 329.5 ps against 320 ps); the DRC deck passes in a run of its own | [tile-first-pass](runs/tile-first-pass.rst), [array-sixth-pass](runs/array-sixth-pass.rst) | tile met; top open on electrical |
+| Array routing | no overflow, no router or deck violations | sixth pass: global routes without overflow; detailed routing and both ECO rounds' reroutes end at 0 violations, and sign-off finds 0 opens, 0 shorts and 0 rule violations; the DRC deck passes on the command's sample of 393 windows (no marker beyond the stock blocks' rules) | [array-sixth-pass](runs/array-sixth-pass.rst) | met |
 | Flat timing against tile models | within 10 ps | both netlists with every copy's parasitics, the ports timed from the model view's reference registers: all 132 tile-pin groups within 2.5 ps at SS, TT and FF on the sixth pass's final database (`make flat-timing`) | [array-sixth-pass](runs/array-sixth-pass.rst) | met |
 | Hand-off views | GDS, LEF, Liberty per corner | tile GDS; LEF and Liberty at SS, TT and FF written from the routed tile with its tree propagated, one corner a session, with the tile's derates on the check arcs and early output arcs (`make abstract-tile`); array GDS, netlist and DEF (`make gds-array`) | [array-third-pass](runs/array-third-pass.rst), [array-fourth-pass](runs/array-fourth-pass.rst) | tile met; array built, not signed off |
 
