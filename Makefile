@@ -349,7 +349,17 @@ build/sce_array/route.spef: build/sce_array/extract.sum
 		|| (tail -20 build/sce_array/logs/extract.log; exit 1)
 
 $(eval $(call corner_stage,sce_array,eco,array_eco.tcl,build/sce_array/route.odb build/sce_array/route.spef flow/scripts/groups.tcl $(ARRAY_CORNERS),$(ARRAY_ROUTE_THREADS)))
-$(eval $(call corner_stage,sce_array,final,array_final.tcl,build/sce_array/eco.odb $(ARRAY_CORNERS),$(THREADS)))
+build/sce_array/eco_extract.sum: flow/scripts/extract.tcl build/sce_array/eco.odb FORCE
+	$(content)
+
+build/sce_array/eco.spef: build/sce_array/eco_extract.sum
+	LEVEL=sce_array STAGE=eco $(OPENROAD) flow/scripts/extract.tcl > build/sce_array/logs/extract_eco.log 2>&1 \
+		|| (tail -20 build/sce_array/logs/extract_eco.log; exit 1)
+
+# The last setup and hold misses, by threshold-voltage swaps on the routed
+# database; nothing is rerouted.
+$(eval $(call corner_stage,sce_array,trim,array_trim.tcl,build/sce_array/eco.odb build/sce_array/eco.spef $(ARRAY_CORNERS),$(THREADS)))
+$(eval $(call corner_stage,sce_array,final,array_final.tcl,build/sce_array/trim.odb $(ARRAY_CORNERS),$(THREADS)))
 
 build/sce_array/final.def build/sce_array/final.v: build/sce_array/final.odb ;
 
@@ -419,10 +429,11 @@ cts-array: build/sce_array/cts.odb
 global-route-array: build/sce_array/global_route.odb
 route-array: build/sce_array/route.odb
 eco-array: build/sce_array/eco.odb
+trim-array: build/sce_array/trim.odb
 final-array: build/sce_array/final.odb
 gds-array: build/sce_array/final.gds
 
-.PHONY: cts-array global-route-array route-array eco-array final-array gds-array insertion-array flat-timing picture-array-routed
+.PHONY: cts-array global-route-array route-array eco-array trim-array final-array gds-array insertion-array flat-timing picture-array-routed
 
 # sign-off
 # Both levels are built to GDS from the committed sources, ECOs included,

@@ -1,27 +1,36 @@
 # Last timing repair on the routed array
 source [file join [file dirname [info script]] array_corners.tcl]
 set clock_tree_built 1
-open_stage route
-set block [ord::get_db_block]
 
-# extracted parasitics
+# extracted parasitics, then the constraints
 # The kit has one set of extraction rules, so both corners read one SPEF.
+# The SDC counts the port budgets from the register nearest the clock's mean
+# arrival, chosen when it is read, so it is read after the parasitics, as
+# sign-off reads it. Read before them (open_stage), it chose a register 18
+# ps early at SS and 20 ps early at FF on the sixth pass's fourth round: the
+# round saw every input port path 29 ps better at SS than sign-off did, and
+# hold at the ports 14.6 ps worse at FF.
+read_db $build/route.odb
 foreach corner $corners {
     read_spef -corner $corner $build/route.spef
 }
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*}
+read_constraints
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+set block [ord::get_db_block]
 report_worst_slack -max
 report_worst_slack -min
 
 source [file join [file dirname [info script]] groups.tcl]
 
-# Pins over 300 ps of slew at SS and FF on the extracted routes, the test
-# enables included, 20 ps under the library's 320. The report is read back
-# line by line, and a line in the table that is not understood stops the
-# stage.
-proc slew_violators {} {
+# Pins over a slew limit at SS and FF on the extracted routes, the test
+# enables included. The report is read back line by line, and a line in the
+# table that is not understood stops the stage.
+proc slew_violators {limit} {
     global build
     unset_case_analysis [get_ports scan_en]
-    set_max_transition 300 [current_design]
+    set_max_transition $limit [current_design]
     file mkdir $build/reports
     report_check_types -max_slew -violators > $build/reports/eco_slew.rpt
     set_case_analysis 0 [get_ports scan_en]
@@ -43,8 +52,16 @@ proc slew_violators {} {
 # the earlier repairs.
 set setup [sta::worst_slack_cmd max]
 set hold [sta::worst_slack_cmd min]
-set slow_pins [slew_violators]
-utl::info FLW 91 "[llength $slow_pins] pins over 300 ps of slew on the extracted routes"
+# The test works 100 ps under the library's 320 ps. On the sixth pass's
+# routed database, with the test 20 ps under the limit, a test-enable net of
+# column 0 read 299.6 ps before the round and 329.5 ps at FF after the
+# round's reroute; with the test 60 ps under, pins that read 200 to 220 ps
+# before the round read at most 275 ps after it, and pins from 220 to 260
+# ps up to 326.5 ps (the input FIFO's and the sequencer's test enables,
+# about 70 ps slower on routes of the same length).
+set slew_test 220
+set slow_pins [slew_violators $slew_test]
+utl::info FLW 91 "[llength $slow_pins] pins over $slew_test ps of slew on the extracted routes"
 if {$setup >= 0 && $hold >= 0 && [llength $slow_pins] == 0} {
     utl::info FLW 63 "setup, hold and slew are met, the routed array is kept"
     save_stage eco
@@ -73,8 +90,8 @@ detailed_placement
 # 320 ps of slew at SS, up to 419 ps: one BUFx24 drove 75 test enables of
 # the column ports' clock-gate copies over 180 um, and the resizer's own
 # estimate of such a net stays under the limit, so repair alone left 41
-# such pins in the fourth pass. The loads of each net with a pin over 300
-# ps on the extracted routes are grouped like the tree's gate copies, at
+# such pins in the fourth pass. The loads of each net with a pin over the
+# test's limit on the extracted routes are grouped like the tree's gate copies, at
 # most 12 within 30 um, and each group gets a buffer at its centre. The
 # nets are found before any repair, while every net still has its
 # extracted parasitics.
@@ -135,6 +152,10 @@ utl::info FLW 85 "$resized_clock free flops' clock buffers resized"
 # within 40 ps after the mean arrival of the band's flops. On the fourth pass
 # unbounded skew took the port register skew from 71.8 to 88.3 ps, against
 # sign-off's 62.5.
+# No gate takes so many buffers that its flops would stand later than 585
+# ps at SS, 15 ps inside the 600 ps insertion target: on the sixth pass one
+# buffer put a column port's flops at 602.0 ps. The insertion script times
+# without derates, and this session's arrivals carry the SDC's late derate.
 # A port register's output reaches a port, or its data input comes from
 # one, through buffers and inverters only.
 proc buffer_like {inst} {
@@ -212,6 +233,25 @@ proc gated_arrival {gate} {
     return $latest
 }
 
+proc late_derate {} {
+    global level
+    set stream [open constraints/$level.func.sdc]
+    set text [read $stream]
+    close $stream
+    set factors {}
+    foreach kind {cell_delay net_delay} {
+        if {![regexp -line "^set_timing_derate -late -$kind (\\S+)\$" $text -> factor]} {
+            utl::error FLW 93 "constraints/$level.func.sdc has no design-wide late $kind derate"
+        }
+        lappend factors $factor
+    }
+    if {[lindex $factors 0] != [lindex $factors 1]} {
+        utl::error FLW 94 "late cell and net derates differ: $factors"
+    }
+    return [lindex $factors 0]
+}
+set insertion_bound [expr {585.0 * [late_derate]}]
+
 sta::worst_slack_cmd max
 set arrival_sum 0.0
 set arrival_count 0
@@ -225,10 +265,14 @@ foreach pin [all_registers -edge_triggered -clock_pins -clock clk] {
 set band_mean [expr {$arrival_sum / $arrival_count}]
 utl::info FLW 88 [format "band flops' mean clock arrival %.1f ps" $band_mean]
 
-# The round repairs to 20 ps of setup slack. In the fourth pass it worked
-# to 5 ps on the extracted routes, and the routed result read up to 43 ps
-# worse (-38.3 ps at SS).
-set eco_margin 20
+# The round repairs to 30 ps of setup slack, and its hold repair keeps that
+# much. In the fourth pass it worked to 5 ps on the extracted routes, and
+# the routed result read up to 43 ps worse (-38.3 ps at SS). On the sixth
+# pass, at 20 ps, a stream input's path ended by the round's hold cell read
+# -3.0 ps at sign-off: nets that the round makes or changes have no
+# parasitics of their own until they are routed, and the timer takes them
+# without wire (EST-0027).
+set eco_margin 30
 set skew_buffers 0
 foreach pin [get_pins -of_objects [get_cells -filter "ref_name=~ICG*" *] -filter "name==ENA"] {
     set slack [get_property $pin slack_max]
@@ -249,9 +293,16 @@ foreach pin [get_pins -of_objects [get_cells -filter "ref_name=~ICG*" *] -filter
         continue
     }
     set count [expr {int(ceil($needed / 18.0))}]
+    set latest [gated_arrival $gate]
+    set count [expr {min($count, int(floor(($insertion_bound - $latest) / 18.0)))}]
+    if {$count <= 0} {
+        utl::warn FLW 95 [format "%s: enable %.1f ps, flops at %.1f ps (derated), no room under the insertion bound" \
+            [get_full_name $gate] $slack $latest]
+        continue
+    }
     set room ""
     if {[port_registers $gate]} {
-        set room [expr {$band_mean + 40 - [gated_arrival $gate]}]
+        set room [expr {$band_mean + 40 - $latest}]
         set count [expr {min($count, int(floor($room / 18.0)))}]
         if {$count <= 0} {
             utl::warn FLW 87 [format "%s: enable %.1f ps, port registers %.1f ps after the mean, left as it is" \
@@ -274,7 +325,7 @@ utl::info FLW 84 "$skew_buffers clock buffers for late clock-gate enables"
 
 repair_timing -setup -setup_margin $eco_margin -verbose
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7*]
-repair_timing -hold -hold_margin 10 -setup_margin 20 -verbose
+repair_timing -hold -hold_margin 10 -setup_margin $eco_margin -verbose
 set_dont_use [get_lib_cells */HB*xp67_ASAP7*]
 
 # Only new and resized cells move in legalization.

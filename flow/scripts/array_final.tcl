@@ -1,7 +1,7 @@
 # Fill, final database and DEF
 source [file join [file dirname [info script]] array_corners.tcl]
 set clock_tree_built 1
-open_stage eco
+open_stage trim
 
 # The routing obstructions on M7 over the tiles served the router only.
 foreach obstruction [[ord::get_db_block] getObstructions] {
