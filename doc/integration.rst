@@ -19,9 +19,9 @@ flop is at most 600 ps.
 The stream budgets (812 ps in and out) and the 625 ps of ``irq`` and ``status``
 count from the mean clock arrival at the array's registers, as the sign-off
 command counts them, and the port registers are clocked at that mean. That
-mean was 508 ps after the ``clk`` pin at SS, and 456 ps after the
-``lite_clk`` pin, in sign-off's run on the sixth pass after its second ECO
-round (run record array-sixth-pass). A chip that times our ports
+mean was 511 ps after the ``clk`` pin at SS, and 457 ps after the
+``lite_clk`` pin, in sign-off's run on the sixth pass after its fifth ECO
+round and the trim stage (run record array-sixth-pass). A chip that times our ports
 from the clock at the pin must add it: an input is then due 812 ps after the
 pin's edge plus the mean insertion, and an output is valid that long after
 it. AXI4-Lite ports have 1,000 ps on ``lite_clk``, counted the same way.

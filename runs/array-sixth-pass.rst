@@ -256,11 +256,178 @@ GDS: the GDS matches the database, and the 258 rules on the command's
 sample of 393 windows find no marker beyond the 18 rules that the kit's
 stock blocks break too (314,879 markers there, not judged).
 
+Third to fifth ECO rounds
+-------------------------
+
+Each round ran again on the same routed database and its extracted routes
+(``make eco-array``, 12 threads), with the scripts changed from the last
+round's misses. Slack and slew figures are sign-off's (``signoff run``)
+unless a line says otherwise; insertion is our script's
+(``make insertion-array``), and violations are the router's.
+
+Third round (slow-net test at 260 ps, insertion bound):
+
+- The slow-net test worked 60 ps under the library's 320 ps: 690 pins, 41
+  nets, 236 buffers for their load groups.
+- Clock buffers ahead of a late clock gate stop where its flops would
+  stand later than 585 ps at SS (the insertion script's terms, without
+  derates), 15 ps inside the target.
+- Detailed routing of every net: 12,010 violations, 0 after iteration 11
+  (42.0 minutes).
+- Insertion at SS 585.8 ps; TT 441.4 ps; FF 360.8 ps.
+- Sign-off (every check but the deck, which was stopped): setup -3.0 ps at
+  SS on two stream input paths (``s_axis_tdata[62]`` to
+  ``u_stream_in.entry_data[318]``), ended by the round's HB4xp67 hold cell
+  (144 ps at SS); and 8 pins at FF over 320 ps, up to 326.5 ps, the test
+  enables of ``u_sequencer.words_used[2]`` and ``[3]`` and of six input
+  FIFO entries. Every other check passed.
+- The test-enable net ``net6863`` (57 loads, 27 x 9 um, about 65 um of M2
+  and M3 wire) read 256.5 ps before the round and 326.5 ps after it, on
+  routes of nearly the same length. Over all pins, those that read 200 to
+  220 ps before the round read at most 275 ps after it; those from 220 to
+  260 ps, up to 326.5 ps.
+
+Fourth round (slow-net test at 220 ps, 30 ps of setup margin):
+
+- 1,954 pins, 139 nets and 541 buffers for their load groups; 200 clock
+  buffers at late clock-gate enables; 1,415 cells added or resized.
+- Setup repair and hold repair's setup protection at 30 ps (20 before).
+- Detailed routing: 11,930 violations, 0 after iteration 22 (55.2 minutes).
+- Insertion at SS 580.3 ps; TT 433.8 ps; FF 353.3 ps.
+- Sign-off of slack, electrical and clocks only
+  (``--only slack,electrical,clocks``): no pin over any slew limit (the
+  electrical row then had nothing to name), clocks pass, setup -7.5 ps at
+  SS on six stream input paths, and hold -0.13 ps at FF on one scan input
+  (``g_column[1].u_column_port/block_chain[121]``).
+
+Stream input paths kept missing setup at sign-off after the round had
+repaired them with margin: -3.0 ps after 20 ps, -7.5 ps after 30 ps. Two
+causes were found on the fourth round's database:
+
+- The SDC counts port budgets from the register nearest the clock's mean
+  arrival, chosen when it is read. The round read it before the extracted
+  parasitics, so the choice fell on ``u_stream_out.descriptor_fill[0]``,
+  18 ps before the mean at SS and 20 ps before it at FF. Sign-off reads the
+  SDC after its parasitics and chose registers at the mean. The round
+  therefore saw every input port path 29 ps better at SS than sign-off did
+  (reference at 516.9 ps against 546.2 ps, derated) and hold at the ports
+  14.6 ps worse at FF, and put hold cells on paths that sign-off did not
+  need them on (``u_stream_in.entry_data[132]``: hold +70.8 ps at FF at
+  sign-off, behind an HB4xp67 that drives four entries).
+- A net that the round adds or changes has no parasitics until it is
+  routed, and the timer takes it without wire (EST-0027). An HB4xp67 at SS
+  read 147 ps at sign-off behind such a net.
+
+Fifth round (constraints read after the parasitics):
+
+- The round reads the database, then the extracted routes, then the SDC.
+  A probe on the fourth round's database, with the SDC read that way, read
+  setup -7.95 ps and hold -0.28 ps, against sign-off's -7.54 and -0.13.
+- The rest as in the fourth round: 1,954 slow pins, 541 load-group
+  buffers, 192 clock buffers, 1,405 cells added or resized; setup repair
+  reached +30.6 ps and hold repair -1.7 ps on its own estimates (RSZ-0064).
+- Detailed routing: 12,072 violations, 0 after iteration 13 (43.9 minutes).
+- On the routed database, with its own extraction: setup -16.3 ps, hold
+  +1.8 ps. The stream input paths still miss, by more than before, since
+  the round's hold cells still read without wire while it works.
+
+Trim stage
+----------
+
+A new stage, ``array_trim.tcl`` (``make trim-array``), runs between the
+ECO round and the final stage on the routed database and its extraction
+(``eco.spef``), with the SDC read after the parasitics. It swaps cells
+between the kit's RVT, LVT and SLVT flavours, which share outline and
+pins, so that routes and parasitics stay valid and nothing is rerouted.
+For each endpoint under 3 ps of setup (SS) or 2 ps of hold (FF), worst
+first, it tries one flavour step on every cell of the path's data part,
+its launching and capturing registers included and no clock network cell,
+and keeps the swap that raises the end's slack most, provided setup, hold
+and the slew of the cell's loads (300 ps) hold elsewhere.
+
+On the fourth round's database (a probe) it took setup from -8.0 to
++13.3 ps and hold from -0.3 to +1.5 ps with seven swaps. On the fifth
+round's database it made eight swaps, each an HB4xp67 hold cell on a
+stream input path from RVT to LVT, and took setup from -16.3 to +5.0 ps;
+hold stayed at +1.8 ps. One end, ``g_column[3].u_column_port/
+landed_data[107]`` (hold +1.8 ps, under the stage's 2 ps target), has no
+swap on its worst path that helps; the stage warns of it (FLW-0104).
+
+The stage's log on the fifth round's database (``build/sce_array/logs/trim.log``,
+its FLW lines, message numbers left out)::
+
+    before: setup -16.3 ps, hold 1.8 ps
+    hold11965: HB4xp67_ASAP7_75t_R -> HB4xp67_ASAP7_75t_L, setup slack at u_stream_in.entry_data[318]$_DFFE_PP_/D -16.3 -> 22.2 ps
+    hold11572: HB4xp67_ASAP7_75t_R -> HB4xp67_ASAP7_75t_L, setup slack at u_stream_in.entry_data[132]$_DFFE_PP_/D -11.1 -> 27.0 ps
+    hold11861: HB4xp67_ASAP7_75t_R -> HB4xp67_ASAP7_75t_L, setup slack at u_stream_in.entry_data[446]$_DFFE_PP_/D -5.5 -> 32.1 ps
+    hold11584: HB4xp67_ASAP7_75t_R -> HB4xp67_ASAP7_75t_L, setup slack at u_stream_in.entry_data[136]$_DFFE_PP_/D -4.6 -> 32.7 ps
+    hold11582: HB4xp67_ASAP7_75t_R -> HB4xp67_ASAP7_75t_L, setup slack at u_stream_in.entry_data[2]$_DFFE_PP_/D -4.2 -> 32.9 ps
+    hold11585: HB4xp67_ASAP7_75t_R -> HB4xp67_ASAP7_75t_L, setup slack at u_stream_in.entry_data[128]$_DFFE_PP_/D -1.1 -> 34.9 ps
+    hold11576: HB4xp67_ASAP7_75t_R -> HB4xp67_ASAP7_75t_L, setup slack at u_stream_in.entry_data[129]$_DFFE_PP_/D 1.5 -> 38.1 ps
+    hold11580: HB4xp67_ASAP7_75t_R -> HB4xp67_ASAP7_75t_L, setup slack at u_stream_in.entry_data[5]$_DFFE_PP_/D 2.6 -> 39.1 ps
+    after 8 setup and 0 hold swaps: setup 5.0 ps, hold 1.8 ps
+    warning: g_column[3].u_column_port/landed_data[107]$_DFFE_PP_/D: no swap on its worst path helps
+
+Sign-off of the fifth round
+---------------------------
+
+One whole run of ``signoff run signoff/sce_array.toml --record -j 13`` on
+the final database and GDS of the fifth round and the trim stage (scripts
+of commit bd9a42c), with the electrical row removed from the pending list:
+**SIGNOFF PASS**, 29 checks passed; frozen, antenna, rebuilt, faults and
+record have nothing to judge (the array freezes nothing, the kit has no
+antenna rules, no view is listed as rebuilt and no fault is planted; the
+recorded figures were written to ``runs/signoff.csv``). The run took
+about 41 minutes, the deck 39 of them.
+
+==========================================  ======================  ======================
+Item                                        Second round            Fifth round and trim
+==========================================  ======================  ======================
+Setup, functional, SS                       +1.4 ps                 +5.1 ps
+Scan outputs, functional, SS                +20.9 ps                +30.3 ps
+Hold, functional (worst corner)             +3.5 ps (FF)            +1.8 ps (SS), +2.9 ps (FF)
+Slew over the library's 320 ps              15 pins at FF           none (worst 316.2 ps, SS)
+Clock slew at TT (at most 60 ps)            46.0 ps                 45.8 ps
+Port register skew, clk, SS (62.5 ps)       44.0 ps                 45.5 ps
+Port register skew, lite_clk, SS (125 ps)   14.8 ps                 14.8 ps
+Static drop, VSS and VDD (at most 2%)       1.41%, 0.84%            1.41%, 0.84%
+Routing and LVS                             pass                    pass
+DRC deck (393 of 1,961 windows)             pass                    pass
+Power at TT, workload                       115.4 mW                115.5 mW
+Insertion at SS (``make insertion-array``)  602.0 ps                581.3 ps
+==========================================  ======================  ======================
+
+- The worst setup path is ``s_axis_tdata[62]`` to
+  ``u_stream_in.entry_data[62]``; the worst hold is a tile's result output
+  to ``g_column[3].u_column_port/landed_data[107]`` (+1.8 ps at SS), the
+  end that the trim stage could not help.
+- The mean clock arrival at the registers is 510.6 ps after ``clk`` and
+  457.3 ps after ``lite_clk`` at SS (``clock_arrival`` figures).
+- The deck held the GDS to the database, ran 258 rules on 393 of the die's
+  1,961 windows (the command's own sample) and found no marker beyond the
+  18 rules that the kit's stock blocks break too (315,780 markers there,
+  not judged).
+
+Our own scripts on the same database:
+
+- Insertion (``make insertion-array``): 581.3 ps at SS, 437.3 ps at TT and
+  356.8 ps at FF, at band flops; the tiles' flops at most 479.2 ps at SS.
+  Tile clock pins spread 14.2, 12.8 and 12.2 ps.
+- Flat timing (``make flat-timing``): all 132 groups (10,968 pins a corner,
+  596 untimed in both views) within 2.5 ps at SS, 2.4 ps at TT and 2.5 ps at
+  FF.
+
 Open
 ----
 
-- Slew at FF on 15 test-enable pins, up to 9.5 ps over. The round's
-  slow-net grouping has to run with some margin at FF too, or on the
-  rerouted result.
-- Insertion at SS, 2.0 ps over 600 ps: the useful skew at clock gates has
-  to respect the insertion limit as well as the port registers' bound.
+- Hold at the array's registers is thin: +1.8 ps at SS and +2.9 ps at FF.
+  The round's hold repair ends at -1.7 ps on its own estimates (RSZ-0064),
+  and the trim stage only swaps flavours.
+- The round's new nets are timed without wire until they are routed, so
+  the stream input paths that end in its hold cells read up to 46 ps worse
+  after routing than the round's own figure; the trim stage recovers them
+  by swaps.
+- The array's global-route repair and the tile's ECO round still read the
+  SDC before their parasitics, as the array's ECO round did before its
+  fifth run; they were not changed or rerun in this pass.
+- ``make signoff`` has still not run from a clean checkout.

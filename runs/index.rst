@@ -208,3 +208,33 @@ levels, and the four-state simulation of the array's RTL).
      - 0 router violations; DRC deck passes (393 of 1,961 windows)
      -
      - die 520.6 x 361.8 um
+   * - :doc:`array-sixth-pass`
+     - array
+     - GDS after the third ECO round; sign-off without the deck (stopped)
+     - -3.0 (sign-off, SS)
+     - -3.2 (sign-off)
+     - pass (sign-off)
+     - 0
+     - 0 router violations; deck not run to its end; 8 pins over 320 ps of slew at FF
+     -
+     - die 520.6 x 361.8 um
+   * - :doc:`array-sixth-pass`
+     - array
+     - GDS after the fourth ECO round; sign-off of slack, electrical and clocks only
+     - -7.5 (sign-off, SS)
+     - -21.5 (sign-off)
+     - -0.13 FF (sign-off)
+     - 0
+     - 0 router violations; deck not run
+     -
+     - die 520.6 x 361.8 um
+   * - :doc:`array-sixth-pass`
+     - array
+     - GDS after the fifth ECO round and the trim stage; whole sign-off, SIGNOFF PASS
+     - +5.1 (sign-off, SS)
+     - 0 (sign-off)
+     - +1.8 SS, +2.9 FF (sign-off)
+     - 0
+     - 0 router violations; DRC deck passes (393 of 1,961 windows)
+     -
+     - die 520.6 x 361.8 um

@@ -10,12 +10,24 @@ The top (`sce_array`) holds the 4 x 4 tiles, the sequencer, a 256 x 128
 microcode SRAM, the control registers on AXI4-Lite and the AXI4-Stream ports.
 The tile is hardened once and placed 16 times.
 
-![The array of the sixth pass after its ECO round: 16 tile macros under the M8 and M9 power mesh, the control band along the south edge and the microcode SRAM in the south-west corner; detailed routing ended at 0 violations](doc/images/sce_array_routed.png)
+![The array of the sixth pass after its fifth ECO round and the trim stage: 16 tile macros under the M8 and M9 power mesh, the control band along the south edge and the microcode SRAM in the south-west corner; detailed routing ended at 0 violations](doc/images/sce_array_routed.png)
 
-The design is **not signed off**. The tile is signed off: its whole sign-off
-run on the routed tile gives SIGNOFF PASS (run 4, RTL of commit b1ea21b, the
-figures in `runs/signoff.csv`), and again on the same GDS in the array's
-fourth pass. The tile is unchanged since.
+**Both levels pass sign-off on their own runs.** The tile: its whole
+sign-off run on the routed tile gives SIGNOFF PASS (run 4, RTL of commit
+b1ea21b, the figures in `runs/signoff.csv`), and again on the same GDS in
+the array's fourth pass; the tile is unchanged since. The array: one whole
+run of `signoff run signoff/sce_array.toml --record` on the final database
+and GDS of the sixth pass, after its fifth ECO round and the new trim
+stage (scripts of commit bd9a42c), gives **SIGNOFF PASS** (run record
+array-sixth-pass): setup +5.1 ps at SS, hold +1.8 ps (SS) and +2.9 ps (FF),
+no pin over a slew limit, port register skew 45.5 ps, clock slew 45.8 ps,
+IR drop VSS 1.41% and VDD 0.84%, routing, LVS and the DRC deck (on the
+command's sample of 393 of 1,961 windows) clean. Our own scripts on the
+same database read insertion 581.3 ps at SS and flat timing within 2.5 ps
+of the tile models at every corner. What is still open is listed below:
+`make signoff` has not yet run through from a clean checkout, and two plan
+figures stay on the pending list (the tile's cell count and its cluster
+strips).
 
 **RTL freeze** is declared at commit 5e6f95c. Its changes came from the
 array's fourth-pass sign-off run: registered AXI4-Lite readies (a shift-mode
@@ -23,24 +35,19 @@ path from the valids to the readies missed by 347.7 ps) and the output
 FIFO's load enables one select from `m_axis_tready`. Later RTL changes need
 a reason from a report, a review or a failing test.
 
-The array's sixth pass (run record array-sixth-pass) routes clean again,
-with the fifth pass's clock tree: the band's rows are sized at 46% and
-placed at 50%, which cleared the stall at the band's west end, and the
-trunk's non-default rule doubles only the spacing, since twice the width is
-off the kit's width tables (the router could not clear 160 Rect Only
-violations on it). Detailed routing and both ECO rounds' reroutes end at 0
-violations. After the second ECO round (scripts of commit 869f732),
-sign-off on the final database and GDS, in one run for the DRC deck and
-one for every other check but faults, frozen and rebuilt (the array lists
-no fault, and nothing to freeze or rebuild), passes all but electrical:
-setup (+1.4 ps at SS), hold (+3.5 ps at FF), port register skew (44.0 ps),
-clock slew, routing, LVS, IR drop (VSS 1.41%, VDD 0.84%) and the DRC deck
-(the command's sample of 393 of 1,961 windows, no marker beyond the rules
-that the kit's stock blocks break) pass, and electrical fails on 15
-test-enable pins at FF, up to 329.5 ps of slew against 320 ps. Our
-insertion script reads 602.0 ps at SS, 2.0 ps over the 600 ps target, and
-our flat timing agrees with the tile models within 2.5 ps at SS, TT and
-FF. The fifth pass's run record keeps the stall's diagnosis.
+The array's sixth pass (run record array-sixth-pass) sizes the band's rows
+at 46% and places them at 50%, which cleared the routing stall at the
+band's west end, and gives the trunk a non-default rule of double spacing
+only, since twice the width is off the kit's width tables. Its ECO round
+ran five times on the same routed database, each run changed by the last
+one's misses: load groups for slow nets found 100 ps under the slew limit
+(test-enable nets read up to 70 ps slower after the round's reroute),
+clock buffers at late clock-gate enables bounded by the insertion target,
+30 ps of setup margin, and the constraints read after the extracted
+parasitics (read before them, the port budgets' reference register stood
+29 ps early at SS and 14.6 ps early at FF). A new trim stage then swaps
+threshold-voltage flavours on the routed database, which keeps every route
+and parasitic, and took the last stream input paths from -16.3 to +5.0 ps.
 
 ## Targets
 
@@ -53,7 +60,7 @@ clocks before the clock tree and propagated clocks after it.
 |---|---|---|---|---|
 | AES-128 and ARIA results bit-exact | FIPS-197, RFC 5794 | all bench runs pass on RTL and on the synthesized netlists | CI bench; gatesim on `synth.v` | closed on RTL |
 | AES-128 throughput | 16 blocks in 48 cycles | 42.0 cycles (`FIGURE aes_batch_cycles`) | CI bench, run `test=workload` | closed on RTL |
-| Core clock at SS | 1.25 ns | tile, routed and extracted: setup +145.1 ps (SS), hold +6.0 ps (func, FF), +6.2 ps (shift, FF); array, sixth pass, global routes: setup +20.3 ps, hold +10.1 ps; array, sixth pass after its second ECO round (sign-off): setup +1.4 ps at SS, scan outputs +20.9 ps, hold +3.5 ps at FF | [tile-first-pass](runs/tile-first-pass.rst), [array-sixth-pass](runs/array-sixth-pass.rst) | met |
+| Core clock at SS | 1.25 ns | tile, routed and extracted: setup +145.1 ps (SS), hold +6.0 ps (func, FF), +6.2 ps (shift, FF); array, sixth pass, global routes: setup +20.3 ps, hold +10.1 ps; array, sixth pass after its fifth ECO round and the trim stage (sign-off): setup +5.1 ps at SS, scan outputs +30.3 ps, hold +1.8 ps at SS and +2.9 ps at FF | [tile-first-pass](runs/tile-first-pass.rst), [array-sixth-pass](runs/array-sixth-pass.rst) | met |
 | Tile cells | about 26,000 | 34,110 synthesized, 33,650 placed, `RF_ENTRIES` 6 | [trial-rf6](runs/trial-rf6.rst) | estimate exceeded, see run record |
 | Top cells of its own | about 13,000 | 12,796 placed | [trial-rf6](runs/trial-rf6.rst) | met |
 | Tile outline and utilization | about 1.5:1, 54% | die 115.56 x 78.30 um (1.48:1), 54% of the core | [trial-rf6](runs/trial-rf6.rst) | met at floorplan |
@@ -61,17 +68,17 @@ clocks before the clock tree and propagated clocks after it.
 | Tile clock latency and skew | 350 ps, 80 ps | 261.5 ps max at SS, 37.1 ps skew (our script); 233 ps mean and 38.1 ps skew (sign-off) | [tile-first-pass](runs/tile-first-pass.rst) | met at every corner |
 | Array channels | at most 10 um | 8.424 and 8.100 um | [trial-rf6](runs/trial-rf6.rst) | met |
 | Control band start | 52% | changed from the plan after the fifth pass: band rows 9.18 um high from the top's cells at 46%, placed at 50%, with a 9.72 um routing channel above them (band 18.90 um, die 520.56 x 361.80 um); at 52% the band's west end held 72 to 75% of cell area after placement and routing stalled there | [array-sixth-pass](runs/array-sixth-pass.rst) | changed; met at floorplan |
-| Insertion delay, root to any flop | 600 ps | sixth pass after its second ECO round, the tiles' latency from their views: 602.0 ps at SS, at a band flop behind the round's clock buffers (tiles' flops 479.6 ps; 597.7 ps after the first round) (`make insertion-array`); tile clock pins spread 14.4 ps at SS against the trunk's 20 ps | [array-sixth-pass](runs/array-sixth-pass.rst) | open by 2.0 ps at SS |
-| Static IR drop | 3% (1% tile, 2% top) | tile 0.22%; top VSS 1.41%, VDD 0.84% (sign-off, sixth pass, bump feed points, M8 at 6.4 um) | [tile-first-pass](runs/tile-first-pass.rst), [array-sixth-pass](runs/array-sixth-pass.rst) | met |
+| Insertion delay, root to any flop | 600 ps | sixth pass after its fifth ECO round and the trim stage, the tiles' latency from their views: 581.3 ps at SS, 437.3 ps at TT, 356.8 ps at FF, at band flops (tiles' flops 479.2 ps at SS) (`make insertion-array`); tile clock pins spread 14.2 ps at SS against the trunk's 20 ps. The round's clock buffers at late clock-gate enables stop 15 ps inside the target; after the second round, without that bound, it read 602.0 ps | [array-sixth-pass](runs/array-sixth-pass.rst) | met |
+| Static IR drop | 3% (1% tile, 2% top) | tile 0.22%; top VSS 1.41%, VDD 0.84% (sign-off, sixth pass after its fifth ECO round, bump feed points, M8 at 6.4 um) | [tile-first-pass](runs/tile-first-pass.rst), [array-sixth-pass](runs/array-sixth-pass.rst) | met |
 | SLVT share | at most 32% a level | tile 29.0%, array 12.8% | [trial-rf6](runs/trial-rf6.rst) | met at placement |
-| Stream, AXI4-Lite, irq and status budgets | 812, 1000, 625 ps | constrained from the mean clock arrival, as the sign-off command counts them (review row R12 closed that way); sixth pass after its second ECO round: every port meets its budget, the worst a stream input at +1.4 ps, and the scan outputs their 400 ps (+20.9 ps) | [array-sixth-pass](runs/array-sixth-pass.rst) | met |
+| Stream, AXI4-Lite, irq and status budgets | 812, 1000, 625 ps | constrained from the mean clock arrival, as the sign-off command counts them (review row R12 closed that way); sixth pass after its fifth ECO round and the trim stage: every port meets its budget, the worst a stream input at +5.1 ps, and the scan outputs their 400 ps (+30.3 ps) | [array-sixth-pass](runs/array-sixth-pass.rst) | met |
 | Scan chains shift | every chain | 8 tile chains and 37 array chains shift a PRBS31 pattern with 0 mismatches | [scan-and-xprop](runs/scan-and-xprop.rst) | met on placed netlists |
 | No unknown control output after reset | four-state RTL simulation | 0 cycles with an unknown output in 400 | [scan-and-xprop](runs/scan-and-xprop.rst) | met on RTL |
 | Coverage and mutants | 90% lines and branches; 85% and 70% of mutants | tile 100%, 100%, 30/30, 20/20; array 100% lines, 98.9% branches, 29/30, 20/20 | CI run on the commit that added the back-end stages | met |
-| Sign-off, tile and top | SIGNOFF PASS | tile: SIGNOFF PASS (run 4); top, sixth pass after its second ECO round: every check run on the final GDS, all pass but electrical (15 test-enable pins at FF, up to 329.5 ps against 320 ps); the DRC deck passes in a run of its own | [tile-first-pass](runs/tile-first-pass.rst), [array-sixth-pass](runs/array-sixth-pass.rst) | tile met; top open on electrical |
-| Array routing | no overflow, no router or deck violations | sixth pass: global routes without overflow; detailed routing and both ECO rounds' reroutes end at 0 violations, and sign-off finds 0 opens, 0 shorts and 0 rule violations; the DRC deck passes on the command's sample of 393 windows (no marker beyond the stock blocks' rules) | [array-sixth-pass](runs/array-sixth-pass.rst) | met |
-| Flat timing against tile models | within 10 ps | both netlists with every copy's parasitics, the ports timed from the model view's reference registers: all 132 tile-pin groups within 2.5 ps at SS, TT and FF on the sixth pass's final database (`make flat-timing`) | [array-sixth-pass](runs/array-sixth-pass.rst) | met |
-| Hand-off views | GDS, LEF, Liberty per corner | tile GDS; LEF and Liberty at SS, TT and FF written from the routed tile with its tree propagated, one corner a session, with the tile's derates on the check arcs and early output arcs (`make abstract-tile`); array GDS, netlist and DEF (`make gds-array`) | [array-third-pass](runs/array-third-pass.rst), [array-fourth-pass](runs/array-fourth-pass.rst) | tile met; array built, not signed off |
+| Sign-off, tile and top | SIGNOFF PASS | tile: SIGNOFF PASS (run 4); top: SIGNOFF PASS in one whole run on the final GDS of the sixth pass after its fifth ECO round and the trim stage (scripts of commit bd9a42c); neither has yet run from a clean checkout through `make signoff` | [tile-first-pass](runs/tile-first-pass.rst), [array-sixth-pass](runs/array-sixth-pass.rst) | met on both levels' own runs |
+| Array routing | no overflow, no router or deck violations | sixth pass: global routes without overflow; detailed routing and every ECO round's reroute end at 0 violations (the fifth after iteration 13), and sign-off finds 0 opens, 0 shorts and 0 rule violations; the DRC deck passes on the command's sample of 393 windows (no marker beyond the stock blocks' rules) | [array-sixth-pass](runs/array-sixth-pass.rst) | met |
+| Flat timing against tile models | within 10 ps | both netlists with every copy's parasitics, the ports timed from the model view's reference registers: all 132 tile-pin groups within 2.5 ps at SS, TT and FF on the final database of the sixth pass after its fifth ECO round and the trim stage (`make flat-timing`) | [array-sixth-pass](runs/array-sixth-pass.rst) | met |
+| Hand-off views | GDS, LEF, Liberty per corner | tile GDS; LEF and Liberty at SS, TT and FF written from the routed tile with its tree propagated, one corner a session, with the tile's derates on the check arcs and early output arcs (`make abstract-tile`); array GDS, netlist and DEF (`make gds-array`), signed off in the sixth pass; no LEF abstract or Liberty view of the array is written | [array-third-pass](runs/array-third-pass.rst), [array-fourth-pass](runs/array-fourth-pass.rst), [array-sixth-pass](runs/array-sixth-pass.rst) | tile met; array GDS signed off, its LEF and Liberty not written |
 
 ## Building and testing
 
@@ -88,6 +95,8 @@ Other targets: `make place-tile report-tile`, `make gds-tile` (the tile from
 its tree to GDS), `make clock-latency-tile`, `make abstract-tile`,
 `make place-array report-array`, `make cts-array global-route-array` (the
 resistance-aware global routing and the repair on it, as two stages),
+`make eco-array trim-array` (the ECO round on the routed array, then the
+threshold-voltage swaps on its result, which reroute nothing),
 `make gds-array insertion-array flat-timing`, `make scan-sim`,
 `make xprop-sim`, `make cases`, `make pictures` and `make picture-array-routed`.
 `ROUTE_END_ITER=N` ends the array's detailed routing after N iterations,
@@ -97,8 +106,9 @@ each and then our own scripts (clock latency, floorplan checks, insertion,
 flat timing, scan shift and four-state simulation), and counts the steps
 that fail. It takes hours and has not yet run through from a clean checkout.
 In the sixth pass the array's stages ran one by one from its floorplan to
-GDS in a second checkout of the same scripts, and that build was copied
-into this one.
+the routed database in a second checkout of the same scripts, and that
+build was copied into this one (content sums match); its ECO round, trim
+stage, final stage and GDS then ran in this checkout.
 
 The project needs the tools of this machine kind: the `signoff` command (the
 project's sign-off, configured in `signoff/`), OpenROAD-flow-scripts with its
