@@ -368,6 +368,12 @@ its FLW lines, message numbers left out)::
     after 8 setup and 0 hold swaps: setup 5.0 ps, hold 1.8 ps
     warning: g_column[3].u_column_port/landed_data[107]$_DFFE_PP_/D: no swap on its worst path helps
 
+In a second clone of commit 7e7ffcf, given a copy of this build up to the
+ECO round's database, ``make gds-array`` ran the extraction, the trim
+stage, the final stage and the GDS again (2 minutes): the trim log's swaps,
+the final DEF and netlist came out byte for byte the same, and the GDS the
+same in every record but the dates of its library and cells.
+
 Sign-off of the fifth round
 ---------------------------
 
