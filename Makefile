@@ -439,8 +439,16 @@ gds-array: build/sce_array/final.gds
 # Both levels are built to GDS from the committed sources, ECOs included,
 # the sign-off command runs on each with --record, and then our own scripts.
 # Every step runs even after another fails, and the last line counts them.
-SIGNOFF_STEPS := signoff-tile clock-latency-tile check-floorplan signoff-array insertion-array flat-timing \
-	check-floorplan-array scan-sim xprop-sim
+SIGNOFF_STEPS := signoff-builds signoff-tile clock-latency-tile check-floorplan signoff-array insertion-array \
+	flat-timing check-floorplan-array scan-sim xprop-sim
+
+# The array's synthesis runs beside the tile's flow, and each sign-off run
+# then has the machine to itself.
+SIGNOFF_JOBS ?= 13
+
+signoff-builds:
+	$(MAKE) --no-print-directory -j 2 build/sce_tile/final.gds build/sce_array/synth.v
+	$(MAKE) --no-print-directory build/sce_array/final.gds
 
 signoff:
 	@passed=0; failed=0; \
@@ -452,9 +460,9 @@ signoff:
 	[ $$failed -eq 0 ]
 
 signoff-tile: build/sce_tile/final.gds
-	signoff run signoff/sce_tile.toml --record -j $(THREADS) --out build/signoff/sce_tile
+	signoff run signoff/sce_tile.toml --record -j $(SIGNOFF_JOBS) --out build/signoff/sce_tile
 
 signoff-array: build/sce_array/final.gds
-	signoff run signoff/sce_array.toml --record -j $(THREADS) --out build/signoff/sce_array
+	signoff run signoff/sce_array.toml --record -j $(SIGNOFF_JOBS) --out build/signoff/sce_array
 
-.PHONY: signoff signoff-tile signoff-array
+.PHONY: signoff signoff-builds signoff-tile signoff-array
