@@ -174,7 +174,7 @@ build/sce_tile/final.spef: build/sce_tile/final_extract.sum
 	LEVEL=sce_tile STAGE=final $(OPENROAD) flow/scripts/extract.tcl > build/sce_tile/logs/extract_final.log 2>&1 \
 		|| (tail -20 build/sce_tile/logs/extract_final.log; exit 1)
 
-build/sce_tile/abstract.sum: flow/scripts/tile_abstract.tcl flow/scripts/tile_view_derate.tcl constraints/sce_tile.func.sdc flow/scripts/open.tcl $(TILE_SOURCE) $(TILE_SOURCE_SPEF) FORCE
+build/sce_tile/abstract.sum: flow/scripts/tile_abstract.tcl flow/scripts/view_derate.tcl constraints/sce_tile.func.sdc flow/scripts/open.tcl $(TILE_SOURCE) $(TILE_SOURCE_SPEF) FORCE
 	$(content)
 
 $(TILE_VIEWS) &: build/sce_tile/abstract.sum
@@ -434,6 +434,27 @@ final-array: build/sce_array/final.odb
 gds-array: build/sce_array/final.gds
 
 .PHONY: cts-array global-route-array route-array eco-array trim-array final-array gds-array insertion-array flat-timing picture-array-routed
+
+# array abstract for the chip
+# Written as the tile's are, one corner a session, from the routed array and
+# its extracted parasitics with the tile's views of that corner.
+ARRAY_VIEWS := build/sce_array/sce_array.lef build/sce_array/sce_array_SS.lib build/sce_array/sce_array_TT.lib \
+	build/sce_array/sce_array_FF.lib
+
+build/sce_array/abstract.sum: flow/scripts/array_abstract.tcl flow/scripts/view_derate.tcl constraints/sce_array.func.sdc \
+	flow/scripts/open.tcl build/sce_array/final.odb build/sce_array/final.spef $(TILE_VIEWS) FORCE
+	$(content)
+
+$(ARRAY_VIEWS) &: build/sce_array/abstract.sum
+	@mkdir -p build/sce_array/logs
+	for corner in SS TT FF; do \
+		LEVEL=sce_array CORNER=$$corner SPEF=build/sce_array/final.spef $(OPENROAD) flow/scripts/array_abstract.tcl \
+			> build/sce_array/logs/abstract_$$corner.log 2>&1 || { tail -20 build/sce_array/logs/abstract_$$corner.log; exit 1; }; \
+	done
+
+abstract-array: $(ARRAY_VIEWS)
+
+.PHONY: abstract-array
 
 # sign-off
 # Both levels are built to GDS from the committed sources, ECOs included,

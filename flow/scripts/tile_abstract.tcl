@@ -19,7 +19,7 @@ if {[info exists ::env(SPEF)]} {
 }
 
 write_timing_model -library_name sce_tile_$corner -cell_name sce_tile $build/sce_tile_${corner}_model.lib
-source [file join [file dirname [info script]] tile_view_derate.tcl]
+source [file join [file dirname [info script]] view_derate.tcl]
 if {$corner eq "SS"} {
     write_abstract_lef -bloat_occupied_layers $build/sce_tile.lef
 }

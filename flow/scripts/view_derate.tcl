@@ -1,15 +1,24 @@
-# Tile timing view with the tile's derates, slews and early outputs
+# Block timing view with the block's derates, slews and early outputs
 
 # write_timing_model leaves the derates out, times its arcs at ideal slews
-# and gives each output only its late arrival, while the array derates only
-# delay arcs and takes them for hold as well. We time the tile again in this
-# session and rewrite the model's arcs to match.
-set model_view $build/sce_tile_${corner}_model.lib
-set view $build/sce_tile_$corner.lib
+# and gives each output only its late arrival, while the level above derates
+# only delay arcs and takes them for hold as well. We time the block again in
+# this session and rewrite the model's arcs to match.
+set model_view $build/${level}_${corner}_model.lib
+set view $build/${level}_$corner.lib
 file delete $view
 if {![file readable $model_view]} {
     utl::error FLW 21 "timing model $model_view is missing"
 }
+
+# clocks by their source ports
+set clock_sources {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        dict set clock_sources [get_name $source] [get_name $clock]
+    }
+}
+set clock_ports [get_ports [dict keys $clock_sources]]
 
 # model groups
 # Each group of the Liberty text is kept with its header, first and last
@@ -73,9 +82,9 @@ proc table_values {lines first last} {
 }
 
 # arcs of the model
-# checks: pin, check and transition to the constraint and its lines.
-# delays: pin and transition to the delay table, its lines and its loads.
-# outputs: pin to the lines of its delay arc.
+# checks: pin, clock pin, check and transition to the constraint and its lines.
+# delays: pin, clock pin and transition to the delay table, its lines and its loads.
+# outputs: pin and clock pin to the lines of its delay arc.
 set checks {}
 set delays {}
 set outputs_arcs {}
@@ -95,8 +104,9 @@ foreach group $groups {
     if {$type ni {setup_rising hold_rising rising_edge}} {
         utl::error FLW 24 "$where: arc of type \"$type\", which this step does not adjust"
     }
-    if {[group_attribute $lines $first $last related_pin] ne "clk"} {
-        utl::error FLW 25 "$where: $type arc is not related to clk"
+    set related [group_attribute $lines $first $last related_pin]
+    if {![dict exists $clock_sources $related]} {
+        utl::error FLW 25 "$where: $type arc is not related to a clock pin"
     }
     # A group's tables close before it does, so they stand just ahead of it.
     set found {}
@@ -122,7 +132,7 @@ foreach group $groups {
             if {[llength $values] != [llength $table_loads] || [llength $values] < 2} {
                 utl::error FLW 27 "$where: $table_header has [llength $values] values for [llength $table_loads] loads"
             }
-            dict set delays $pin $transition [list $values $table_first $table_last $table_loads]
+            dict set delays $pin $related $transition [list $values $table_first $table_last $table_loads]
             lappend loads {*}$table_loads
             lappend found $transition
         } elseif {$type ne "rising_edge" && [regexp {^(rise|fall)_constraint$} $table_header -> transition]} {
@@ -130,7 +140,7 @@ foreach group $groups {
                 utl::error FLW 28 "$where: $table_header has a $template table, not a scalar"
             }
             set check [string map {_rising ""} $type]
-            dict set checks $pin $check $transition [list [lindex $values 0] $table_first $table_last]
+            dict set checks $pin $related $check $transition [list [lindex $values 0] $table_first $table_last]
             lappend found $transition
         }
     }
@@ -138,7 +148,7 @@ foreach group $groups {
         utl::error FLW 29 "$where: $type arc lacks a rise or fall table"
     }
     if {$type eq "rising_edge"} {
-        dict set outputs_arcs $pin [list $first $last]
+        dict set outputs_arcs $pin $related [list $first $last]
     }
 }
 if {[dict size $checks] == 0 || [dict size $delays] == 0} {
@@ -149,23 +159,45 @@ set loads [lsort -real -unique $loads]
 # inputs and outputs as the model sees them
 # write_timing_model times each input from an input delay of zero, with no
 # driving cell and an ideal clock slew, and each output against the edge.
-set period [get_property [get_clocks clk] period]
-set clock_port [get_ports clk]
 set inputs {}
 set outputs {}
 foreach port [get_ports *] {
-    set name [get_name $port]
-    if {$name in {clk VDD VSS}} {
+    set direction [get_property $port direction]
+    if {[dict exists $clock_sources [get_name $port]] || $direction ni {input output}} {
         continue
     }
-    if {[get_property $port direction] eq "input"} {
+    if {$direction eq "input"} {
         lappend inputs $port
     } else {
         lappend outputs $port
     }
 }
-set_input_delay 0 -clock clk $inputs
-set_output_delay 0 -clock clk $outputs
+
+# Ports are timed from one clock at a time. Paths between clocks are cut, so
+# that a port's slack comes from that clock alone.
+foreach launch [all_clocks] {
+    foreach capture [all_clocks] {
+        if {$launch ne $capture} {
+            set_false_path -from $launch -to $capture
+        }
+    }
+}
+
+proc time_from {clock_pin} {
+    global clock_sources inputs outputs timed_clock
+    set clock [dict get $clock_sources $clock_pin]
+    if {[info exists timed_clock] && $timed_clock eq $clock} {
+        return
+    }
+    set_input_delay 0 -clock $clock $inputs
+    set_output_delay 0 -clock $clock $outputs
+    set timed_clock $clock
+}
+
+proc clock_period {clock_pin} {
+    global clock_sources
+    return [get_property [get_clocks [dict get $clock_sources $clock_pin]] period]
+}
 
 # A check's margin, as the model gives it, is the period less the input's
 # setup slack, or its hold slack negated.
@@ -206,42 +238,52 @@ proc output_arrivals {outputs period} {
 # reference
 # The model's values must be this session's at ideal slews, or the model
 # came from another database, corner or clock. They read up to 0.2 ps
-# apart on the routed tile and 0.05 ps on the placed one. We allow 2 ps.
+# apart on the routed tile, 0.05 ps on the placed one and 1.6 ps on the
+# array (scan_out[36] at its lightest load). We allow 2 ps.
 set tolerance 2.0
 set mismatch 0.0
-set reference [check_margins $inputs $period]
+set reference {}
+foreach clock_pin [dict keys $clock_sources] {
+    time_from $clock_pin
+    dict for {name entry} [check_margins $inputs [clock_period $clock_pin]] {
+        dict set reference $name $clock_pin $entry
+    }
+}
 set timed 0
-dict for {name entry} $reference {
-    dict for {check transitions} $entry {
-        dict for {transition margin} $transitions {
-            set has_arc [dict exists $checks $name $check $transition]
-            if {$margin eq "INF" && !$has_arc} {
-                continue
+dict for {name clock_entries} $reference {
+    dict for {clock_pin entry} $clock_entries {
+        dict for {check transitions} $entry {
+            dict for {transition margin} $transitions {
+                set has_arc [dict exists $checks $name $clock_pin $check $transition]
+                if {$margin eq "INF" && !$has_arc} {
+                    continue
+                }
+                if {$margin eq "INF" || !$has_arc} {
+                    utl::error FLW 31 "$name $check $transition to $clock_pin: margin $margin, but [expr {$has_arc ? {an arc} : {no arc}}] in the model"
+                }
+                set value [lindex [dict get $checks $name $clock_pin $check $transition] 0]
+                set mismatch [expr {max($mismatch, abs($value - $margin))}]
+                if {abs($value - $margin) > $tolerance} {
+                    utl::error FLW 32 "$name $check $transition to $clock_pin: the model gives $value ps, this session $margin ps"
+                }
+                incr timed
             }
-            if {$margin eq "INF" || !$has_arc} {
-                utl::error FLW 31 "$name $check $transition: margin $margin, but [expr {$has_arc ? {an arc} : {no arc}}] in the model"
-            }
-            set value [lindex [dict get $checks $name $check $transition] 0]
-            set mismatch [expr {max($mismatch, abs($value - $margin))}]
-            if {abs($value - $margin) > $tolerance} {
-                utl::error FLW 32 "$name $check $transition: the model gives $value ps, this session $margin ps"
-            }
-            incr timed
         }
     }
 }
 foreach name [concat [dict keys $checks] [dict keys $delays]] {
     if {[llength [get_ports -quiet $name]] != 1} {
-        utl::error FLW 33 "the model has arcs on $name, which is not a port of the tile"
+        utl::error FLW 33 "the model has arcs on $name, which is not a port of $level"
     }
 }
 
 # delay arcs by clock slew and load
-# Delay arcs stay underated, since the array derates them as cell delays.
+# Delay arcs stay underated, since the level above derates them as cell
+# delays.
 # write_timing_model adds the driver's delay into each load of an output's
 # table, counting from the output's arrival at the port's own load of zero.
 # A routed session with extracted parasitics times the table's loads, but on
-# a placed tile the estimated parasitics keep the port load they were made
+# a placed block the estimated parasitics keep the port load they were made
 # with. set_load then changes nothing up to the net's wire capacitance, and
 # above it the timer drops the estimate for a lumped load. So there we time
 # the outputs at zero load only and keep the model's load dependence.
@@ -251,12 +293,15 @@ if {[info exists ::env(SPEF)]} {
 }
 set clock_slews {1 10 20 40 80}
 foreach clock_slew [concat 0 $clock_slews] {
-    set_input_transition $clock_slew $clock_port
+    set_input_transition $clock_slew $clock_ports
     foreach load $session_loads {
         set_load $load $outputs
-        dict for {name entry} [output_arrivals $outputs $period] {
-            dict for {transition arrival} $entry {
-                set arrivals($name,$transition,$clock_slew,$load) $arrival
+        foreach clock_pin [dict keys $clock_sources] {
+            time_from $clock_pin
+            dict for {name entry} [output_arrivals $outputs [clock_period $clock_pin]] {
+                dict for {transition arrival} $entry {
+                    set arrivals($name,$clock_pin,$transition,$clock_slew,$load) $arrival
+                }
             }
         }
     }
@@ -277,11 +322,12 @@ proc table_lookup {loads values load} {
 
 set late_tables {}
 set early_tables {}
-dict for {name entry} $delays {
+set delay_arcs 0
+dict for {name clock_entries} $delays {
 
-    # On a placed tile the model's arrival at zero port load stands in its
-    # table at the capacitance of the tile's own pins on the output's net, as
-    # the timer finds no parasitics for the port.
+    # On a placed block the model's arrival at zero port load stands in its
+    # table at the capacitance of the block's own pins on the output's net,
+    # as the timer finds no parasitics for the port.
     set internal_load 0.0
     foreach terminal [[[[ord::get_db_block] findBTerm $name] getNet] getITerms] {
         if {[$terminal isInputSignal]} {
@@ -291,60 +337,67 @@ dict for {name entry} $delays {
         }
     }
 
-    dict for {transition record} $entry {
-        lassign $record model_values first last table_loads
-        if {[llength $session_loads] > 1} {
-            set timed_loads $table_loads
-            set compared [join [lmap load $table_loads value $model_values {list $load $value}]]
-        } else {
-            set timed_loads [lrepeat [llength $table_loads] 0]
-            set compared [list 0 [table_lookup $table_loads $model_values $internal_load]]
-        }
-        if {![info exists arrivals($name,$transition,0,[lindex $timed_loads 0])]} {
-            utl::error FLW 34 "$name $transition: the model has a delay arc, but the output is not timed"
-        }
-        foreach {load value} $compared {
-            set arrival [lindex $arrivals($name,$transition,0,$load) 0]
-            set mismatch [expr {max($mismatch, abs($value - $arrival))}]
-            if {abs($value - $arrival) > $tolerance} {
-                utl::error FLW 35 "$name $transition at $load fF: the model gives $value ps, this session $arrival ps"
+    dict for {clock_pin entry} $clock_entries {
+        incr delay_arcs
+        dict for {transition record} $entry {
+            lassign $record model_values first last table_loads
+            if {[llength $session_loads] > 1} {
+                set timed_loads $table_loads
+                set compared [join [lmap load $table_loads value $model_values {list $load $value}]]
+            } else {
+                set timed_loads [lrepeat [llength $table_loads] 0]
+                set compared [list 0 [table_lookup $table_loads $model_values $internal_load]]
             }
-        }
-        foreach clock_slew $clock_slews {
-            set late_row {}
-            set early_row {}
-            foreach value $model_values timed_load $timed_loads {
-                set reference_arrival $arrivals($name,$transition,0,$timed_load)
-                set arrival $arrivals($name,$transition,$clock_slew,$timed_load)
-                lappend late_row [format "%.5f" [expr {$value - [lindex $reference_arrival 0] + [lindex $arrival 0]}]]
-                lappend early_row [format "%.5f" [expr {$value - [lindex $reference_arrival 0] + [lindex $arrival 1]}]]
+            if {![info exists arrivals($name,$clock_pin,$transition,0,[lindex $timed_loads 0])]} {
+                utl::error FLW 34 "$name $transition from $clock_pin: the model has a delay arc, but the output is not timed"
             }
-            dict lappend late_tables [list $name $transition] $late_row
-            dict lappend early_tables [list $name $transition] $early_row
+            foreach {load value} $compared {
+                set arrival [lindex $arrivals($name,$clock_pin,$transition,0,$load) 0]
+                set mismatch [expr {max($mismatch, abs($value - $arrival))}]
+                if {abs($value - $arrival) > $tolerance} {
+                    utl::error FLW 35 "$name $transition from $clock_pin at $load fF: the model gives $value ps, this session $arrival ps"
+                }
+            }
+            foreach clock_slew $clock_slews {
+                set late_row {}
+                set early_row {}
+                foreach value $model_values timed_load $timed_loads {
+                    set reference_arrival $arrivals($name,$clock_pin,$transition,0,$timed_load)
+                    set arrival $arrivals($name,$clock_pin,$transition,$clock_slew,$timed_load)
+                    lappend late_row [format "%.5f" [expr {$value - [lindex $reference_arrival 0] + [lindex $arrival 0]}]]
+                    lappend early_row [format "%.5f" [expr {$value - [lindex $reference_arrival 0] + [lindex $arrival 1]}]]
+                }
+                dict lappend late_tables [list $name $clock_pin $transition] $late_row
+                dict lappend early_tables [list $name $clock_pin $transition] $early_row
+            }
         }
     }
 }
-puts [format "tile view: %d check arcs and %d delay arcs match the session's timing within %.2f ps" \
-    $timed [dict size $delays] $mismatch]
+puts [format "%s view: %d check arcs and %d delay arcs match the session's timing within %.2f ps" \
+    $level $timed $delay_arcs $mismatch]
 
 # derates
-# The tile's own derates come from its functional constraints, which are not
+# The block's own derates come from its functional constraints, which are not
 # read whole here because their driving cell and delays would enter the arcs.
-set sdc constraints/sce_tile.func.sdc
+set sdc constraints/$level.func.sdc
 set stream [open $sdc]
 set derates [regexp -all -inline -line {^\s*set_timing_derate\s.*$} [read $stream]]
 close $stream
 if {[llength $derates] == 0} {
     utl::error FLW 36 "$sdc sets no derate"
 }
-set_input_transition 0 $clock_port
-set underated [output_arrivals $outputs $period]
+set_input_transition 0 $clock_ports
+set underated {}
+foreach clock_pin [dict keys $clock_sources] {
+    time_from $clock_pin
+    dict set underated $clock_pin [output_arrivals $outputs [clock_period $clock_pin]]
+}
 foreach command $derates {
     eval $command
 }
 
-# The array derates a delay arc by the cell factors, which is right only if
-# the tile's own paths to its outputs scale by them.
+# The level above derates a delay arc by the cell factors, which is right
+# only if the block's own paths to its outputs scale by them.
 set factors {late 1.0 early 1.0}
 foreach command $derates {
     if {[regexp {^\s*set_timing_derate\s+-(early|late)\s+-cell_delay\s+([\d.]+)\s*$} $command -> edge factor]} {
@@ -352,17 +405,21 @@ foreach command $derates {
     }
 }
 set deviation 0.0
-dict for {name entry} [output_arrivals $outputs $period] {
-    dict for {transition arrival} $entry {
-        foreach derated $arrival plain [dict get $underated $name $transition] edge {late early} {
-            set difference [expr {$derated - $plain * [dict get $factors $edge]}]
-            if {abs($difference) > abs($deviation)} {
-                set deviation $difference
+foreach clock_pin [dict keys $clock_sources] {
+    time_from $clock_pin
+    dict for {name entry} [output_arrivals $outputs [clock_period $clock_pin]] {
+        dict for {transition arrival} $entry {
+            foreach derated $arrival plain [dict get $underated $clock_pin $name $transition] edge {late early} {
+                set difference [expr {$derated - $plain * [dict get $factors $edge]}]
+                if {abs($difference) > abs($deviation)} {
+                    set deviation $difference
+                }
             }
         }
     }
 }
-puts [format "tile view: derated output arrivals differ from the derated delay arcs by at most %.2f ps" $deviation]
+puts [format "%s view: derated output arrivals differ from the derated delay arcs by at most %.2f ps" \
+    $level $deviation]
 if {abs($deviation) > 1.0} {
     utl::error FLW 37 "output arrivals do not scale with the cell derates, so the delay arcs would need them"
 }
@@ -370,24 +427,28 @@ if {abs($deviation) > 1.0} {
 # derated check margins by data and clock slew
 set data_slews {1 5 10 20 40 80 160 320}
 foreach clock_slew $clock_slews {
-    set_input_transition $clock_slew $clock_port
+    set_input_transition $clock_slew $clock_ports
     foreach data_slew $data_slews {
         set_input_transition $data_slew $inputs
-        dict for {name entry} [check_margins $inputs $period] {
-            dict for {check transitions} $entry {
-                dict for {transition margin} $transitions {
-                    if {![dict exists $checks $name $check $transition]} {
-                        continue
+        foreach clock_pin [dict keys $clock_sources] {
+            time_from $clock_pin
+            dict for {name entry} [check_margins $inputs [clock_period $clock_pin]] {
+                dict for {check transitions} $entry {
+                    dict for {transition margin} $transitions {
+                        if {![dict exists $checks $name $clock_pin $check $transition]} {
+                            continue
+                        }
+                        set value [lindex [dict get $checks $name $clock_pin $check $transition] 0]
+                        set base [dict get $reference $name $clock_pin $check $transition]
+                        lappend margins($name,$clock_pin,$check,$transition,$data_slew) \
+                            [format "%.5f" [expr {$value - $base + $margin}]]
                     }
-                    set value [lindex [dict get $checks $name $check $transition] 0]
-                    set base [dict get $reference $name $check $transition]
-                    lappend margins($name,$check,$transition,$data_slew) [format "%.5f" [expr {$value - $base + $margin}]]
                 }
             }
         }
     }
 }
-set_input_transition 0 [concat $inputs $clock_port]
+set_input_transition 0 [concat $inputs $clock_ports]
 
 # new view
 # Replacements are kept by the first line of the group that they replace,
@@ -423,20 +484,22 @@ set templates "  lu_table_template(data_clock_slew) \{
 dict set edits $first_cell [list $first_cell "$templates\n[lindex $lines $first_cell]"]
 
 set largest 0.0
-dict for {name entry} $checks {
-    dict for {check transitions} $entry {
-        dict for {transition record} $transitions {
-            lassign $record value first last
-            regexp {^(\s*)} [lindex $lines $first] -> indent
-            set rows {}
-            foreach data_slew $data_slews {
-                lappend rows $margins($name,$check,$transition,$data_slew)
-            }
-            set text [table_text $indent ${transition}_constraint data_clock_slew $data_slews $clock_slews $rows]
-            dict set edits $first [list $last $text]
-            set shift [expr {[lindex $rows 0 0] - $value}]
-            if {abs($shift) > abs($largest)} {
-                set largest $shift
+dict for {name clock_entries} $checks {
+    dict for {clock_pin entry} $clock_entries {
+        dict for {check transitions} $entry {
+            dict for {transition record} $transitions {
+                lassign $record value first last
+                regexp {^(\s*)} [lindex $lines $first] -> indent
+                set rows {}
+                foreach data_slew $data_slews {
+                    lappend rows $margins($name,$clock_pin,$check,$transition,$data_slew)
+                }
+                set text [table_text $indent ${transition}_constraint data_clock_slew $data_slews $clock_slews $rows]
+                dict set edits $first [list $last $text]
+                set shift [expr {[lindex $rows 0 0] - $value}]
+                if {abs($shift) > abs($largest)} {
+                    set largest $shift
+                }
             }
         }
     }
@@ -446,41 +509,43 @@ dict for {name entry} $checks {
 # where a conditional arc between them holds. So both arcs carry a condition
 # that always holds, written in two ways so that they stay apart.
 if {[llength [get_ports -quiet scan_en]] != 1} {
-    utl::error FLW 38 "the tile has no scan_en port for the arcs' conditions"
+    utl::error FLW 38 "$level has no scan_en port for the arcs' conditions"
 }
-dict for {name entry} $delays {
-    lassign [dict get $outputs_arcs $name] arc_first arc_last
-    set early_arc {}
-    set line_index $arc_first
-    while {$line_index <= $arc_last} {
-        set line [lindex $lines $line_index]
-        if {[regexp {^(\s*)timing_type\s*:} $line -> indent]} {
-            dict set edits $line_index [list $line_index "$line\n${indent}when : \"scan_en | !scan_en\";"]
-            lappend early_arc $line "${indent}when : \"!scan_en | scan_en\";"
-            incr line_index
-            continue
-        }
-        set replaced 0
-        dict for {transition record} $entry {
-            lassign $record values first last table_loads
-            if {$line_index != $first} {
+dict for {name clock_entries} $delays {
+    dict for {clock_pin entry} $clock_entries {
+        lassign [dict get $outputs_arcs $name $clock_pin] arc_first arc_last
+        set early_arc {}
+        set line_index $arc_first
+        while {$line_index <= $arc_last} {
+            set line [lindex $lines $line_index]
+            if {[regexp {^(\s*)timing_type\s*:} $line -> indent]} {
+                dict set edits $line_index [list $line_index "$line\n${indent}when : \"scan_en | !scan_en\";"]
+                lappend early_arc $line "${indent}when : \"!scan_en | scan_en\";"
+                incr line_index
                 continue
             }
-            regexp {^(\s*)} [lindex $lines $first] -> indent
-            set key [list $name $transition]
-            dict set edits $first [list $last [table_text $indent cell_$transition clock_slew_load \
-                $clock_slews $table_loads [dict get $late_tables $key]]]
-            lappend early_arc [table_text $indent cell_$transition clock_slew_load \
-                $clock_slews $table_loads [dict get $early_tables $key]]
-            set line_index [expr {$last + 1}]
-            set replaced 1
+            set replaced 0
+            dict for {transition record} $entry {
+                lassign $record values first last table_loads
+                if {$line_index != $first} {
+                    continue
+                }
+                regexp {^(\s*)} [lindex $lines $first] -> indent
+                set key [list $name $clock_pin $transition]
+                dict set edits $first [list $last [table_text $indent cell_$transition clock_slew_load \
+                    $clock_slews $table_loads [dict get $late_tables $key]]]
+                lappend early_arc [table_text $indent cell_$transition clock_slew_load \
+                    $clock_slews $table_loads [dict get $early_tables $key]]
+                set line_index [expr {$last + 1}]
+                set replaced 1
+            }
+            if {!$replaced} {
+                lappend early_arc [lindex $lines $line_index]
+                incr line_index
+            }
         }
-        if {!$replaced} {
-            lappend early_arc [lindex $lines $line_index]
-            incr line_index
-        }
+        dict set edits $arc_last [list $arc_last "[lindex $lines $arc_last]\n[join $early_arc "\n"]"]
     }
-    dict set edits $arc_last [list $arc_last "[lindex $lines $arc_last]\n[join $early_arc "\n"]"]
 }
 
 set stream [open $view w]
@@ -496,5 +561,5 @@ while {$index < [llength $lines]} {
     }
 }
 close $stream
-puts [format "tile view: %s written, %d check arcs derated (largest change %.1f ps at ideal slews), %d outputs with an early arc" \
-    $view $timed $largest [dict size $delays]]
+puts [format "%s view: %s written, %d check arcs derated (largest change %.1f ps at ideal slews), %d delay arcs with an early twin" \
+    $level $view $timed $largest $delay_arcs]
