@@ -106,24 +106,33 @@ Hand-off views
 --------------
 
 The Makefile builds every view from a clean checkout. The tile's views come
-from its signed-off layout (run record tile-first-pass). The array's wait
-for its detailed route.
+from its signed-off layout (run record tile-first-pass), and the array's
+from the signed-off layout of its sixth pass (run record array-sixth-pass,
+section "Hand-off views of the array").
 
 =================  ======================================  ==========================================
 View               Levels                                  Status
 =================  ======================================  ==========================================
-GDS, LEF, netlist  tile (``make gds-tile abstract-tile``)  built
-Liberty            tile, at SS, TT and FF                  built, one corner a session, with the
-                                                           tile's derates on its setup and hold arcs
-                                                           and an early arc on each output
-SPEF               tile                                    built (``build/sce_tile/final.spef``)
+GDS, netlist, DEF  tile and array                          built (``make gds-tile gds-array``)
+LEF                tile and array                          built (``make abstract-tile
+                                                           abstract-array``)
+Liberty            tile and array, at SS, TT and FF        built, one corner a session, with the
+                                                           level's derates on its setup and hold
+                                                           arcs and an early arc on each output
+SPEF               tile and array                          built (``build/LEVEL/final.spef``)
 SDC                tile and array, ``func`` and ``shift``  in ``constraints/``
-Every view         array                                   not yet built
 =================  ======================================  ==========================================
 
-The tile's Liberty views are timing models of the routed tile with its own
-clock tree. The array's SDC derates their delay arcs again, and not their
-check arcs, which is why the check arcs carry the derates inside the tile.
+The Liberty views are timing models of the routed level with its own clock
+tree and extracted parasitics, in functional mode. The level above derates
+their delay arcs again, and not their check arcs, which is why the check
+arcs carry the derates inside the level. Every arc counts from the clock
+pin, so the array's insertion is inside each value. At SS, 20 ps slews and
+11.5 fF, the array's view gives ``clk`` to ``m_axis_tdata`` 720 ps late and
+692 ps early, a setup check of -216 ps and a hold check of 363 ps on
+``s_axis_tdata``, and clock tree paths of 214 to 571 ps. ``scan_en`` is
+left free in the views, so the scan arcs stand beside the functional ones.
+``s_axil_bresp[0]`` and ``s_axil_rresp[0]`` are tied low and have no arcs.
 
 The SRAM has one typical timing view, and timing through it is an estimate.
 

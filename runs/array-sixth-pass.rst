@@ -423,6 +423,35 @@ Our own scripts on the same database:
   596 untimed in both views) within 2.5 ps at SS, 2.4 ps at TT and 2.5 ps at
   FF.
 
+Hand-off views of the array
+---------------------------
+
+``make abstract-array`` (commit 73103f6) writes the array's LEF and its
+Liberty views at SS, TT and FF from this final database and its extracted
+parasitics, one corner a session of 4 threads (about 1.5 minutes each).
+The view script is the tile's, made to serve any number of clocks: arcs are
+keyed by their clock pin, and each clock's ports are timed with the paths
+between clocks cut. Rebuilt with it, the tile's three views came out byte
+for byte the same as before, and the array did not rerun.
+
+==============================  ==========  ==========  ==========
+Figure                          SS          TT          FF
+==============================  ==========  ==========  ==========
+Check arcs (setup and hold)     900         900         900
+Delay arcs, each with an early  212         212         212
+twin
+Largest difference from the     1.55 ps     1.01 ps     0.74 ps
+session's own timing
+==============================  ==========  ==========  ==========
+
+The script stops when an arc is more than 2 ps from the session's own
+timing. It was seen to fail on a copy of the SS model with one setup value
+moved by 4 ps (FLW-0032 on ``s_axis_tdata[5]``) and with one output table
+entry moved by 3 ps (FLW-0035 on ``m_axis_tdata[5]``). The largest
+difference is ``scan_out[36]`` at its lightest load. The LEF is 520.56 x
+361.80 um with 442 pins: the 440 signal ports of the RTL, on M4 and M5, and
+``VDD`` and ``VSS`` as 21 M9 straps each.
+
 Open
 ----
 

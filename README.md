@@ -78,7 +78,7 @@ clocks before the clock tree and propagated clocks after it.
 | Sign-off, tile and top | SIGNOFF PASS | tile: SIGNOFF PASS (run 4); top: SIGNOFF PASS in one whole run on the final GDS of the sixth pass after its fifth ECO round and the trim stage (scripts of commit bd9a42c); neither has yet run from a clean checkout through `make signoff` | [tile-first-pass](runs/tile-first-pass.rst), [array-sixth-pass](runs/array-sixth-pass.rst) | met on both levels' own runs |
 | Array routing | no overflow, no router or deck violations | sixth pass: global routes without overflow; detailed routing and every ECO round's reroute end at 0 violations (the fifth after iteration 13), and sign-off finds 0 opens, 0 shorts and 0 rule violations; the DRC deck passes on the command's sample of 393 windows (no marker beyond the stock blocks' rules) | [array-sixth-pass](runs/array-sixth-pass.rst) | met |
 | Flat timing against tile models | within 10 ps | both netlists with every copy's parasitics, the ports timed from the model view's reference registers: all 132 tile-pin groups within 2.5 ps at SS, TT and FF on the final database of the sixth pass after its fifth ECO round and the trim stage (`make flat-timing`) | [array-sixth-pass](runs/array-sixth-pass.rst) | met |
-| Hand-off views | GDS, LEF, Liberty per corner | tile GDS; LEF and Liberty at SS, TT and FF written from the routed tile with its tree propagated, one corner a session, with the tile's derates on the check arcs and early output arcs (`make abstract-tile`); array GDS, netlist and DEF (`make gds-array`), signed off in the sixth pass; no LEF abstract or Liberty view of the array is written | [array-third-pass](runs/array-third-pass.rst), [array-fourth-pass](runs/array-fourth-pass.rst), [array-sixth-pass](runs/array-sixth-pass.rst) | tile met; array GDS signed off, its LEF and Liberty not written |
+| Hand-off views | GDS, LEF, Liberty per corner | tile GDS; LEF and Liberty at SS, TT and FF written from the routed tile with its tree propagated, one corner a session, with the tile's derates on the check arcs and early output arcs (`make abstract-tile`); array GDS, netlist and DEF (`make gds-array`), signed off in the sixth pass, and its LEF and Liberty at SS, TT and FF written the same way from that database, 900 check arcs and 212 delay arcs within 1.55 ps of the session's own timing (`make abstract-array`) | [array-third-pass](runs/array-third-pass.rst), [array-fourth-pass](runs/array-fourth-pass.rst), [array-sixth-pass](runs/array-sixth-pass.rst) | met at both levels |
 
 ## Building and testing
 
@@ -93,7 +93,7 @@ floorplan, pin and scan targets.
 
 Other targets: `make place-tile report-tile`, `make gds-tile` (the tile from
 its tree to GDS), `make clock-latency-tile`, `make abstract-tile`,
-`make place-array report-array`, `make cts-array global-route-array` (the
+`make abstract-array`, `make place-array report-array`, `make cts-array global-route-array` (the
 resistance-aware global routing and the repair on it, as two stages),
 `make eco-array trim-array` (the ECO round on the routed array, then the
 threshold-voltage swaps on its result, which reroute nothing),
