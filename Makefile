@@ -459,29 +459,46 @@ abstract-array: $(ARRAY_VIEWS)
 # sign-off
 # Both levels are built to GDS from the committed sources, ECOs included,
 # the sign-off command runs on each with --record, and then our own scripts.
-# Every step runs even after another fails, and the last line counts them.
-SIGNOFF_STEPS := signoff-builds signoff-tile clock-latency-tile check-floorplan signoff-array insertion-array \
-	flat-timing check-floorplan-array scan-sim xprop-sim
+# The array's synthesis runs beside the tile's flow. Once the tile is built,
+# its sign-off run and the scripts that need no routed array run beside the
+# array's flow. Every step runs even after another fails, each into a log
+# of its own, and the last line counts them.
+SIGNOFF_BUILD_STEPS := signoff-builds
+SIGNOFF_TILE_STEPS := signoff-tile clock-latency-tile check-floorplan xprop-sim
+SIGNOFF_ARRAY_STEPS := gds-array signoff-array insertion-array flat-timing check-floorplan-array scan-sim
+SIGNOFF_LOGS := build/signoff/steps
 
-# The array's synthesis runs beside the tile's flow, and each sign-off run
-# then has the machine to itself.
+# The tile's run shares the machine with the array's flow, and the array's
+# run has it to itself.
+TILE_SIGNOFF_JOBS ?= 3
 SIGNOFF_JOBS ?= 13
 
 signoff-builds:
 	$(MAKE) --no-print-directory -j 2 build/sce_tile/final.gds build/sce_array/synth.v
-	$(MAKE) --no-print-directory build/sce_array/final.gds
+
+define signoff_steps
+for step in $(1); do \
+	echo "signoff: $$step started $$(date -u +%H:%M)"; \
+	if $(MAKE) --no-print-directory $$step > $(SIGNOFF_LOGS)/$$step.log 2>&1; then result=passed; \
+	else result=FAILED; fi; \
+	echo "signoff: $$step $$result $$(date -u +%H:%M), log $(SIGNOFF_LOGS)/$$step.log" | tee $(SIGNOFF_LOGS)/$$step.result; \
+done
+endef
 
 signoff:
-	@passed=0; failed=0; \
-	for step in $(SIGNOFF_STEPS); do \
-		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "signoff: $$step passed"; \
-		else failed=$$((failed + 1)); echo "signoff: $$step FAILED"; fi; \
-	done; \
+	@mkdir -p $(SIGNOFF_LOGS)
+	@rm -f $(SIGNOFF_LOGS)/*.result
+	@$(call signoff_steps,$(SIGNOFF_BUILD_STEPS))
+	@( $(call signoff_steps,$(SIGNOFF_TILE_STEPS)) ) & \
+	$(call signoff_steps,$(SIGNOFF_ARRAY_STEPS)); \
+	wait; \
+	passed=$$(grep -l " passed " $(SIGNOFF_LOGS)/*.result | wc -l); \
+	failed=$$(grep -l " FAILED " $(SIGNOFF_LOGS)/*.result | wc -l); \
 	echo "signoff: $$passed passed, $$failed failed"; \
-	[ $$failed -eq 0 ]
+	[ $$failed -eq 0 ] && [ $$passed -eq $(words $(SIGNOFF_BUILD_STEPS) $(SIGNOFF_TILE_STEPS) $(SIGNOFF_ARRAY_STEPS)) ]
 
 signoff-tile: build/sce_tile/final.gds
-	signoff run signoff/sce_tile.toml --record -j $(SIGNOFF_JOBS) --out build/signoff/sce_tile
+	signoff run signoff/sce_tile.toml --record -j $(TILE_SIGNOFF_JOBS) --out build/signoff/sce_tile
 
 signoff-array: build/sce_array/final.gds
 	signoff run signoff/sce_array.toml --record -j $(SIGNOFF_JOBS) --out build/signoff/sce_array
