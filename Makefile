@@ -22,11 +22,12 @@ cases:
 # content sums
 # A stage runs again when the content of one of its inputs changes, whatever
 # the dates. Its .sum file holds the inputs' hashes and is rewritten only when
-# they differ.
+# they differ. Sign-off runs two makes at once over the tile's stages, so
+# each writes its own temporary file.
 define content
 	@mkdir -p $(@D)
-	@sha256sum $(filter-out FORCE,$^) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$$(mktemp $@.XXXXXX) && sha256sum $(filter-out FORCE,$^) > $$new && \
+		if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 # synthesis
