@@ -465,4 +465,5 @@ Open
 - The array's global-route repair and the tile's ECO round still read the
   SDC before their parasitics, as the array's ECO round did before its
   fifth run; they were not changed or rerun in this pass.
-- ``make signoff`` has still not run from a clean checkout.
+- ``make signoff`` had not yet run from a clean checkout. It did later, and
+  rebuilt these databases byte for byte (run record clean-build).

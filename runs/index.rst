@@ -238,3 +238,23 @@ levels, and the four-state simulation of the array's RTL).
      - 0 router violations; DRC deck passes (393 of 1,961 windows)
      -
      - die 520.6 x 361.8 um
+   * - :doc:`clean-build`
+     - tile
+     - ``make signoff`` from a clean checkout; SIGNOFF PASS
+     - +145.1 (sign-off, SS)
+     - 0 (sign-off)
+     - +6.0 FF (sign-off)
+     - 0
+     - 0 router violations; DRC deck passes
+     - 40,017
+     - 5,205 (60.7%)
+   * - :doc:`clean-build`
+     - array
+     - ``make signoff`` from a clean checkout; SIGNOFF PASS, all 11 steps pass
+     - +5.1 (sign-off, SS)
+     - 0 (sign-off)
+     - +1.8 SS, +2.9 FF (sign-off)
+     - 0
+     - 0 router violations; DRC deck passes (393 of 1,961 windows)
+     -
+     - die 520.6 x 361.8 um

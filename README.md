@@ -24,10 +24,11 @@ no pin over a slew limit, port register skew 45.5 ps, clock slew 45.8 ps,
 IR drop VSS 1.41% and VDD 0.84%, routing, LVS and the DRC deck (on the
 command's sample of 393 of 1,961 windows) clean. Our own scripts on the
 same database read insertion 581.3 ps at SS and flat timing within 2.5 ps
-of the tile models at every corner. What is still open is listed below:
-`make signoff` has not yet run through from a clean checkout, and two plan
-figures stay on the pending list (the tile's cell count and its cluster
-strips).
+of the tile models at every corner. `make signoff` then ran through from a
+clean checkout of commit 470c6ae (run record clean-build): it rebuilt both
+levels to GDS with byte-identical databases, the command gave SIGNOFF PASS
+on both, and all 11 steps passed. Two plan figures stay on the pending list
+(the tile's cell count and its cluster strips).
 
 **RTL freeze** is declared at commit 5e6f95c. Its changes came from the
 array's fourth-pass sign-off run: registered AXI4-Lite readies (a shift-mode
@@ -75,7 +76,7 @@ clocks before the clock tree and propagated clocks after it.
 | Scan chains shift | every chain | 8 tile chains and 37 array chains shift a PRBS31 pattern with 0 mismatches | [scan-and-xprop](runs/scan-and-xprop.rst) | met on placed netlists |
 | No unknown control output after reset | four-state RTL simulation | 0 cycles with an unknown output in 400 | [scan-and-xprop](runs/scan-and-xprop.rst) | met on RTL |
 | Coverage and mutants | 90% lines and branches; 85% and 70% of mutants | tile 100%, 100%, 30/30, 20/20; array 100% lines, 98.9% branches, 29/30, 20/20 | CI run on the commit that added the back-end stages | met |
-| Sign-off, tile and top | SIGNOFF PASS | tile: SIGNOFF PASS (run 4); top: SIGNOFF PASS in one whole run on the final GDS of the sixth pass after its fifth ECO round and the trim stage (scripts of commit bd9a42c); neither has yet run from a clean checkout through `make signoff` | [tile-first-pass](runs/tile-first-pass.rst), [array-sixth-pass](runs/array-sixth-pass.rst) | met on both levels' own runs |
+| Sign-off, tile and top | SIGNOFF PASS | `make signoff` from a clean checkout of commit 470c6ae: tile SIGNOFF PASS (26 checks passed), array SIGNOFF PASS (28 checks passed; the lock had nothing to compare in that clone, and passed in the sixth pass's own run), and all 11 steps passed, our scripts included; every database byte for byte that of the sixth pass | [clean-build](runs/clean-build.rst), [tile-first-pass](runs/tile-first-pass.rst), [array-sixth-pass](runs/array-sixth-pass.rst) | met |
 | Array routing | no overflow, no router or deck violations | sixth pass: global routes without overflow; detailed routing and every ECO round's reroute end at 0 violations (the fifth after iteration 13), and sign-off finds 0 opens, 0 shorts and 0 rule violations; the DRC deck passes on the command's sample of 393 windows (no marker beyond the stock blocks' rules) | [array-sixth-pass](runs/array-sixth-pass.rst) | met |
 | Flat timing against tile models | within 10 ps | both netlists with every copy's parasitics, the ports timed from the model view's reference registers: all 132 tile-pin groups within 2.5 ps at SS, TT and FF on the final database of the sixth pass after its fifth ECO round and the trim stage (`make flat-timing`) | [array-sixth-pass](runs/array-sixth-pass.rst) | met |
 | Hand-off views | GDS, LEF, Liberty per corner | tile GDS; LEF and Liberty at SS, TT and FF written from the routed tile with its tree propagated, one corner a session, with the tile's derates on the check arcs and early output arcs (`make abstract-tile`); array GDS, netlist and DEF (`make gds-array`), signed off in the sixth pass, and its LEF and Liberty at SS, TT and FF written the same way from that database, 900 check arcs and 212 delay arcs within 1.55 ps of the session's own timing (`make abstract-array`) | [array-third-pass](runs/array-third-pass.rst), [array-fourth-pass](runs/array-fourth-pass.rst), [array-sixth-pass](runs/array-sixth-pass.rst) | met at both levels |
@@ -104,11 +105,16 @@ and `ECO_ROUND=0` keeps the routed array without an ECO round.
 `make signoff` builds both levels to GDS, runs `signoff run ... --record` on
 each and then our own scripts (clock latency, floorplan checks, insertion,
 flat timing, scan shift and four-state simulation), and counts the steps
-that fail. It takes hours and has not yet run through from a clean checkout.
+that fail. Once the tile is built, its sign-off run and the scripts that need
+no routed array run beside the array's flow; each step writes its log to
+`build/signoff/steps`. From a clean checkout it took just under three hours
+after the tile's GDS, and 4 hours 22 minutes from the first start, two stops
+included (run record clean-build).
 In the sixth pass the array's stages ran one by one from its floorplan to
 the routed database in a second checkout of the same scripts, and that
 build was copied into this one (content sums match); its ECO round, trim
-stage, final stage and GDS then ran in this checkout.
+stage, final stage and GDS then ran in this checkout. `make signoff` later
+built the same databases from an empty build folder.
 
 The project needs the tools of this machine kind: the `signoff` command (the
 project's sign-off, configured in `signoff/`), OpenROAD-flow-scripts with its
