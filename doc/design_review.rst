@@ -48,7 +48,7 @@ second review of the fixed plan. Every fix below is in :doc:`specification`,
    * - R8. The band's chain launch and landing registers face row 0, clocked near 530 ps at SS, while a band tree built alone lands near 250 to 300 ps. About 1,050 bits needed hold buffers.
      - medium
      - The band tree is balanced to the mean arrival at the tiles' flops.
-     - Flat timing of the top at SS, TT and FF, due at the first full pass
+     - Flat timing of the top at SS, TT and FF (``make flat-timing``): every tile-boundary group within 2.5 ps of the top's timing on the tile's views, on the final database (run records array-sixth-pass and clean-build)
    * - R9. With mix, add and rotate in series and RVT flops, the ALU loop was about 1,350 ps with uncertainty and derate.
      - medium
      - Mix feeds only the XOR form, LVT comes first, and the specification budgets the loop by stage.
