@@ -1,11 +1,17 @@
 Design review
 =============
 
-Before any design work the plan was reviewed by engineers who had no part in
-it. They worked concrete cases through it and reported only faults they could
-show with a failing case. R1 to R10 come from that review, and R11 to R14 from a
-second review of the fixed plan. Every fix below is in :doc:`specification`,
-:doc:`isa` and :doc:`interface`. A ``test=`` run is one of the top testbench
+Before any design work the plan was reviewed with the requirements and the
+plan as its only inputs. Concrete cases were worked through the plan step by
+step (area and pin counts against the floorplan, timing budgets across
+boundaries and corners, the clock and power plans, and the design's own
+hazards) and its budgets were recomputed. Only faults shown with a failing case
+are reported. R1 to R10 come from that review, and R11 to R14 from a second
+review of the fixed plan. After the first full pass the plan was revised, and
+the revision was reviewed in the same way from the requirements, the revised
+plan and the built design's documents. That review reworked R12 and found R15
+to R19. Every fix below is in :doc:`specification`, :doc:`isa` and
+:doc:`interface`. A ``test=`` run is one of the top testbench
 (``sce_array_tb``) and a ``case=`` run one of the tile testbench
 (``sce_tile_tb``). A check marked as due has not run yet.
 
@@ -44,7 +50,7 @@ second review of the fixed plan. Every fix below is in :doc:`specification`,
    * - R7. The SRAM laid flat put its M4 pins on an edge M4 cannot reach, ran its M4 stripes along the M5 straps, and left 1.3 um for halo and hold buffers in a band near 30% utilization.
      - high
      - The SRAM stands upright and mirrored (MY) in the south-west corner beside an 8 um cell column, and the band is sized from its cells at 52%.
-     - ``flow/scripts/check_floorplan.tcl``, and routing of the top. Changed later from the plan, on routing results: the column is 14 um (run record array-fourth-pass) and the band's rows are sized at 46% (run record array-sixth-pass), where the top routes with no violation. These changes had no review of their own.
+     - ``flow/scripts/check_floorplan.tcl``, and routing of the top. Changed later from the plan, on routing results: the column is 14 um (run record array-fourth-pass) and the band's rows are sized at 46% (run record array-sixth-pass), where the top routes with no violation. The revision after the first full pass returns the rows to 52%, and its review gave R16 and R17.
    * - R8. The band's chain launch and landing registers face row 0, clocked near 530 ps at SS, while a band tree built alone lands near 250 to 300 ps. About 1,050 bits needed hold buffers.
      - medium
      - The band tree is balanced to the mean arrival at the tiles' flops.
@@ -56,15 +62,15 @@ second review of the fixed plan. Every fix below is in :doc:`specification`,
    * - R10. About 4,000 scan flops take 1,458 um2, which left the other 22,000 cells smaller than a NAND2x1 on average. The tile was about 8% small.
      - low
      - The tile is planned at 3,600 um2 of cells and 100 x 67 um until the first synthesis.
-     - ``flow/scripts/check_floorplan.tcl``
+     - ``flow/scripts/check_floorplan.tcl``, and the cell count by unit of the synthesis at six register entries (run trial-rf6: 34,110 cells, 4,652 um2 with scan flops), which now sets the tile's size in :doc:`specification`
    * - R11. A key or literal broadcast overwrote a block waiting in the mailbox for its load.
      - high
      - Broadcasts go to a separate broadcast register.
      - ``test=preload``, ``case=chains``
-   * - R12. Counted from the clock at the pin, a stream output keeps 400 ps after its 812 ps budget and the uncertainty, less than the band tree's 530 ps of insertion. The ``irq`` and ``status`` outputs miss the same way.
+   * - R12. Counted from the clock at the pin, a stream output keeps 1,250 - 812 - 38 = 400 ps at SS for its register's clock latency, clock-to-output and wire, and ``irq`` and ``status`` keep 587 ps. Registers on the band's tree, at 511 ps, miss by more than 100 ps before clock-to-output. Counted from the mean arrival, the miss is hidden, but the chip sees the array's insertion inside every arc of its Liberty view.
      - high
-     - Changed from the plan. The port flops stay on the band tree, and the port budgets count from the mean clock arrival at the registers, as the sign-off command counts them. An early branch would break the command's rule that registers on port paths stand within 30 ps of the mean.
-     - Sign-off's port budget and clock checks on the routed top. The integration notes tell a chip that times the ports from the clock at the pin to add the array's mean insertion.
+     - Functional port budgets count from the clock at the pin (``against = "pin"`` in the limits). The stream, ``irq`` and ``status`` registers are clocked from an early branch of the clock and are listed in the sign-off configuration as clocked apart for pin timing.
+     - Sign-off's port and clock checks on the routed top, and the arcs of the array's Liberty views at SS, TT and FF, due at the array's next pass
    * - R13. When input went idle or the program was stopped, the last batch stayed in the tiles, because only the next iteration stores it.
      - high
      - The time-out starts an empty batch while results are unstored, and a stop closes the input and drains.
@@ -73,3 +79,23 @@ second review of the fixed plan. Every fix below is in :doc:`specification`,
      - medium
      - The assembler enforces rule 3 of the program rules in :doc:`isa`.
      - ``model/test_asm.py``, ``case=tables``, ``case=aes128_bubbles``
+   * - R15. In ``shift`` the early registers still drive 136 output pins. Counted from the mean arrival (546 ps with derate at SS) with a minimum delay of 0, an early output arriving at about 314 ps misses hold by about 240 ps, while the functional budget needs the same path under 381 ps. No delay on that path meets both.
+     - high
+     - Shift budgets count from the pin too. Each ``scan_in`` carries hold delay equal to the latency of its first register, and the early registers form one segment inside a band chain, away from the chain ends that drive ``scan_out``.
+     - Sign-off's hold in ``shift`` at SS and FF, and the scan shift simulation through every chain, due at the array's next pass
+   * - R16. The sequencer builds each chain word from the input FIFO's head, the key and the SRAM word. With the FIFO moved under columns 1 and 2, the cut between columns 0 and 1 carries the instruction (121), block (135), merge (129) and FIFO head (132) nets, 517 in all, against about 494 tracks in the 9.72 um channel.
+     - high
+     - The input FIFO stays at the west end beside the sequencer, and the crowding there is spread by fences and placement.
+     - The densest 10 um stretch of the band, measured before and after, and global routing of the top with no overflow, due at the array's next pass
+   * - R17. With the band's rows at 52% the outline is 520.56 x 360.72 um, or 187,776 um2. A die-area goal of 187,800 um2 fails as soon as the band needs one more row (187,917 um2).
+     - high
+     - The goal allows one row of rounding, 187,950 um2.
+     - Sign-off's ``die_area_um2`` goal, due at the array's next pass
+   * - R18. An early branch capped at 200 ps does not close the stream outputs on its own. The built output path, from a register far from its pin and behind a clock gate, takes 164 to 255 ps from the register's clock pin to the output pin, and with L = 200 ps the path is 1.05 x (200 + 209) = 429 ps against 400 ps.
+     - medium
+     - The branch latency L and the path D are budgeted together, 1.05 x (L + D) <= 400 ps at SS. Output registers sit within 20 um of their pins and drive each through one buffer (D about 130 ps), which leaves L at most about 250 ps, clock gates on the branch included.
+     - Latency of the placed early branch, measured before detailed routing, and sign-off's output budgets at SS, due at the array's next pass
+   * - R19. ``s_axis_tready`` is loaded at the edge where the registered core reset first goes low, so it stays high for one more cycle. A block offered with ``s_axis_tvalid`` high completes its handshake at the next edge, when the input FIFO clears, and is neither kept nor counted.
+     - medium
+     - ``s_axis_tready`` falls in the first cycle of a core reset, and :doc:`interface` states the outcome.
+     - ``test=resets`` with a block offered at each of the first two ``clk`` edges of ``rst_n``, due with that case
