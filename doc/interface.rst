@@ -440,10 +440,16 @@ The counters ``BLOCKS_IN`` and ``BLOCKS_OUT`` are cleared by either reset and
 count in the cycle after each transfer. The
 microcode, the control registers and the tiles' architectural state (register
 files, ``K``, ``W``, ``T``, tables, mailbox and broadcast register) keep their
-values. From the second ``clk`` edge that samples it low until the cycle after
-it is released, ``s_axis_tready`` and ``m_axis_tvalid`` are low and ``STATUS`` bit
-2 reads 1 (the ``status`` port may follow one cycle later). A core reset stops
-the sequencer without setting ``IRQ_STATUS.STOPPED``.
+values. ``s_axis_tready`` is low from the first ``clk`` edge that samples
+``rst_n`` low, so no block is transferred at the second edge, which empties the
+input FIFO. A block transferred at the first edge goes into the FIFO and is
+dropped with the rest of its contents, and ``BLOCKS_IN`` does not count it.
+From the second edge until the cycle after ``rst_n`` is released,
+``s_axis_tready`` and ``m_axis_tvalid`` are low and ``STATUS`` bit 2 reads 1 (the
+``status`` port may follow one cycle later). A block that the array offers
+with ``m_axis_tvalid`` high in the cycle before that second edge leaves if
+``m_axis_tready`` is high there. A core reset stops the sequencer without
+setting ``IRQ_STATUS.STOPPED``.
 The AXI4-Lite slave keeps working.
 
 ``s_axil_aresetn`` must be held for at least 2 ``lite_clk`` cycles (4 ``clk``
