@@ -1,4 +1,4 @@
-# Floorplan, pin and scan checks on a placed database
+# Floorplan, pin and scan checks on a placed or final database
 set level $::env(LEVEL)
 set stage $::env(STAGE)
 read_db build/$level/$stage.odb
@@ -14,6 +14,18 @@ proc fail {message} {
 
 proc microns {value} {
     return [ord::dbu_to_microns $value]
+}
+
+# Fill, tap and decap cells are not logic, so no cell count or utilization
+# includes them.
+proc physical_only {master} {
+    return [regexp {^(FILLER|TAPCELL|DECAP)} [$master getName]]
+}
+
+# Hold repair puts its own buffers (HB) into the scan paths of the routed
+# array, so they are followed as well.
+proc is_buffer {master} {
+    return [regexp {^(BUF|HB)} [$master getName]]
 }
 
 # Returns the pin's box centre in microns and its layer.
@@ -44,7 +56,7 @@ proc scan_loads {net} {
         set master [[$inst getMaster] getName]
         if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
             lappend loads $iterm
-        } elseif {[string match BUF* $master]} {
+        } elseif {[is_buffer [$inst getMaster]]} {
             set loads [concat $loads [scan_loads [[$inst findITerm Y] getNet]]]
         }
     }
@@ -67,7 +79,7 @@ proc from_scan_enable {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
             set inst [$iterm getInst]
-            if {[string match BUF* [[$inst getMaster] getName]]} {
+            if {[is_buffer [$inst getMaster]]} {
                 return [from_scan_enable [[$inst findITerm A] getNet]]
             }
         }
@@ -82,6 +94,8 @@ set die_width [microns [$die dx]]
 set die_height [microns [$die dy]]
 set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
 set cell_area 0.0
+set cells 0
+set slvt_cells 0
 set macros {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -89,15 +103,31 @@ foreach inst [$block getInsts] {
         lappend macros $inst
         continue
     }
+    if {[physical_only $master]} {
+        continue
+    }
+    incr cells
+    if {[string match *_SL [$master getName]]} {
+        incr slvt_cells
+    }
     set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
 }
-puts [format "die %.3f x %.3f um, cells %.1f um2" $die_width $die_height $cell_area]
+puts [format "die %.3f x %.3f um, %.1f um2" $die_width $die_height [expr {$die_width * $die_height}]]
+puts [format "cells %d, %.1f um2, without macros, fill, tap and decap cells" $cells $cell_area]
+
+# SLVT share
+# The specification caps SLVT cells at 32% of the level's own cells.
+set slvt_share [expr {double($slvt_cells) / $cells}]
+puts [format "SLVT %d of %d cells, %.1f%%" $slvt_cells $cells [expr {100 * $slvt_share}]]
+if {$slvt_share > 0.32} {
+    fail [format "SLVT share %.1f%% is over 32%%" [expr {100 * $slvt_share}]]
+}
 
 if {$level eq "sce_tile"} {
     set utilization [expr {$cell_area / $core_area}]
     puts [format "utilization %.1f%%" [expr {100 * $utilization}]]
     # The core starts at 54%. Placement may trim a few points of buffers and
-    # sizes, and repair adds some.
+    # sizes, and repair, the clock tree and hold repair add some.
     if {$utilization < 0.50 || $utilization > 0.66} {
         fail [format "tile utilization %.1f%% is outside 50%% to 66%%" [expr {100 * $utilization}]]
     }
@@ -162,6 +192,7 @@ if {$level eq "sce_tile"} {
         set master [[$inst getMaster] getName]
         set box [$inst getBBox]
         if {$master eq "fakeram_256x128"} {
+            set sram $inst
             if {[$inst getOrient] ne "MY"} {
                 fail "the SRAM is [$inst getOrient], not MY"
             }
@@ -191,6 +222,134 @@ if {$level eq "sce_tile"} {
                 fail [format "channel of %.3f um between tiles" $gap]
             }
         }
+    }
+
+    # control band rows
+    # The band is the rows south of the tiles and east of the SRAM's 2 um
+    # keep-out.
+    if {![info exists sram] || ![llength $tiles]} {
+        utl::error FLW 120 "the array has no SRAM or no tiles to find its band by"
+    }
+    set tiles_south [lindex [lsort -real [lmap tile $tiles {lindex $tile 1}]] 0]
+    set keepout_east [expr {[microns [[$sram getBBox] xMax]] + 2.0}]
+    set band_west $die_width
+    set band_east 0.0
+    set band_area 0.0
+    set row_bottoms {}
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[microns [$box yMax]] > $tiles_south + 0.001 || [microns [$box xMax]] <= $keepout_east} {
+            continue
+        }
+        set row_height [microns [$box dy]]
+        set west [expr {max($keepout_east, [microns [$box xMin]])}]
+        set band_west [expr {min($band_west, $west)}]
+        set band_east [expr {max($band_east, [microns [$box xMax]])}]
+        set band_area [expr {$band_area + ([microns [$box xMax]] - $west) * $row_height}]
+        lappend row_bottoms [microns [$box yMin]]
+    }
+    if {![llength $row_bottoms]} {
+        utl::error FLW 121 "the array has no rows south of its tiles"
+    }
+    set row_count [llength [lsort -real -unique $row_bottoms]]
+    set band_south [lindex [lsort -real $row_bottoms] 0]
+    set band_north [expr {[lindex [lsort -real $row_bottoms] end] + $row_height}]
+    set band_width [expr {$band_east - $band_west}]
+    puts [format "band rows %d, %.2f x %.2f um, %.1f um2" $row_count $band_width [expr {$band_north - $band_south}] $band_area]
+    if {abs($band_width * ($band_north - $band_south) - $band_area) > 0.01} {
+        fail "the band's rows do not fill one rectangle"
+    }
+
+    # band start
+    # The floorplan sizes the band's rows from every cell but the macros in
+    # the scan stage's database, rounded up to whole pairs of rows.
+    set scan_file build/$level/scan.odb
+    if {![file exists $scan_file]} {
+        utl::error FLW 122 "$scan_file is missing"
+    }
+    set scan_db [odb::dbDatabase_create]
+    odb::read_db $scan_db $scan_file
+    set synthesized_area 0.0
+    foreach inst [[[$scan_db getChip] getBlock] getInsts] {
+        set master [$inst getMaster]
+        if {![$master isBlock]} {
+            set synthesized_area [expr {$synthesized_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+        }
+    }
+    odb::dbDatabase_destroy $scan_db
+    set sized_rows [expr {2 * int(ceil($synthesized_area / 0.52 / $band_width / (2 * $row_height) - 1e-6))}]
+    puts [format "band start %.1f%% (%.1f um2 of synthesized cells), %d rows at 52%%" \
+        [expr {100 * $synthesized_area / $band_area}] $synthesized_area $sized_rows]
+    if {abs($row_count - $sized_rows) > 1} {
+        fail "the band has $row_count rows, not the $sized_rows that a start of 52% gives"
+    }
+
+    # band utilization
+    # Each cell's area in the band is spread over bins of 0.5 um in x, and
+    # a window of 10 um slides over them.
+    set bin 0.5
+    set bins [expr {int($band_width / $bin)}]
+    set bin_area [lrepeat $bins 0.0]
+    set placed_area 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [physical_only $master]} {
+            continue
+        }
+        set box [$inst getBBox]
+        set west [expr {max($band_west, [microns [$box xMin]])}]
+        set east [expr {min($band_east, [microns [$box xMax]])}]
+        set height [expr {min($band_north, [microns [$box yMax]]) - max($band_south, [microns [$box yMin]])}]
+        if {$east <= $west || $height <= 0} {
+            continue
+        }
+        set placed_area [expr {$placed_area + ($east - $west) * $height}]
+        for {set k [expr {int(($west - $band_west) / $bin)}]} {$k < $bins} {incr k} {
+            set low [expr {$band_west + $k * $bin}]
+            if {$low >= $east} {
+                break
+            }
+            set overlap [expr {min($east, $low + $bin) - max($west, $low)}]
+            lset bin_area $k [expr {[lindex $bin_area $k] + $overlap * $height}]
+        }
+    }
+    puts [format "band utilization %.1f%% placed (%.1f um2)" [expr {100 * $placed_area / $band_area}] $placed_area]
+
+    set span [expr {round(10.0 / $bin)}]
+    set window_area [expr {10.0 * ($band_north - $band_south)}]
+    set windows {}
+    set sum 0.0
+    for {set k 0} {$k < $bins} {incr k} {
+        set sum [expr {$sum + [lindex $bin_area $k]}]
+        if {$k >= $span} {
+            set sum [expr {$sum - [lindex $bin_area [expr {$k - $span}]]}]
+        }
+        if {$k >= $span - 1} {
+            lappend windows [list [expr {$k - $span + 1}] [expr {$sum / $window_area}]]
+        }
+    }
+
+    # densest stretches, apart from each other
+    set stretches {}
+    foreach window [lsort -real -decreasing -index 1 $windows] {
+        set apart 1
+        foreach stretch $stretches {
+            if {abs([lindex $stretch 0] - [lindex $window 0]) < $span} {
+                set apart 0
+            }
+        }
+        if {$apart} {
+            lappend stretches $window
+        }
+        if {[llength $stretches] == 5} {
+            break
+        }
+    }
+    puts "band densest 10 um stretches:"
+    foreach stretch $stretches {
+        lassign $stretch start share
+        set x [expr {$band_west + $start * $bin}]
+        puts [format "  %.1f%% at x %.2f to %.2f um" [expr {100 * $share}] $x [expr {$x + 10.0}]]
     }
 
     # keep-outs

@@ -110,6 +110,12 @@ no routed array run beside the array's flow; each step writes its log to
 `build/signoff/steps`. From a clean checkout it took just under three hours
 after the tile's GDS, and 4 hours 22 minutes from the first start, two stops
 included (run record clean-build).
+`make handoff`, the last step of `make signoff`, copies each level's GDS, LEF,
+Liberty at SS, TT and FF, netlist, SPEF (one per level, since ASAP7 has one
+set of RC rules) and SDC per mode, with the AES-128 and ARIA microcode, into
+`build/handoff` beside a manifest of sizes, checksums and commit. It then
+checks each LEF's pins against the level's DEF and the folder against the
+manifest.
 In the sixth pass the array's stages ran one by one from its floorplan to
 the routed database in a second checkout of the same scripts, and that
 build was copied into this one (content sums match); its ECO round, trim
