@@ -196,8 +196,8 @@ $(eval $(call stage,sce_array,floorplan,array_floorplan.tcl,build/sce_array/scan
 $(eval $(call stage,sce_array,tapcell,tapcell.tcl,build/sce_array/floorplan.odb))
 $(eval $(call stage,sce_array,pdn,array_pdn.tcl,build/sce_array/tapcell.odb))
 $(eval $(call stage,sce_array,pins,array_pins.tcl,build/sce_array/pdn.odb))
-$(eval $(call stage,sce_array,global_place,array_global_place.tcl,build/sce_array/pins.odb))
-$(eval $(call stage,sce_array,stitch,scan_stitch.tcl,build/sce_array/global_place.odb))
+$(eval $(call stage,sce_array,global_place,array_global_place.tcl,build/sce_array/pins.odb flow/scripts/early.tcl))
+$(eval $(call stage,sce_array,stitch,scan_stitch.tcl,build/sce_array/global_place.odb flow/scripts/early.tcl))
 $(eval $(call stage,sce_array,repair,repair.tcl,build/sce_array/stitch.odb))
 $(eval $(call stage,sce_array,placed,detail_place.tcl,build/sce_array/repair.odb))
 
@@ -235,6 +235,15 @@ check-floorplan: $(TILE_PLACED)
 check-floorplan-array: build/sce_array/placed.odb
 	LEVEL=sce_array STAGE=placed $(OPENROAD) flow/scripts/check_floorplan.tcl
 
+# the same checks on the routed and filled databases
+check-final-tile: build/sce_tile/final.odb
+	LEVEL=sce_tile STAGE=final $(OPENROAD) flow/scripts/check_floorplan.tcl
+
+check-final-array: build/sce_array/final.odb
+	LEVEL=sce_array STAGE=final $(OPENROAD) flow/scripts/check_floorplan.tcl
+
+.PHONY: check-final-tile check-final-array
+
 # layout pictures for the documents
 pictures: build/sce_tile/placed.odb build/sce_array/placed.odb
 	for level in sce_tile sce_array; do \
@@ -246,6 +255,11 @@ pictures: build/sce_tile/placed.odb build/sce_array/placed.odb
 picture-array-routed: build/sce_array/final.def
 	DEF=build/sce_array/final.def PNG=doc/images/sce_array_routed.png WIDTH=900 EXTRA_LEF=build/sce_tile/sce_tile.lef \
 		klayout -zz -r flow/scripts/layout_picture.py
+
+# tile cells by unit, after synthesis and routed, and the routed tile coloured by unit
+picture-tile-units: build/sce_tile/synth.v build/sce_tile/final.def
+	NETLIST=build/sce_tile/synth.v klayout -zz -r flow/scripts/tile_units.py
+	NETLIST=build/sce_tile/final.def PNG=doc/images/sce_tile_units.png WIDTH=900 klayout -zz -r flow/scripts/tile_units.py
 
 # continuous integration
 # The function checks run beside the flow, since mutants take the longest.
@@ -335,9 +349,9 @@ xprop-sim:
 # both corners. TILE_VIEW_DIR names another folder of views for a trial.
 ARRAY_CORNERS := flow/scripts/array_corners.tcl $(TILE_VIEWS)
 
-$(eval $(call corner_stage,sce_array,cts,array_cts.tcl,build/sce_array/placed.odb flow/scripts/groups.tcl $(ARRAY_CORNERS),$(THREADS)))
+$(eval $(call corner_stage,sce_array,cts,array_cts.tcl,build/sce_array/placed.odb flow/scripts/groups.tcl flow/scripts/early.tcl flow/scripts/hold_chains.tcl $(ARRAY_CORNERS),$(THREADS)))
 $(eval $(call corner_stage,sce_array,guides,array_guides.tcl,build/sce_array/cts.odb flow/scripts/array_padding.tcl $(ARRAY_CORNERS),$(THREADS)))
-$(eval $(call corner_stage,sce_array,global_route,array_global_route.tcl,build/sce_array/guides.odb flow/scripts/array_padding.tcl $(ARRAY_CORNERS),$(THREADS)))
+$(eval $(call corner_stage,sce_array,global_route,array_global_route.tcl,build/sce_array/guides.odb flow/scripts/array_padding.tcl flow/scripts/hold_chains.tcl $(ARRAY_CORNERS),$(THREADS)))
 # The array's detailed routing and its ECO round run on 12 threads, alone on
 # the machine.
 ARRAY_ROUTE_THREADS ?= 12
@@ -349,7 +363,7 @@ build/sce_array/route.spef: build/sce_array/extract.sum
 	LEVEL=sce_array STAGE=route $(OPENROAD) flow/scripts/extract.tcl > build/sce_array/logs/extract.log 2>&1 \
 		|| (tail -20 build/sce_array/logs/extract.log; exit 1)
 
-$(eval $(call corner_stage,sce_array,eco,array_eco.tcl,build/sce_array/route.odb build/sce_array/route.spef flow/scripts/groups.tcl $(ARRAY_CORNERS),$(ARRAY_ROUTE_THREADS)))
+$(eval $(call corner_stage,sce_array,eco,array_eco.tcl,build/sce_array/route.odb build/sce_array/route.spef flow/scripts/groups.tcl flow/scripts/early.tcl flow/scripts/hold_chains.tcl $(ARRAY_CORNERS),$(ARRAY_ROUTE_THREADS)))
 build/sce_array/eco_extract.sum: flow/scripts/extract.tcl build/sce_array/eco.odb FORCE
 	$(content)
 
@@ -455,7 +469,45 @@ $(ARRAY_VIEWS) &: build/sce_array/abstract.sum
 
 abstract-array: $(ARRAY_VIEWS)
 
+# worst setup, hold and clock-to-output of each port group in the views
+port-arcs: $(filter %.lib,$(ARRAY_VIEWS))
+	@mkdir -p build/sce_array/reports
+	$(PYTHON) flow/scripts/port_arcs.py $^ --output build/sce_array/reports/port_arcs.txt
+
 .PHONY: abstract-array
+.PHONY: port-arcs
+
+# hand-off for chip integration
+# ASAP7 has one set of RC rules, so each level's one SPEF serves SS, TT and
+# FF. The array's per-corner insertion SPEFs differ from it only in date.
+HANDOFF := build/handoff
+HANDOFF_IMAGES := tests/cases/aes128_enc.ucode.hex $(sort $(wildcard tests/cases/aria*.ucode.hex))
+
+# $(call handoff_copy,COPY,SOURCE)
+define handoff_copy
+$(HANDOFF)/$(1): $(2)
+	@mkdir -p $$(@D)
+	cp $$< $$@
+HANDOFF_COPIES += $(1)=$(2)
+endef
+
+$(foreach level,sce_tile sce_array, \
+	$(foreach kind,gds v spef,$(eval $(call handoff_copy,$(level)/$(level).$(kind),build/$(level)/final.$(kind)))) \
+	$(foreach view,.lef _SS.lib _TT.lib _FF.lib,$(eval $(call handoff_copy,$(level)/$(level)$(view),build/$(level)/$(level)$(view)))) \
+	$(foreach sdc,$(wildcard constraints/$(level).*.sdc),$(eval $(call handoff_copy,$(level)/$(notdir $(sdc)),$(sdc)))))
+$(foreach image,$(HANDOFF_IMAGES),$(eval $(call handoff_copy,microcode/$(notdir $(image)),$(image))))
+
+# The manifest is written on every run, since the commit and the state of the
+# checkout that it records have no file date for make to follow.
+$(HANDOFF)/MANIFEST: flow/scripts/handoff.py $(foreach copy,$(HANDOFF_COPIES),$(HANDOFF)/$(firstword $(subst =, ,$(copy)))) FORCE
+	$(PYTHON) flow/scripts/handoff.py $(HANDOFF) $(HANDOFF_COPIES)
+
+handoff: $(HANDOFF)/MANIFEST flow/scripts/check_lef_pins.py flow/scripts/check_manifest.py build/sce_tile/final.def build/sce_array/final.def
+	$(PYTHON) flow/scripts/check_lef_pins.py $(HANDOFF)/sce_tile/sce_tile.lef build/sce_tile/final.def
+	$(PYTHON) flow/scripts/check_lef_pins.py $(HANDOFF)/sce_array/sce_array.lef build/sce_array/final.def
+	$(PYTHON) flow/scripts/check_manifest.py $(HANDOFF)
+
+.PHONY: handoff
 
 # sign-off
 # Both levels are built to GDS from the committed sources, ECOs included,
@@ -465,8 +517,10 @@ abstract-array: $(ARRAY_VIEWS)
 # array's flow. Every step runs even after another fails, each into a log
 # of its own, and the last line counts them.
 SIGNOFF_BUILD_STEPS := signoff-builds
-SIGNOFF_TILE_STEPS := signoff-tile clock-latency-tile check-floorplan xprop-sim
-SIGNOFF_ARRAY_STEPS := gds-array signoff-array insertion-array flat-timing check-floorplan-array scan-sim
+SIGNOFF_TILE_STEPS := signoff-tile clock-latency-tile check-floorplan check-final-tile xprop-sim
+SIGNOFF_ARRAY_STEPS := gds-array signoff-array insertion-array flat-timing check-floorplan-array check-final-array scan-sim
+# The array's views and the hand-off come last, once both levels are through.
+SIGNOFF_HANDOFF_STEPS := abstract-array handoff
 SIGNOFF_LOGS := build/signoff/steps
 
 # The tile's run shares the machine with the array's flow, and the array's
@@ -493,10 +547,11 @@ signoff:
 	@( $(call signoff_steps,$(SIGNOFF_TILE_STEPS)) ) & \
 	$(call signoff_steps,$(SIGNOFF_ARRAY_STEPS)); \
 	wait; \
+	$(call signoff_steps,$(SIGNOFF_HANDOFF_STEPS)); \
 	passed=$$(grep -l " passed " $(SIGNOFF_LOGS)/*.result | wc -l); \
 	failed=$$(grep -l " FAILED " $(SIGNOFF_LOGS)/*.result | wc -l); \
 	echo "signoff: $$passed passed, $$failed failed"; \
-	[ $$failed -eq 0 ] && [ $$passed -eq $(words $(SIGNOFF_BUILD_STEPS) $(SIGNOFF_TILE_STEPS) $(SIGNOFF_ARRAY_STEPS)) ]
+	[ $$failed -eq 0 ] && [ $$passed -eq $(words $(SIGNOFF_BUILD_STEPS) $(SIGNOFF_TILE_STEPS) $(SIGNOFF_ARRAY_STEPS) $(SIGNOFF_HANDOFF_STEPS)) ]
 
 signoff-tile: build/sce_tile/final.gds
 	signoff run signoff/sce_tile.toml --record -j $(TILE_SIGNOFF_JOBS) --out build/signoff/sce_tile

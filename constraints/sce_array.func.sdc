@@ -31,39 +31,44 @@ set_case_analysis 0 [get_ports scan_en]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
-source /opt/signoff/sdc.tcl
-set outside [at_mean_arrival clk]
-set lite_outside [at_mean_arrival lite_clk]
+# Port budgets count from the clock edge at the array's pin, since the chip
+# times the array through its Liberty view, whose arcs hold the insertion.
+# The stream, irq and status registers are clocked from an early branch of
+# the tree for this.
+set at_pin [list -clock clk]
+set lite_at_pin [list -clock lite_clk]
 
 # AXI4-Stream
 set stream_inputs [get_ports {s_axis_tdata[*] s_axis_tvalid s_axis_tlast m_axis_tready}]
-set_input_delay {*}$outside -max 812 $stream_inputs
-set_input_delay {*}$outside -min 0 $stream_inputs
+set_input_delay {*}$at_pin -max 812 $stream_inputs
+set_input_delay {*}$at_pin -min 0 $stream_inputs
 
 set stream_outputs [get_ports {s_axis_tready m_axis_tdata[*] m_axis_tvalid m_axis_tlast}]
-set_output_delay {*}$outside -max 812 $stream_outputs
-set_output_delay {*}$outside -min 0 $stream_outputs
+set_output_delay {*}$at_pin -max 812 $stream_outputs
+set_output_delay {*}$at_pin -min 0 $stream_outputs
 
 # AXI4-Lite
 set lite_inputs [get_ports {s_axil_aresetn s_axil_awaddr[*] s_axil_awvalid s_axil_wdata[*] s_axil_wvalid
     s_axil_bready s_axil_araddr[*] s_axil_arvalid s_axil_rready}]
-set_input_delay {*}$lite_outside -max 1000 $lite_inputs
-set_input_delay {*}$lite_outside -min 0 $lite_inputs
+set_input_delay {*}$lite_at_pin -max 1000 $lite_inputs
+set_input_delay {*}$lite_at_pin -min 0 $lite_inputs
 
 set lite_outputs [get_ports {s_axil_awready s_axil_wready s_axil_bresp[*] s_axil_bvalid s_axil_arready
     s_axil_rdata[*] s_axil_rresp[*] s_axil_rvalid}]
-set_output_delay {*}$lite_outside -max 1000 $lite_outputs
-set_output_delay {*}$lite_outside -min 0 $lite_outputs
+set_output_delay {*}$lite_at_pin -max 1000 $lite_outputs
+set_output_delay {*}$lite_at_pin -min 0 $lite_outputs
 
 # interrupt and status
-set_output_delay {*}$outside -max 625 [get_ports {irq status[*]}]
-set_output_delay {*}$outside -min 0 [get_ports {irq status[*]}]
+set_output_delay {*}$at_pin -max 625 [get_ports {irq status[*]}]
+set_output_delay {*}$at_pin -min 0 [get_ports {irq status[*]}]
 
 # The core reset and the scan ports come from the chip's reset and test
-# controllers beside the array, so we give them the status budget.
+# controllers beside the array, so we give them the status budget, from the
+# pin as well. Their registers are late in the tree, which leaves room for
+# the hold delay that the pin's early edge needs.
 set core_inputs [get_ports {rst_n scan_en}]
-set_input_delay {*}$outside -max 625 $core_inputs
-set_input_delay {*}$outside -min 0 $core_inputs
+set_input_delay {*}$at_pin -max 625 $core_inputs
+set_input_delay {*}$at_pin -min 0 $core_inputs
 
 # scan chains
 # Chains 0 to 35 hold core registers and chain 36 the lite_clk registers.
@@ -73,17 +78,19 @@ for {set chain 0} {$chain < 36} {incr chain} {
     lappend core_scan_in "scan_in\[$chain\]"
     lappend core_scan_out "scan_out\[$chain\]"
 }
-set_input_delay {*}$outside -max 625 [get_ports $core_scan_in]
-set_input_delay {*}$outside -min 0 [get_ports $core_scan_in]
+set_input_delay {*}$at_pin -max 625 [get_ports $core_scan_in]
+set_input_delay {*}$at_pin -min 0 [get_ports $core_scan_in]
+set_input_delay {*}$lite_at_pin -max 625 [get_ports {scan_in[36]}]
+set_input_delay {*}$lite_at_pin -min 0 [get_ports {scan_in[36]}]
 
 # The test controller reads the scan outputs only in shift mode. In
 # functional mode they carry a register of the top tile row, 300 um from
-# the south edge, so they leave 400 ps outside the array and keep the rest
-# for that wire.
+# the south edge, so they count from the registers' mean arrival, leave
+# 400 ps outside the array and keep the rest for that wire.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+set lite_outside [at_mean_arrival lite_clk]
 set_output_delay {*}$outside -max 400 [get_ports $core_scan_out]
 set_output_delay {*}$outside -min 0 [get_ports $core_scan_out]
-
-set_input_delay {*}$lite_outside -max 625 [get_ports {scan_in[36]}]
-set_input_delay {*}$lite_outside -min 0 [get_ports {scan_in[36]}]
 set_output_delay {*}$lite_outside -max 400 [get_ports {scan_out[36]}]
 set_output_delay {*}$lite_outside -min 0 [get_ports {scan_out[36]}]

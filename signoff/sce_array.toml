@@ -19,11 +19,15 @@ sdc = ["constraints/sce_array.func.sdc"]
 name = "shift"
 sdc = ["constraints/sce_array.shift.sdc"]
 
-# Clocks, core reset and scan inputs in functional mode, on the status budget
+# Clocks, core reset and scan inputs in functional mode. The constraints
+# give them 625 ps from the clock at the pin, like every port in shift, and
+# this entry, which counts from the registers' mean arrival (about 510 ps at
+# SS, 330 ps at FF), holds them to the 115 ps after it that those 625 ps
+# leave at SS.
 [[timing.port]]
 name = ["clk", "lite_clk", "rst_n", "scan_en", "scan_in*"]
 modes = ["func"]
-input_ns = [0.0, 0.625]
+input_ns = [0.0, 0.1]
 output_ns = [0.0, 0.625]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
@@ -36,6 +40,16 @@ input_ns = [0.0, 0.625]
 output_ns = [0.0, 0.4]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
+
+# Registers of the stream ports, irq and status on the early clock branch.
+# flow/scripts/early.tcl finds them from the netlist, and the clock tree
+# stage stops if this list and that set differ.
+[[timing.offset]]
+name = ["s_axis_tready*", "m_axis_tdata*", "m_axis_tvalid*", "m_axis_tlast*", "irq*", "status*",
+    "u_stream_in.entry_*", "u_stream_in.count*", "u_stream_in.write_pointer*", "u_stream_in.read_pointer*",
+    "u_stream_in.written*",
+    "u_stream_out.queue_*", "u_sequencer.word_returned*"]
+reason = "clocked from an early branch near the clock pin, since the stream, irq and status budgets count from the clock edge at the pin"
 
 [[macro]]
 name = "fakeram_256x128"

@@ -85,6 +85,16 @@ foreach inst [$block getInsts] {
 global_connect
 detailed_placement
 
+# early port registers
+# Found after the split, so that the gates' copies join their groups.
+source [file join [file dirname [info script]] early.tcl]
+set early_names [early_registers $block]
+set early_set [dict create]
+foreach name $early_names {
+    dict set early_set $name 1
+}
+check_offsets $block $early_names signoff/sce_array.toml
+
 # trunk
 # The tiles' clock pins hang on a hand-placed H-tree of BUFx12f buffers,
 # every branch the same length, that keeps to the channels: a buffer at the
@@ -189,6 +199,74 @@ foreach net [$block getNets] {
     }
 }
 
+# early branch
+# The stream, irq and status registers hang on a branch that leaves the
+# clock port ahead of the trunk, since their budgets count from the clock
+# edge at the pin. A stream output keeps 400 ps at SS after its 812 ps and
+# the uncertainty, for the branch's latency, clock-to-output and the wire
+# to the pin. A tap buffer at the port drives two arms, one to the input
+# FIFO under column 0 and one to the output FIFO under column 3, and the
+# few registers at the middle of the edge. Each arm has a buffer midway and
+# one at its registers' centre, which drives one level of leaf buffers,
+# each at a group of at most 8 sinks within 24 um. Built by the tree
+# builder under each arm, the branch had three levels of buffers there and
+# reached the output registers at 272 to 284 ps at SS on the placement,
+# 30 to 38 ps too late for the stream outputs.
+set early_sinks {west {} east {} middle {}}
+set port_x [$port_box xCenter]
+set reach [ord::microns_to_dbu 30]
+foreach iterm [$clock_net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![dict exists $early_set [$inst getName]]} {
+        continue
+    }
+    set x [lindex [$inst getLocation] 0]
+    if {$x < $port_x - $reach} {
+        dict lappend early_sinks west $iterm
+    } elseif {$x > $port_x + $reach} {
+        dict lappend early_sinks east $iterm
+    } else {
+        dict lappend early_sinks middle $iterm
+    }
+}
+set early_y [expr {[$port_box yMax] + 3 * 1350}]
+set early_net [trunk_buffer clk_early_tap [expr {[$port_box xMax] + 2000}] $early_y $clock_net]
+assign_ndr -ndr clock_trunk -net [$early_net getName]
+set leaf_spread [ord::microns_to_dbu 24]
+set early_leaves 0
+set arm_nets [dict create]
+foreach side {west east middle} {
+    set sinks [dict get $early_sinks $side]
+    lassign [group_centre $sinks] arm_x arm_y
+    if {$side eq "middle"} {
+        set arm_net [trunk_buffer clk_early_$side $arm_x $early_y $early_net]
+    } else {
+        set middle_x [expr {($port_x + $arm_x) / 2}]
+        set middle_net [trunk_buffer clk_early_${side}_middle $middle_x $early_y $early_net]
+        assign_ndr -ndr clock_trunk -net [$middle_net getName]
+        set arm_net [trunk_buffer clk_early_$side $arm_x $early_y $middle_net]
+    }
+    foreach iterm $sinks {
+        $iterm disconnect
+        $iterm connect $arm_net
+    }
+    dict set arm_nets $side $arm_net
+}
+estimate_parasitics -placement
+foreach side {west east middle} {
+    set arm_net [dict get $arm_nets $side]
+    foreach group [split_groups [dict get $early_sinks $side] 8 $leaf_spread] {
+        set pins [lmap iterm $group {sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]
+        lassign [group_centre $group] x y
+        insert_buffer -net [$arm_net getName] -load_pins $pins -buffer_cell BUFx12f_ASAP7_75t_L \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name clk_early_leaf
+        incr early_leaves
+    }
+}
+utl::info FLW 62 [format "early branch: %d sinks west, %d east, %d at the middle, %d leaf buffers" \
+    [llength [dict get $early_sinks west]] [llength [dict get $early_sinks east]] [llength [dict get $early_sinks middle]] \
+    $early_leaves]
+
 # band taps
 # Every other sink of clk, the split clock gates and the free flops alike,
 # hangs on one of two taps behind the trunk's port buffer: the band's own
@@ -205,7 +283,7 @@ set register_net [trunk_buffer clk_band_registers $tap_x $tap_y $band_net]
 set strip_net [trunk_buffer clk_band_strip $tap_x $tap_y $band_net]
 foreach iterm [$clock_net getITerms] {
     set inst [$iterm getInst]
-    if {![$iterm isInputSignal] || [$inst getName] eq "clk_trunk_port"} {
+    if {![$iterm isInputSignal] || [$inst getName] in {clk_trunk_port clk_early_tap}} {
         continue
     }
     lassign [$inst getLocation] x y
@@ -221,11 +299,16 @@ global_connect
 # band tree
 # The band's tree is built from its tap and the lite_clk tree from its
 # port, with the split gates as sinks. Clock wires are rated at M5's
-# resistance.
+# resistance. The early branch is left as it stands.
 set clock_nets [list clk_band_registers_net clk_band_strip_net lite_clk]
 repair_clock_inverters
 clock_tree_synthesis -clk_nets [join $clock_nets " "] -root_buf BUFx12f_ASAP7_75t_L \
     -buf_list {BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -sink_clustering_enable -repair_clock_nets
+
+proc is_early {cell} {
+    global early_set
+    return [dict exists $early_set [[sta::sta_to_db_inst $cell] getName]]
+}
 
 # Leaf nets of a tree, through its buffers, that clock at least one flop or
 # clock gate.
@@ -311,7 +394,8 @@ proc band_arrivals {} {
     set count 0
     foreach pin [all_registers -edge_triggered -clock_pins -clock clk] {
         # The tiles' and the SRAM's timing models count as registers here.
-        if {[get_property [get_cells -of_objects $pin] ref_name] in {sce_tile fakeram_256x128}} {
+        set cell [get_cells -of_objects $pin]
+        if {[get_property $cell ref_name] in {sce_tile fakeram_256x128} || [is_early $cell]} {
             continue
         }
         set arrival [clock_arrival $pin]
@@ -371,7 +455,7 @@ proc kind_means {} {
     set counts [dict create gated 0 free 0 strip 0]
     foreach pin [all_registers -edge_triggered -clock_pins -clock clk] {
         set cell [get_cells -of_objects $pin]
-        if {[get_property $cell ref_name] in {sce_tile fakeram_256x128}} {
+        if {[get_property $cell ref_name] in {sce_tile fakeram_256x128} || [is_early $cell]} {
             continue
         }
         set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]]
@@ -469,6 +553,25 @@ while {$lite_mean + 10 < $band_mean} {
     incr lite_chain
 }
 utl::info FLW 66 [format "lite_clk delay %d buffers, lite_clk flops %.1f ps at SS" $lite_chain $lite_mean]
+
+# early branch latency
+# The stream outputs need 1.05 x (latency + clock-to-output and wire) within
+# 400 ps at SS, so the branch's latest register is reported here, before
+# routing.
+sta::worst_slack_cmd max
+set early_sum 0.0
+set early_max 0.0
+set early_count 0
+foreach pin [all_registers -edge_triggered -clock_pins -clock clk] {
+    if {[is_early [get_cells -of_objects $pin]]} {
+        set arrival [clock_arrival $pin]
+        set early_sum [expr {$early_sum + $arrival}]
+        set early_max [expr {max($early_max, $arrival)}]
+        incr early_count
+    }
+}
+utl::info FLW 63 [format "early branch: %d registers, mean %.1f ps, latest %.1f ps at SS" \
+    $early_count [expr {$early_sum / $early_count}] $early_max]
 foreach corner $corners {
     report_clock_latency -scenes $corner -include_internal_latency
     report_clock_skew -scenes $corner -include_internal_latency
@@ -485,11 +588,69 @@ save_stage cts_tree
 # than the resizer's default share allows. Hold repair may use the kit's
 # delay cells, which the platform bars with its other *xp* cells. On the
 # fenced placement they took 232 um2 where plain buffers took 371 and
-# still left hold at -48 ps.
+# still left hold at -48 ps. Only the SLVT delay cells are freed: hold is
+# fixed at FF and paid for at SS, and an HB4xp67 takes 1.6 times as long at
+# SS as at FF in SLVT (56 and 36 ps at 40 ps of slew and 1 fF), against 1.8
+# in RVT, and 2.5 to 3.4 in the RVT chains of the first runs, whose inputs
+# saw the slow corner's slower slews. The clock tree's own ratio is 1.55.
 repair_timing -setup -setup_margin 5 -verbose
-unset_dont_use [get_lib_cells */HB*xp67_ASAP7*]
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_SL]
+
+# hold delay at the inputs and at the input FIFO's head
+# Counted from the pin, an input needs hold delay equal to its registers'
+# latency at FF, about 340 ps for the band and AXI4-Lite and 140 ps for the
+# early branch, and the input FIFO's head, which leaves the early branch for
+# the band, about 120 ps. Left to the hold repair, much of it went to the
+# registers' data pins, where it also slowed paths from the band (the FIFO's
+# read pointer reached the block chain 128 ps late at SS through three delay
+# cells in the read multiplexer). Each such net therefore first gets a chain
+# of delay cells at its start, as many as its hold miss at FF needs and its
+# setup slack at SS allows, at about 33 ps at FF and 62 ps at SS a cell
+# whose load is the next cell. An input's chain stands ahead of its port
+# buffer, and the head's behind a BUFx4f that drives its loads. Chains whose
+# last cell drove the whole net read up to 358 ps a cell at SS.
+source [file join [file dirname [info script]] hold_chains.tcl]
+
+set chain_cells 0
+foreach port [get_ports -filter "direction==input"] {
+    set name [get_name $port]
+    if {$name in {clk lite_clk scan_en}} {
+        continue
+    }
+    set loads [lmap iterm [[[$block findBTerm $name] getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] != 1 || ![string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+        utl::warn FLW 115 "input $name has no port buffer of its own, left to the hold repair"
+        continue
+    }
+    set buffer [[lindex $loads 0] getInst]
+    set input [sta::find_pin "[$buffer getName]/A"]
+    lassign [$buffer getLocation] x y
+    incr chain_cells [hold_chain [get_nets -of_objects $input] $input {*}[$buffer getLocation]]
+}
+foreach net [$block getNets] {
+    if {![regexp {^block_(data\[\d+\]|last)$} [$net getName]]} {
+        continue
+    }
+    set driver [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+    set pin [sta::find_pin "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+    set sta_net [get_nets -of_objects $pin]
+    set location [[$driver getInst] getLocation]
+    insert_buffer -net $sta_net -buffer_cell BUFx4f_ASAP7_75t_L \
+        -location [lmap value $location {ord::dbu_to_microns $value}] -buffer_name head_buffer
+    incr chain_cells [hold_chain $sta_net $pin {*}$location]
+}
+estimate_parasitics -placement
+utl::info FLW 116 "$chain_cells delay cells at the inputs and at the input FIFO's head"
 repair_timing -hold -hold_margin 10 -max_buffer_percent 60 -verbose
-set_dont_use [get_lib_cells */HB*xp67_ASAP7*]
+
+# What the chains and the hold repair leave is mostly scan hops, a chain's
+# step out of the early segment into the band, where the early register's
+# output also drives a stream output with a few picoseconds of setup, so the
+# repair would not delay it (g_column[2].u_column_port/landed_data[112] at
+# -167.7 ps at SS through the whole repair). Such pins get chains of their
+# own.
+utl::info FLW 117 "[endpoint_chains 20] delay cells at endpoints left short of hold"
+set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_SL]
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

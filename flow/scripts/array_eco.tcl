@@ -4,12 +4,13 @@ set clock_tree_built 1
 
 # extracted parasitics, then the constraints
 # The kit has one set of extraction rules, so both corners read one SPEF.
-# The SDC counts the port budgets from the register nearest the clock's mean
-# arrival, chosen when it is read, so it is read after the parasitics, as
-# sign-off reads it. Read before them (open_stage), it chose a register 18
-# ps early at SS and 20 ps early at FF on the sixth pass's fourth round: the
-# round saw every input port path 29 ps better at SS than sign-off did, and
-# hold at the ports 14.6 ps worse at FF.
+# The SDC counts the scan outputs' functional budget from the register
+# nearest the clock's mean arrival, chosen when it is read, so it is read
+# after the parasitics, as sign-off reads it. Read before them (open_stage),
+# it chose a register 18 ps early at SS and 20 ps early at FF on the sixth
+# pass's fourth round, when every port counted from that register: the round
+# saw every input port path 29 ps better at SS than sign-off did, and hold
+# at the ports 14.6 ps worse at FF.
 read_db $build/route.odb
 foreach corner $corners {
     read_spef -corner $corner $build/route.spef
@@ -148,80 +149,21 @@ utl::info FLW 85 "$resized_clock free flops' clock buffers resized"
 # gate gets buffers ahead of its clock pin, about 18 ps each at SS, which
 # move the gate and its flops later together. Hold at the flops is repaired
 # below.
-# A gate of port registers takes only so many buffers that its flops stay
-# within 40 ps after the mean arrival of the band's flops. On the fourth pass
-# unbounded skew took the port register skew from 71.8 to 88.3 ps, against
-# sign-off's 62.5.
+# Gates on the early branch take none, since their flops drive or sample
+# the ports, whose budgets count from the clock edge at the pin.
 # No gate takes so many buffers that its flops would stand later than 585
 # ps at SS, 15 ps inside the 600 ps insertion target: on the sixth pass one
 # buffer put a column port's flops at 602.0 ps. The insertion script times
 # without derates, and this session's arrivals carry the SDC's late derate.
-# A port register's output reaches a port, or its data input comes from
-# one, through buffers and inverters only.
-proc buffer_like {inst} {
-    return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
+source [file join [file dirname [info script]] early.tcl]
+set early_set [dict create]
+foreach name [early_registers $block] {
+    dict set early_set $name 1
 }
 
-proc drives_port {net depth} {
-    if {[llength [$net getBTerms]] > 0} {
-        return 1
-    }
-    if {$depth > 20} {
-        return 0
-    }
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {[$iterm isInputSignal] && [buffer_like $inst]} {
-            foreach output [$inst getITerms] {
-                if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [drives_port [$output getNet] [expr {$depth + 1}]]} {
-                    return 1
-                }
-            }
-        }
-    }
-    return 0
-}
-
-proc driven_by_port {net depth} {
-    if {[llength [$net getBTerms]] > 0} {
-        return 1
-    }
-    if {$depth > 20} {
-        return 0
-    }
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {[$iterm isOutputSignal] && [buffer_like $inst]} {
-            foreach input [$inst getITerms] {
-                if {[$input isInputSignal] && [$input getNet] ne "NULL" && [driven_by_port [$input getNet] [expr {$depth + 1}]]} {
-                    return 1
-                }
-            }
-        }
-    }
-    return 0
-}
-
-proc port_registers {gate} {
-    set gated_net [[sta::sta_to_db_inst $gate] findITerm GCLK]
-    foreach iterm [[$gated_net getNet] getITerms] {
-        if {![$iterm isInputSignal]} {
-            continue
-        }
-        foreach pin [[$iterm getInst] getITerms] {
-            set net [$pin getNet]
-            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
-                continue
-            }
-            if {[$pin isOutputSignal] && [drives_port $net 0]} {
-                return 1
-            }
-            if {[[$pin getMTerm] getName] in {D SI} && [driven_by_port $net 0]} {
-                return 1
-            }
-        }
-    }
-    return 0
+proc is_early {cell} {
+    global early_set
+    return [dict exists $early_set [[sta::sta_to_db_inst $cell] getName]]
 }
 
 proc gated_arrival {gate} {
@@ -256,7 +198,8 @@ sta::worst_slack_cmd max
 set arrival_sum 0.0
 set arrival_count 0
 foreach pin [all_registers -edge_triggered -clock_pins -clock clk] {
-    if {[get_property [get_cells -of_objects $pin] ref_name] in {sce_tile fakeram_256x128}} {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell ref_name] in {sce_tile fakeram_256x128} || [is_early $cell]} {
         continue
     }
     set arrival_sum [expr {$arrival_sum + [clock_arrival $pin]}]
@@ -300,15 +243,9 @@ foreach pin [get_pins -of_objects [get_cells -filter "ref_name=~ICG*" *] -filter
             [get_full_name $gate] $slack $latest]
         continue
     }
-    set room ""
-    if {[port_registers $gate]} {
-        set room [expr {$band_mean + 40 - $latest}]
-        set count [expr {min($count, int(floor($room / 18.0)))}]
-        if {$count <= 0} {
-            utl::warn FLW 87 [format "%s: enable %.1f ps, port registers %.1f ps after the mean, left as it is" \
-                [get_full_name $gate] $slack [expr {40 - $room}]]
-            continue
-        }
+    if {[is_early $gate]} {
+        utl::warn FLW 87 [format "%s: enable %.1f ps, on the early branch, left as it is" [get_full_name $gate] $slack]
+        continue
     }
     set clock_pin [get_pins -of_objects $gate -filter "name==CLK"]
     lassign [[sta::sta_to_db_inst $gate] getLocation] x y
@@ -318,15 +255,16 @@ foreach pin [get_pins -of_objects [get_cells -filter "ref_name=~ICG*" *] -filter
             -buffer_name clk_skew
         incr skew_buffers
     }
-    utl::info FLW 83 [format "%s: enable %.1f ps, launch %.1f ps, %d clock buffers%s" [get_full_name $gate] $slack $launch $count \
-        [expr {$room eq "" ? "" : [format ", port registers with %.1f ps of room" $room]}]]
+    utl::info FLW 83 [format "%s: enable %.1f ps, launch %.1f ps, %d clock buffers" [get_full_name $gate] $slack $launch $count]
 }
 utl::info FLW 84 "$skew_buffers clock buffers for late clock-gate enables"
 
 repair_timing -setup -setup_margin $eco_margin -verbose
-unset_dont_use [get_lib_cells */HB*xp67_ASAP7*]
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_SL]
 repair_timing -hold -hold_margin 10 -setup_margin $eco_margin -verbose
-set_dont_use [get_lib_cells */HB*xp67_ASAP7*]
+source [file join [file dirname [info script]] hold_chains.tcl]
+utl::info FLW 117 "[endpoint_chains 20] delay cells at endpoints left short of hold"
+set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_SL]
 
 # Only new and resized cells move in legalization.
 set locked {}

@@ -36,16 +36,12 @@ set pitch_y [round_up [expr {$tile_height + $channel}] 0.54]
 set die_width [expr {$tiles_x + 3 * $pitch_x + $tile_width + $margin}]
 
 # control band
-# The band's rows are sized from the top's own cells at 46%, over the width
-# east of the SRAM. At 52% (8.10 um of rows) the band's west end, where the
-# input FIFO's entries and read multiplexer meet the SRAM's interface
-# column, held 72 to 75% of cell area after placement, and detailed routing
-# did not converge there in the fifth pass. Above the rows a routing
-# channel of 9.72 um without rows runs under the tiles. The band's buses
-# (the instruction, block and merge words, about 390 nets at every cut)
-# overflowed a band with only 2 um of halo, whose rows left them M2 mostly
-# to the cells' pins, and a channel of 6.48 um still overflowed beside the
-# FIFOs.
+# The band's rows are sized from the top's own cells at 52%, over the width
+# east of the SRAM. Above the rows a routing channel of 9.72 um without rows
+# runs under the tiles. The band's buses (the instruction, block and merge
+# words, about 390 nets at every cut) overflowed a band with only 2 um of
+# halo, whose rows left them M2 mostly to the cells' pins, and a channel of
+# 6.48 um still overflowed beside the FIFOs.
 set cell_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -55,7 +51,7 @@ foreach inst [$block getInsts] {
 }
 set band_width [expr {$die_width - 2 * $margin - $sram_width - 2.0}]
 set routing_channel 9.72
-set band_rows [round_up [expr {$cell_area / 0.46 / $band_width}] 0.54]
+set band_rows [round_up [expr {$cell_area / 0.52 / $band_width}] 0.54]
 set band_height [expr {$band_rows + $routing_channel}]
 set tiles_y [expr {$margin + $band_height}]
 

@@ -15,13 +15,10 @@ global_placement -timing_driven -density 0.62 -pad_left 1 -pad_right 1
 # second one keeps every cell in its fence. Without fences the placer put
 # cells in the channels between the tiles, and once moved down they packed
 # the band to 87-92% under each channel, where detailed routing left 21,000
-# violations. The band's fence is placed at 50%, so that the input FIFO and
-# the output side spread along it and leave room for the hold buffers at
-# the stream ports. At 55% on rows sized at 52% the band's west end held
-# 72 to 75% of cell area after placement. A partial blockage at the west
-# end instead made the placer diverge (GPL-0305) in the SRAM write
-# registers' fence. The fences come off afterwards, so that the tree's and
-# repair's buffers can stand in the channels.
+# violations. A partial blockage at the west end made the placer diverge
+# (GPL-0305) in the SRAM write registers' fence. The fences come off
+# afterwards, so that the tree's and repair's buffers can stand in the
+# channels.
 set block [ord::get_db_block]
 set west_edge 1e12
 set south_edge 1e12
@@ -86,12 +83,65 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 16 "fences: $band_cells cells in the band, $west_cells in the west strip, $write_cells above the SRAM"
 
+# port registers
+# The stream FIFOs' port registers stand over their pins through the second
+# placement, so that each FIFO spreads along its column of pins. The input
+# FIFO's four entries of a bit take four rows over the bit's pin, and each
+# output register the bottom row. Left to the placer, the input FIFO's
+# entries and read multiplexer crowded toward the sequencer, and 141 of
+# them stood in the band's first 15 um east of the SRAM, which held 70% of
+# cell area on rows sized at 46%.
+source [file join [file dirname [info script]] early.tcl]
+set pinned {}
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    set net [$bterm getNet]
+    set x [[$bterm getBBox] xCenter]
+    if {[matches $early_outputs $name]} {
+        set registers [driven_by $net]
+    } elseif {[matches {s_axis_tdata* s_axis_tlast} $name]} {
+        set registers [reached_from $net]
+    } else {
+        continue
+    }
+    set row 0
+    foreach inst $registers {
+        $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] [expr {[$die yMin] + 1080 + $row * $row_height}]
+        $inst setPlacementStatus FIRM
+        lappend pinned $inst
+        incr row 2
+    }
+}
+utl::info FLW 17 "[llength $pinned] port registers over their pins"
+
+# The placer's density is the band's own utilization plus 6 points, so
+# that the band's cells spread along it.
+set band_area 0.0
+foreach inst [$band_group getInsts] {
+    set master [$inst getMaster]
+    set band_area [expr {$band_area + [$master getWidth] * [$master getHeight]}]
+}
+set band_rows_area 0.0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] <= $band_top} {
+        set west [expr {max([$box xMin], [$sram_box xMax])}]
+        set band_rows_area [expr {$band_rows_area + ([$box xMax] - $west) * [$box dy]}]
+    }
+}
+set density [format %.2f [expr {$band_area / $band_rows_area + 0.06}]]
+utl::info FLW 18 "band cells at [format %.1f [expr {100 * $band_area / $band_rows_area}]]% of its rows, placed at density $density"
+
 # A partial blockage holds the interface column to half its area in the
 # placer.
 set column_blockage [odb::dbBlockage_create $block [expr {[$sram_box xMax] + 1080}] $band_top $strip_east [$sram_box yMax]]
 $column_blockage setMaxDensity 50
-global_placement -timing_driven -density 0.50 -pad_left 1 -pad_right 1
+global_placement -timing_driven -density $density -pad_left 1 -pad_right 1
 odb::dbBlockage_destroy $column_blockage
+foreach inst $pinned {
+    $inst setPlacementStatus PLACED
+}
 foreach group [list $band_group $west_group $write_group] {
     odb::dbGroup_destroy $group
 }

@@ -37,9 +37,9 @@ repair_timing -setup -setup_margin 5 -verbose
 # Delay cells take the bulk of hold. Where one would break setup at SS,
 # as at the stream FIFO's inputs after the tree, plain buffers take the
 # last picoseconds.
-unset_dont_use [get_lib_cells */HB*xp67_ASAP7*]
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_SL]
 repair_timing -hold -hold_margin 10 -verbose
-set_dont_use [get_lib_cells */HB*xp67_ASAP7*]
+set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_SL]
 repair_timing -hold -hold_margin 10 -verbose
 global_route -start_incremental
 pad_band_west
@@ -56,6 +56,10 @@ global_route -end_incremental -congestion_report_file $build/reports/congestion_
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 20 -verbose
 repair_timing -hold -hold_margin 10 -verbose
+source [file join [file dirname [info script]] hold_chains.tcl]
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_SL]
+utl::info FLW 117 "[endpoint_chains 20] delay cells at endpoints left short of hold"
+set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_SL]
 global_route -start_incremental
 pad_band_west
 detailed_placement -max_displacement {100 20}

@@ -9,9 +9,9 @@ source [file join [file dirname [info script]] array_corners.tcl]
 set clock_tree_built 1
 set stage_in [expr {[info exists ::env(TRIM_FROM)] ? $::env(TRIM_FROM) : "eco"}]
 
-# The SDC counts the port budgets from the register nearest the clock's mean
-# arrival, chosen when it is read, so it is read after the parasitics, as
-# sign-off reads it (see the ECO round).
+# The SDC counts the scan outputs' functional budget from the register
+# nearest the clock's mean arrival, chosen when it is read, so it is read
+# after the parasitics, as sign-off reads it (see the ECO round).
 read_db $build/$stage_in.odb
 foreach corner $corners {
     read_spef -corner $corner $build/$stage_in.spef

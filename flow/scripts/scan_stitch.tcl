@@ -85,6 +85,7 @@ foreach inst [$block getInsts] {
 # equal count, west to east. The array's band has four core chains, cut the
 # same way along the band, after the 32 that run through the tile columns,
 # and one chain of its own for the lite_clk registers.
+set early {}
 if {$level eq "sce_tile"} {
     set chains 8
     set first 0
@@ -92,12 +93,34 @@ if {$level eq "sce_tile"} {
     set chains 4
     set first 32
     stitch 36 [out_and_back $lite_flops]
+    source [file join [file dirname [info script]] early.tcl]
+    set early [early_registers $block]
 }
+
+# The early port registers of a slice form one segment at the far end of
+# its out-and-back path, away from the chain's pins. The chain then leaves
+# the early branch once, and hold delay on that one hop covers the
+# registers' earlier clock in shift.
 set core_flops [lsort -integer -index 0 $core_flops]
 set count [llength $core_flops]
 for {set chain 0} {$chain < $chains} {incr chain} {
     set slice [lrange $core_flops [expr {$chain * $count / $chains}] [expr {($chain + 1) * $count / $chains - 1}]]
-    stitch [expr {$first + $chain}] [out_and_back $slice]
+    set late {}
+    set early_slice {}
+    foreach flop $slice {
+        if {[lsearch -exact -sorted $early [[lindex $flop 2] getName]] >= 0} {
+            lappend early_slice $flop
+        } else {
+            lappend late $flop
+        }
+    }
+    set order [out_and_back $late]
+    if {[llength $early_slice] > 0} {
+        set half [expr {[llength $order] / 2}]
+        set order [concat [lrange $order 0 [expr {$half - 1}]] [out_and_back $early_slice] [lrange $order $half end]]
+        utl::info FLW 19 "chain [expr {$first + $chain}]: [llength $early_slice] early port registers in one segment"
+    }
+    stitch [expr {$first + $chain}] $order
 }
 
 # Tie cells left driving nothing go.
