@@ -1,40 +1,373 @@
 Integration notes
 =================
 
-The array (``sce_array``) is a hard macro of 520.56 x 361.80 um (run record
-array-sixth-pass) with its own clock tree, control registers and microcode. The chip places four
-of them, and no signal runs between two arrays. Ports and registers are
-specified in :doc:`interface`.
+The array (``sce_array``) is a hard macro with its own clock tree, control
+registers and microcode. The chip places four of them, and no signal runs
+between two arrays. Ports and registers are specified in :doc:`interface`.
+Every figure on this page names the run that made it. The seventh pass (run
+record array-seventh-pass) is being built now. Where this page needs one of
+its figures that is not yet measured, the place is marked "to be filled from
+run array-seventh-pass".
+
+Outline
+-------
+
+The seventh pass's floorplan places the control band's rows at 52% of their
+cell area again, which gives an outline of 520.56 x 360.72 um, or 187,776 um2
+(run record array-seventh-pass). Four arrays take 751,104 um2 before the
+chip's channels between them. The sixth pass, whose LEF and Liberty views are
+the ones built today, was 520.56 x 361.80 um with the band's rows at 46% (run
+record array-sixth-pass).
+
+Inside the outline the 16 tiles stand in four columns of four from 18.90 um
+above the south edge, over the control band, and the microcode SRAM stands in
+the south-west corner (seventh pass, pin stage). The floorplan is described in
+:doc:`specification`, section Top floorplan.
+
+Pins
+----
+
+Every signal pin is on the south edge on M5 or on the west edge on M4, and the
+north and east edges have none. The flow places them by query
+(``flow/scripts/array_pins.tcl``): the clocks in the middle of the south edge,
+each stream over the width of the tile column whose band logic serves it, the
+scan pins under the middle of each column's bottom tile, and AXI4-Lite above
+the SRAM. Each pin is 0.024 um wide and 0.2 um deep. The positions below are
+those of the seventh pass's pin stage, in um from the array's south-west
+corner.
+
+======================================================  ============  =========================================
+Pins                                                    Edge, layer   Position
+======================================================  ============  =========================================
+``clk``, ``lite_clk``, ``rst_n``, ``scan_en``           south, M5     x 258.7 to 261.8
+``irq``, ``status[3:0]``                                south, M5     x 263.6 to 266.9
+``s_axis_tvalid``, ``s_axis_tready``, ``s_axis_tlast``  south, M5     x 36.3 to 37.7
+``s_axis_tdata[127:0]``                                 south, M5     x 38.4 to 143.2, under column 0, with
+                                                                      the column's scan pins in the middle
+``m_axis_tvalid``, ``m_axis_tready``, ``m_axis_tlast``  south, M5     x 408.3 to 409.6
+``m_axis_tdata[127:0]``                                 south, M5     x 410.3 to 515.1, under column 3, with
+                                                                      the column's scan pins in the middle
+``scan_in``, ``scan_out`` bits ``8c`` to ``8c+7``       south, M5     x 85.0 to 94.5 (c = 0), 209.0 to 218.5,
+and ``32+c`` of column ``c``                                          333.0 to 342.4, 457.0 to 466.4 (c = 3)
+``scan_in[36]``, ``scan_out[36]``                       south, M5     x 20.3 and 21.3, beside the SRAM
+``s_axil_*``, ``s_axil_aresetn`` included               west, M4      y 89.4 to 148.8, above the SRAM
+``VDD``, ``VSS``                                        M9            21 straps each, the whole height
+======================================================  ============  =========================================
+
+An array may be mirrored about its vertical axis (MY), which moves the
+AXI4-Lite pins to the east edge, so that two arrays can stand side by side
+with their edges without pins facing. We have considered only R0 and MY.
+
+Blockages and supply pins
+-------------------------
+
+The array routes signals on M1 to M7 and its power mesh on M8 and M9, so chip
+signals route around it. Its LEF (``write_abstract_lef
+-bloat_occupied_layers``) blocks M1 to M9 over the array (sixth pass).
+
+The power grid (``flow/scripts/array_pdn.tcl``) has M1 and M2 rails, M5 and
+M6 straps in the band and the west strip, M7 straps onto the tiles' M6 pins,
+M8 straps 1.6 um wide at a 6.4 um pitch, and M9 straps 1.6 um wide with each
+rail every 25 um. ``VDD`` and ``VSS`` are the M9 straps, 21 of each, with
+``VDD`` centred at x = 9.28 + 25k um and ``VSS`` at x = 6.08 + 25k um, k = 0
+to 20 (seventh pass, pin stage).
+
+The chip feeds the array at its bump sites, a 50 um grid for each rail with
+``VSS`` 25 um east and north of ``VDD``, and a 16 um pad on each bump over one
+M9 strap of its rail. ``flow/scripts/array_bumps.tcl`` finds the straps under
+the pads and writes the feed points that the IR-drop check uses, which stand
+in the ``[power]`` table of the sign-off configuration. Each pad is modelled
+as five points 4 um apart across its height on the strap. The list is the
+same for the sixth and seventh passes.
+
+====  ====  ==================================  ==========================
+Rail  Pads  Bump centres, x (um)                Bump centres, y (um)
+====  ====  ==================================  ==========================
+VDD   70    34.28 + 50i, i = 0 to 9             25 + 50j, j = 0 to 6
+VSS   70    59.28 + 50i (strap at 56.08 + 50i)  50 + 50j, j = 0 to 6
+====  ====  ==================================  ==========================
+
+The chip must place each array so that its bumps land at these positions,
+which fixes the array's origin on the chip's bump grid. The IR-drop figures
+below hold for this landing only.
 
 Clocks
 ------
 
-``clk`` runs at 800 MHz. ``lite_clk`` runs at 400 MHz and must come from the
-chip's divide-by-two of the same clock, with its rising edges on rising edges of
-``clk`` at our pins. We time paths between the two as ordinary one-cycle paths,
-so the chip must balance the two pins like two sinks of one tree. Both clocks
-must run while either reset is asserted. Insertion from the ``clk`` pin to a
-flop is at most 600 ps.
+===============  =========  ====================================================  ====================
+Clock            Frequency  Source                                                Pin load (SS)
+===============  =========  ====================================================  ====================
+``clk``          800 MHz    the chip's core clock                                 2.88 fF
+``lite_clk``     400 MHz    the chip's divide-by-two of ``clk``                   2.55 fF
+===============  =========  ====================================================  ====================
 
-The stream budgets (812 ps in and out) and the 625 ps of ``irq`` and ``status``
-count from the mean clock arrival at the array's registers, as the sign-off
-command counts them, and the port registers are clocked at that mean. That
-mean was 511 ps after the ``clk`` pin at SS, and 457 ps after the
-``lite_clk`` pin, in sign-off's run on the sixth pass after its fifth ECO
-round and the trim stage (run record array-sixth-pass). A chip that times our ports
-from the clock at the pin must add it: an input is then due 812 ps after the
-pin's edge plus the mean insertion, and an output is valid that long after
-it. AXI4-Lite ports have 1,000 ps on ``lite_clk``, counted the same way.
+The pin loads are those of the sixth pass's SS view. ``lite_clk`` must have
+its rising edges on rising edges of ``clk`` at our pins. We time paths between
+the two as ordinary one-cycle paths, so the chip must balance the two pins
+like two sinks of one tree. Both clocks must run while either reset is
+asserted. Insertion from the ``clk`` pin to any flop is held to 600 ps, the
+specification's limit. The sixth pass read 581.3 ps at SS, 437.3 ps at TT and
+356.8 ps at FF (run record array-sixth-pass).
 
-Every AXI4-Lite ready is a register output, with no path from a valid
-within the cycle. A ready rises in the cycle after its valid, so the slave
-takes at most one write and one read every second ``lite_clk`` cycle.
+Every port budget counts from the clock edge at the array's pin, since the
+chip times the array through its Liberty view, whose arcs hold the array's
+own insertion. Every minimum delay is 0. The budgets are the specification's
+(section Port budgets):
+
+===================================  ============  ==============  ==============================
+Ports                                Clock         External delay  Counted from
+===================================  ============  ==============  ==============================
+``s_axis_*``, ``m_axis_*``           ``clk``       812 ps (65%)    the clock at the pin
+``irq``, ``status``                  ``clk``       625 ps          the clock at the pin
+``s_axil_*``                         ``lite_clk``  1,000 ps        the clock at the pin
+``rst_n``, ``scan_en``, ``scan_in``  ``clk``       625 ps          the clock at the pin
+``scan_out``                         ``clk``       400 ps          the registers' mean arrival
+All ports in ``shift``               both          5,000 ps        the clock at the pin
+===================================  ============  ==============  ==============================
+
+``scan_in[36]`` and ``scan_out[36]`` belong to the ``lite_clk`` chain and are
+timed on ``lite_clk``. At SS a stream output keeps 1,250 - 812 - 38 = 400 ps
+from the pin's edge for its register's clock latency, its clock-to-output and
+the wire to the pin, which is less than the band tree's latency. The
+registers that drive the stream outputs, ``irq`` and ``status``, and those
+that first sample the stream inputs, are therefore clocked from an early
+branch that leaves the clock port ahead of the trunk. The branch latency L
+and the path D from the register's clock pin to the output pin are budgeted
+together, 1.05 x (L + D) <= 400 ps at SS (:doc:`specification`, section
+Early branch). AXI4-Lite keeps
+its registers on the ``lite_clk`` tree, since its outputs keep 1,462 ps. The
+stream and AXI4-Lite inputs carry hold delay, since their minimum delay of 0
+counts from the pin's edge.
+
+What the Liberty view shows
+---------------------------
+
+The Liberty views are timing models of the routed array with its own clock
+tree and extracted parasitics, in functional mode, at SS, TT and FF. Every
+arc counts from the clock pin, so the array's insertion is inside each value.
+Each output has two delay arcs from its clock, the late one and an early
+twin. Their conditions (``scan_en | !scan_en`` and ``!scan_en | scan_en``)
+always hold and only keep the two apart in OpenSTA. The chip's timer then
+finds the late arc in setup and the early one in hold, as the larger and the
+smaller of the two. The level above derates
+the delay arcs again and not the check arcs, which is why the check arcs
+carry the array's own derates. ``scan_en`` is left free in the views, so the
+scan arcs stand beside the functional ones. ``s_axil_bresp[0]`` and
+``s_axil_rresp[0]`` are tied low and have no arcs. The views carry no power
+data and no slew or load limits at the pins.
+
+``make port-arcs`` runs ``flow/scripts/port_arcs.py`` on the three views and
+writes ``build/sce_array/reports/port_arcs.txt``. It gives, for each group of
+ports and each clock, the largest setup and hold requirement of the inputs,
+and the latest and earliest clock-to-output of the outputs, taking the larger
+of rise and fall for the late figures and the smaller for the early ones. It
+reads each table at 20 ps data slew, 20 ps clock slew and 11.52 fF, which are
+index points of the views' tables, and a scalar value as it stands.
+
+The limit column follows from the budgets above with 38 ps of setup and 10 ps
+of hold uncertainty and the chip's 5% derate on delay arcs, as our sign-off
+times them. For the streams, a setup requirement S is met when 812 + S <=
+1,250 - 38, a hold requirement H when H + 10 <= 0, a latest arc when 1.05
+times it is at most 400 ps, and an earliest arc when 0.95 times it is at
+least 10 ps. The ``scan_en`` arcs matter in ``shift`` only, since the chip
+must hold ``scan_en`` at 0 in functional mode as our constraints do, and
+``scan_out`` is read in ``shift`` only.
+
+.. list-table:: Worst port arcs of the seventh pass (ps)
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Figure
+     - Limit
+     - SS
+     - TT
+     - FF
+   * - ``s_axis_*``, ``m_axis_tready``
+     - ``clk``
+     - setup
+     - at most 400
+     - to be filled from run array-seventh-pass
+     - to be filled from run array-seventh-pass
+     - to be filled from run array-seventh-pass
+   * - ``s_axis_*``, ``m_axis_tready``
+     - ``clk``
+     - hold
+     - at most -10
+     - to be filled from run array-seventh-pass
+     - to be filled from run array-seventh-pass
+     - to be filled from run array-seventh-pass
+   * - ``s_axil_*`` inputs
+     - ``lite_clk``
+     - setup
+     - at most 1,462
+     - to be filled from run array-seventh-pass
+     - to be filled from run array-seventh-pass
+     - to be filled from run array-seventh-pass
+   * - ``s_axil_*`` inputs
+     - ``lite_clk``
+     - hold
+     - at most -10
+     - to be filled from run array-seventh-pass
+     - to be filled from run array-seventh-pass
+     - to be filled from run array-seventh-pass
+   * - ``rst_n``
+     - ``clk``
+     - setup
+     - at most 587
+     - to be filled from run array-seventh-pass
+     - to be filled from run array-seventh-pass
+     - to be filled from run array-seventh-pass
+   * - ``rst_n``
+     - ``clk``
+     - hold
+     - at most -10
+     - to be filled from run array-seventh-pass
+     - to be filled from run array-seventh-pass
+     - to be filled from run array-seventh-pass
+   * - ``scan_in[35:0]``
+     - ``clk``
+     - setup
+     - at most 587
+     - to be filled from run array-seventh-pass
+     - to be filled from run array-seventh-pass
+     - to be filled from run array-seventh-pass
+   * - ``scan_in[35:0]``
+     - ``clk``
+     - hold
+     - at most -10
+     - to be filled from run array-seventh-pass
+     - to be filled from run array-seventh-pass
+     - to be filled from run array-seventh-pass
+   * - ``scan_in[36]``
+     - ``lite_clk``
+     - setup
+     - at most 1,837
+     - to be filled from run array-seventh-pass
+     - to be filled from run array-seventh-pass
+     - to be filled from run array-seventh-pass
+   * - ``scan_in[36]``
+     - ``lite_clk``
+     - hold
+     - at most -10
+     - to be filled from run array-seventh-pass
+     - to be filled from run array-seventh-pass
+     - to be filled from run array-seventh-pass
+   * - ``scan_en``
+     - ``clk``, ``lite_clk``
+     - setup
+     - at most 4,962 in ``shift``
+     - to be filled from run array-seventh-pass
+     - to be filled from run array-seventh-pass
+     - to be filled from run array-seventh-pass
+   * - ``scan_en``
+     - ``clk``, ``lite_clk``
+     - hold
+     - at most -10 in ``shift``
+     - to be filled from run array-seventh-pass
+     - to be filled from run array-seventh-pass
+     - to be filled from run array-seventh-pass
+   * - ``m_axis_*``, ``s_axis_tready``
+     - ``clk``
+     - latest
+     - at most 380.9
+     - to be filled from run array-seventh-pass
+     - to be filled from run array-seventh-pass
+     - to be filled from run array-seventh-pass
+   * - ``m_axis_*``, ``s_axis_tready``
+     - ``clk``
+     - earliest
+     - at least 10.6
+     - to be filled from run array-seventh-pass
+     - to be filled from run array-seventh-pass
+     - to be filled from run array-seventh-pass
+   * - ``s_axil_*`` outputs
+     - ``lite_clk``
+     - latest
+     - at most 1,392.3
+     - to be filled from run array-seventh-pass
+     - to be filled from run array-seventh-pass
+     - to be filled from run array-seventh-pass
+   * - ``s_axil_*`` outputs
+     - ``lite_clk``
+     - earliest
+     - at least 10.6
+     - to be filled from run array-seventh-pass
+     - to be filled from run array-seventh-pass
+     - to be filled from run array-seventh-pass
+   * - ``irq``
+     - ``clk``
+     - latest
+     - at most 559.0
+     - to be filled from run array-seventh-pass
+     - to be filled from run array-seventh-pass
+     - to be filled from run array-seventh-pass
+   * - ``irq``
+     - ``clk``
+     - earliest
+     - at least 10.6
+     - to be filled from run array-seventh-pass
+     - to be filled from run array-seventh-pass
+     - to be filled from run array-seventh-pass
+   * - ``status``
+     - ``clk``
+     - latest
+     - at most 559.0
+     - to be filled from run array-seventh-pass
+     - to be filled from run array-seventh-pass
+     - to be filled from run array-seventh-pass
+   * - ``status``
+     - ``clk``
+     - earliest
+     - at least 10.6
+     - to be filled from run array-seventh-pass
+     - to be filled from run array-seventh-pass
+     - to be filled from run array-seventh-pass
+   * - ``scan_out[35:0]``
+     - ``clk``
+     - latest
+     - at most 4,725.7 in ``shift``
+     - to be filled from run array-seventh-pass
+     - to be filled from run array-seventh-pass
+     - to be filled from run array-seventh-pass
+   * - ``scan_out[35:0]``
+     - ``clk``
+     - earliest
+     - at least 10.6 in ``shift``
+     - to be filled from run array-seventh-pass
+     - to be filled from run array-seventh-pass
+     - to be filled from run array-seventh-pass
+   * - ``scan_out[36]``
+     - ``lite_clk``
+     - latest
+     - at most 4,725.7 in ``shift``
+     - to be filled from run array-seventh-pass
+     - to be filled from run array-seventh-pass
+     - to be filled from run array-seventh-pass
+   * - ``scan_out[36]``
+     - ``lite_clk``
+     - earliest
+     - at least 10.6 in ``shift``
+     - to be filled from run array-seventh-pass
+     - to be filled from run array-seventh-pass
+     - to be filled from run array-seventh-pass
+
+The sixth pass's views were built while the stream, ``irq``, ``status`` and
+AXI4-Lite budgets still counted from the registers' mean clock arrival
+(510.6 ps after ``clk`` and 457.3 ps after ``lite_clk`` at SS), and they met
+those budgets at sign-off (run record array-sixth-pass). Read the same way,
+its SS view gives the stream inputs a setup of at most -148.1 ps and a hold
+of at most 427.1 ps, and the stream outputs an earliest arc of 636.8 ps and
+a latest of 755.1 ps from the clock pin. The setup meets the limit above, but
+the hold and the latest output miss theirs by far, which is why the seventh
+pass moves these registers to the early branch.
 
 Resets
 ------
 
-Both resets are synchronous and active low, and their order is free. After
-``rst_n`` the stream ports stay closed until software starts the array.
+Both resets are synchronous and active low, and their order is free. Both
+clocks must run while either reset is asserted. After ``rst_n`` the stream
+ports stay closed until software starts the array.
 
 ==================  ============  ==============  ============================================
 Reset               Clock         Minimum length  Alone, it
@@ -42,31 +375,56 @@ Reset               Clock         Minimum length  Alone, it
 ``rst_n``           ``clk``       8 cycles        empties the core and stops the sequencer,
                                                   and keeps the microcode and the registers
 ``s_axil_aresetn``  ``lite_clk``  2 cycles        returns the control registers to their
-                                                  reset values, and the program keeps running
+                    (4 ``clk``)                   reset values, and the program keeps running
 ==================  ============  ==============  ============================================
+
+``s_axis_tready`` is low from the first ``clk`` edge that samples ``rst_n``
+low, so no block is taken at the edge that empties the input FIFO. While
+``s_axil_aresetn`` is asserted the AXI4-Lite readies and valids are low. An
+AXI4-Lite access offered in the first ``lite_clk`` cycle after
+``s_axil_aresetn`` is released is accepted in the second, and a block
+offered in the second ``clk`` cycle after ``rst_n`` is released is accepted
+if ``s_axis_tready`` is high. The full behaviour is in :doc:`interface`,
+section Resets.
 
 Scan
 ----
 
-``scan_en`` is 0 in functional mode. In shift mode it is 1, every clock gate
-passes its clock, and both clocks run at 100 MHz. There are 37 chains on
-``scan_in[36:0]`` and ``scan_out[36:0]``:
+``scan_en`` is 0 in functional mode. There are 37 chains on
+``scan_in[36:0]`` and ``scan_out[36:0]``. A tile has 8 chains, chain 0 of
+522 flops and chains 1 to 7 of 523 (run record tile-first-pass), and at the
+top each chain runs through the four tiles of its column.
 
-========  =================================================  =================
-Bits      Chain                                              Length (estimate)
-========  =================================================  =================
-0 to 31   tile chain ``k`` of column ``c``, at bit ``8c+k``  about 2,000 flops
-32 to 35  the control band's ``clk`` flops                   set by the flow
-36        the ``lite_clk`` flops                             set by the flow
-========  =================================================  =================
+========  =====================================  ===========  ===============
+Bits      Chain                                  Flops        Polarity
+========  =====================================  ===========  ===============
+0 to 31   tile chain ``k`` of column ``c``, at   2,088 for    non-inverting
+          bit ``8c+k``                           ``k`` = 0,
+                                                 2,092 for
+                                                 the others
+32 to 35  the control band's ``clk`` flops       815 each     inverting
+36        the ``lite_clk`` flops                 469          inverting
+========  =====================================  ===========  ===============
 
-The ASAP7 scan flop has only an inverted output, so test patterns must allow
-for a chain that inverts once per flop.
+The band's lengths are from the stitch stage of the sixth pass (run record
+array-sixth-pass), and the seventh pass's stitch stage gave the same. The
+ASAP7 scan flop has only an inverted output, so test patterns must allow for
+a chain that inverts once per flop. With no inverter on the path, a chain of
+an odd number of flops inverts as a whole (run record scan-and-xprop). Each
+tile chain ends in the top row of tiles, 300 um from its pin.
 
-In shift mode every scan port has 5 ns outside the array. In functional mode
-the scan inputs and ``scan_en`` keep 625 ps, but the scan outputs keep only
-400 ps. Each of the tile chains ends in the top row of tiles, 300 um from its
-pin, and the chip's test controller reads the outputs in shift mode only.
+Shift clocking
+~~~~~~~~~~~~~~
+
+In shift mode ``scan_en`` is 1, every clock gate passes its clock, and both
+clocks run at 100 MHz from the tester with their rising edges together.
+Every port then has 5,000 ps outside the array, counted from the clock at
+the pin, because the early port registers drive the same pins in both modes.
+The early registers of each band chain form one segment in the middle of the
+chain, at the far end of its path from the pins. In functional mode the scan
+inputs and ``scan_en`` keep 625 ps from the pin, but the scan outputs keep
+only 400 ps from the registers' mean arrival. The chip's test controller reads the scan outputs
+in shift mode only.
 
 Streams
 -------
@@ -82,8 +440,12 @@ that had ``s_axis_tlast``. A packet end or an idle input (``TIMEOUT`` core
 cycles, 64 after reset) closes a batch of fewer than 16 blocks. Packets need no
 padding.
 
-Loading and starting
---------------------
+Control registers
+-----------------
+
+Every AXI4-Lite ready is a register output, with no path from a valid
+within the cycle. A ready rises in the cycle after its valid, so the slave
+takes at most one write and one read every second ``lite_clk`` cycle.
 
 The microcode is an image of 256 words of 128 bits, which our assembler writes
 for each program. A program loads its own S-box maps and crossbar patterns from
@@ -102,20 +464,68 @@ To change the key or the program, write 2 to ``CTRL``, wait for
 ``IRQ_STATUS.STOPPED``, then load and start again. Blocks already accepted are
 finished first. A microcode write while the sequencer runs gets SLVERR.
 
+Power and IR drop
+-----------------
+
+Power is sign-off's, at 0.7 V at TT on the sustained AES-128 workload of the
+top testbench, with the SRAM counted at 4 mW as the requirements set.
+
+=============================  =================================  ========================
+Figure                         Value                              Run
+=============================  =================================  ========================
+One array                      115.5 mW                           array-sixth-pass
+Of which the microcode SRAM    4 mW (estimate)                    the requirements' figure
+Four arrays                    462 mW                             array-sixth-pass
+One array at the new outline   to be filled from run              array-seventh-pass
+                               array-seventh-pass
+One tile on its own bench      6.49 mW                            tile-first-pass
+=============================  =================================  ========================
+
+The plan allowed about 170 mW an array (specification, section Power).
+
+Static IR drop is limited to 3% from the bumps, shared as 1% in the tiles and
+2% at the top, since the drops of the two levels add. The top's figure is
+taken from the bump feed points above.
+
+=====  ==============  ====================  ================
+Level  Limit           Static drop           Run
+=====  ==============  ====================  ================
+Tile   1% (7 mV)       0.22%                 tile-first-pass
+Top    2% (14 mV)      VSS 1.41%, VDD 0.84%  array-sixth-pass
+Sum    3% (21 mV)      VSS 1.63%, VDD 1.06%  both
+=====  ==============  ====================  ================
+
+The sum adds the tile's figure to each rail of the top's. The seventh pass's
+drop at the new outline is to be filled from run array-seventh-pass.
+
+Estimates from the SRAM's view
+------------------------------
+
+The microcode SRAM (``fakeram_256x128``) has one typical timing view, which
+the constraints derate by 10% each way at every corner. Timing inside the
+array through the SRAM is therefore an estimate, and so is every setup and
+hold figure of the array's sign-off that ends at or starts from it. The
+SRAM's 4 mW is the requirements' figure, so the array's power and its IR drop
+are estimates in that part. The SRAM sits behind the sequencer and the
+control registers, and no port arc of the Liberty views passes through it.
+
 Hand-off views
 --------------
 
 The Makefile builds every view from a clean checkout. The tile's views come
-from its signed-off layout (run record tile-first-pass), and the array's
-from the signed-off layout of its sixth pass (run record array-sixth-pass,
-section "Hand-off views of the array").
+from its signed-off layout (run record tile-first-pass). The array's views
+built today come from the signed-off layout of its sixth pass (run record
+array-sixth-pass, section "Hand-off views of the array"), where 900 check arcs
+and 212 delay arcs agree with the session's own timing within 1.55 ps at SS.
+The seventh pass will replace them.
 
 =================  ======================================  ==========================================
 View               Levels                                  Status
 =================  ======================================  ==========================================
 GDS, netlist, DEF  tile and array                          built (``make gds-tile gds-array``)
 LEF                tile and array                          built (``make abstract-tile
-                                                           abstract-array``)
+                                                           abstract-array``), the array at
+                                                           520.56 x 361.80 um (sixth pass)
 Liberty            tile and array, at SS, TT and FF        built, one corner a session, with the
                                                            level's derates on its setup and hold
                                                            arcs and an early arc on each output
@@ -123,31 +533,22 @@ SPEF               tile and array                          built (``build/LEVEL/
 SDC                tile and array, ``func`` and ``shift``  in ``constraints/``
 =================  ======================================  ==========================================
 
-The Liberty views are timing models of the routed level with its own clock
-tree and extracted parasitics, in functional mode. The level above derates
-their delay arcs again, and not their check arcs, which is why the check
-arcs carry the derates inside the level. Every arc counts from the clock
-pin, so the array's insertion is inside each value. At SS, 20 ps slews and
-11.5 fF, the array's view gives ``clk`` to ``m_axis_tdata`` 720 ps late and
-692 ps early, a setup check of -216 ps and a hold check of 363 ps on
-``s_axis_tdata``, and clock tree paths of 214 to 571 ps. ``scan_en`` is
-left free in the views, so the scan arcs stand beside the functional ones.
-``s_axil_bresp[0]`` and ``s_axil_rresp[0]`` are tied low and have no arcs.
+Not checked
+-----------
 
-The SRAM has one typical timing view, and timing through it is an estimate.
-
-Placing four arrays
--------------------
-
-Stream, clock, reset, scan, ``irq`` and ``status`` pins are on the south edge,
-and AXI4-Lite is on the west edge. An array may be mirrored about its vertical
-axis (MY), which moves the AXI4-Lite pins east. The array routes signals on M1
-to M7 and its power mesh on M8 and M9, so chip signals route around it.
-
-Power pins
-----------
-
-``VDD`` and ``VSS`` are the array's M9 mesh. The chip connects them at its bump
-sites, a 50 um grid for each rail with 16 um pads, and the mesh must sit on that
-grid. We plan for about 170 mW an array at 0.7 V (estimate). Static IR drop in
-the array is limited to 3% from the bumps, 1% in the tiles and 2% at the top.
+* The seventh pass's views, sign-off, power and IR drop, which this page
+  leaves to be filled.
+* Chip-level timing with the array's views. Each view was held only to the
+  array's own timing in the session that wrote it.
+* Timing at TT, which sign-off does not time. The TT view was held only to
+  the session's own timing.
+* A mirrored (MY) array, and any bump landing other than the one above. The
+  drop in the bumps, the package and the chip's grid is not in our figures.
+* Dynamic IR drop and electromigration. Only static drop was run.
+* The DRC deck beyond the sign-off command's sample of 393 of the 1,961
+  windows (run record array-sixth-pass). The kit has no antenna rules.
+* Scan capture, at-speed test and test patterns. Only shift was simulated,
+  on the placed netlists (run record scan-and-xprop).
+* Power on any workload but the sustained AES-128 one, and in shift.
+* The array's views in ``make signoff``, which does not build them (run
+  record clean-build).

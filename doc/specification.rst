@@ -10,14 +10,15 @@ cipher. It is built in ASAP7 and closed at 800 MHz (1.25 ns) at the SS corner
 The array is hardened in two levels. The tile (``sce_tile``) is one engine,
 hardened once and placed 16 times. The top (``sce_array``) holds the 4 x 4 tiles
 and a control band along its south edge with the sequencer, the 256 x 128
-microcode SRAM, the control registers and the two AXI4-Stream ports. We plan
-about 26,000 cells a tile and 13,000 for the top's own logic, or about 430,000
-placed cells with one SRAM.
+microcode SRAM, the control registers and the two AXI4-Stream ports. The
+requirements estimate about 26,000 cells a tile. Synthesis at six register
+entries gives 34,110 (run trial-rf6), and the top's own logic placed at 12,796
+in the same run, so the array holds about 560,000 cells with one SRAM.
 
 The array encrypts 16 AES-128 blocks every 48 cycles, which is 34 Gb/s at
 800 MHz. It also runs ARIA with 128, 192 and 256-bit keys in both directions,
-with no throughput target. Figures on this page are plan estimates unless a
-sentence says otherwise. No measured results are given here.
+with no throughput target. Figures on this page are plan estimates unless
+they name the run that they come from.
 
 Tile
 ----
@@ -30,8 +31,8 @@ between clusters only through the exchange crossbar. Each cluster contains:
 * a register file of ``RF_ENTRIES`` 32-bit entries with three read ports and two
   write ports. ``RF_ENTRIES`` may range from 6 to 12, which is why the register
   fields are 4 bits wide. It is 6, the module's default. The first synthesis at
-  8 entries gave 36,675 cells a tile against the planned 26,000, so we took the
-  smallest size (see the trial-netlist run record). Every program uses R0 to R5.
+  8 entries gave 36,675 cells a tile (run trial-rf8), so we took the smallest
+  size, which gives 34,110 (run trial-rf6). Every program uses R0 to R5.
 * a fused ALU that computes ``rot(a + b + c)``, ``rot(a ^ b ^ c)`` or
   ``mix(a) ^ b ^ c``. The mix form uses the column-mix array of GF(2^8) constant
   multipliers (AES MixColumns and its inverse). Mix feeds only the XOR form, so
@@ -255,41 +256,192 @@ gate's test enable to ``scan_en``, so every gate passes its clock in shift.
 Floorplan
 ---------
 
+Tile size
+~~~~~~~~~
+
+The plan first sized the tile from the requirements' estimate of 26,000 cells:
+about 4,000 scan flops and 22,000 other cells close to a NAND2x1 each, or
+3,600 um2, which at 54% is about 100 x 67 um. The first synthesis replaced the
+estimate. At six register entries the tile has 34,110 cells, 4,183 of them
+flops, in 4,356.5 um2 (run trial-rf6), 31% more cells than estimated. The flops
+came out close to the plan, so the difference is in the gates. The flow maps
+for delay, because the ALU loop is the critical path, and that mapping and its
+buffers take most of the difference (a trial mapping of the 8-entry RTL with
+Yosys's default ABC script gave about 25,200 cells against 36,675, run record
+trial-rf6). With scan flops in place the cells take 4,652 um2, which at 54% and
+1.5:1 gives the die of 115.56 x 78.30 um. The specification's cell limit for
+the tile stays at 52,000.
+
+.. list-table:: Cells of the tile by unit
+   :header-rows: 1
+
+   * - Unit
+     - Cells after synthesis (trial-rf6)
+     - Flops
+     - Cell area after synthesis (um2)
+     - Cells routed (tile-first-pass)
+   * - Register files, 4 x 6 entries
+     - 4,671
+     - 768
+     - 656.1
+     - 4,337
+   * - ALUs, 4
+     - 7,494
+     - 0
+     - 822.3
+     - 7,102
+   * - S-boxes, 16
+     - 8,828
+     - 256
+     - 1,042.7
+     - 8,634
+   * - S-box maps and crossbar patterns
+     - 3,938
+     - 1,600
+     - 626.0
+     - 3,878
+   * - Exchange crossbar
+     - 3,104
+     - 0
+     - 343.1
+     - 2,730
+   * - Round-key generator
+     - 3,563
+     - 672
+     - 491.1
+     - 3,339
+   * - Decode and instruction chain
+     - 1,140
+     - 370
+     - 162.2
+     - 2,060
+   * - Mailbox, broadcast register and block chain
+     - 782
+     - 388
+     - 130.8
+     - 2,158
+   * - Result chain
+     - 516
+     - 129
+     - 65.8
+     - 1,291
+   * - Clock gates
+     - 59
+     - 0
+     - 15.5
+     - 59
+   * - Clock tree
+     - 0
+     - 0
+     - 0
+     - 1,041
+   * - Scan paths
+     - 8
+     - 0
+     - 0.6
+     - 3,388
+   * - Tie cells
+     - 7
+     - 0
+     - 0.3
+     - 0
+   * - Total
+     - 34,110
+     - 4,183
+     - 4,356.5
+     - 40,017
+
+The S-boxes and the ALUs take almost half of the cells. Clusters 1 to 3 have
+1,137 cells of register file and 1,843 of ALU each, and cluster 0 about 120
+more of each. Routing adds 5,907 cells. Most of them are hold buffers: 3,309
+on the scan paths between flops, and about 2,000 on the chain paths, which
+with the port buffers grow the decode, mailbox and result rows by 3,071 cells.
+The clock tree adds 1,041, and the datapath units lose up to 12% of their
+gates in placement and repair.
+
+We count the cells with ``flow/scripts/tile_units.py``, and ``make
+picture-tile-units`` prints both columns. Synthesis keeps the clusters, the
+crossbar, the key generator and the tables as modules, so their cells carry
+the module's path as a prefix. The S-boxes, the decode, the mailbox and the
+result register are flattened into the tile, where only the registers and the
+S-box outputs keep their names. The script therefore gives each unnamed gate
+the unit of the registers that feed it, or else of those it feeds. In a
+cluster, the register file is the entries, the write logic of each entry and
+the read ports (gates fed by one bit of every entry through one read select),
+and the ALU is the rest. A gate that synthesis shared between two units goes
+to one of them, so the split is close rather than exact.
+
 Tile floorplan
 ~~~~~~~~~~~~~~
-
-About 4,000 scan flops take 1,458 um2, and the other 22,000 cells about
-2,140 um2 at an average close to a NAND2x1. At 54% utilization the 3,600 um2 of
-cells need about 6,700 um2, which at about 1.5:1 gives 100 x 67 um with the wide
-edges north and south. The first synthesis sets the real size. In the
-trial netlist at six register entries (run record trial-rf6) the cells took
-4,652 um2, and the die is 115.56 x 78.30 um at 54%.
 
 .. code-block:: text
 
    north: instr_out, block_out, result_in
-   +-------------+-------------+-------------+-------------+
-   | S-boxes 0   | S-boxes 1   | S-boxes 2   | S-boxes 3   |
-   +-------------+-------------+-------------+-------------+
-   |        crossbar and round-key generator               |
-   +-------------+-------------+-------------+-------------+
-   | RF, ALU 0   | RF, ALU 1   | RF, ALU 2   | RF, ALU 3   |
-   | chain, decode, mailbox (each strip)                   |
-   +-------------+-------------+-------------+-------------+
+   +---------------+---------------------+---------------+
+   | cluster 1     |                     | cluster 3     |
+   +---------------+  round-key          +---------------+
+   | cluster 0     |  generator          | cluster 2     |
+   +---------+-----+------+--------------+---------------+
+   | pattern | crossbar   |                              |
+   | table   +------------+  S-boxes 0 to 15 with        |
+   |         |               their maps                  |
+   +---------+-------------------------------------------+
+   | block and result chain registers                    |
+   +-----------------------------------------------------+
    south: instr_in, block_in, result_out, clk, rst_n, scan, straps
 
-The clusters are four vertical strips, 0 to 3 from west to east. Chain bits of
-cluster ``j`` are pinned over strip ``j``, about 96 pin pairs in 25 um, a pitch
-of 0.26 um. Each north pin has its partner on the south edge at the same x and
-on the same layer, M5 on a track clear of the straps, or M3 where M5 runs out.
-Abutted tiles then connect through the channel with straight wires. The clock
-pin is at the middle of the south edge with the reset, scan and strap pins
-beside it. The tile routes on M1 to M6.
+The four clusters sit in the quadrants of the tile's north half, around the
+round-key generator. Clusters 0 and 1 are in the west half, 1 against the
+north edge and 0 below it, and clusters 2 and 3 in the east half, 3 against
+the north edge and 2 below it. The key generator fills the middle of the north
+half between them. The south half holds the shared units: the crossbar
+patterns in the south-west, the crossbar east of them under cluster 0, and the
+16 S-boxes across the south and south-east, with their map registers among
+them. Most block and result chain registers line the south edge.
 
-The strips are the plan for the cells too, but they are not enforced yet.
-Region constraints on the clusters were ignored by global placement or stopped
-it (GPL-0301), and the placer put the clusters in quadrants (0 south-west, 1
-north-west, 2 south-east, 3 north-east). That is an open item.
+.. figure:: images/sce_tile_units.png
+
+   The routed tile coloured by unit, north up, from the final database of run
+   tile-first-pass (``build/sce_tile/final.def``), drawn by
+   ``flow/scripts/tile_units.py``. Fill and tap cells are left out, and
+   "others" are the clock tree and the scan paths. The pink among the S-boxes
+   are the map registers.
+
+The arrangement follows the data flow:
+
+* The chain bits of cluster ``j`` (ALU slot ``j`` of the instruction and word
+  ``j`` of the block and result chains) are pinned over the ``j``-th quarter
+  of the width, on both edges. Each cluster stays in the half of the tile
+  where its pins are, 0 and 1 to the west and 2 and 3 to the east.
+* The key generator reads ``data_a`` of all four clusters (128 bits) and its
+  ``K`` register gives every ALU its 32-bit operand c. The ARIA rotations and
+  the AES prefix XOR mix all four words, so it cannot be split by cluster. With
+  the clusters two by two around it, every cluster borders one compact block.
+  In the planned strips it would have been a band across the tile's full
+  width, and its rotations and its 128-bit buses would have crossed it.
+* S-box position ``k`` of every cluster uses the same pair of maps, so each of
+  the eight 72-bit maps drives four S-boxes, one per cluster. With the 16
+  S-boxes together and the map registers among them, those 576 map bits stay
+  short. Each S-box takes only 8 bits from its own cluster's read port c.
+* The crossbar takes all 16 S-box bytes and gives each cluster a 32-bit word
+  for its register file, and cluster 3's lanes also go to ``T``. It sits
+  between the S-boxes and the clusters.
+
+The price is longer nets for each cluster: its S-box inputs and the lanes
+back from the crossbar run to the south half, and its chain words run to pins
+on both edges. The routed tile meets timing with them (setup +145.1 ps at SS,
+run tile-first-pass). The placer found this arrangement without regions, and
+region constraints for strips were ignored by global placement or stopped it
+(GPL-0301).
+
+Each north pin has its partner on the south edge at the same x and on the same
+layer, M5 on a track clear of the straps. Quarters 0 and 3 carry 89 pin pairs
+each, and quarters 1 and 2 carry 102, because the shared instruction fields
+and the tag and valid bits flank the control pins in the middle. The pairs
+are mostly 0.29 um apart in quarters 0 and 3 and 0.24 um apart in quarters 1
+and 2. Abutted tiles then connect through the channel with straight wires. The
+clock pin is at the middle of the south edge with the reset, scan and strap
+pins beside it. The tile routes on M1 to M6.
 
 Top floorplan
 ~~~~~~~~~~~~~
@@ -310,15 +462,25 @@ rows were therefore sized at 52% as planned, and a routing channel of 9.72 um
 without rows lies between them and the tiles (6.48 um still overflowed beside
 the FIFOs). A strip of four rows 2 um above
 the top row of tiles holds the tie cells of that row's unused result inputs.
-At 52% (8.10 um of rows) the band's west end, where the input FIFO's entries
-and read multiplexer meet the interface column, held 72 to 75% of cell area
-after placement, and detailed routing did not converge there (run record
-array-fifth-pass). Changed from the plan: the band's rows are sized at 46%
-and the band is placed at 50%. With the routed tile the die is 520.56 x
-361.80 um, the band 18.90 um high (9.18 um of rows) and the channels 8.42
-and 8.10 um (run record array-sixth-pass). The interface column was first 8 um, which left 6.1 um
-for cells, and detailed routing could not clear it (run record
-array-fourth-pass).
+In the fifth pass the band's west end, where the input FIFO's entries and read
+multiplexer met the interface column, held 72 to 75% of cell area after
+placement, and detailed routing did not converge there (run record
+array-fifth-pass). The sixth pass sized the rows at 46% to get past it. The
+cause was the input FIFO: the placer drew its 520 entry flops and its read
+multiplexer toward the sequencer, and 141 of the flops stood in the band's
+first 15 um east of the SRAM (70% of cell area on rows at 46%, run record
+array-sixth-pass). The FIFO stays beside the sequencer, which builds every
+chain word from its head, the key and the SRAM word, since a FIFO under the
+middle columns would add its 132-bit head to the band's west cuts (517 nets
+against about 494 tracks in the channel, review row R16). Instead its port
+registers are held over their pins through the second global placement: the
+four entries of each bit take four rows over the bit's pin, spread along
+column 0, and each stream output register takes the bottom row over its pin.
+The band's rows are sized at 52% again, rounded up to a pair of rows, which
+gives 30 rows (8.10 um) for the 2,001 um2 of the top's cells, and the die is
+520.56 x 360.72 um, 187,776 um2 (run record array-seventh-pass). The
+interface column was first 8 um, which left 6.1 um for cells, and detailed
+routing could not clear it (run record array-fourth-pass).
 
 .. code-block:: text
 
@@ -382,20 +544,68 @@ Timing
 Port budgets
 ~~~~~~~~~~~~
 
-==========================  ============  ==============  ==============================
-Ports                       Clock         External delay  Counted from
-==========================  ============  ==============  ==============================
-``s_axis_*``, ``m_axis_*``  ``clk``       812 ps (65%)    the clock at the pin
-``irq``, ``status``         ``clk``       625 ps          the clock at the pin
-``s_axil_*``                ``lite_clk``  1,000 ps        the mean arrival at the flops
-Tile chain ports            ``clk``       600 ps max      the tile's mean flop arrival
-==========================  ============  ==============  ==============================
+.. list-table::
+   :header-rows: 1
 
-The chip's packet buffer drives and samples the stream ports from across the
-die with its own clock tree, so their budgets count from the clock at our pin
-and our clock insertion comes out of what is left. AXI4-Lite has 2,500 ps less
-1,000 ps and 38 ps of uncertainty, which leaves over 900 ps even after 530 ps
-of insertion.
+   * - Ports
+     - Clock
+     - External delay
+     - Counted from
+   * - ``s_axis_*``, ``m_axis_*``
+     - ``clk``
+     - 812 ps (65%)
+     - the clock at the pin
+   * - ``irq``, ``status``
+     - ``clk``
+     - 625 ps
+     - the clock at the pin
+   * - ``s_axil_*``
+     - ``lite_clk``
+     - 1,000 ps
+     - the clock at the pin
+   * - ``rst_n``, ``scan_en``, ``scan_in``
+     - ``clk``
+     - 625 ps
+     - the clock at the pin
+   * - ``scan_out``
+     - ``clk``
+     - 400 ps
+     - the registers' mean arrival
+   * - All ports in ``shift``
+     - both
+     - 5,000 ps
+     - the clock at the pin
+   * - Tile chain ports
+     - ``clk``
+     - 600 ps max
+     - the tile's mean flop arrival
+
+Every minimum delay is 0. The chip times the array through its Liberty view,
+whose arcs hold the array's own clock insertion, so the budgets count from the
+clock edge at our pin and the insertion comes out of what is left. At SS a
+stream output keeps 1,250 - 812 - 38 = 400 ps for its register's clock
+latency, its clock-to-output and the wire to the pin, and ``irq`` and
+``status`` keep 587 ps. The band tree reaches its flops at about 510 ps, so
+these registers are clocked from an early branch (see below). A stream input
+arrives 812 ps after the pin's edge and is captured on the early branch with
+about 600 ps to spare, but its minimum delay of 0 needs hold delay equal to
+its register's latency. AXI4-Lite has 2,500 - 1,000 - 38 = 1,462 ps, which
+leaves room for its tree of about 510 ps, and its inputs carry hold delay for
+the same reason.
+
+The budgets of ``rst_n``, ``scan_en`` and ``scan_in`` are ours. They count from
+the pin as well, because the same ports count from the pin in ``shift``,
+where the early registers drive the stream outputs, and the hold delay at
+each input is then the same in both modes. The sign-off configuration can
+count a port of ours only from the registers' mean arrival, so it holds
+these to 100 ps after the mean, which the 625 ps from the pin leave at every
+corner (115 ps at SS, where the mean is about 510 ps). Each ``scan_in`` carries hold delay
+equal to the latency of its chain's first register, about 540 ps at SS for
+the tile chains, and its registers sample late enough that 625 ps still
+leaves setup slack. ``scan_out`` is read by the test controller in ``shift``
+only. In ``func`` it carries a register of the top tile row, 300 um from the
+south edge, which cannot leave in time counted from the pin, so its
+functional budget of 400 ps counts from the registers' mean arrival.
 
 The tile's minimum chain delays come from the neighbour's fastest launch at each
 corner, less 40 ps. The two maximum budgets add up to 1,200 ps. Because each
@@ -433,17 +643,42 @@ own, its clock pin came 200 ps before its flops, and enables from the stream
 ports missed the gating check. The west strip's few sinks hang on a tap of
 their own, so that the band's tree spans a thin strip.
 
-Port budgets
+Early branch
 ~~~~~~~~~~~~
 
-The plan clocked the stream, ``irq`` and ``status`` port flops from an early
-branch of about 250 ps and counted their budgets from the clock at the pin
-(review row R12). The sign-off command counts port budgets from the mean clock
-arrival at the registers, and it holds the registers on port paths within 30 ps
-of that mean, which an early branch breaks. The port flops therefore stay on
-the band tree, and the constraints count the budgets from the mean arrival, as
-the command does. A chip that times the array's ports from the clock at the pin
-must add the array's mean insertion, as the integration notes say.
+The registers that drive the stream outputs, ``irq`` and ``status``, and those
+that first sample the stream inputs, hang on a branch that leaves the clock
+port ahead of the trunk. It holds the four entries and the pointers of the
+input FIFO, the ready register, the four entries and valid bits of the output
+FIFO, the status and interrupt registers and the clock gates of all of these,
+1,049 flops in all (run record array-seventh-pass). The flow finds them from
+the netlist: the flop behind each of these outputs through buffers and
+inverters, every flop and clock gate that a stream input reaches through
+logic, and every flop that such a gate clocks. The sign-off configuration
+lists them by name as clocked apart for pin timing, and the clock tree stage
+stops if its list and the netlist's set differ.
+
+A tap buffer beside the port drives two arms, one to the input FIFO under
+column 0 and one to the output FIFO under column 3, and the few registers at
+the middle of the edge. Each arm has a buffer midway and one at its registers'
+centre, and that buffer drives one level of leaf buffers, each at a group of
+at most 8 sinks within 24 um. The latency L and the output path D are budgeted
+together, 1.05 x (L + D) <= 400 ps at SS. An output register within 20 um of
+its pin, behind one buffer, has D of about 130 ps, so L may reach about 250
+ps at the farthest output register, clock gates included. On the placed
+array the branch reached its flops at 210.5 ps on average and 236.3 ps at the
+latest at SS (run record array-seventh-pass). Built by the tree builder under
+each arm, it had three levels of buffers there and reached the output
+registers at 272 to 284 ps.
+
+Transfers between the early registers and the band are one-cycle paths of
+``clk``, timed at SS, TT and FF like any other. A band register that feeds an
+early one loses about 300 ps of its cycle and has about 800 ps left. A path
+from an early register into the band needs about 300 ps of hold delay at SS,
+and it is placed where the repair finds it cheapest. In ``shift`` the early
+registers of each band chain form one segment at the far end of the chain's
+out-and-back path, so the chain leaves the early branch once, away from its
+pins, and the hold delay on that one hop covers the branch in both modes.
 
 Libraries
 ~~~~~~~~~
@@ -471,14 +706,14 @@ Carry-save layer, three inputs to two         45
 32-bit carry-propagate adder                  230
 Rotator, five levels of 2 to 1                150
 Result select and write mux into the entry    110
-Wire within the cluster strip                 50
+Wire within the cluster                       50
 Scan flop setup                               40
 Total                                         880
 Total with 5% derate                          924
 Available, 1,250 less 38 of uncertainty       1,212
 ============================================  ====================
 
-The margin of about 290 ps covers the clock skew inside a cluster strip and the
+The margin of about 290 ps covers the clock skew inside a cluster and the
 error in these estimates. We check it with placed timing of the tile at SS.
 
 Throughput
