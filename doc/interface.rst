@@ -219,7 +219,8 @@ the input FIFO (4 blocks) can take another block. ``m_axis_tvalid`` is high whil
 the output FIFO (4 blocks) has a block. Both follow the AXI4-Stream rules. A
 transfer happens in each cycle where valid and ready are both high, and the
 array never lowers ``m_axis_tvalid`` or changes ``m_axis_tdata`` or
-``m_axis_tlast`` before the transfer.
+``m_axis_tlast`` before the transfer, except when a core reset empties the
+output FIFO (see Resets).
 
 Every stream output, ``irq`` and ``status`` is driven straight from a flop, and
 every stream input goes into a flop or through at most a few gates to one.
@@ -384,11 +385,14 @@ The registers are 32 bits wide, on ``lite_clk``, at word-aligned byte addresses.
      - 0
      - word bits [31:0] in ``UCODE_DATA0`` up to [127:96] in ``UCODE_DATA3``
 
-An address that is not in the table, or not word aligned, gives SLVERR, and a
-read of it returns zero. A write to a read-only register, or a read of a
-write-only one, gives OKAY, with no effect and zero data. ``CTRL``,
-``IRQ_STATUS`` and ``UCODE_WRITE`` writes take effect in the core once, in the
-core cycle after the ``lite_clk`` edge that accepts them.
+An address that is not in the table, or not word aligned, gives SLVERR. A
+read of it returns zero and a write to it has no effect. A write to a
+read-only register, or a read of a write-only one, gives OKAY, with no effect
+and zero data. ``CTRL``, ``IRQ_STATUS`` and ``UCODE_WRITE`` writes take effect
+in the core once, in the core cycle after the ``lite_clk`` edge that accepts
+them. A read returns the register as it stood in the ``clk`` cycle before the
+``lite_clk`` edge that accepts it, and for ``STATUS``, ``BLOCKS_IN`` and
+``BLOCKS_OUT`` that is the core's state in that cycle.
 
 Outcomes where requests meet
 ----------------------------
@@ -398,22 +402,38 @@ Outcomes where requests meet
 
    * - Case
      - Outcome
-   * - ``UCODE_WRITE`` while running or stopping, or while ``rst_n`` is asserted
-     - SLVERR, the SRAM is not written and ``UCODE_ADDR`` keeps its value
+   * - ``UCODE_WRITE`` while ``STATUS`` shows running, stopping or core in reset (bits 0 to 2)
+     - SLVERR, the SRAM is not written and ``UCODE_ADDR`` keeps its value. The write is judged on ``STATUS`` as a read accepted in the same cycle returns it.
    * - ``KEYn`` written while running
      - OKAY. The register changes at once, and the tiles see it at the program's next ``KEYLO`` or ``KEYHI`` broadcast. To change keys between packets, stop, write, and start.
-   * - ``START`` while running, or ``STOP`` while stopped
+   * - ``START`` while running or stopping, or ``STOP`` while stopped
      - no effect, OKAY
    * - ``START`` and ``STOP`` in one write
      - ``STOP`` applies if running, else ``START``
-   * - ``START`` while ``rst_n`` is asserted
-     - no effect, OKAY
+   * - ``START`` accepted at a ``lite_clk`` edge that samples ``rst_n`` low
+     - no effect, OKAY. A ``START`` accepted at the first edge that samples ``rst_n`` high again starts the sequencer, although a ``STATUS`` read accepted with it still shows bit 2.
+   * - ``START`` or ``STOP`` acting in the core cycle in which the sequencer stops after a ``HALT`` word or at a load
+     - ``START`` has no effect and the sequencer stays stopped. ``STOP`` adds nothing to that stop, which sets ``IRQ_STATUS.STOPPED`` once. The ``status`` port shows the state of that cycle one cycle later.
    * - Read and write accepted in the same ``lite_clk`` cycle
      - both are accepted, and the read returns the value from before the write
-   * - ``IRQ_STATUS`` cleared in the cycle a new stop sets it
+   * - ``IRQ_STATUS`` cleared at the ``lite_clk`` edge where a new stop sets it
      - the bit stays set
    * - Write address without write data, or the reverse
      - neither is accepted until both are valid, and ``awready`` and ``wready`` rise together
+   * - ``s_axil_aresetn`` during a write
+     - A write is taken with both its beats or not at all, so a reset between its address and data beats leaves nothing taken. A write taken before the first edge that samples ``s_axil_aresetn`` low keeps its effect even if the reset cuts its response. A ``CTRL`` or ``UCODE_WRITE`` write therefore still acts in the core.
+   * - ``TIMEOUT`` written while the sequencer holds a load
+     - The new value acts from the core cycle after the write and is compared with the cycles already waited, so a value at or below them closes the batch at once.
+   * - Transfer at ``s_axis`` or ``m_axis`` while ``s_axil_aresetn`` holds the counters at zero
+     - The transfer is counted only if it takes place at or after the first ``lite_clk`` edge that samples ``s_axil_aresetn`` high.
+   * - Read of ``BLOCKS_IN`` or ``BLOCKS_OUT`` while blocks flow
+     - The value counts every transfer up to the ``clk`` edge two before the ``lite_clk`` edge that accepts the read.
+   * - A stop while ``s_axil_aresetn`` is asserted
+     - ``IRQ_STATUS.STOPPED`` stays clear, so the stop shows only in ``STATUS``.
+   * - A stop in the ``clk`` cycle before the first edge that samples ``rst_n`` low
+     - ``IRQ_STATUS.STOPPED`` may or may not be set, depending on the phase of ``lite_clk``.
+   * - ``rst_n`` and ``s_axil_aresetn`` asserted together
+     - Each acts as it does alone.
 
 The slave accepts one write and one read at a time, and every ready is a
 register output, so no path runs from a valid to a ready within a cycle.
