@@ -258,3 +258,33 @@ levels, and the four-state simulation of the array's RTL).
      - 0 router violations; DRC deck passes (393 of 1,961 windows)
      -
      - die 520.6 x 361.8 um
+   * - :doc:`array-seventh-pass`
+     - array
+     - tree stage on the placement, seventh and last of its runs
+     - -28.9 (placement RC, SS)
+     - -65
+     - +5.2 (placement RC)
+     - not run
+     - not run
+     - 13,486 placed
+     - die 520.6 x 360.7 um
+   * - :doc:`array-seventh-pass`
+     - array
+     - global routes after repair
+     - +20.0
+     - 0
+     - +10.0
+     - 0
+     - not run
+     -
+     - die 520.6 x 360.7 um
+   * - :doc:`array-seventh-pass`
+     - array
+     - GDS after the ECO round and the trim stage; whole sign-off, SIGNOFF FAIL
+     - -62.0 (sign-off, SS)
+     - -11,030 (sign-off)
+     - met at SS, TT and FF (sign-off)
+     - 0
+     - 0 router violations; DRC deck passes
+     - 25,380
+     - die 520.6 x 360.7 um

@@ -12,43 +12,32 @@ The tile is hardened once and placed 16 times.
 
 ![The array of the sixth pass after its fifth ECO round and the trim stage: 16 tile macros under the M8 and M9 power mesh, the control band along the south edge and the microcode SRAM in the south-west corner; detailed routing ended at 0 violations](doc/images/sce_array_routed.png)
 
-**Both levels pass sign-off on their own runs.** The tile: its whole
-sign-off run on the routed tile gives SIGNOFF PASS (run 4, RTL of commit
-b1ea21b, the figures in `runs/signoff.csv`), and again on the same GDS in
-the array's fourth pass; the tile is unchanged since. The array: one whole
-run of `signoff run signoff/sce_array.toml --record` on the final database
-and GDS of the sixth pass, after its fifth ECO round and the new trim
-stage (scripts of commit bd9a42c), gives **SIGNOFF PASS** (run record
-array-sixth-pass): setup +5.1 ps at SS, hold +1.8 ps (SS) and +2.9 ps (FF),
-no pin over a slew limit, port register skew 45.5 ps, clock slew 45.8 ps,
-IR drop VSS 1.41% and VDD 0.84%, routing, LVS and the DRC deck (on the
-command's sample of 393 of 1,961 windows) clean. Our own scripts on the
-same database read insertion 581.3 ps at SS and flat timing within 2.5 ps
-of the tile models at every corner. `make signoff` then ran through from a
-clean checkout of commit 470c6ae (run record clean-build): it rebuilt both
-levels to GDS with byte-identical databases, the command gave SIGNOFF PASS
-on both, and all 11 steps passed. Two plan figures stay on the pending list
-(the tile's cell count and its cluster strips).
+**The tile is signed off; the array is not, at the limits as they now
+stand.** The tile's whole sign-off run gives SIGNOFF PASS (run record
+tile-first-pass, and again in `make signoff` from a clean checkout, run
+record clean-build), and the tile is unchanged since. The array passed
+sign-off in its sixth pass (run record array-sixth-pass, SIGNOFF PASS on
+every check), with its port budgets counted from the registers' mean clock
+arrival. The specification's limits now count the stream, AXI4-Lite, `irq`
+and `status` budgets, and every port in shift mode, from the clock edge at
+the array's pin, and they give the array an outline goal of 187,950 um2,
+which the sixth pass's band (rows at 46%) exceeded. The seventh pass (run
+record array-seventh-pass) rebuilt the array for both: the stream, `irq`
+and `status` registers on an early branch of the clock, hold delay from
+the pin built as SLVT delay chains, and the band's rows at 52% (die 520.56 x
+360.72 um). It routed to 0 violations. Its misses at sign-off stand in
+`signoff/pending` with their figures, and the targets table below gives
+them.
 
 **RTL freeze** is declared at commit 5e6f95c. Its changes came from the
 array's fourth-pass sign-off run: registered AXI4-Lite readies (a shift-mode
 path from the valids to the readies missed by 347.7 ps) and the output
-FIFO's load enables one select from `m_axis_tready`. Later RTL changes need
-a reason from a report, a review or a failing test.
-
-The array's sixth pass (run record array-sixth-pass) sizes the band's rows
-at 46% and places them at 50%, which cleared the routing stall at the
-band's west end, and gives the trunk a non-default rule of double spacing
-only, since twice the width is off the kit's width tables. Its ECO round
-ran five times on the same routed database, each run changed by the last
-one's misses: load groups for slow nets found 100 ps under the slew limit
-(test-enable nets read up to 70 ps slower after the round's reroute),
-clock buffers at late clock-gate enables bounded by the insertion target,
-30 ps of setup margin, and the constraints read after the extracted
-parasitics (read before them, the port budgets' reference register stood
-29 ps early at SS and 14.6 ps early at FF). A new trim stage then swaps
-threshold-voltage flavours on the routed database, which keeps every route
-and parasitic, and took the last stream input paths from -16.3 to +5.0 ps.
+FIFO's load enables one select from `m_axis_tready`. One RTL change followed
+the freeze, for review row R19 (commit d7476b5): `s_axis_tready` also
+samples `rst_n` itself, so it falls at the first edge of a core reset and no
+block is taken at the edge that empties the input FIFO. The tile's RTL is
+unchanged since the freeze. Later RTL changes need a reason from a report,
+a review or a failing test.
 
 ## Targets
 
@@ -61,25 +50,25 @@ clocks before the clock tree and propagated clocks after it.
 |---|---|---|---|---|
 | AES-128 and ARIA results bit-exact | FIPS-197, RFC 5794 | all bench runs pass on RTL and on the synthesized netlists | CI bench; gatesim on `synth.v` | closed on RTL |
 | AES-128 throughput | 16 blocks in 48 cycles | 42.0 cycles (`FIGURE aes_batch_cycles`) | CI bench, run `test=workload` | closed on RTL |
-| Core clock at SS | 1.25 ns | tile, routed and extracted: setup +145.1 ps (SS), hold +6.0 ps (func, FF), +6.2 ps (shift, FF); array, sixth pass, global routes: setup +20.3 ps, hold +10.1 ps; array, sixth pass after its fifth ECO round and the trim stage (sign-off): setup +5.1 ps at SS, scan outputs +30.3 ps, hold +1.8 ps at SS and +2.9 ps at FF | [tile-first-pass](runs/tile-first-pass.rst), [array-sixth-pass](runs/array-sixth-pass.rst) | met |
-| Tile cells | about 26,000 | 34,110 synthesized, 33,650 placed, `RF_ENTRIES` 6 | [trial-rf6](runs/trial-rf6.rst) | estimate exceeded, see run record |
+| Core clock at SS | 1.25 ns | tile, routed and extracted: setup +145.1 ps (SS), hold +6.0 ps (func, FF), +6.2 ps (shift, FF); array, seventh pass, global routes: setup +20.0 ps, hold +10.0 ps; array, seventh pass after its ECO round and the trim stage (sign-off): setup **-62.0 ps** at SS (322 of 13,697 endpoints, SRAM read data to the column ports' block chain registers), hold met in both modes at SS, TT and FF | [tile-first-pass](runs/tile-first-pass.rst), [array-seventh-pass](runs/array-seventh-pass.rst) | tile met; array missed, pending |
+| Tile cells | about 26,000 (an estimate) | 34,110 synthesized, 33,650 placed, `RF_ENTRIES` 6; the specification plans the tile at that count, by unit | [trial-rf6](runs/trial-rf6.rst) | planned size corrected in the specification |
 | Top cells of its own | about 13,000 | 12,796 placed | [trial-rf6](runs/trial-rf6.rst) | met |
-| Tile outline and utilization | about 1.5:1, 54% | die 115.56 x 78.30 um (1.48:1), 54% of the core | [trial-rf6](runs/trial-rf6.rst) | met at floorplan |
+| Tile outline and utilization | about 1.5:1, 54%; die area goal 9,050 um2 | die 115.56 x 78.30 um (1.48:1) = 9,048.3 um2, 54% of the core at floorplan, 60.3% routed | [trial-rf6](runs/trial-rf6.rst), [tile-first-pass](runs/tile-first-pass.rst) | met |
 | Chain pins mirrored north and south | same x and layer | all pairs match on M5 | `make check-floorplan` | met at placement |
 | Tile clock latency and skew | 350 ps, 80 ps | 261.5 ps max at SS, 37.1 ps skew (our script); 233 ps mean and 38.1 ps skew (sign-off) | [tile-first-pass](runs/tile-first-pass.rst) | met at every corner |
 | Array channels | at most 10 um | 8.424 and 8.100 um | [trial-rf6](runs/trial-rf6.rst) | met |
-| Control band start | 52% | changed from the plan after the fifth pass: band rows 9.18 um high from the top's cells at 46%, placed at 50%, with a 9.72 um routing channel above them (band 18.90 um, die 520.56 x 361.80 um); at 52% the band's west end held 72 to 75% of cell area after placement and routing stalled there | [array-sixth-pass](runs/array-sixth-pass.rst) | changed; met at floorplan |
-| Insertion delay, root to any flop | 600 ps | sixth pass after its fifth ECO round and the trim stage, the tiles' latency from their views: 581.3 ps at SS, 437.3 ps at TT, 356.8 ps at FF, at band flops (tiles' flops 479.2 ps at SS) (`make insertion-array`); tile clock pins spread 14.2 ps at SS against the trunk's 20 ps. The round's clock buffers at late clock-gate enables stop 15 ps inside the target; after the second round, without that bound, it read 602.0 ps | [array-sixth-pass](runs/array-sixth-pass.rst) | met |
-| Static IR drop | 3% (1% tile, 2% top) | tile 0.22%; top VSS 1.41%, VDD 0.84% (sign-off, sixth pass after its fifth ECO round, bump feed points, M8 at 6.4 um) | [tile-first-pass](runs/tile-first-pass.rst), [array-sixth-pass](runs/array-sixth-pass.rst) | met |
-| SLVT share | at most 32% a level | tile 29.0%, array 12.8% | [trial-rf6](runs/trial-rf6.rst) | met at placement |
-| Stream, AXI4-Lite, irq and status budgets | 812, 1000, 625 ps | constrained from the mean clock arrival, as the sign-off command counts them (review row R12 closed that way); sixth pass after its fifth ECO round and the trim stage: every port meets its budget, the worst a stream input at +5.1 ps, and the scan outputs their 400 ps (+30.3 ps) | [array-sixth-pass](runs/array-sixth-pass.rst) | met |
-| Scan chains shift | every chain | 8 tile chains and 37 array chains shift a PRBS31 pattern with 0 mismatches | [scan-and-xprop](runs/scan-and-xprop.rst) | met on placed netlists |
+| Control band start | 52% | rows sized from the top's cells at 52%, rounded up to a pair: 30 rows (8.10 um), a start of 49.4% (`make check-floorplan-array`); placed at 46.2%, routed and filled at 67.0%, densest 10 um stretch 77.8% placed and 96.7% routed (the band under column 0, with the stream inputs' hold delay); die 520.56 x 360.72 um = 187,776 um2 against the goal of 187,950 | [array-seventh-pass](runs/array-seventh-pass.rst) | met at floorplan |
+| Insertion delay, root to any flop | 600 ps | seventh pass after its ECO round and the trim stage, the tiles' latency from their views: 587.7 ps at SS, 448.7 ps at TT, 372.3 ps at FF, at band flops (tiles' flops 486.6 ps at SS) (`make insertion-array`) | [array-seventh-pass](runs/array-seventh-pass.rst) | met |
+| Static IR drop | 3% (1% tile, 2% top) | tile 0.22%; top VSS 1.34%, VDD 0.85% (sign-off, seventh pass after its ECO round, bump feed points, M8 at 6.4 um), at 115.6 mW on the workload at TT; the SRAM counts at 4 mW, so both are estimates | [tile-first-pass](runs/tile-first-pass.rst), [array-seventh-pass](runs/array-seventh-pass.rst) | met |
+| SLVT share | at most 32% a level | tile 29.0% placed, 24.9% routed; array 6.6% placed, 14.7% routed (seventh pass, with its SLVT delay chains) (`flow/scripts/check_floorplan.tcl`) | [trial-rf6](runs/trial-rf6.rst), [array-seventh-pass](runs/array-seventh-pass.rst) | met |
+| Stream, AXI4-Lite, irq and status budgets | 812, 1000, 625 ps from the clock at the pin | seventh pass, sign-off: every stream, AXI4-Lite, `irq` and `status` port meets its budget counted from the pin, in both modes; the port registers hang on an early branch, 211.7 ps mean and 236.4 ps latest at SS on the placement; the scan outputs meet their functional 400 ps from the mean; the band's scan chain ends and the core reset register, on the ports that our budgets count from the mean, stand 122.7 ps from that mean at SS against 62.5 ps (`port_skew`) | [array-seventh-pass](runs/array-seventh-pass.rst) | budgets met; port register skew missed, pending |
+| Scan chains shift | every chain | 8 tile chains and 37 array chains shift a PRBS31 pattern with 0 mismatches (seventh pass, placed netlists, longest chain 2,092 flops) | [scan-and-xprop](runs/scan-and-xprop.rst), [array-seventh-pass](runs/array-seventh-pass.rst) | met on placed netlists |
 | No unknown control output after reset | four-state RTL simulation | 0 cycles with an unknown output in 400 | [scan-and-xprop](runs/scan-and-xprop.rst) | met on RTL |
 | Coverage and mutants | 90% lines and branches; 85% and 70% of mutants | tile 100%, 100%, 30/30, 20/20; array 100% lines, 98.9% branches, 29/30, 20/20 | CI run on the commit that added the back-end stages | met |
-| Sign-off, tile and top | SIGNOFF PASS | `make signoff` from a clean checkout of commit 470c6ae: tile SIGNOFF PASS (26 checks passed), array SIGNOFF PASS (28 checks passed; the lock had nothing to compare in that clone, and passed in the sixth pass's own run), and all 11 steps passed, our scripts included; every database byte for byte that of the sixth pass | [clean-build](runs/clean-build.rst), [tile-first-pass](runs/tile-first-pass.rst), [array-sixth-pass](runs/array-sixth-pass.rst) | met |
-| Array routing | no overflow, no router or deck violations | sixth pass: global routes without overflow; detailed routing and every ECO round's reroute end at 0 violations (the fifth after iteration 13), and sign-off finds 0 opens, 0 shorts and 0 rule violations; the DRC deck passes on the command's sample of 393 windows (no marker beyond the stock blocks' rules) | [array-sixth-pass](runs/array-sixth-pass.rst) | met |
-| Flat timing against tile models | within 10 ps | both netlists with every copy's parasitics, the ports timed from the model view's reference registers: all 132 tile-pin groups within 2.5 ps at SS, TT and FF on the final database of the sixth pass after its fifth ECO round and the trim stage (`make flat-timing`) | [array-sixth-pass](runs/array-sixth-pass.rst) | met |
-| Hand-off views | GDS, LEF, Liberty per corner | tile GDS; LEF and Liberty at SS, TT and FF written from the routed tile with its tree propagated, one corner a session, with the tile's derates on the check arcs and early output arcs (`make abstract-tile`); array GDS, netlist and DEF (`make gds-array`), signed off in the sixth pass, and its LEF and Liberty at SS, TT and FF written the same way from that database, 900 check arcs and 212 delay arcs within 1.55 ps of the session's own timing (`make abstract-array`) | [array-third-pass](runs/array-third-pass.rst), [array-fourth-pass](runs/array-fourth-pass.rst), [array-sixth-pass](runs/array-sixth-pass.rst) | met at both levels |
+| Sign-off, tile and top | SIGNOFF PASS | tile: SIGNOFF PASS (26 checks, `make signoff` from a clean checkout, run record clean-build); array, seventh pass: SIGNOFF FAIL, 26 checks passed, 3 failed: setup at SS (-62.0 ps), port register skew (122.7 ps against 62.5 ps) and slew (2 pins at SS, up to 362.1 ps against 320 ps); hold, routing, LVS, the DRC deck, IR drop, power, the die-area goal and the lock pass (`make signoff-array`) | [clean-build](runs/clean-build.rst), [array-seventh-pass](runs/array-seventh-pass.rst) | tile met; array missed, pending |
+| Array routing | no overflow, no router or deck violations | seventh pass: global routes without overflow; detailed routing ends at 0 violations after iteration 16, and the ECO round's reroute after iteration 16; sign-off finds 0 opens, 0 shorts and 0 rule violations, and the DRC deck passes | [array-seventh-pass](runs/array-seventh-pass.rst) | met |
+| Flat timing against tile models | within 10 ps | both netlists with every copy's parasitics, the ports timed from the model view's reference registers: all 132 tile-pin groups within 2.5 ps at SS, 2.4 ps at TT and FF, seventh pass after its ECO round and the trim stage (`make flat-timing`) | [array-seventh-pass](runs/array-seventh-pass.rst) | met |
+| Hand-off views | GDS, LEF, Liberty per corner | tile GDS; LEF and Liberty at SS, TT and FF from the routed tile (`make abstract-tile`); array GDS, netlist and DEF of the seventh pass (`make gds-array`); its LEF and Liberty were not written: `make abstract-array` stopped at its own check, the SS delay arc of `s_axis_tready` 10.6 ps from the session's timing (289.2 against 299.8 ps at 1.44 fF, 2 ps allowed); `make handoff` collects every view with a manifest and checks LEF pins and the manifest | [array-seventh-pass](runs/array-seventh-pass.rst) | tile met; array views open |
 
 ## Building and testing
 
