@@ -10,7 +10,7 @@ The top (`sce_array`) holds the 4 x 4 tiles, the sequencer, a 256 x 128
 microcode SRAM, the control registers on AXI4-Lite and the AXI4-Stream ports.
 The tile is hardened once and placed 16 times.
 
-![The array of the sixth pass after its fifth ECO round and the trim stage: 16 tile macros under the M8 and M9 power mesh, the control band along the south edge and the microcode SRAM in the south-west corner; detailed routing ended at 0 violations](doc/images/sce_array_routed.png)
+![The array of the seventh pass after its ECO round and the trim stage: 16 tile macros under the M8 and M9 power mesh, the control band along the south edge and the microcode SRAM in the south-west corner; detailed routing ended at 0 violations](doc/images/sce_array_routed.png)
 
 **The tile is signed off; the array is not, at the limits as they now
 stand.** The tile's whole sign-off run gives SIGNOFF PASS (run record
