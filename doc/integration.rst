@@ -5,9 +5,10 @@ The array (``sce_array``) is a hard macro with its own clock tree, control
 registers and microcode. The chip places four of them, and no signal runs
 between two arrays. Ports and registers are specified in :doc:`interface`.
 Every figure on this page names the run that made it. The seventh pass (run
-record array-seventh-pass) is being built now. Where this page needs one of
-its figures that is not yet measured, the place is marked "to be filled from
-run array-seventh-pass".
+record array-seventh-pass) is routed and has been through sign-off, whose
+misses stand in the sign-off configuration's pending list. Its Liberty views
+were not written, because their own check stopped on one arc, so the figures
+that come from them are marked as not measured.
 
 Outline
 -------
@@ -54,9 +55,7 @@ and ``32+c`` of column ``c``                                          333.0 to 3
 ``VDD``, ``VSS``                                        M9            21 straps each, the whole height
 ======================================================  ============  =========================================
 
-An array may be mirrored about its vertical axis (MY), which moves the
-AXI4-Lite pins to the east edge, so that two arrays can stand side by side
-with their edges without pins facing. We have considered only R0 and MY.
+Only the array in R0 has been built and checked.
 
 Blockages and supply pins
 -------------------------
@@ -187,170 +186,170 @@ must hold ``scan_en`` at 0 in functional mode as our constraints do, and
      - ``clk``
      - setup
      - at most 400
-     - to be filled from run array-seventh-pass
-     - to be filled from run array-seventh-pass
-     - to be filled from run array-seventh-pass
+     - not measured
+     - not measured
+     - not measured
    * - ``s_axis_*``, ``m_axis_tready``
      - ``clk``
      - hold
      - at most -10
-     - to be filled from run array-seventh-pass
-     - to be filled from run array-seventh-pass
-     - to be filled from run array-seventh-pass
+     - not measured
+     - not measured
+     - not measured
    * - ``s_axil_*`` inputs
      - ``lite_clk``
      - setup
      - at most 1,462
-     - to be filled from run array-seventh-pass
-     - to be filled from run array-seventh-pass
-     - to be filled from run array-seventh-pass
+     - not measured
+     - not measured
+     - not measured
    * - ``s_axil_*`` inputs
      - ``lite_clk``
      - hold
      - at most -10
-     - to be filled from run array-seventh-pass
-     - to be filled from run array-seventh-pass
-     - to be filled from run array-seventh-pass
+     - not measured
+     - not measured
+     - not measured
    * - ``rst_n``
      - ``clk``
      - setup
      - at most 587
-     - to be filled from run array-seventh-pass
-     - to be filled from run array-seventh-pass
-     - to be filled from run array-seventh-pass
+     - not measured
+     - not measured
+     - not measured
    * - ``rst_n``
      - ``clk``
      - hold
      - at most -10
-     - to be filled from run array-seventh-pass
-     - to be filled from run array-seventh-pass
-     - to be filled from run array-seventh-pass
+     - not measured
+     - not measured
+     - not measured
    * - ``scan_in[35:0]``
      - ``clk``
      - setup
      - at most 587
-     - to be filled from run array-seventh-pass
-     - to be filled from run array-seventh-pass
-     - to be filled from run array-seventh-pass
+     - not measured
+     - not measured
+     - not measured
    * - ``scan_in[35:0]``
      - ``clk``
      - hold
      - at most -10
-     - to be filled from run array-seventh-pass
-     - to be filled from run array-seventh-pass
-     - to be filled from run array-seventh-pass
+     - not measured
+     - not measured
+     - not measured
    * - ``scan_in[36]``
      - ``lite_clk``
      - setup
      - at most 1,837
-     - to be filled from run array-seventh-pass
-     - to be filled from run array-seventh-pass
-     - to be filled from run array-seventh-pass
+     - not measured
+     - not measured
+     - not measured
    * - ``scan_in[36]``
      - ``lite_clk``
      - hold
      - at most -10
-     - to be filled from run array-seventh-pass
-     - to be filled from run array-seventh-pass
-     - to be filled from run array-seventh-pass
+     - not measured
+     - not measured
+     - not measured
    * - ``scan_en``
      - ``clk``, ``lite_clk``
      - setup
      - at most 4,962 in ``shift``
-     - to be filled from run array-seventh-pass
-     - to be filled from run array-seventh-pass
-     - to be filled from run array-seventh-pass
+     - not measured
+     - not measured
+     - not measured
    * - ``scan_en``
      - ``clk``, ``lite_clk``
      - hold
      - at most -10 in ``shift``
-     - to be filled from run array-seventh-pass
-     - to be filled from run array-seventh-pass
-     - to be filled from run array-seventh-pass
+     - not measured
+     - not measured
+     - not measured
    * - ``m_axis_*``, ``s_axis_tready``
      - ``clk``
      - latest
      - at most 380.9
-     - to be filled from run array-seventh-pass
-     - to be filled from run array-seventh-pass
-     - to be filled from run array-seventh-pass
+     - not measured
+     - not measured
+     - not measured
    * - ``m_axis_*``, ``s_axis_tready``
      - ``clk``
      - earliest
      - at least 10.6
-     - to be filled from run array-seventh-pass
-     - to be filled from run array-seventh-pass
-     - to be filled from run array-seventh-pass
+     - not measured
+     - not measured
+     - not measured
    * - ``s_axil_*`` outputs
      - ``lite_clk``
      - latest
      - at most 1,392.3
-     - to be filled from run array-seventh-pass
-     - to be filled from run array-seventh-pass
-     - to be filled from run array-seventh-pass
+     - not measured
+     - not measured
+     - not measured
    * - ``s_axil_*`` outputs
      - ``lite_clk``
      - earliest
      - at least 10.6
-     - to be filled from run array-seventh-pass
-     - to be filled from run array-seventh-pass
-     - to be filled from run array-seventh-pass
+     - not measured
+     - not measured
+     - not measured
    * - ``irq``
      - ``clk``
      - latest
      - at most 559.0
-     - to be filled from run array-seventh-pass
-     - to be filled from run array-seventh-pass
-     - to be filled from run array-seventh-pass
+     - not measured
+     - not measured
+     - not measured
    * - ``irq``
      - ``clk``
      - earliest
      - at least 10.6
-     - to be filled from run array-seventh-pass
-     - to be filled from run array-seventh-pass
-     - to be filled from run array-seventh-pass
+     - not measured
+     - not measured
+     - not measured
    * - ``status``
      - ``clk``
      - latest
      - at most 559.0
-     - to be filled from run array-seventh-pass
-     - to be filled from run array-seventh-pass
-     - to be filled from run array-seventh-pass
+     - not measured
+     - not measured
+     - not measured
    * - ``status``
      - ``clk``
      - earliest
      - at least 10.6
-     - to be filled from run array-seventh-pass
-     - to be filled from run array-seventh-pass
-     - to be filled from run array-seventh-pass
+     - not measured
+     - not measured
+     - not measured
    * - ``scan_out[35:0]``
      - ``clk``
      - latest
      - at most 4,725.7 in ``shift``
-     - to be filled from run array-seventh-pass
-     - to be filled from run array-seventh-pass
-     - to be filled from run array-seventh-pass
+     - not measured
+     - not measured
+     - not measured
    * - ``scan_out[35:0]``
      - ``clk``
      - earliest
      - at least 10.6 in ``shift``
-     - to be filled from run array-seventh-pass
-     - to be filled from run array-seventh-pass
-     - to be filled from run array-seventh-pass
+     - not measured
+     - not measured
+     - not measured
    * - ``scan_out[36]``
      - ``lite_clk``
      - latest
      - at most 4,725.7 in ``shift``
-     - to be filled from run array-seventh-pass
-     - to be filled from run array-seventh-pass
-     - to be filled from run array-seventh-pass
+     - not measured
+     - not measured
+     - not measured
    * - ``scan_out[36]``
      - ``lite_clk``
      - earliest
      - at least 10.6 in ``shift``
-     - to be filled from run array-seventh-pass
-     - to be filled from run array-seventh-pass
-     - to be filled from run array-seventh-pass
+     - not measured
+     - not measured
+     - not measured
 
 The sixth pass's views were built while the stream, ``irq``, ``status`` and
 AXI4-Lite budgets still counted from the registers' mean clock arrival
@@ -476,8 +475,7 @@ Figure                         Value                              Run
 One array                      115.5 mW                           array-sixth-pass
 Of which the microcode SRAM    4 mW (estimate)                    the requirements' figure
 Four arrays                    462 mW                             array-sixth-pass
-One array at the new outline   to be filled from run              array-seventh-pass
-                               array-seventh-pass
+One array at the new outline   115.6 mW                           array-seventh-pass
 One tile on its own bench      6.49 mW                            tile-first-pass
 =============================  =================================  ========================
 
@@ -491,12 +489,12 @@ taken from the bump feed points above.
 Level  Limit           Static drop           Run
 =====  ==============  ====================  ================
 Tile   1% (7 mV)       0.22%                 tile-first-pass
-Top    2% (14 mV)      VSS 1.41%, VDD 0.84%  array-sixth-pass
-Sum    3% (21 mV)      VSS 1.63%, VDD 1.06%  both
+Top    2% (14 mV)      VSS 1.34%, VDD 0.85%  array-seventh-pass
+Sum    3% (21 mV)      VSS 1.56%, VDD 1.07%  both
 =====  ==============  ====================  ================
 
-The sum adds the tile's figure to each rail of the top's. The seventh pass's
-drop at the new outline is to be filled from run array-seventh-pass.
+The sum adds the tile's figure to each rail of the top's. In the sixth pass
+the top read VSS 1.41% and VDD 0.84% (run record array-sixth-pass).
 
 Estimates from the SRAM's view
 ------------------------------
@@ -517,7 +515,9 @@ from its signed-off layout (run record tile-first-pass). The array's views
 built today come from the signed-off layout of its sixth pass (run record
 array-sixth-pass, section "Hand-off views of the array"), where 900 check arcs
 and 212 delay arcs agree with the session's own timing within 1.55 ps at SS.
-The seventh pass will replace them.
+The seventh pass's views were not written: ``make abstract-array`` stopped
+at its own check, where the SS delay arc of ``s_axis_tready`` stood 10.6 ps
+from the session's timing (2 ps allowed), and it removes a view that fails.
 
 =================  ======================================  ==========================================
 View               Levels                                  Status
@@ -536,8 +536,8 @@ SDC                tile and array, ``func`` and ``shift``  in ``constraints/``
 Not checked
 -----------
 
-* The seventh pass's views, sign-off, power and IR drop, which this page
-  leaves to be filled.
+* The seventh pass's Liberty and LEF views, which were not written, and the
+  port arcs that would come from them.
 * Chip-level timing with the array's views. Each view was held only to the
   array's own timing in the session that wrote it.
 * Timing at TT, which sign-off does not time. The TT view was held only to
