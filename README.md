@@ -88,12 +88,18 @@ resistance-aware global routing and the repair on it, as two stages),
 `make eco-array trim-array` (the ECO round on the routed array, then the
 threshold-voltage swaps on its result, which reroute nothing),
 `make gds-array insertion-array flat-timing`, `make scan-sim`,
-`make xprop-sim`, `make cases`, `make pictures` and `make picture-array-routed`.
+`make xprop-sim`, `make cases`, `make pictures`, `make picture-array-routed`,
+`make picture-tile-units` (the routed tile coloured by unit, and its cells
+by unit), `make check-final-tile check-final-array` (the floorplan checks,
+with SLVT share, utilization and the band's densest stretches, on the
+routed databases) and `make port-arcs` (the worst arc of each port group in
+the array's Liberty views).
 `ROUTE_END_ITER=N` ends the array's detailed routing after N iterations,
 and `ECO_ROUND=0` keeps the routed array without an ECO round.
 `make signoff` builds both levels to GDS, runs `signoff run ... --record` on
-each and then our own scripts (clock latency, floorplan checks, insertion,
-flat timing, scan shift and four-state simulation), and counts the steps
+each and then our own scripts (clock latency, floorplan checks on the placed
+and the routed databases, insertion, flat timing, scan shift and four-state
+simulation), then the array's views and `make handoff`, and counts the steps
 that fail. Once the tile is built, its sign-off run and the scripts that need
 no routed array run beside the array's flow; each step writes its log to
 `build/signoff/steps`. From a clean checkout it took just under three hours
