@@ -186,9 +186,13 @@ Own scripts on the final database
 - ``make abstract-array`` stopped at its own check on the SS view: the
   delay arc of ``s_axis_tready``'s fall read 289.2 ps in the model and
   299.8 ps in the session at 1.44 fF (FLW-0035, 2 ps allowed). The
-  difference is close to 5% of the early branch's latency, which suggests
-  that one side derates the branch and the other does not. The views were
-  not written and the cause was not found in this pass.
+  views were not written. A probe of the same scripts with the limit
+  lifted, writing to a scratch folder, found two outputs off:
+  ``s_axis_tready`` and ``scan_out[36]`` read 2.4 to 14.3 ps earlier in the
+  model than in the session at their three lightest loads (1.44, 2.88 and
+  5.76 fF), where the session's arrival does not move with the load, and
+  every other delay arc and all 900 check arcs agreed within 2 ps. The
+  cause was not found in this pass.
 
 Sign-off
 --------
