@@ -25,9 +25,15 @@ which the sixth pass's band (rows at 46%) exceeded. The seventh pass (run
 record array-seventh-pass) rebuilt the array for both: the stream, `irq`
 and `status` registers on an early branch of the clock, hold delay from
 the pin built as SLVT delay chains, and the band's rows at 52% (die 520.56 x
-360.72 um). It routed to 0 violations. Its misses at sign-off stand in
-`signoff/pending` with their figures, and the targets table below gives
-them.
+360.72 um). It routed to 0 violations, and its sign-off run ends in
+SIGNOFF FAIL on three checks: setup at SS (-62.0 ps, from the SRAM's read
+data to the column ports' block chain registers), the skew of the
+registers on our own ports against the mean clock arrival (122.7 ps against
+62.5 ps) and slew on two pins. Hold in both modes, every stream, AXI4-Lite,
+`irq` and `status` budget counted from the pin, routing, LVS, the DRC deck,
+IR drop and the die-area goal pass. The misses stand in `signoff/pending`
+with their figures, and the array's Liberty and LEF views of this pass
+were not written (their own check stopped on two outputs).
 
 **RTL freeze** is declared at commit 5e6f95c. Its changes came from the
 array's fourth-pass sign-off run: registered AXI4-Lite readies (a shift-mode
