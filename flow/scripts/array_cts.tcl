@@ -554,6 +554,216 @@ while {$lite_mean + 10 < $band_mean} {
 }
 utl::info FLW 66 [format "lite_clk delay %d buffers, lite_clk flops %.1f ps at SS" $lite_chain $lite_mean]
 
+source [file join [file dirname [info script]] hold_chains.tcl]
+
+# tree helpers
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
+# Nets of the band's and the west strip's trees whose drivers stand within
+# radius (dbu) of a point: the trees' buffers and the free flops' buffers,
+# with the arrival at each driver's output (ps at SS).
+proc nearby_clock_nets {x y radius} {
+    global block
+    sta::worst_slack_cmd max
+    set found {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![string match BUF* [[$inst getMaster] getName]]
+                || !([string match clkbuf_* $name] || [string match clk_free* $name] || [string match clk_strip_delay* $name]
+                     || $name in {clk_band_registers clk_band_strip})
+                || [string match *lite_clk* $name]} {
+            continue
+        }
+        set net [[$inst findITerm Y] getNet]
+        if {$net eq "NULL"} {
+            continue
+        }
+        lassign [$inst getLocation] driver_x driver_y
+        set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+        if {$distance <= $radius} {
+            lappend found [list $net $distance [clock_arrival [sta::find_pin "$name/Y"]]]
+        }
+    }
+    return $found
+}
+
+# Hangs a clock input on the tree net within radius (um) that brings the
+# clock at pin nearest target, within low before and high after it where
+# one does. The input is first moved to the nearest such net, which gives
+# the delay from a driver's output to the pin; the six nets whose arrivals
+# then come nearest target are timed in turn, and the best stays. A wire
+# from a far driver is slow and corner-blind: in a first build the SRAM's
+# clock buffer climbed to the band tree's root by the clock port, its wire
+# took 310 ps at SS, and hold repair filled the paths into the SRAM with
+# buffers for the FF corner. Returns the arrival, the number of nets timed
+# and the net chosen.
+proc settle {iterm pin x y radius target low high} {
+    set candidates [nearby_clock_nets $x $y [ord::microns_to_dbu $radius]]
+    sta::worst_slack_cmd max
+    set timed [list [list [$iterm getNet] [clock_arrival $pin]]]
+    if {[llength $candidates] > 0} {
+        set nearest [lindex [lsort -real -index 1 $candidates] 0]
+        $iterm disconnect
+        $iterm connect [lindex $nearest 0]
+        estimate_parasitics -placement
+        sta::worst_slack_cmd max
+        set arrival [clock_arrival $pin]
+        lappend timed [list [lindex $nearest 0] $arrival]
+        set extra [expr {$arrival - [lindex $nearest 2]}]
+        set ranked [lsort -real -index 3 [lmap candidate $candidates {
+            list {*}$candidate [expr {abs([lindex $candidate 2] + $extra - $target)}]
+        }]]
+        foreach candidate [lrange $ranked 0 5] {
+            set net [lindex $candidate 0]
+            if {$net eq [lindex $nearest 0]} {
+                continue
+            }
+            $iterm disconnect
+            $iterm connect $net
+            estimate_parasitics -placement
+            sta::worst_slack_cmd max
+            lappend timed [list $net [clock_arrival $pin]]
+        }
+    }
+    set best_score 1e9
+    foreach entry $timed {
+        set offset [expr {[lindex $entry 1] - $target}]
+        set score [expr {abs($offset) + (($offset < -$low || $offset > $high) ? 1e6 : 0)}]
+        if {$score < $best_score} {
+            lassign $entry best_net best_arrival
+            set best_score $score
+        }
+    }
+    if {[$iterm getNet] ne $best_net} {
+        $iterm disconnect
+        $iterm connect $best_net
+        estimate_parasitics -placement
+    }
+    return [list $best_arrival [llength $timed] [$best_net getName]]
+}
+
+# SRAM clock level
+# The tree's nearest leaf to the SRAM's clock pin stood 111 um away in the
+# seventh pass, and its buffer clocked the SRAM 113 ps after the block chain
+# registers that its read data reaches through the sequencer (-62.0 ps at
+# SS after the trim stage). The west strip's tree has buffers within 10 um
+# of the pin. The SRAM's clock buffer hangs on the nearby net that brings
+# it within 10 ps of the band's mean, and no more than 30 ps before it: the
+# SRAM's inputs had 182 ps of setup slack at SS.
+set sram_buffer [net_driver [$sram_clock getNet]]
+lassign [$sram_buffer getLocation] x y
+lassign [settle [$sram_buffer findITerm A] [sta::find_pin "[$sram getName]/clk"] $x $y 40 $band_mean 30 10] \
+    sram_arrival sram_timed sram_net
+utl::info FLW 123 [format "SRAM clock on %s, at %.1f ps against the band's %.1f ps at SS (%d nets timed)" \
+    $sram_net $sram_arrival $band_mean $sram_timed]
+
+# port registers at the mean
+# rst_n, scan_in and scan_out count from the registers' mean arrival in
+# functional mode, and sign-off holds their registers within 5% of the
+# period of that mean at every corner. The early branch pulls the mean
+# about 100 ps ahead of the band, where these registers stood in the
+# seventh pass (122.7 ps after the mean at SS). Each hangs on a nearby net
+# of the band's tree, a gated one through a copy of its clock gate of its
+# own, that clocks it within 15 ps after the mean and no more than 30 ps
+# before it.
+proc through_buffers {net forward} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {$forward ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(BUF|INV|HB)} $master]} {
+            set next [[$inst findITerm [expr {$forward ? "Y" : "A"}]] getNet]
+            if {$next ne "NULL"} {
+                lappend found {*}[through_buffers $next $forward]
+            }
+        } elseif {[is_sequential $master] && ![string match ICG* $master]} {
+            lappend found $inst
+        }
+    }
+    return $found
+}
+
+# The clock port at the root of a clock pin's tree, through buffers and
+# clock gates.
+proc clock_root {iterm} {
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver [net_driver $net]
+        if {$driver eq ""} {
+            break
+        }
+        set master [[$driver getMaster] getName]
+        if {[string match ICG* $master]} {
+            set net [[$driver findITerm CLK] getNet]
+        } elseif {[regexp {^(BUF|INV)} $master]} {
+            set net [[$driver findITerm A] getNet]
+        } else {
+            break
+        }
+    }
+    return ""
+}
+
+set port_registers {}
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {$name ne "rst_n" && ![string match scan_in* $name] && ![string match scan_out* $name]} {
+        continue
+    }
+    foreach inst [through_buffers [$bterm getNet] [expr {![string match scan_out* $name]}]] {
+        if {![dict exists $early_set [$inst getName]] && [clock_root [$inst findITerm CLK]] eq "clk"
+                && $inst ni $port_registers} {
+            lappend port_registers $inst
+        }
+    }
+}
+set clk_mean [mean_arrival clk]
+set port_report {}
+set port_gates 0
+foreach inst $port_registers {
+    set clock [$inst findITerm CLK]
+    set driver [net_driver [$clock getNet]]
+    if {[string match ICG* [[$driver getMaster] getName]]} {
+        set name port_gate_$port_gates
+        incr port_gates
+        set copy [odb::dbInst_create $block [$driver getMaster] $name]
+        foreach pin {CLK ENA SE} {
+            [$copy findITerm $pin] connect [[$driver findITerm $pin] getNet]
+        }
+        set net [odb::dbNet_create $block ${name}_gclk]
+        $net setSigType CLOCK
+        [$copy findITerm GCLK] connect $net
+        $clock disconnect
+        $clock connect $net
+        $copy setLocation {*}[$inst getLocation]
+        $copy setPlacementStatus PLACED
+        set point [$copy findITerm CLK]
+    } else {
+        set point $clock
+    }
+    lassign [$inst getLocation] x y
+    lassign [settle $point [sta::find_pin "[$inst getName]/CLK"] $x $y 80 $clk_mean 30 15] arrival timed net
+    lappend port_report [format "%s on %s at %.1f (%d nets timed)" [$inst getName] $net $arrival $timed]
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+utl::info FLW 124 [format "%d port registers against the mean of %.1f ps at SS: %s" \
+    [llength $port_registers] $clk_mean [join $port_report ", "]]
+
 # early branch latency
 # The stream outputs need 1.05 x (latency + clock-to-output and wire) within
 # 400 ps at SS, so the branch's latest register is reported here, before
@@ -596,19 +806,22 @@ save_stage cts_tree
 repair_timing -setup -setup_margin 5 -verbose
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_SL]
 
-# hold delay at the inputs and at the input FIFO's head
+# hold delay at the inputs and where the early cone meets the band
 # Counted from the pin, an input needs hold delay equal to its registers'
 # latency at FF, about 340 ps for the band and AXI4-Lite and 140 ps for the
-# early branch, and the input FIFO's head, which leaves the early branch for
-# the band, about 120 ps. Left to the hold repair, much of it went to the
-# registers' data pins, where it also slowed paths from the band (the FIFO's
-# read pointer reached the block chain 128 ps late at SS through three delay
-# cells in the read multiplexer). Each such net therefore first gets a chain
-# of delay cells at its start, as many as its hold miss at FF needs and its
-# setup slack at SS allows, at about 33 ps at FF and 62 ps at SS a cell
-# whose load is the next cell. An input's chain stands ahead of its port
-# buffer, and the head's behind a BUFx4f that drives its loads. Chains whose
-# last cell drove the whole net read up to 358 ps a cell at SS.
+# early branch, and a path from the early branch into the band about 200 ps.
+# Left to the hold repair, much of it went to the registers' data pins,
+# where it also slowed paths from the band. Each input therefore first gets
+# a chain of delay cells ahead of its port buffer, as many as its hold miss
+# at FF needs and its setup slack at SS allows, at about 33 ps at FF and
+# 62 ps at SS a cell whose load is the next cell; chains whose last cell
+# drove the whole net read up to 358 ps a cell at SS. The early cone gets
+# its chains at the gate pins where it meets band signals. In the seventh
+# pass these were meant to stand on the FIFO head's nets, which synthesis
+# had merged into the sequencer's chain-word multiplexer, so none were
+# built: the hold repairs put up to fifteen buffers on a head path, seven
+# of them past the gate where the SRAM's read data joins, and the SRAM's
+# paths to the block chain missed setup by 62.0 ps at SS.
 source [file join [file dirname [info script]] hold_chains.tcl]
 
 set chain_cells 0
@@ -627,20 +840,10 @@ foreach port [get_ports -filter "direction==input"] {
     lassign [$buffer getLocation] x y
     incr chain_cells [hold_chain [get_nets -of_objects $input] $input {*}[$buffer getLocation]]
 }
-foreach net [$block getNets] {
-    if {![regexp {^block_(data\[\d+\]|last)$} [$net getName]]} {
-        continue
-    }
-    set driver [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
-    set pin [sta::find_pin "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
-    set sta_net [get_nets -of_objects $pin]
-    set location [[$driver getInst] getLocation]
-    insert_buffer -net $sta_net -buffer_cell BUFx4f_ASAP7_75t_L \
-        -location [lmap value $location {ord::dbu_to_microns $value}] -buffer_name head_buffer
-    incr chain_cells [hold_chain $sta_net $pin {*}$location]
-}
+lassign [boundary_chains $block [early_boundary $block $early_set]] boundary_nets boundary_cells
+incr chain_cells $boundary_cells
 estimate_parasitics -placement
-utl::info FLW 116 "$chain_cells delay cells at the inputs and at the input FIFO's head"
+utl::info FLW 116 "$chain_cells delay cells at the inputs and where the early cone meets the band ($boundary_cells cells on $boundary_nets nets)"
 repair_timing -hold -hold_margin 10 -max_buffer_percent 60 -verbose
 
 # What the chains and the hold repair leave is mostly scan hops, a chain's

@@ -150,7 +150,10 @@ utl::info FLW 85 "$resized_clock free flops' clock buffers resized"
 # move the gate and its flops later together. Hold at the flops is repaired
 # below.
 # Gates on the early branch take none, since their flops drive or sample
-# the ports, whose budgets count from the clock edge at the pin.
+# the ports, whose budgets count from the clock edge at the pin, and nor do
+# the copies that clock rst_n's, scan_in's and scan_out's registers at the
+# registers' mean arrival (port_gate_*), which sign-off holds within 62.5 ps
+# of that mean.
 # No gate takes so many buffers that its flops would stand later than 585
 # ps at SS, 15 ps inside the 600 ps insertion target: on the sixth pass one
 # buffer put a column port's flops at 602.0 ps. The insertion script times
@@ -245,6 +248,11 @@ foreach pin [get_pins -of_objects [get_cells -filter "ref_name=~ICG*" *] -filter
     }
     if {[is_early $gate]} {
         utl::warn FLW 87 [format "%s: enable %.1f ps, on the early branch, left as it is" [get_full_name $gate] $slack]
+        continue
+    }
+    if {[string match port_gate_* [get_full_name $gate]]} {
+        utl::warn FLW 125 [format "%s: enable %.1f ps, clocks a port register at the mean, left as it is" \
+            [get_full_name $gate] $slack]
         continue
     }
     set clock_pin [get_pins -of_objects $gate -filter "name==CLK"]
