@@ -15,6 +15,7 @@ read_spef $::env(SPEF)
 set_propagated_clock [all_clocks]
 
 write_timing_model -library_name sce_array_$corner -cell_name sce_array $build/sce_array_${corner}_model.lib
+set session_tables 1
 source [file join [file dirname [info script]] view_derate.tcl]
 if {$corner eq "SS"} {
     write_abstract_lef -bloat_occupied_layers $build/sce_array.lef

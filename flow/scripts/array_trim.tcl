@@ -167,10 +167,84 @@ set hold_before [worst min]
 utl::info FLW 102 [format "before: setup %.1f ps, hold %.1f ps" $setup_before $hold_before]
 lassign [trim max $setup_target] setup_swaps setup_stuck
 lassign [trim min $hold_target] hold_swaps hold_stuck
+
+# slew
+# Sign-off holds every pin to its Liberty limit (320 ps at SS). In the
+# seventh pass two inputs of the ECO round's slow-net buffers read 362.1
+# and 349.4 ps. The driver of each pin over the limit steps to a faster
+# flavour while the net's worst slew falls and setup and hold hold.
+proc slew_violators {} {
+    utl::teeStringBegin
+    report_check_types -max_slew -violators -no_line_splits
+    set text [utl::teeStringEnd]
+    set pins {}
+    foreach line [split $text "\n"] {
+        if {[regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+            lappend pins $pin
+        }
+    }
+    return $pins
+}
+
+proc net_slew {net} {
+    set worst 0.0
+    foreach pin [get_pins -of_objects $net] {
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    return $worst
+}
+
+set slew_swaps 0
+set slew_stuck {}
+set slew_over [llength [slew_violators]]
+for {set round 0} {$round < 3} {incr round} {
+    set changed 0
+    foreach pin_name [slew_violators] {
+        set pin [sta::find_pin $pin_name]
+        if {$pin eq "" || $pin eq "NULL" || $pin_name in $slew_stuck} {
+            continue
+        }
+        set net [get_nets -of_objects $pin]
+        set driver [get_pins -of_objects $net -filter "direction==output"]
+        if {$driver eq ""} {
+            lappend slew_stuck $pin_name
+            continue
+        }
+        set cell [get_cells -of_objects $driver]
+        set master [get_property $cell ref_name]
+        lassign [flavour_of $master] base flavour
+        set index [lsearch -exact $flavours $flavour]
+        if {$base eq "" || $index <= 0} {
+            lappend slew_stuck $pin_name
+            continue
+        }
+        set before [net_slew $net]
+        set setup_floor [expr {min($setup_target, [worst max])}]
+        set hold_floor [expr {min($hold_target, [worst min])}]
+        set candidate $base[lindex $flavours [expr {$index - 1}]]
+        replace_cell $cell $candidate
+        set after [net_slew $net]
+        if {$after < $before && [worst max] >= $setup_floor && [worst min] >= $hold_floor} {
+            utl::info FLW 126 [format "%s: %s -> %s, slew at %s %.1f -> %.1f ps" [get_full_name $cell] $master \
+                $candidate $pin_name $before $after]
+            incr slew_swaps
+            incr changed
+        } else {
+            replace_cell $cell $master
+            lappend slew_stuck $pin_name
+        }
+    }
+    if {$changed == 0} {
+        break
+    }
+}
+utl::info FLW 127 [format "slew: %d pins over their limit, %d swaps, %d pins over after" \
+    $slew_over $slew_swaps [llength [slew_violators]]]
+
 set setup_after [worst max]
 set hold_after [worst min]
-utl::info FLW 103 [format "after %d setup and %d hold swaps: setup %.1f ps, hold %.1f ps" \
-    $setup_swaps $hold_swaps $setup_after $hold_after]
+utl::info FLW 103 [format "after %d setup, %d hold and %d slew swaps: setup %.1f ps, hold %.1f ps" \
+    $setup_swaps $hold_swaps $slew_swaps $setup_after $hold_after]
 foreach end_pin [concat $setup_stuck $hold_stuck] {
     utl::warn FLW 104 "$end_pin: no swap on its worst path helps"
 }
