@@ -118,7 +118,27 @@ foreach net $slow_nets {
         incr slew_buffers
     }
 }
-utl::info FLW 92 "[llength $slow_nets] slow nets, $slew_buffers buffers for their load groups"
+# The split leaves the driver a trunk to its groups' buffers. Its wire has
+# no parasitics until it is routed (EST-0027), so the repair below cannot
+# see its slew: on the seventh pass a BUFx3 drove such a trunk, and the
+# first split buffers' inputs read 362.1 and 349.4 ps at sign-off. A buffer
+# driving a split net is therefore sized up to a BUFx12f here.
+set split_drivers 0
+foreach net $slow_nets {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            continue
+        }
+        set driver [$iterm getInst]
+        set master [[$driver getMaster] getName]
+        if {[regexp {^BUFx([0-9]+)f?_ASAP7_75t_(SL|L|R)$} $master -> strength flavour] && $strength < 12} {
+            replace_cell [get_cells -of_objects [sta::find_pin "[$driver getName]/[[$iterm getMTerm] getName]"]] \
+                BUFx12f_ASAP7_75t_$flavour
+            incr split_drivers
+        }
+    }
+}
+utl::info FLW 92 "[llength $slow_nets] slow nets, $slew_buffers buffers for their load groups, $split_drivers drivers sized up"
 
 # electrical repair
 # The SDC holds scan_en at 0 in functional mode, and repair with the case
@@ -210,6 +230,90 @@ foreach pin [all_registers -edge_triggered -clock_pins -clock clk] {
 }
 set band_mean [expr {$arrival_sum / $arrival_count}]
 utl::info FLW 88 [format "band flops' mean clock arrival %.1f ps" $band_mean]
+
+# SRAM clock
+# The tree stage hangs the SRAM's clock buffer on the tree net near it that
+# brings the SRAM nearest the band's mean on placement parasitics. On the
+# eighth pass's extracted routes it stood at 537.3 ps at SS, level with the
+# block chain registers (528.6 ps), and its read paths to them missed setup
+# by up to 84.9 ps, while its own inputs kept 196.7 ps of setup slack at SS
+# and missed hold by 5.2 ps at FF. The buffer moves to the west strip's
+# tree net within 40 um whose driver's arrival, plus the buffer's present
+# delay from its net's driver, comes nearest 60 ps ahead of the band's
+# mean. The short new wire is routed with the round.
+proc clock_root_of {pin} {
+    set net [[[sta::sta_to_db_inst [get_cells -of_objects $pin]] findITerm A] getNet]
+    for {set depth 0} {$depth < 100 && $net ne "NULL"} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            break
+        }
+        set input [$driver findITerm A]
+        if {$input eq "NULL"} {
+            set input [$driver findITerm CLK]
+        }
+        if {$input eq "NULL"} {
+            break
+        }
+        set net [$input getNet]
+    }
+    return ""
+}
+
+set sram_pin [get_pins u_ucode_ram.u_sram/clk]
+set sram_buffer_pin [get_pins -of_objects [get_nets -of_objects $sram_pin] -filter "direction==output"]
+set sram_buffer [sta::sta_to_db_inst [get_cells -of_objects $sram_buffer_pin]]
+set feed [$sram_buffer findITerm A]
+set feed_driver ""
+foreach iterm [[$feed getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+        set feed_driver [$iterm getInst]
+    }
+}
+set sram_arrival [clock_arrival $sram_pin]
+set offset [expr {$sram_arrival - [clock_arrival [sta::find_pin "[$feed_driver getName]/Y"]]}]
+set sram_target [expr {$band_mean - 60}]
+lassign [$sram_buffer getLocation] sram_x sram_y
+set best_net [$feed getNet]
+set best_error [expr {abs($sram_arrival - $sram_target)}]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match BUF* [[$inst getMaster] getName]] || [string match *lite_clk* $name]
+            || !([string match clkbuf_*strip* $name] || [string match clk_strip_delay* $name]
+                 || [string match clkbuf_regs_* $name] || $name eq "clk_band_strip")} {
+        continue
+    }
+    lassign [$inst getLocation] x y
+    if {abs($x - $sram_x) + abs($y - $sram_y) > [ord::microns_to_dbu 40]} {
+        continue
+    }
+    set output [sta::find_pin "$name/Y"]
+    if {[clock_root_of $output] ne "clk"} {
+        continue
+    }
+    set predicted [expr {[clock_arrival $output] + $offset}]
+    if {abs($predicted - $sram_target) < $best_error} {
+        set best_error [expr {abs($predicted - $sram_target)}]
+        set best_net [[$inst findITerm Y] getNet]
+        set best_predicted $predicted
+    }
+}
+if {$best_net ne [$feed getNet]} {
+    $feed disconnect
+    $feed connect $best_net
+    utl::info FLW 128 [format "SRAM clock moved to %s: %.1f ps predicted at SS, was %.1f ps, band mean %.1f ps" \
+        [$best_net getName] $best_predicted $sram_arrival $band_mean]
+} else {
+    utl::info FLW 128 [format "SRAM clock kept at %.1f ps at SS, band mean %.1f ps" $sram_arrival $band_mean]
+}
 
 # The round repairs to 30 ps of setup slack, and its hold repair keeps that
 # much. In the fourth pass it worked to 5 ps on the extracted routes, and

@@ -1,0 +1,80 @@
+Array, eighth pass: hold delay where the early cone meets the band, the SRAM and our port registers clocked near their targets
+============================================================================================================================
+
+The seventh pass's sign-off failed on three checks (run record
+array-seventh-pass): setup at SS, the skew of the registers on our own
+ports, and slew on two pins. This pass reran the array from its tree stage
+on the seventh pass's placement (same synthesis, RTL of commit d7476b5,
+same tile views), with the tree stage, the ECO round and the trim stage
+changed for each cause, and the views' script changed for the array's
+abstract. Stages ran on 8 threads, detailed routing and the ECO round on
+12. Setup is at SS and hold at FF unless a line says otherwise.
+
+Causes in the seventh pass
+--------------------------
+
+- **The input FIFO head's hold delay was never built.** The tree stage
+  looked for the head's ``block_data`` nets, which synthesis had merged
+  into the sequencer's chain-word multiplexer, so its loop matched no net.
+  The hold repairs then put the delay on the paths themselves: on the
+  routed seventh pass the shortest path from
+  ``u_stream_in.entry_data[254]`` (early branch, 119 ps at FF) to
+  ``g_column[0].u_column_port/block_chain[126]`` (334 ps at FF) held 15
+  BUFx2 hold buffers, seven of them past the AO222 where the SRAM's read
+  data joins, so the SRAM's paths to the block chain carried them too.
+  The seventh pass held 5,991 hold buffers in all, 4,868 of them from the
+  tree stage's repair.
+- **The SRAM's clock hung on a band leaf 111.5 um away** (FLW-0060). The
+  leaf's buffer drove 33.8 fF through 109 ps, and the SRAM's own clock
+  buffer added 62 ps: 578 ps at SS against the block chain's 446 ps at
+  sign-off. The SRAM's inputs had 182 ps of setup slack at SS.
+- **Port register skew.** The nine registers that sign-off counts as port
+  registers of ``clk`` (``core_rst_n`` on ``rst_n``, the four band chains'
+  first flops on ``scan_in[32]`` to ``scan_in[35]`` and their last flops
+  on ``scan_out[32]`` to ``scan_out[35]``) stood at 498 to 560 ps at SS,
+  against a mean of 401 ps that the early branch's 1,051 flops pull down.
+  Seven of the nine are gated.
+
+Tree stage
+----------
+
+- **Early cone.** ``early_boundary`` in ``flow/scripts/hold_chains.tcl``
+  takes the early registers' and the tie cells' outputs and every gate
+  whose inputs all lie in that cone, and returns the load pins where the
+  cone meets anything else: a gate with a band input, a band register, a
+  macro. A path from the early branch into the band crosses one such pin.
+  Each gets a chain of SLVT delay cells at its net's driver, sized like the
+  input chains from the worst hold and setup slack through those pins.
+  On the tree (a probe on the seventh pass's tree database), 1,403 nets
+  met the band, 694 with a timed path and 285 short of hold; in the stage,
+  1,130 cells on 286 nets (FLW-0116). The stage's hold repair then left
+  2,831 hold buffers where the seventh pass's left 4,868.
+- **SRAM clock.** The SRAM's clock buffer hangs on the tree net within 40
+  um whose arrival brings the SRAM nearest the band's mean. A first build
+  climbed the band's tree instead and reached its root by the clock port:
+  that wire took 310 ps at SS, the SRAM stood at 557 to 637 ps, and hold
+  repair filled the paths into it with buffers (setup -229.1 ps at the
+  SRAM's ``addr_in[1]``); that build was stopped after its tree stage. The
+  west strip's tree has buffers within 7 to 11 um of the pin, and the
+  stage put the SRAM on ``clknet_2_1__leaf_clk_band_strip_net_regs`` at
+  509.4 ps against the band's 509.9 ps at SS (FLW-0123).
+- **Port registers.** The nine registers are found from the ports through
+  buffers, and each, a gated one through a copy of its clock gate, hangs on
+  the band's tree net within 80 um that clocks it nearest the mean of
+  ``clk``'s registers (413.2 ps at SS on the placement), within 15 ps after
+  and 30 ps before it: 406.9 to 425.8 ps (FLW-0124). The ECO round gives
+  the gate copies (``port_gate_*``) no skew buffers.
+
+=================================  ======================  ======================
+Tree stage (placement parasitics)  Seventh pass            Eighth pass
+=================================  ======================  ======================
+Setup at SS                        -28.9 ps (TNS -65)      -21.2 ps (TNS -59)
+Hold                               +5.2 ps                 +5.3 ps
+Input chains                       2,120 cells             2,123 cells
+Early-cone chains                  none                    1,130 cells
+Hold repair buffers                4,868                   2,831
+Endpoint chains                    26                      15
+=================================  ======================  ======================
+
+After repair on the global routes, setup was +19.7 ps and hold +10.0 ps,
+with no overflow.
