@@ -58,7 +58,7 @@ to R19. Every fix below is in :doc:`specification`, :doc:`isa` and
    * - R9. With mix, add and rotate in series and RVT flops, the ALU loop was about 1,350 ps with uncertainty and derate.
      - medium
      - Mix feeds only the XOR form, LVT comes first, and the specification budgets the loop by stage.
-     - Placed timing of the tile at SS
+     - Placed timing of the tile at SS: the ALU loop of one cluster is the tile's worst path at +204.8 ps (run trial-rf6), and the routed tile meets setup by +145.1 ps at SS (run record tile-first-pass)
    * - R10. About 4,000 scan flops take 1,458 um2, which left the other 22,000 cells smaller than a NAND2x1 on average. The tile was about 8% small.
      - low
      - The tile is planned at 3,600 um2 of cells and 100 x 67 um until the first synthesis.

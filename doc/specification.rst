@@ -599,7 +599,13 @@ where the early registers drive the stream outputs, and the hold delay at
 each input is then the same in both modes. The sign-off configuration can
 count a port of ours only from the registers' mean arrival, so it holds
 these to 100 ps after the mean, which the 625 ps from the pin leave at every
-corner (115 ps at SS, where the mean is about 510 ps). Each ``scan_in`` carries hold delay
+corner (166 ps at SS, where the mean is about 420 ps on the routes of run
+record array-eighth-pass). Sign-off also holds the registers on such ports
+within 5% of the period (62.5 ps) of that mean, which the early branch pulls
+about 100 ps ahead of the band. The nine registers behind ``rst_n``, the
+band chains' ``scan_in`` and their ``scan_out`` are therefore clocked from
+tree nets near them that reach them at the mean, a gated one through a copy
+of its clock gate of its own (see Clock tree). Each ``scan_in`` carries hold delay
 equal to the latency of its chain's first register, about 540 ps at SS for
 the tile chains, and its registers sample late enough that 625 ps still
 leaves setup slack. ``scan_out`` is read by the test controller in ``shift``
@@ -643,6 +649,18 @@ own, its clock pin came 200 ps before its flops, and enables from the stream
 ports missed the gating check. The west strip's few sinks hang on a tap of
 their own, so that the band's tree spans a thin strip.
 
+The microcode SRAM and the port registers that count from the mean are
+hung on the tree after it is built, each on the tree net near it (within 40
+and 80 um) whose arrival brings it nearest its target: the band's mean for
+the SRAM, and the mean of all of ``clk``'s registers for the port
+registers. A wire from a far tree net is slow and does not track the
+corners. The ECO round then moves the SRAM's clock 60 ps ahead of the band's
+mean, since its read data reaches the block and instruction chain registers
+through the sequencer's chain-word decode, the longest paths of the band,
+while its own inputs have about 200 ps of setup slack at SS. On the routes of
+run record array-eighth-pass the port registers stood within 10 ps of the
+mean at SS.
+
 Early branch
 ~~~~~~~~~~~~
 
@@ -651,9 +669,9 @@ that first sample the stream inputs, hang on a branch that leaves the clock
 port ahead of the trunk. It holds the four entries and the pointers of the
 input FIFO, the ready register, the four entries and valid bits of the output
 FIFO, the status and interrupt registers and the clock gates of all of these,
-1,049 flops in all (run record array-seventh-pass). The flow finds them from
-the netlist: the flop behind each of these outputs through buffers and
-inverters, every flop and clock gate that a stream input reaches through
+1,051 flops in all (run record array-seventh-pass, FLW-0063). The flow finds
+them from the netlist: the flop behind each of these outputs through buffers
+and inverters, every flop and clock gate that a stream input reaches through
 logic, and every flop that such a gate clocks. The sign-off configuration
 lists them by name as clocked apart for pin timing, and the clock tree stage
 stops if its list and the netlist's set differ.
@@ -666,16 +684,22 @@ at most 8 sinks within 24 um. The latency L and the output path D are budgeted
 together, 1.05 x (L + D) <= 400 ps at SS. An output register within 20 um of
 its pin, behind one buffer, has D of about 130 ps, so L may reach about 250
 ps at the farthest output register, clock gates included. On the placed
-array the branch reached its flops at 210.5 ps on average and 236.3 ps at the
-latest at SS (run record array-seventh-pass). Built by the tree builder under
+array the branch reached its flops at 212.6 ps on average and 237.3 ps at the
+latest at SS (run record array-eighth-pass, FLW-0063). Built by the tree builder under
 each arm, it had three levels of buffers there and reached the output
 registers at 272 to 284 ps.
 
 Transfers between the early registers and the band are one-cycle paths of
 ``clk``, timed at SS, TT and FF like any other. A band register that feeds an
 early one loses about 300 ps of its cycle and has about 800 ps left. A path
-from an early register into the band needs about 300 ps of hold delay at SS,
-and it is placed where the repair finds it cheapest. In ``shift`` the early
+from an early register into the band needs about 200 ps of hold delay at FF.
+It stands where the early cone meets band signals: the clock tree stage takes
+the nets that only early registers (and tie cells) drive, through any depth
+of logic, and puts a chain of SLVT delay cells ahead of each gate or register
+pin where such a net meets the band, sized from the hold and setup slack
+through those pins (1,130 cells on 286 nets in run record array-eighth-pass).
+The band's paths through the same gates, such as the SRAM's read data in
+the chain-word multiplexer, then carry none of it. In ``shift`` the early
 registers of each band chain form one segment at the far end of the chain's
 out-and-back path, so the chain leaves the early branch once, away from its
 pins, and the hold delay on that one hop covers the branch in both modes.

@@ -78,3 +78,51 @@ Endpoint chains                    26                      15
 
 After repair on the global routes, setup was +19.7 ps and hold +10.0 ps,
 with no overflow.
+
+Detailed routing
+----------------
+
+Detailed routing on 12 threads ended at 0 violations after iteration 14,
+in 37 minutes (57 in the seventh pass):
+
+==========  ======  =====  =====  =====  ===  ===  ===  ==  ==  ==  ==  ==  ==  ==  ==
+Iteration   0       1      2      3      4    5    6    7   8   9   10  11  12  13  14
+==========  ======  =====  =====  =====  ===  ===  ===  ==  ==  ==  ==  ==  ==  ==  ==
+Violations  14,161  4,351  3,716  1,054  377  262  165  82  47  34  22  16  12  12  0
+==========  ======  =====  =====  =====  ===  ===  ===  ==  ==  ==  ==  ==  ==  ==  ==
+
+On the extracted routes setup was -108.5 ps (TNS -7,190.8 ps) and hold
+-24.2 ps, with 1,108 pins over the round's 220 ps slew test. The worst
+paths ran from the SRAM's read data to the block chain registers: at SS
+the SRAM stood at 537.3 ps (late arrival, derated) and the block chain
+registers at 528.6 ps on average, and the chain head
+``g_column[2].u_column_port/block_chain[99]``, now clocked at the mean
+(417.8 ps), read -108.5 ps. The SRAM's inputs kept 196.7 ps of setup slack
+at SS and missed hold by 5.2 ps at FF. The nine port registers stood at
+414.7 to 431.0 ps against a mean of 421.4 ps at SS, and at 251.7 to 285.4
+ps against 262.1 ps at FF (a session of one corner each, our own reading).
+
+ECO round, trim stage and GDS
+-----------------------------
+
+The round moved the SRAM's clock buffer to the west strip's root net,
+predicted at 459.8 ps against a band mean of 525.4 ps (FLW-0128), gave 95
+slow nets 378 buffers and sized 29 of their buffer drivers up to BUFx12f
+(FLW-0092), put 105 clock buffers ahead of late clock-gate enables
+(FLW-0084; the early gates and the port registers' gate copies were left
+alone), repaired setup to +30.1 ps on its estimates (165 cells resized) and
+hold to +10.0 ps (244 hold buffers, against 1,087 in the seventh pass), and
+added or resized 1,556 cells in all. The reroute of every signal net on the
+kept global routes ended at 0 violations after iteration 12:
+
+==========  ======  =====  =====  ===  ===  ===  ==  ==  ==  ==  ==  =  =
+Iteration   0       1      2      3    4    5    6   7   8   9   10  11 12
+==========  ======  =====  =====  ===  ===  ===  ==  ==  ==  ==  ==  =  =
+Violations  15,270  5,136  4,055  819  279  138  55  16  15  15  12  3  0
+==========  ======  =====  =====  ===  ===  ===  ==  ==  ==  ==  ==  =  =
+
+On the new routes setup read -158.0 ps and hold +4.7 ps (FLW-0102). The
+worst ends were the output FIFO's ``m_axis_tdata`` entry registers, on the
+early branch, whose data comes from the band through buffers and hold
+buffers in RVT. The trim stage's 26 setup swaps took setup to +4.5 ps, with
+no hold swap, and no pin stood over its slew limit (FLW-0103, FLW-0127).

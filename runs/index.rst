@@ -288,3 +288,43 @@ levels, and the four-state simulation of the array's RTL).
      - 0 router violations; DRC deck passes
      - 25,380
      - die 520.6 x 360.7 um
+   * - :doc:`array-eighth-pass`
+     - array
+     - tree stage, first build (SRAM on the band tree's root), stopped after it
+     - -229.1 (placement RC, SS)
+     - -1,443
+     - +5.3 (placement RC)
+     - not run
+     - not run
+     -
+     - die 520.6 x 360.7 um
+   * - :doc:`array-eighth-pass`
+     - array
+     - tree stage on the seventh pass's placement
+     - -21.2 (placement RC, SS)
+     - -59
+     - +5.3 (placement RC)
+     - not run
+     - not run
+     -
+     - die 520.6 x 360.7 um
+   * - :doc:`array-eighth-pass`
+     - array
+     - global routes after repair
+     - +19.7
+     - 0
+     - +10.0
+     - 0
+     - not run
+     -
+     - die 520.6 x 360.7 um
+   * - :doc:`array-eighth-pass`
+     - array
+     - detailed routes, extracted, before the ECO round
+     - -108.5
+     - -7,191
+     - -24.2 (FF)
+     - 0
+     - 0 router violations
+     -
+     - die 520.6 x 360.7 um

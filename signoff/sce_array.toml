@@ -21,9 +21,9 @@ sdc = ["constraints/sce_array.shift.sdc"]
 
 # Clocks, core reset and scan inputs in functional mode. The constraints
 # give them 625 ps from the clock at the pin, like every port in shift, and
-# this entry, which counts from the registers' mean arrival (about 510 ps at
-# SS, 330 ps at FF), holds them to the 115 ps after it that those 625 ps
-# leave at SS.
+# this entry, which counts from the registers' mean arrival (about 420 ps at
+# SS and 260 ps at FF on the eighth pass's routes), holds them to 100 ps
+# after it, within what those 625 ps leave at SS.
 [[timing.port]]
 name = ["clk", "lite_clk", "rst_n", "scan_en", "scan_in*"]
 modes = ["func"]
