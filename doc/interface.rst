@@ -214,13 +214,20 @@ A store sent in cycle ``u`` lands in the band in cycles ``u+4``, ``u+6``, ``u+8`
 Stream handshakes
 -----------------
 
-``s_axis_tready`` is high when the sequencer is running and not stopping and
-the input FIFO (4 blocks) can take another block. ``m_axis_tvalid`` is high while
-the output FIFO (4 blocks) has a block. Both follow the AXI4-Stream rules. A
-transfer happens in each cycle where valid and ready are both high, and the
-array never lowers ``m_axis_tvalid`` or changes ``m_axis_tdata`` or
-``m_axis_tlast`` before the transfer, except when a core reset empties the
-output FIFO (see Resets).
+``s_axis_tready`` is a register. Outside a core reset (see Resets), it is high
+in the cycle after a ``clk`` edge exactly when, after that edge, the sequencer
+is running and not stopping and the input FIFO (4 blocks) holds at most 3
+blocks. It falls at the edge that fills the FIFO and rises at the edge at which
+the sequencer takes a block from a full FIFO, so the next block can be
+transferred at the edge after that. After ``START`` it rises at the first
+``clk`` edge after the ``lite_clk`` edge that accepts the write, one cycle
+before the ``status`` port shows running, unless the FIFO is full then.
+
+``m_axis_tvalid`` is high while the output FIFO (4 blocks) has a block. Both
+handshakes follow the AXI4-Stream rules. A transfer happens in each cycle where
+valid and ready are both high, and the array never lowers ``m_axis_tvalid`` or
+changes ``m_axis_tdata`` or ``m_axis_tlast`` before the transfer, except when a
+core reset empties the output FIFO (see Resets).
 
 Every stream output, ``irq`` and ``status`` is driven straight from a flop, and
 every stream input goes into a flop or through at most a few gates to one.
@@ -281,8 +288,8 @@ when its last block had ``s_axis_tlast`` set, or when the sequencer has held a
 load for ``TIMEOUT`` cycles with the input FIFO empty and either the batch holds
 at least one block (a short batch) or the previous batch's results are not
 stored yet (an empty batch). The load is sent in the cycle after its batch
-closes or later. Blocks of the next batch leave only after the load has been
-sent. A packet that ends without ``s_axis_tlast`` and is followed by no more
+closes or later. Blocks of the next batch leave from the cycle after the load
+is sent. A packet that ends without ``s_axis_tlast`` and is followed by no more
 input therefore waits two time-outs for its results: one closes its batch, the
 next closes the empty batch whose stores return it. In a cycle that carries a broadcast no block leaves.
 
@@ -297,18 +304,26 @@ ended a packet, and is dropped otherwise. The descriptor is removed after
 result 15. If two columns land in one cycle the highest column is taken and the
 other result is dropped and returns no room.
 
+The descriptor FIFO holds 4 descriptors, and a load is not held while it is
+full, so a program must never have more than 4 waiting. A program that stores
+each batch in the iteration after its load has at most 3: the batch that the
+iteration's stores return, the batch it has just loaded and, until the last
+results of the iteration before have landed, the batch they belong to. What a
+fifth does is given under Outcomes where requests meet.
+
 Output room. The landing buffer (4 words) and the output FIFO (4 words) hold 8
 words. A store counts 4 words as used from the cycle it is sent, and each
 landed word returns its count when it leaves the array at ``m_axis``, or when
 it is dropped. A store is sent only while at least 4 of the 8 words are free.
 
 Start, stop and halt. Writing ``CTRL.START`` while stopped sets ``PC`` to
-``PROG_ADDR`` and the loop address to ``PROG_ADDR``, and starts fetching. Writing
-``CTRL.STOP`` while running sets stopping. While stopping the input port is
-closed, blocks already in the input FIFO are still formed into batches (a
-partial batch closes once the FIFO is empty), and when the sequencer reaches a
-load with no block left and the previous batch stored, it stops there without
-sending it. A word with ``HALT`` also stops the sequencer after it is sent. Each
+``PROG_ADDR`` and the loop address to ``PROG_ADDR``, and starts fetching. The
+word at ``PROG_ADDR`` is sent, or held, in the cycle after the one in which
+``START`` acts. Writing ``CTRL.STOP`` while running sets stopping. While
+stopping the input port is closed, blocks already in the input FIFO are still
+formed into batches (a partial batch closes once the FIFO is empty), and when
+the sequencer reaches a load with no block left and the previous batch stored,
+it stops there without sending it. A word with ``HALT`` also stops the sequencer after it is sent. Each
 stop sets ``IRQ_STATUS.STOPPED``.
 
 Control registers
@@ -385,14 +400,21 @@ The registers are 32 bits wide, on ``lite_clk``, at word-aligned byte addresses.
      - 0
      - word bits [31:0] in ``UCODE_DATA0`` up to [127:96] in ``UCODE_DATA3``
 
-An address that is not in the table, or not word aligned, gives SLVERR. A
-read of it returns zero and a write to it has no effect. A write to a
+Bits that the table does not name read as zero, and writing them has no
+effect. An address that is not in the table, or not word aligned, gives
+SLVERR. A read of it returns zero and a write to it has no effect. A write to a
 read-only register, or a read of a write-only one, gives OKAY, with no effect
 and zero data. ``CTRL``, ``IRQ_STATUS`` and ``UCODE_WRITE`` writes take effect
 in the core once, in the core cycle after the ``lite_clk`` edge that accepts
 them. A read returns the register as it stood in the ``clk`` cycle before the
 ``lite_clk`` edge that accepts it, and for ``STATUS``, ``BLOCKS_IN`` and
 ``BLOCKS_OUT`` that is the core's state in that cycle.
+
+The ``status`` port shows the same state one ``clk`` cycle later. In the cycle
+after a ``lite_clk`` edge it holds what a ``STATUS`` read accepted at that edge
+returns in bits 0, 1, 3 and 4. The exception is a core reset, during which the
+port is zero in every cycle after a ``clk`` edge that follows one that sampled
+``rst_n`` low.
 
 Outcomes where requests meet
 ----------------------------
@@ -406,8 +428,8 @@ Outcomes where requests meet
      - SLVERR, the SRAM is not written and ``UCODE_ADDR`` keeps its value. The write is judged on ``STATUS`` as a read accepted in the same cycle returns it.
    * - ``KEYn`` written while running
      - OKAY. The register changes at once, and the tiles see it at the program's next ``KEYLO`` or ``KEYHI`` broadcast. To change keys between packets, stop, write, and start.
-   * - ``START`` while running or stopping, or ``STOP`` while stopped
-     - no effect, OKAY
+   * - ``START`` while running or stopping, or ``STOP`` while stopping or stopped
+     - no effect, OKAY. After a ``STOP`` while stopping the sequencer stops once, where it would have stopped without it.
    * - ``START`` and ``STOP`` in one write
      - ``STOP`` applies if running, else ``START``
    * - ``START`` accepted at a ``lite_clk`` edge that samples ``rst_n`` low
@@ -434,6 +456,16 @@ Outcomes where requests meet
      - ``IRQ_STATUS.STOPPED`` may or may not be set, depending on the phase of ``lite_clk``.
    * - ``rst_n`` and ``s_axil_aresetn`` asserted together
      - Each acts as it does alone.
+   * - ``UCODE_WRITE`` accepted at the ``clk`` edge before the first one that samples ``rst_n`` low, or at that edge
+     - OKAY, since ``STATUS`` does not show the reset yet, and the SRAM is written at the next ``clk`` edge as after any accepted write, although that edge falls in the core reset. A write accepted at a later edge of the reset gets SLVERR (first row).
+   * - ``STATUS`` read accepted at the second ``clk`` edge that samples ``rst_n`` low
+     - The read returns the core's state from before the reset, with bit 2 set, while the ``status`` port is already zero.
+   * - ``UCODE_WRITE`` with ``UCODE_ADDR`` at 255
+     - OKAY while stopped. The word is written at 255 and ``UCODE_ADDR`` wraps to 0, so it reads 0 and the next ``UCODE_WRITE`` goes to word 0.
+   * - ``START`` while the input FIFO is full
+     - ``s_axis_tready`` stays low until the sequencer first takes a block and rises at that edge. For example, with a closed batch waiting and its load at ``PROG_ADDR``, the load is sent in the cycle after ``START`` acts, the first block leaves in the cycle after that, and ``s_axis_tready`` rises at the third ``clk`` edge after the accepting one.
+   * - A load sent while 4 descriptors are waiting
+     - The new descriptor overwrites the oldest, which is lost, and it is then used twice, first in the oldest one's turn and again in its own. This is a fault of the RTL, which does not hold a load while the FIFO is full, and it is kept as it stands because the rule under Descriptors excludes it. The outcome of a sixth is not specified.
 
 The slave accepts one write and one read at a time, and every ready is a
 register output, so no path runs from a valid to a ready within a cycle.
@@ -465,10 +497,10 @@ values. ``s_axis_tready`` is low from the first ``clk`` edge that samples
 input FIFO. A block transferred at the first edge goes into the FIFO and is
 dropped with the rest of its contents, and ``BLOCKS_IN`` does not count it.
 From the second edge until the cycle after ``rst_n`` is released,
-``s_axis_tready`` and ``m_axis_tvalid`` are low and ``STATUS`` bit 2 reads 1 (the
-``status`` port may follow one cycle later). A block that the array offers
-with ``m_axis_tvalid`` high in the cycle before that second edge leaves if
-``m_axis_tready`` is high there. A core reset stops the sequencer without
+``s_axis_tready`` and ``m_axis_tvalid`` are low and ``STATUS`` bit 2 reads 1.
+The ``status`` port is zero from the second edge until the sequencer is started
+again. A block that the array offers with ``m_axis_tvalid`` high in the cycle
+before that second edge leaves if ``m_axis_tready`` is high there. A core reset stops the sequencer without
 setting ``IRQ_STATUS.STOPPED``.
 The AXI4-Lite slave keeps working.
 
