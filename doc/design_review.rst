@@ -10,10 +10,13 @@ are reported. R1 to R10 come from that review, and R11 to R14 from a second
 review of the fixed plan. After the first full pass the plan was revised, and
 the revision was reviewed in the same way from the requirements, the revised
 plan and the built design's documents. That review reworked R12 and found R15
-to R19. Every fix below is in :doc:`specification`, :doc:`isa` and
+to R19. R20 and R21 come from reading the interface against the RTL. Every fix below is in :doc:`specification`, :doc:`isa` and
 :doc:`interface`. A ``test=`` run is one of the top testbench
 (``sce_array_tb``) and a ``case=`` run one of the tile testbench
-(``sce_tile_tb``). A check marked as due has not run yet.
+(``sce_tile_tb``). Every such run, and ``model/test_asm.py``, runs in CI's
+bench step (``signoff run ... --only lock,design,bench,coverage,mutants``)
+and the model tests on every commit, and a commit lands only when they
+pass. A check marked as due has not run yet.
 
 .. list-table::
    :header-rows: 1
@@ -54,7 +57,7 @@ to R19. Every fix below is in :doc:`specification`, :doc:`isa` and
    * - R8. The band's chain launch and landing registers face row 0, clocked near 530 ps at SS, while a band tree built alone lands near 250 to 300 ps. About 1,050 bits needed hold buffers.
      - medium
      - The band tree is balanced to the mean arrival at the tiles' flops.
-     - Flat timing of the top at SS, TT and FF (``make flat-timing``): every tile-boundary group within 2.5 ps of the top's timing on the tile's views, on the final database (run records array-sixth-pass and clean-build)
+     - Flat timing of the top at SS, TT and FF (``make flat-timing``): every tile-boundary group within 2.5 ps of the top's timing on the tile's views, on the final database (run records array-sixth-pass, clean-build and array-eighth-pass)
    * - R9. With mix, add and rotate in series and RVT flops, the ALU loop was about 1,350 ps with uncertainty and derate.
      - medium
      - Mix feeds only the XOR form, LVT comes first, and the specification budgets the loop by stage.
@@ -70,7 +73,7 @@ to R19. Every fix below is in :doc:`specification`, :doc:`isa` and
    * - R12. Counted from the clock at the pin, a stream output keeps 1,250 - 812 - 38 = 400 ps at SS for its register's clock latency, clock-to-output and wire, and ``irq`` and ``status`` keep 587 ps. Registers on the band's tree, at 511 ps, miss by more than 100 ps before clock-to-output. Counted from the mean arrival, the miss is hidden, but the chip sees the array's insertion inside every arc of its Liberty view.
      - high
      - Functional port budgets count from the clock at the pin (``against = "pin"`` in the limits). The stream, ``irq`` and ``status`` registers are clocked from an early branch of the clock and are listed in the sign-off configuration as clocked apart for pin timing.
-     - Sign-off's port and clock checks on the routed top, run record array-seventh-pass: every stream, AXI4-Lite, ``irq`` and ``status`` port meets its budget from the pin in both modes, and the 1,051 early registers are listed. The array's Liberty views of that pass were not written (their own check stopped on a 10.6 ps arc), so their arcs are still due
+     - Sign-off's port and clock checks on the routed top, run record array-eighth-pass: every stream, AXI4-Lite, ``irq`` and ``status`` port meets its budget from the pin in both modes, the 1,051 early registers are listed, and the whole run gives SIGNOFF PASS. The eighth pass's Liberty views give a stream input setup of 378.8 ps (400 allowed) and a stream output clock-to-output of 341.3 ps (380.9 allowed) at SS, and every port arc meets its limit at SS, TT and FF (``make port-arcs``)
    * - R13. When input went idle or the program was stopped, the last batch stayed in the tiles, because only the next iteration stores it.
      - high
      - The time-out starts an empty batch while results are unstored, and a stop closes the input and drains.
@@ -82,20 +85,28 @@ to R19. Every fix below is in :doc:`specification`, :doc:`isa` and
    * - R15. In ``shift`` the early registers still drive 136 output pins. Counted from the mean arrival (546 ps with derate at SS) with a minimum delay of 0, an early output arriving at about 314 ps misses hold by about 240 ps, while the functional budget needs the same path under 381 ps. No delay on that path meets both.
      - high
      - Shift budgets count from the pin too. Each ``scan_in`` carries hold delay equal to the latency of its first register, and the early registers form one segment inside a band chain, away from the chain ends that drive ``scan_out``.
-     - Sign-off's hold in ``shift`` at SS, TT and FF, met, and the scan shift simulation through all 37 chains on the placed netlist, 0 mismatches (run record array-seventh-pass)
+     - Sign-off's hold in ``shift`` at SS, TT and FF, met (+10.2 ps at SS, +4.7 ps at FF, run record array-eighth-pass), and the scan shift simulation through all 37 chains on the placed netlist, 0 mismatches (run records array-seventh-pass and array-eighth-pass)
    * - R16. The sequencer builds each chain word from the input FIFO's head, the key and the SRAM word. With the FIFO moved under columns 1 and 2, the cut between columns 0 and 1 carries the instruction (121), block (135), merge (129) and FIFO head (132) nets, 517 in all, against about 494 tracks in the 9.72 um channel.
      - high
      - The input FIFO stays at the west end beside the sequencer, and the crowding there is spread by fences and placement.
-     - The band's densest 10 um stretch on the placed database, 72.5% in the sixth pass (rows at 46%) and 77.8% in the seventh (rows at 52%, the sequencer's end of the band, the FIFO now along column 0), and global routing of the top with no overflow (run record array-seventh-pass)
+     - The band's densest 10 um stretch on the placed database, 72.5% in the sixth pass (rows at 46%) and 77.8% in the seventh (rows at 52%, the sequencer's end of the band, the FIFO now along column 0), and global routing of the top with no overflow and detailed routing to 0 violations (run records array-seventh-pass and array-eighth-pass)
    * - R17. With the band's rows at 52% the outline is 520.56 x 360.72 um, or 187,776 um2. A die-area goal of 187,800 um2 fails as soon as the band needs one more row (187,917 um2).
      - high
      - The goal allows one row of rounding, 187,950 um2.
-     - The seventh pass's die, 520.56 x 360.72 um = 187,776 um2 (``make check-floorplan-array``), and sign-off's ``die_area_um2`` goal (run record array-seventh-pass)
+     - The die, 520.56 x 360.72 um = 187,776 um2 (``make check-floorplan-array``), and sign-off's ``die_area_um2`` goal, met (run records array-seventh-pass and array-eighth-pass)
    * - R18. An early branch capped at 200 ps does not close the stream outputs on its own. The built output path, from a register far from its pin and behind a clock gate, takes 164 to 255 ps from the register's clock pin to the output pin, and with L = 200 ps the path is 1.05 x (200 + 209) = 429 ps against 400 ps.
      - medium
      - The branch latency L and the path D are budgeted together, 1.05 x (L + D) <= 400 ps at SS. Output registers sit within 20 um of their pins and drive each through one buffer (D about 130 ps), which leaves L at most about 250 ps, clock gates on the branch included.
-     - The placed early branch reached its flops at 236.4 ps at the latest at SS (FLW-0063, before detailed routing), and sign-off's output budgets at SS are met (run record array-seventh-pass)
+     - The placed early branch reached its flops at 237.3 ps at the latest at SS (FLW-0063, before detailed routing), sign-off's output budgets at SS are met, and the Liberty view's latest stream output arc is 341.3 ps at SS, within 380.9 ps (run record array-eighth-pass)
    * - R19. ``s_axis_tready`` is loaded at the edge where the registered core reset first goes low, so it stays high for one more cycle. A block offered with ``s_axis_tvalid`` high completes its handshake at the next edge, when the input FIFO clears, and is neither kept nor counted.
      - medium
      - ``s_axis_tready`` falls in the first cycle of a core reset, and :doc:`interface` states the outcome.
      - ``test=resets`` with a block offered at each of the first two ``clk`` edges of ``rst_n``, which passes and failed on the RTL before the fix (commit d7476b5)
+   * - R20. A load sent while 4 descriptors wait in the output side's descriptor FIFO overwrites the oldest, which is lost, and the new one is then used twice. The RTL does not hold a load while the FIFO is full.
+     - low
+     - None in the RTL, which is frozen. :doc:`interface` specifies the outcome and limits a program to 4 waiting descriptors; a program that stores each batch in the next iteration has at most 3 (an argument, which the bench cannot observe). Open.
+     - ``test=batches``, case ``descriptors_past_depth``: five descriptors in the FIFO of four return the outcome as specified. The case failed on a changed RTL copy that drops a push on a full FIFO
+   * - R21. If two columns land results in one cycle, the highest column is taken and the other result is dropped, and its output room is not returned, so the array's output room shrinks for good.
+     - low
+     - None in the RTL. The sequencer holds stores 8 cycles apart and a store lands its four words 2 cycles apart, so only a ``STORE`` whose mask has more than one bit set makes two columns land together, and the assembler rejects such a mask (:doc:`isa`, program rules). This is argued from the landing schedule in :doc:`interface`, not simulated. Open.
+     - ``model/test_asm.py`` (``test_store_mask``: masks 5 and 0 are rejected). No bench case reaches the drop

@@ -1,5 +1,5 @@
 Array, eighth pass: hold delay where the early cone meets the band, the SRAM and our port registers clocked near their targets
-============================================================================================================================
+==============================================================================================================================
 
 The seventh pass's sign-off failed on three checks (run record
 array-seventh-pass): setup at SS, the skew of the registers on our own
@@ -115,14 +115,142 @@ hold to +10.0 ps (244 hold buffers, against 1,087 in the seventh pass), and
 added or resized 1,556 cells in all. The reroute of every signal net on the
 kept global routes ended at 0 violations after iteration 12:
 
-==========  ======  =====  =====  ===  ===  ===  ==  ==  ==  ==  ==  =  =
-Iteration   0       1      2      3    4    5    6   7   8   9   10  11 12
-==========  ======  =====  =====  ===  ===  ===  ==  ==  ==  ==  ==  =  =
-Violations  15,270  5,136  4,055  819  279  138  55  16  15  15  12  3  0
-==========  ======  =====  =====  ===  ===  ===  ==  ==  ==  ==  ==  =  =
+==========  ======  =====  =====  ===  ===  ===  ==  ==  ==  ==  ==  ==  ==
+Iteration   0       1      2      3    4    5    6   7   8   9   10  11  12
+==========  ======  =====  =====  ===  ===  ===  ==  ==  ==  ==  ==  ==  ==
+Violations  15,270  5,136  4,055  819  279  138  55  16  15  15  12  3   0
+==========  ======  =====  =====  ===  ===  ===  ==  ==  ==  ==  ==  ==  ==
 
 On the new routes setup read -158.0 ps and hold +4.7 ps (FLW-0102). The
 worst ends were the output FIFO's ``m_axis_tdata`` entry registers, on the
 early branch, whose data comes from the band through buffers and hold
 buffers in RVT. The trim stage's 26 setup swaps took setup to +4.5 ps, with
 no hold swap, and no pin stood over its slew limit (FLW-0103, FLW-0127).
+
+Views
+-----
+
+The views' script now writes the routed session's arrival at every load of
+each output's delay table and holds write_timing_model's values to the
+session only at each table's heaviest load (commit b8d6b81). On the seventh
+pass's final database, in a scratch folder, the SS view was then written,
+with 900 check arcs and 212 delay arcs within 1.62 ps and the model's
+largest gap -14.27 ps (``scan_out[36]`` rise at 1.44 fF). The tile's views,
+which keep the old path, were written again byte for byte the same.
+
+``make abstract-array`` on this pass's final database wrote the LEF
+(520.56 x 360.72 um) and the three Liberty views:
+
+======  =================================  ======================================
+Corner  Arcs held to the session           Model's largest gap, where
+======  =================================  ======================================
+SS      900 check, 212 delay, 1.79 ps      -12.33 ps, ``scan_out[36]`` at 1.44 fF
+TT      900 check, 212 delay, 1.75 ps      -8.05 ps, ``scan_out[36]`` at 1.44 fF
+FF      900 check, 212 delay, 1.71 ps      -5.76 ps, ``scan_out[36]`` at 1.44 fF
+======  =================================  ======================================
+
+``make port-arcs`` read them at 20 ps of data and clock slew and 11.52 fF
+(``build/sce_array/reports/port_arcs.txt``, excerpt, ps from the clock edge
+at the array's pin):
+
+.. code-block:: text
+
+   SS
+   Inputs      Clock     Ports    Setup (ps)  at                       Hold (ps)  at
+   stream      clk         131         378.8  m_axis_tready                -98.7  s_axis_tvalid
+   AXI4-Lite   lite_clk     54        1304.6  s_axil_awvalid              -262.9  s_axil_wdata[31]
+   rst_n       clk           1         554.0  rst_n                        -79.1  rst_n
+   scan_in     clk          36         566.8  scan_in[23]                 -185.2  scan_in[32]
+   Outputs     Clock     Ports   Latest (ps)  at                   Earliest (ps)  at
+   stream      clk         131         341.3  m_axis_tdata[19]             288.0  m_axis_tdata[88]
+   AXI4-Lite   lite_clk     39         663.5  s_axil_wready                573.7  s_axil_bvalid
+   irq         clk           1         209.6  irq                          195.4  irq
+   status      clk           4         232.1  status[1]                    189.6  status[3]
+
+A stream input's setup of 378.8 ps fits the 400 ps that its 812 ps budget
+and the 38 ps of uncertainty leave, and a stream output's latest arc, 341.3
+ps, is within 380.9 ps (400 ps less the chip's 5% derate). The ``clk`` pin
+loads 6.27 fF at SS (the trunk's port buffer and the early branch's tap),
+``lite_clk`` 2.65 fF.
+
+Own scripts on the final database
+---------------------------------
+
+- ``make insertion-array``: 570.9 ps at SS, 434.9 ps at TT and 360.1 ps at
+  FF, within 600 ps (the band's latest flops; the tiles' 484.2, 384.0 and
+  331.2 ps). The script times without derates; the SRAM's clock pin stood
+  at 442.6 ps at SS.
+- ``make check-final-array``: SLVT 18.9% (4,561 of 24,144 cells), the band
+  at 66.1% routed and filled, its densest 10 um stretches 95.8 to 97.1%, at
+  x 47.8 to 135.8 um (under columns 0 and 1); chains of 815 flops (4) and
+  469.
+- ``make flat-timing``: all 132 tile-pin groups within 2.5 ps of the tile
+  models at SS, TT and FF.
+- ``make scan-sim`` on the placed netlists: 37 chains, 0 mismatches.
+- ``make handoff``: 25 files with their manifest; the LEF-pin check (442
+  pins, 345 on M5 on the south edge, 95 on M4 on the west edge, 2 supply
+  pins) and the manifest check pass.
+
+Sign-off
+--------
+
+A first run of ``make signoff-array`` on the final database failed only on
+the three pending rows of the seventh pass, which the command asked to
+remove since nothing failed under them (electrical, slack and clocks); it
+was stopped during its DRC run, the rows and the views' row were removed
+(commit b6fffb1), and the whole run was made again. It ran in a clone of
+commit b6fffb1 placed beside the project's checkout, so that ``lock``
+compared the limits with the locked ones, on this build
+(``signoff run signoff/sce_array.toml --record -j 13``), and ended in
+SIGNOFF PASS with 29 checks passed (not applicable: frozen, antenna,
+rebuilt, faults, record):
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 128 s
+   PASS  clocks       16 of 16 items passed, 256 s
+   PASS  electrical   13 of 13 items passed, 127 s
+   PASS  drc          3 of 3 items passed, 1672 s
+   PASS  goals        2 of 2 items passed, 0 s
+   SIGNOFF PASS sce_array: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+=========================================  ======================  ======================
+Item                                       Seventh pass            Eighth pass
+=========================================  ======================  ======================
+Setup, functional, SS                      -62.0 ps (322 ends)     +4.5 ps
+Setup, functional, TT and FF               met                     +134.4 and +191.2 ps
+Hold, SS, TT and FF (both modes)           met                     +10.2, +10.9, +4.7 ps
+Slew, worst pin at SS (320 ps allowed)     362.1 ps                305.6 ps
+Port register skew (clk, SS, TT, FF)       122.7, 95.4, 81.7 ps    10.8, 19.8, 25.5 ps
+IR drop, VSS and VDD                       1.34%, 0.85%            1.40%, 1.00%
+Power, TT, workload                        115.6 mW                115.5 mW
+Die                                        187,776 um2             187,776 um2 (goal met)
+Cells, routed                              25,380                  24,144
+=========================================  ======================  ======================
+
+- The worst setup path at SS runs from ``core_rst_n`` to the output FIFO's
+  ``m_axis_tdata[26]`` entry register on the early branch (+4.5 ps); the
+  worst hold paths are tile ``result_out`` into the column ports' landing
+  registers (+10.2 ps at SS) and a scan hop in a column port (+4.7 ps at
+  FF).
+- The port registers stand 10.8 ps after the mean at SS (``core_rst_n`` at
+  407.5 ps against 396.7 ps).
+- The deck ran on 393 of the die's 1,961 windows, as the command samples
+  them.
+
+The figures went to ``runs/signoff.csv`` (``--record``).
+
+Open
+----
+
+- The eighth pass was built stage by stage in the project's checkout, from
+  the seventh pass's placement. It has not been rebuilt from an empty build
+  folder by ``make signoff``, which is the exit of this closure work and
+  the start of the release.
+- The tree stage's searches (the SRAM's and the port registers' nets) use
+  placement parasitics; on the routes the port registers stood within 10 ps
+  of the mean, the SRAM level with the band, which the ECO round then moved
+  60 ps earlier. A later pass can move that target into the tree stage.
+- The tree stage's copy of a clock gate for a port register repeats the
+  lines of the gate split (flagged by ``duplicates``); the stage was not
+  edited again, since any change to it reruns the array from its tree.

@@ -142,12 +142,6 @@ extracted tile.
      -
      - die 520.6 x 360.7 um
 
-Cells count every placed instance but taps and end caps (the ``report-tile``
-and ``report-array`` targets). The array's figures are its own cells, with the
-tiles as macros.
-
-Other records: :doc:`scan-and-xprop` (scan shift through every chain of both
-levels, and the four-state simulation of the array's RTL).
    * - :doc:`array-fifth-pass`
      - array
      - global routes (copies of 16 flops, band padded)
@@ -328,3 +322,20 @@ levels, and the four-state simulation of the array's RTL).
      - 0 router violations
      -
      - die 520.6 x 360.7 um
+   * - :doc:`array-eighth-pass`
+     - array
+     - GDS after the ECO round and the trim stage; whole sign-off, SIGNOFF PASS
+     - +4.5 (sign-off, SS)
+     - 0 (sign-off)
+     - +10.2 SS, +4.7 FF (sign-off)
+     - 0
+     - 0 router violations; DRC deck passes (393 of 1,961 windows)
+     - 24,144
+     - die 520.6 x 360.7 um
+
+Cells count every placed instance but taps and end caps (the ``report-tile``
+and ``report-array`` targets). The array's figures are its own cells, with the
+tiles as macros.
+
+Other records: :doc:`scan-and-xprop` (scan shift through every chain of both
+levels, and the four-state simulation of the array's RTL).

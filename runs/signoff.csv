@@ -2,18 +2,18 @@ name,figure,value
 sce_array,bench_aes_batch_cycles,42
 sce_array,bench_workload_end_ns,4668.8
 sce_array,bench_workload_start_ns,3146.2
-sce_array,cell_area_um2,3275.46
+sce_array,cell_area_um2,3212.43
 sce_array,core_area_um2,185878
 sce_array,die_area_um2,187776
 sce_array,excepted_endpoints,0
 sce_array,exceptions,2
-sce_array,hold_slack_ns,0.00068
+sce_array,hold_slack_ns,0.004683
 sce_array,period_ns,1.25
-sce_array,power_mw,115.589
-sce_array,setup_slack_ns,-0.062033
+sce_array,power_mw,115.462
+sce_array,setup_slack_ns,0.004481
 sce_array,synth_cells,11561
-sce_array,timed_endpoints,27818
-sce_array,wire_length_um,436104
+sce_array,timed_endpoints,27832
+sce_array,wire_length_um,420840
 sce_tile,cell_area_um2,5204.8
 sce_tile,core_area_um2,8634.28
 sce_tile,die_area_um2,9048.35

@@ -10,30 +10,25 @@ The top (`sce_array`) holds the 4 x 4 tiles, the sequencer, a 256 x 128
 microcode SRAM, the control registers on AXI4-Lite and the AXI4-Stream ports.
 The tile is hardened once and placed 16 times.
 
-![The array of the seventh pass after its ECO round and the trim stage: 16 tile macros under the M8 and M9 power mesh, the control band along the south edge and the microcode SRAM in the south-west corner; detailed routing ended at 0 violations](doc/images/sce_array_routed.png)
+![The array of the eighth pass after its ECO round and the trim stage: 16 tile macros under the M8 and M9 power mesh, the control band along the south edge and the microcode SRAM in the south-west corner; detailed routing ended at 0 violations](doc/images/sce_array_routed.png)
 
-**The tile is signed off; the array is not, at the limits as they now
-stand.** The tile's whole sign-off run gives SIGNOFF PASS (run record
+**Both levels pass sign-off in the project's build; Release 1.0 is not
+made.** The tile's whole sign-off run gives SIGNOFF PASS (run record
 tile-first-pass, and again in `make signoff` from a clean checkout, run
-record clean-build), and the tile is unchanged since. The array passed
-sign-off in its sixth pass (run record array-sixth-pass, SIGNOFF PASS on
-every check), with its port budgets counted from the registers' mean clock
-arrival. The specification's limits now count the stream, AXI4-Lite, `irq`
-and `status` budgets, and every port in shift mode, from the clock edge at
-the array's pin, and they give the array an outline goal of 187,950 um2,
-which the sixth pass's band (rows at 46%) exceeded. The seventh pass (run
-record array-seventh-pass) rebuilt the array for both: the stream, `irq`
-and `status` registers on an early branch of the clock, hold delay from
-the pin built as SLVT delay chains, and the band's rows at 52% (die 520.56 x
-360.72 um). It routed to 0 violations, and its sign-off run ends in
-SIGNOFF FAIL on three checks: setup at SS (-62.0 ps, from the SRAM's read
-data to the column ports' block chain registers), the skew of the
-registers on our own ports against the mean clock arrival (122.7 ps against
-62.5 ps) and slew on two pins. Hold in both modes, every stream, AXI4-Lite,
-`irq` and `status` budget counted from the pin, routing, LVS, the DRC deck,
-IR drop and the die-area goal pass. The misses stand in `signoff/pending`
-with their figures, and the array's Liberty and LEF views of this pass
-were not written (their own check stopped on two outputs).
+record clean-build), and the tile is unchanged since. The array's eighth
+pass (run record array-eighth-pass) gives SIGNOFF PASS on every check, at
+the specification's limits as they now stand: the stream, AXI4-Lite, `irq`
+and `status` budgets and every port in shift mode counted from the clock
+edge at the array's pin, the control band's rows at 52% and the array's
+die-area goal of 187,950 um2. The pass was rebuilt in the project's
+checkout from the seventh pass's placement, with hold delay put where the
+early branch's logic meets the band, the microcode SRAM clocked about 60 ps
+ahead of the band, and the registers of `rst_n`, `scan_in` and `scan_out`
+clocked at the registers' mean arrival. Its LEF and Liberty views at SS, TT
+and FF are written, and `make handoff` collects every view of both levels.
+The exit that the closure work and the release both need, one `make
+signoff` from a clean checkout beside the project's own, has not run on
+these scripts (see Release 1.0).
 
 **RTL freeze** is declared at commit 5e6f95c. Its changes came from the
 array's fourth-pass sign-off run: registered AXI4-Lite readies (a shift-mode
@@ -56,25 +51,61 @@ clocks before the clock tree and propagated clocks after it.
 |---|---|---|---|---|
 | AES-128 and ARIA results bit-exact | FIPS-197, RFC 5794 | all bench runs pass on RTL and on the synthesized netlists | CI bench; gatesim on `synth.v` | closed on RTL |
 | AES-128 throughput | 16 blocks in 48 cycles | 42.0 cycles (`FIGURE aes_batch_cycles`) | CI bench, run `test=workload` | closed on RTL |
-| Core clock at SS | 1.25 ns | tile, routed and extracted: setup +145.1 ps (SS), hold +6.0 ps (func, FF), +6.2 ps (shift, FF); array, seventh pass, global routes: setup +20.0 ps, hold +10.0 ps; array, seventh pass after its ECO round and the trim stage (sign-off): setup **-62.0 ps** at SS (322 of 13,697 endpoints, SRAM read data to the column ports' block chain registers), hold met in both modes at SS, TT and FF | [tile-first-pass](runs/tile-first-pass.rst), [array-seventh-pass](runs/array-seventh-pass.rst) | tile met; array missed, pending |
+| Core clock at SS | 1.25 ns | tile, routed and extracted: setup +145.1 ps (SS), hold +6.0 ps (func, FF), +6.2 ps (shift, FF); array, eighth pass, global routes: setup +19.7 ps, hold +10.0 ps; after its ECO round and the trim stage (sign-off): setup +4.5 ps at SS, +134.4 ps at TT, +191.2 ps at FF; hold +10.2 ps at SS, +10.9 ps at TT, +4.7 ps at FF (both modes) | [tile-first-pass](runs/tile-first-pass.rst), [array-eighth-pass](runs/array-eighth-pass.rst) | met |
 | Tile cells | about 26,000 (an estimate) | 34,110 synthesized, 33,650 placed, `RF_ENTRIES` 6; the specification plans the tile at that count, by unit | [trial-rf6](runs/trial-rf6.rst) | planned size corrected in the specification |
 | Top cells of its own | about 13,000 | 12,796 placed | [trial-rf6](runs/trial-rf6.rst) | met |
 | Tile outline and utilization | about 1.5:1, 54%; die area goal 9,050 um2 | die 115.56 x 78.30 um (1.48:1) = 9,048.3 um2, 54% of the core at floorplan, 60.3% routed | [trial-rf6](runs/trial-rf6.rst), [tile-first-pass](runs/tile-first-pass.rst) | met |
 | Chain pins mirrored north and south | same x and layer | all pairs match on M5 | `make check-floorplan` | met at placement |
 | Tile clock latency and skew | 350 ps, 80 ps | 261.5 ps max at SS, 37.1 ps skew (our script); 233 ps mean and 38.1 ps skew (sign-off) | [tile-first-pass](runs/tile-first-pass.rst) | met at every corner |
 | Array channels | at most 10 um | 8.424 and 8.100 um | [trial-rf6](runs/trial-rf6.rst) | met |
-| Control band start | 52% | rows sized from the top's cells at 52%, rounded up to a pair: 30 rows (8.10 um), a start of 49.4% (`make check-floorplan-array`); placed at 46.2%, routed and filled at 67.0%, densest 10 um stretch 77.8% placed and 96.7% routed (the band under column 0, with the stream inputs' hold delay); die 520.56 x 360.72 um = 187,776 um2 against the goal of 187,950 | [array-seventh-pass](runs/array-seventh-pass.rst) | met at floorplan |
-| Insertion delay, root to any flop | 600 ps | seventh pass after its ECO round and the trim stage, the tiles' latency from their views: 587.7 ps at SS, 448.7 ps at TT, 372.3 ps at FF, at band flops (tiles' flops 486.6 ps at SS) (`make insertion-array`) | [array-seventh-pass](runs/array-seventh-pass.rst) | met |
-| Static IR drop | 3% (1% tile, 2% top) | tile 0.22%; top VSS 1.34%, VDD 0.85% (sign-off, seventh pass after its ECO round, bump feed points, M8 at 6.4 um), at 115.6 mW on the workload at TT; the SRAM counts at 4 mW, so both are estimates | [tile-first-pass](runs/tile-first-pass.rst), [array-seventh-pass](runs/array-seventh-pass.rst) | met |
-| SLVT share | at most 32% a level | tile 29.0% placed, 24.9% routed; array 6.6% placed, 14.7% routed (seventh pass, with its SLVT delay chains) (`flow/scripts/check_floorplan.tcl`) | [trial-rf6](runs/trial-rf6.rst), [array-seventh-pass](runs/array-seventh-pass.rst) | met |
-| Stream, AXI4-Lite, irq and status budgets | 812, 1000, 625 ps from the clock at the pin | seventh pass, sign-off: every stream, AXI4-Lite, `irq` and `status` port meets its budget counted from the pin, in both modes; the port registers hang on an early branch, 211.7 ps mean and 236.4 ps latest at SS on the placement; the scan outputs meet their functional 400 ps from the mean; the band's scan chain ends and the core reset register, on the ports that our budgets count from the mean, stand 122.7 ps from that mean at SS against 62.5 ps (`port_skew`) | [array-seventh-pass](runs/array-seventh-pass.rst) | budgets met; port register skew missed, pending |
-| Scan chains shift | every chain | 8 tile chains and 37 array chains shift a PRBS31 pattern with 0 mismatches (seventh pass, placed netlists, longest chain 2,092 flops) | [scan-and-xprop](runs/scan-and-xprop.rst), [array-seventh-pass](runs/array-seventh-pass.rst) | met on placed netlists |
+| Control band start | 52% | rows sized from the top's cells at 52%, rounded up to a pair: 30 rows (8.10 um), a start of 49.4% (`make check-floorplan-array`, seventh pass, whose placement the eighth keeps); routed and filled at 66.1%, densest 10 um stretches 95.8 to 97.1% under columns 0 and 1 (eighth pass, `make check-final-array`); die 520.56 x 360.72 um = 187,776 um2 against the goal of 187,950 | [array-seventh-pass](runs/array-seventh-pass.rst), [array-eighth-pass](runs/array-eighth-pass.rst) | met |
+| Insertion delay, root to any flop | 600 ps | eighth pass after its ECO round and the trim stage, the tiles' latency from their views: 570.9 ps at SS, 434.9 ps at TT, 360.1 ps at FF, at band flops (tiles' flops 484.2 ps at SS) (`make insertion-array`) | [array-eighth-pass](runs/array-eighth-pass.rst) | met |
+| Static IR drop | 3% (1% tile, 2% top) | tile 0.22%; top VSS 1.40%, VDD 1.00% (sign-off, eighth pass, bump feed points, M8 at 6.4 um), at 115.5 mW on the workload at TT; the SRAM counts at 4 mW, so both are estimates | [tile-first-pass](runs/tile-first-pass.rst), [array-eighth-pass](runs/array-eighth-pass.rst) | met |
+| SLVT share | at most 32% a level | tile 29.0% placed, 24.9% routed; array 6.6% placed, 18.9% routed (eighth pass, with its SLVT delay chains) (`flow/scripts/check_floorplan.tcl`) | [trial-rf6](runs/trial-rf6.rst), [array-eighth-pass](runs/array-eighth-pass.rst) | met |
+| Stream, AXI4-Lite, irq and status budgets | 812, 1000, 625 ps from the clock at the pin | eighth pass, sign-off: every stream, AXI4-Lite, `irq` and `status` port meets its budget counted from the pin, in both modes; the port registers hang on an early branch, 212.6 ps mean and 237.3 ps latest at SS on the placement; the Liberty views give a stream input setup of 378.8 ps (400 allowed) and a stream output clock-to-output of 341.3 ps (380.9 allowed) at SS; the registers of `rst_n`, `scan_in` and `scan_out` stand within 62.5 ps of the mean (`port_skew` passes at SS, TT and FF) | [array-eighth-pass](runs/array-eighth-pass.rst) | met |
+| Scan chains shift | every chain | 8 tile chains and 37 array chains shift a PRBS31 pattern with 0 mismatches (placed netlists, longest chain 2,092 flops; `make scan-sim` again on the eighth pass's build) | [scan-and-xprop](runs/scan-and-xprop.rst), [array-eighth-pass](runs/array-eighth-pass.rst) | met on placed netlists |
 | No unknown control output after reset | four-state RTL simulation | 0 cycles with an unknown output in 400 | [scan-and-xprop](runs/scan-and-xprop.rst) | met on RTL |
 | Coverage and mutants | 90% lines and branches; 85% and 70% of mutants | tile 100%, 100%, 30/30, 20/20; array 100% lines, 98.9% branches, 29/30, 20/20 | CI run on the commit that added the back-end stages | met |
-| Sign-off, tile and top | SIGNOFF PASS | tile: SIGNOFF PASS (26 checks, `make signoff` from a clean checkout, run record clean-build); array, seventh pass: SIGNOFF FAIL, 26 checks passed, 3 failed: setup at SS (-62.0 ps), port register skew (122.7 ps against 62.5 ps) and slew (2 pins at SS, up to 362.1 ps against 320 ps); hold, routing, LVS, the DRC deck, IR drop, power, the die-area goal and the lock pass (`make signoff-array`) | [clean-build](runs/clean-build.rst), [array-seventh-pass](runs/array-seventh-pass.rst) | tile met; array missed, pending |
-| Array routing | no overflow, no router or deck violations | seventh pass: global routes without overflow; detailed routing ends at 0 violations after iteration 16, and the ECO round's reroute after iteration 16; sign-off finds 0 opens, 0 shorts and 0 rule violations, and the DRC deck passes | [array-seventh-pass](runs/array-seventh-pass.rst) | met |
-| Flat timing against tile models | within 10 ps | both netlists with every copy's parasitics, the ports timed from the model view's reference registers: all 132 tile-pin groups within 2.5 ps at SS, 2.4 ps at TT and FF, seventh pass after its ECO round and the trim stage (`make flat-timing`) | [array-seventh-pass](runs/array-seventh-pass.rst) | met |
-| Hand-off views | GDS, LEF, Liberty per corner | tile GDS; LEF and Liberty at SS, TT and FF from the routed tile (`make abstract-tile`); array GDS, netlist and DEF of the seventh pass (`make gds-array`); its LEF and Liberty were not written: `make abstract-array` stopped at its own check, the SS delay arc of `s_axis_tready` 10.6 ps from the session's timing (289.2 against 299.8 ps at 1.44 fF, 2 ps allowed); `make handoff` collects every view with a manifest and checks LEF pins and the manifest | [array-seventh-pass](runs/array-seventh-pass.rst) | tile met; array views open |
+| Sign-off, tile and top | SIGNOFF PASS | tile: SIGNOFF PASS (26 checks, `make signoff` from a clean checkout, run record clean-build); array, eighth pass: SIGNOFF PASS, 29 checks passed, in a clone of commit b6fffb1 beside the project's checkout on the project's build (`lock` compared); setup +4.5 ps and hold +4.7 ps, port register skew 10.8 ps (62.5 allowed), worst slew 305.6 ps (320 allowed), routing, LVS, the DRC deck (393 of 1,961 windows), IR drop, power, the die-area goal and the lock pass | [clean-build](runs/clean-build.rst), [array-eighth-pass](runs/array-eighth-pass.rst) | met in the build; the release run from a clean checkout is open |
+| Array routing | no overflow, no router or deck violations | eighth pass: global routes without overflow; detailed routing ends at 0 violations after iteration 14, and the ECO round's reroute after iteration 12; sign-off finds 0 opens, 0 shorts and 0 rule violations, and the DRC deck passes | [array-eighth-pass](runs/array-eighth-pass.rst) | met |
+| Flat timing against tile models | within 10 ps | both netlists with every copy's parasitics, the ports timed from the model view's reference registers: all 132 tile-pin groups within 2.5 ps at SS, TT and FF, eighth pass after its ECO round and the trim stage (`make flat-timing`) | [array-eighth-pass](runs/array-eighth-pass.rst) | met |
+| Hand-off views | GDS, LEF, Liberty per corner | tile: GDS, LEF and Liberty at SS, TT and FF from the routed tile; array, eighth pass: GDS, netlist, DEF, LEF (520.56 x 360.72 um) and Liberty at SS, TT and FF (`make abstract-array`: 900 check and 212 delay arcs within 1.8 ps of the session at each corner, delay tables from the session's arrivals); `make handoff` collects 25 files with a manifest, and its LEF-pin and manifest checks pass | [tile-first-pass](runs/tile-first-pass.rst), [array-eighth-pass](runs/array-eighth-pass.rst) | met in the build; not from a clean checkout |
+
+## Release 1.0
+
+Not made. The release is the commit on which one `make signoff`, started
+from a clean checkout beside the project's own (so that the sign-off
+command compares the project's limits with the locked ones), gives SIGNOFF
+PASS at both levels with every one of our own scripts passing, and on
+whose build `signoff run ... --release` passes at both levels. That run has
+not been made on the eighth pass's scripts. A whole `make signoff` took
+about six hours from an empty build in run record clean-build, and the
+eighth pass adds its tree stage's searches and chains.
+
+Closed in the project's build:
+
+- the tile: SIGNOFF PASS (run records tile-first-pass and clean-build);
+- the array: SIGNOFF PASS on every check of its eighth pass, built with the
+  scripts of commit d88c487 and signed off on commit b6fffb1, with the
+  pending list empty (run record array-eighth-pass);
+- flat timing against the tile's views within 2.5 ps at SS, TT and FF;
+- every chain pin pair matching in x and layer (`make check-floorplan`);
+- the hand-off set of both levels, with its manifest and checks
+  (`make handoff`).
+
+Open:
+
+- the release run above, and the `--release` runs on its build;
+- the RTL's descriptor FIFO takes a fifth waiting descriptor by overwriting
+  the oldest (review row R20), and two columns landing in one cycle lose
+  output room (R21); both are excluded by program rules and not fixed in
+  the frozen RTL;
+- the SRAM has only a typical view, so timing through it, the array's
+  power and its IR drop are estimates in that part.
+
+Every view is rebuilt by `make signoff` (both levels to GDS, sign-off and
+our scripts, then `make abstract-array` and `make handoff`), or level by
+level with `make gds-tile abstract-tile gds-array abstract-array handoff`.
 
 ## Building and testing
 
@@ -121,7 +152,10 @@ In the sixth pass the array's stages ran one by one from its floorplan to
 the routed database in a second checkout of the same scripts, and that
 build was copied into this one (content sums match); its ECO round, trim
 stage, final stage and GDS then ran in this checkout. `make signoff` later
-built the same databases from an empty build folder.
+built the same databases from an empty build folder. The seventh pass ran
+in this checkout from the array's synthesis, and the eighth from its tree
+stage on the seventh pass's placement; neither has been rebuilt from an
+empty build folder.
 
 The project needs the tools of this machine kind: the `signoff` command (the
 project's sign-off, configured in `signoff/`), OpenROAD-flow-scripts with its
