@@ -49,27 +49,27 @@ clocks before the clock tree and propagated clocks after it.
 
 | Target | Limit | Measured | Run | Status |
 |---|---|---|---|---|
-| AES-128 and ARIA results bit-exact | FIPS-197, RFC 5794 | all bench runs pass on RTL and on the synthesized netlists | CI bench; gatesim on `synth.v` | closed on RTL |
-| AES-128 throughput | 16 blocks in 48 cycles | 42.0 cycles (`FIGURE aes_batch_cycles`) | CI bench, run `test=workload` | closed on RTL |
-| Core clock at SS | 1.25 ns | tile, routed and extracted: setup +145.1 ps (SS), hold +6.0 ps (func, FF), +6.2 ps (shift, FF); array, eighth pass, global routes: setup +19.7 ps, hold +10.0 ps; after its ECO round and the trim stage (sign-off): setup +4.5 ps at SS, +134.4 ps at TT, +191.2 ps at FF; hold +10.2 ps at SS, +10.9 ps at TT, +4.7 ps at FF (both modes) | [tile-first-pass](runs/tile-first-pass.rst), [array-eighth-pass](runs/array-eighth-pass.rst) | met |
-| Tile cells | about 26,000 (an estimate) | 34,110 synthesized, 33,650 placed, `RF_ENTRIES` 6; the specification plans the tile at that count, by unit | [trial-rf6](runs/trial-rf6.rst) | planned size corrected in the specification |
-| Top cells of its own | about 13,000 | 12,796 placed | [trial-rf6](runs/trial-rf6.rst) | met |
-| Tile outline and utilization | about 1.5:1, 54%; die area goal 9,050 um2 | die 115.56 x 78.30 um (1.48:1) = 9,048.3 um2, 54% of the core at floorplan, 60.3% routed | [trial-rf6](runs/trial-rf6.rst), [tile-first-pass](runs/tile-first-pass.rst) | met |
+| AES-128 and ARIA results bit-exact | FIPS-197, RFC 5794 | all bench runs pass on RTL and on the synthesized netlists | CI bench on 1e1531e; gatesim on `synth.v` in the eighth pass's sign-off (b6fffb1) | closed on RTL |
+| AES-128 throughput | 16 blocks in 48 cycles | 42.0 cycles (`FIGURE aes_batch_cycles`) | CI bench on 1e1531e, run `test=workload` | closed on RTL |
+| Core clock at SS | 1.25 ns | tile, routed and extracted: setup +145.1 ps (SS), hold +6.0 ps (func, FF), +6.2 ps (shift, FF); array, eighth pass, global routes: setup +19.7 ps, hold +10.0 ps; after its ECO round and the trim stage (sign-off): setup +4.5 ps at SS, +134.4 ps at TT, +191.2 ps at FF; hold +10.2 ps at SS, +10.9 ps at TT, +4.7 ps at FF (both modes) | [tile-first-pass](runs/tile-first-pass.rst) (9f2146f, rebuilt at 470c6ae), [array-eighth-pass](runs/array-eighth-pass.rst) (b6fffb1) | met |
+| Tile cells | about 26,000 (an estimate) | 34,110 synthesized, 33,650 placed, `RF_ENTRIES` 6; the specification plans the tile at that count, by unit | [trial-rf6](runs/trial-rf6.rst) (ee90302) | planned size corrected in the specification |
+| Top cells of its own | about 13,000 | 12,796 placed | [trial-rf6](runs/trial-rf6.rst) (ee90302) | met |
+| Tile outline and utilization | about 1.5:1, 54%; die area goal 9,050 um2 | die 115.56 x 78.30 um (1.48:1) = 9,048.3 um2, 54% of the core at floorplan, 60.3% routed | [trial-rf6](runs/trial-rf6.rst) (ee90302), [tile-first-pass](runs/tile-first-pass.rst) (9f2146f, rebuilt at 470c6ae) | met |
 | Chain pins mirrored north and south | same x and layer | all pairs match on M5 | `make check-floorplan` | met at placement |
-| Tile clock latency and skew | 350 ps, 80 ps | 261.5 ps max at SS, 37.1 ps skew (our script); 233 ps mean and 38.1 ps skew (sign-off) | [tile-first-pass](runs/tile-first-pass.rst) | met at every corner |
-| Array channels | at most 10 um | 8.424 and 8.100 um | [trial-rf6](runs/trial-rf6.rst) | met |
-| Control band start | 52% | rows sized from the top's cells at 52%, rounded up to a pair: 30 rows (8.10 um), a start of 49.4% (`make check-floorplan-array`, seventh pass, whose placement the eighth keeps); routed and filled at 66.1%, densest 10 um stretches 95.8 to 97.1% under columns 0 and 1 (eighth pass, `make check-final-array`); die 520.56 x 360.72 um = 187,776 um2 against the goal of 187,950 | [array-seventh-pass](runs/array-seventh-pass.rst), [array-eighth-pass](runs/array-eighth-pass.rst) | met |
-| Insertion delay, root to any flop | 600 ps | eighth pass after its ECO round and the trim stage, the tiles' latency from their views: 570.9 ps at SS, 434.9 ps at TT, 360.1 ps at FF, at band flops (tiles' flops 484.2 ps at SS) (`make insertion-array`) | [array-eighth-pass](runs/array-eighth-pass.rst) | met |
-| Static IR drop | 3% (1% tile, 2% top) | tile 0.22%; top VSS 1.40%, VDD 1.00% (sign-off, eighth pass, bump feed points, M8 at 6.4 um), at 115.5 mW on the workload at TT; the SRAM counts at 4 mW, so both are estimates | [tile-first-pass](runs/tile-first-pass.rst), [array-eighth-pass](runs/array-eighth-pass.rst) | met |
-| SLVT share | at most 32% a level | tile 29.0% placed, 24.9% routed; array 6.6% placed, 18.9% routed (eighth pass, with its SLVT delay chains) (`flow/scripts/check_floorplan.tcl`) | [trial-rf6](runs/trial-rf6.rst), [array-eighth-pass](runs/array-eighth-pass.rst) | met |
-| Stream, AXI4-Lite, irq and status budgets | 812, 1000, 625 ps from the clock at the pin | eighth pass, sign-off: every stream, AXI4-Lite, `irq` and `status` port meets its budget counted from the pin, in both modes; the port registers hang on an early branch, 212.6 ps mean and 237.3 ps latest at SS on the placement; the Liberty views give a stream input setup of 378.8 ps (400 allowed) and a stream output clock-to-output of 341.3 ps (380.9 allowed) at SS; the registers of `rst_n`, `scan_in` and `scan_out` stand within 62.5 ps of the mean (`port_skew` passes at SS, TT and FF) | [array-eighth-pass](runs/array-eighth-pass.rst) | met |
-| Scan chains shift | every chain | 8 tile chains and 37 array chains shift a PRBS31 pattern with 0 mismatches (placed netlists, longest chain 2,092 flops; `make scan-sim` again on the eighth pass's build) | [scan-and-xprop](runs/scan-and-xprop.rst), [array-eighth-pass](runs/array-eighth-pass.rst) | met on placed netlists |
-| No unknown control output after reset | four-state RTL simulation | 0 cycles with an unknown output in 400 | [scan-and-xprop](runs/scan-and-xprop.rst) | met on RTL |
-| Coverage and mutants | 90% lines and branches; 85% and 70% of mutants | tile 100%, 100%, 30/30, 20/20; array 100% lines, 98.9% branches, 29/30, 20/20 | CI run on the commit that added the back-end stages | met |
-| Sign-off, tile and top | SIGNOFF PASS | tile: SIGNOFF PASS (26 checks, `make signoff` from a clean checkout, run record clean-build); array, eighth pass: SIGNOFF PASS, 29 checks passed, in a clone of commit b6fffb1 beside the project's checkout on the project's build (`lock` compared); setup +4.5 ps and hold +4.7 ps, port register skew 10.8 ps (62.5 allowed), worst slew 305.6 ps (320 allowed), routing, LVS, the DRC deck (393 of 1,961 windows), IR drop, power, the die-area goal and the lock pass | [clean-build](runs/clean-build.rst), [array-eighth-pass](runs/array-eighth-pass.rst) | met in the build; the release run from a clean checkout is open |
-| Array routing | no overflow, no router or deck violations | eighth pass: global routes without overflow; detailed routing ends at 0 violations after iteration 14, and the ECO round's reroute after iteration 12; sign-off finds 0 opens, 0 shorts and 0 rule violations, and the DRC deck passes | [array-eighth-pass](runs/array-eighth-pass.rst) | met |
-| Flat timing against tile models | within 10 ps | both netlists with every copy's parasitics, the ports timed from the model view's reference registers: all 132 tile-pin groups within 2.5 ps at SS, TT and FF, eighth pass after its ECO round and the trim stage (`make flat-timing`) | [array-eighth-pass](runs/array-eighth-pass.rst) | met |
-| Hand-off views | GDS, LEF, Liberty per corner | tile: GDS, LEF and Liberty at SS, TT and FF from the routed tile; array, eighth pass: GDS, netlist, DEF, LEF (520.56 x 360.72 um) and Liberty at SS, TT and FF (`make abstract-array`: 900 check and 212 delay arcs within 1.8 ps of the session at each corner, delay tables from the session's arrivals); `make handoff` collects 25 files with a manifest, and its LEF-pin and manifest checks pass | [tile-first-pass](runs/tile-first-pass.rst), [array-eighth-pass](runs/array-eighth-pass.rst) | met in the build; not from a clean checkout |
+| Tile clock latency and skew | 350 ps, 80 ps | 261.5 ps max at SS, 37.1 ps skew (our script); 233 ps mean and 38.1 ps skew (sign-off) | [tile-first-pass](runs/tile-first-pass.rst) (9f2146f, rebuilt at 470c6ae) | met at every corner |
+| Array channels | at most 10 um | 8.424 and 8.100 um | [trial-rf6](runs/trial-rf6.rst) (ee90302) | met |
+| Control band start | 52% | rows sized from the top's cells at 52%, rounded up to a pair: 30 rows (8.10 um), a start of 49.4% (`make check-floorplan-array`, seventh pass, whose placement the eighth keeps); routed and filled at 66.1%, densest 10 um stretches 95.8 to 97.1% under columns 0 and 1 (eighth pass, `make check-final-array`); die 520.56 x 360.72 um = 187,776 um2 against the goal of 187,950 | [array-seventh-pass](runs/array-seventh-pass.rst) (d37eadd), [array-eighth-pass](runs/array-eighth-pass.rst) (b6fffb1) | met |
+| Insertion delay, root to any flop | 600 ps | eighth pass after its ECO round and the trim stage, the tiles' latency from their views: 570.9 ps at SS, 434.9 ps at TT, 360.1 ps at FF, at band flops (tiles' flops 484.2 ps at SS) (`make insertion-array`) | [array-eighth-pass](runs/array-eighth-pass.rst) (b6fffb1) | met |
+| Static IR drop | 3% (1% tile, 2% top) | tile 0.22%; top VSS 1.40%, VDD 1.00% (sign-off, eighth pass, bump feed points, M8 at 6.4 um), at 115.5 mW on the workload at TT; the SRAM counts at 4 mW, so both are estimates | [tile-first-pass](runs/tile-first-pass.rst) (9f2146f, rebuilt at 470c6ae), [array-eighth-pass](runs/array-eighth-pass.rst) (b6fffb1) | met |
+| SLVT share | at most 32% a level | tile 29.0% placed, 24.9% routed; array 6.6% placed, 18.9% routed (eighth pass, with its SLVT delay chains) (`flow/scripts/check_floorplan.tcl`) | [trial-rf6](runs/trial-rf6.rst) (ee90302), [array-eighth-pass](runs/array-eighth-pass.rst) (b6fffb1) | met |
+| Stream, AXI4-Lite, irq and status budgets | 812, 1000, 625 ps from the clock at the pin | eighth pass, sign-off: every stream, AXI4-Lite, `irq` and `status` port meets its budget counted from the pin, in both modes; the port registers hang on an early branch, 212.6 ps mean and 237.3 ps latest at SS on the placement; the Liberty views give a stream input setup of 378.8 ps (400 allowed) and a stream output clock-to-output of 341.3 ps (380.9 allowed) at SS; the registers of `rst_n`, `scan_in` and `scan_out` stand within 62.5 ps of the mean (`port_skew` passes at SS, TT and FF) | [array-eighth-pass](runs/array-eighth-pass.rst) (b6fffb1) | met |
+| Scan chains shift | every chain | 8 tile chains and 37 array chains shift a PRBS31 pattern with 0 mismatches (placed netlists, longest chain 2,092 flops; `make scan-sim` again on the eighth pass's build) | [scan-and-xprop](runs/scan-and-xprop.rst) (36118ba), [array-eighth-pass](runs/array-eighth-pass.rst) (b6fffb1) | met on placed netlists |
+| No unknown control output after reset | four-state RTL simulation | 0 cycles with an unknown output in 400 | [scan-and-xprop](runs/scan-and-xprop.rst) (36118ba) | met on RTL |
+| Coverage and mutants | 90% lines and branches; 85% and 70% of mutants | tile 100%, 100%, 30/30, 20/20; array 100% lines, 98.9% branches, 29/30, 20/20 | CI on 1e1531e; the array's one survivor is listed under Release 1.0 | met |
+| Sign-off, tile and top | SIGNOFF PASS | tile: SIGNOFF PASS (26 checks, `make signoff` from a clean checkout, run record clean-build); array, eighth pass: SIGNOFF PASS, 29 checks passed, in a clone of commit b6fffb1 beside the project's checkout on the project's build (`lock` compared); setup +4.5 ps and hold +4.7 ps, port register skew 10.8 ps (62.5 allowed), worst slew 305.6 ps (320 allowed), routing, LVS, the DRC deck (393 of 1,961 windows), IR drop, power, the die-area goal and the lock pass | [clean-build](runs/clean-build.rst) (470c6ae), [array-eighth-pass](runs/array-eighth-pass.rst) (b6fffb1) | met in the build; the release run from a clean checkout is open |
+| Array routing | no overflow, no router or deck violations | eighth pass: global routes without overflow; detailed routing ends at 0 violations after iteration 14, and the ECO round's reroute after iteration 12; sign-off finds 0 opens, 0 shorts and 0 rule violations, and the DRC deck passes | [array-eighth-pass](runs/array-eighth-pass.rst) (b6fffb1) | met |
+| Flat timing against tile models | within 10 ps | both netlists with every copy's parasitics, the ports timed from the model view's reference registers: all 132 tile-pin groups within 2.5 ps at SS, TT and FF, eighth pass after its ECO round and the trim stage (`make flat-timing`) | [array-eighth-pass](runs/array-eighth-pass.rst) (b6fffb1) | met |
+| Hand-off views | GDS, LEF, Liberty per corner | tile: GDS, LEF and Liberty at SS, TT and FF from the routed tile; array, eighth pass: GDS, netlist, DEF, LEF (520.56 x 360.72 um) and Liberty at SS, TT and FF (`make abstract-array`: 900 check and 212 delay arcs within 1.8 ps of the session at each corner, delay tables from the session's arrivals); `make handoff` collects 25 files with a manifest, and its LEF-pin and manifest checks pass | [tile-first-pass](runs/tile-first-pass.rst) (9f2146f, rebuilt at 470c6ae), [array-eighth-pass](runs/array-eighth-pass.rst) (b6fffb1) | met in the build; not from a clean checkout |
 
 ## Release 1.0
 
@@ -101,7 +101,15 @@ Open:
   output room (R21); both are excluded by program rules and not fixed in
   the frozen RTL;
 - the SRAM has only a typical view, so timing through it, the array's
-  power and its IR drop are estimates in that part.
+  power and its IR drop are estimates in that part;
+- one of the array's 30 sampled mutants survives its bench: in one tile's
+  byte crossbar (`sce_exchange`), bit 7 of the byte select's shift amount
+  inverted, which points the select 128 bits past the 128-bit source. A
+  16-line probe in Verilator, the bench's simulator, read
+  `source[8*i + 128 +: 8]` as the same byte as `source[8*i +: 8]` for every
+  `i`: the simulator folds the out-of-range select back, so no bench that it
+  runs can tell this mutant from the design. The mutant check passes at
+  29 of 30 (85% needed), and the survivor has no better test.
 
 Every view is rebuilt by `make signoff` (both levels to GDS, sign-off and
 our scripts, then `make abstract-array` and `make handoff`), or level by
