@@ -8,7 +8,9 @@ on the seventh pass's placement (same synthesis, RTL of commit d7476b5,
 same tile views), with the tree stage, the ECO round and the trim stage
 changed for each cause, and the views' script changed for the array's
 abstract. Stages ran on 8 threads, detailed routing and the ECO round on
-12. Setup is at SS and hold at FF unless a line says otherwise.
+12. Every stage's inputs, by the content sums that the build keeps, are the
+files of commit d88c487. Setup is at SS and hold at FF unless a line says
+otherwise.
 
 Causes in the seventh pass
 --------------------------
