@@ -140,6 +140,14 @@ with 900 check arcs and 212 delay arcs within 1.62 ps and the model's
 largest gap -14.27 ps (``scan_out[36]`` rise at 1.44 fF). The tile's views,
 which keep the old path, were written again byte for byte the same.
 
+The check was seen to fail on two bad inputs, each a copy of the script in
+a scratch folder on this pass's final database at SS: with the TT model put
+in place of the SS model it stopped on the check arcs (FLW-0032,
+``m_axis_tready`` setup 235.5 ps in the model against 340.0 ps), and with
+every delay value of the SS model raised by 10 ps it stopped on the delay
+arcs at the heaviest load (FLW-0035, ``irq`` fall at 92.16 fF, 366.9
+against 356.9 ps).
+
 ``make abstract-array`` on this pass's final database wrote the LEF
 (520.56 x 360.72 um) and the three Liberty views:
 
