@@ -250,6 +250,14 @@ Cells, routed                              25,380                  24,144
 
 The figures went to ``runs/signoff.csv`` (``--record``).
 
+The release bars were then read on the same build, in a clone of commit
+8e5782f beside the project's checkout: ``signoff run signoff/sce_tile.toml
+--release -j 3`` gave SIGNOFF PASS with 29 checks (``record`` 15 of 15
+figures equal to ``runs/signoff.csv``, ``faults`` 2 of 2), and ``signoff run
+signoff/sce_array.toml --release -j 6`` gave SIGNOFF PASS with 30 checks
+(``record`` 17 of 17). This build is not a clean one, so it is not the
+release.
+
 Open
 ----
 

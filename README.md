@@ -80,7 +80,12 @@ PASS at both levels with every one of our own scripts passing, and on
 whose build `signoff run ... --release` passes at both levels. That run has
 not been made on the eighth pass's scripts. A whole `make signoff` took
 about six hours from an empty build in run record clean-build, and the
-eighth pass adds its tree stage's searches and chains.
+eighth pass adds its tree stage's searches and chains. On the project's own
+build, in a clone of commit 8e5782f beside the project's checkout, the
+release bars already pass at both levels: `signoff run ... --release` gave
+SIGNOFF PASS for the tile (29 checks, its record's 15 figures equal to
+`runs/signoff.csv`) and for the array (30 checks, 17 figures equal) (run
+record array-eighth-pass).
 
 Closed in the project's build:
 
