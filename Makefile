@@ -516,9 +516,14 @@ handoff: $(HANDOFF)/MANIFEST flow/scripts/check_lef_pins.py flow/scripts/check_m
 # its sign-off run and the scripts that need no routed array run beside the
 # array's flow. Every step runs even after another fails, each into a log
 # of its own, and the last line counts them.
+# The array's sign-off run reads the tile's report for its levels check, so
+# it starts only once the tile's run has ended. Started together, with the
+# array's GDS already built, the tile's run emptied its folder just as the
+# array's began, and levels failed (run record release-1.0).
 SIGNOFF_BUILD_STEPS := signoff-builds
 SIGNOFF_TILE_STEPS := signoff-tile clock-latency-tile check-floorplan check-final-tile xprop-sim
-SIGNOFF_ARRAY_STEPS := gds-array signoff-array insertion-array flat-timing check-floorplan-array check-final-array scan-sim
+SIGNOFF_ARRAY_BUILD_STEPS := gds-array
+SIGNOFF_ARRAY_STEPS := signoff-array insertion-array flat-timing check-floorplan-array check-final-array scan-sim
 # The array's views and the hand-off come last, once both levels are through.
 SIGNOFF_HANDOFF_STEPS := abstract-array handoff
 SIGNOFF_LOGS := build/signoff/steps
@@ -545,13 +550,15 @@ signoff:
 	@rm -f $(SIGNOFF_LOGS)/*.result
 	@$(call signoff_steps,$(SIGNOFF_BUILD_STEPS))
 	@( $(call signoff_steps,$(SIGNOFF_TILE_STEPS)) ) & \
+	$(call signoff_steps,$(SIGNOFF_ARRAY_BUILD_STEPS)); \
+	while [ ! -f $(SIGNOFF_LOGS)/signoff-tile.result ]; do sleep 10; done; \
 	$(call signoff_steps,$(SIGNOFF_ARRAY_STEPS)); \
 	wait; \
 	$(call signoff_steps,$(SIGNOFF_HANDOFF_STEPS)); \
 	passed=$$(grep -l " passed " $(SIGNOFF_LOGS)/*.result | wc -l); \
 	failed=$$(grep -l " FAILED " $(SIGNOFF_LOGS)/*.result | wc -l); \
 	echo "signoff: $$passed passed, $$failed failed"; \
-	[ $$failed -eq 0 ] && [ $$passed -eq $(words $(SIGNOFF_BUILD_STEPS) $(SIGNOFF_TILE_STEPS) $(SIGNOFF_ARRAY_STEPS) $(SIGNOFF_HANDOFF_STEPS)) ]
+	[ $$failed -eq 0 ] && [ $$passed -eq $(words $(SIGNOFF_BUILD_STEPS) $(SIGNOFF_TILE_STEPS) $(SIGNOFF_ARRAY_BUILD_STEPS) $(SIGNOFF_ARRAY_STEPS) $(SIGNOFF_HANDOFF_STEPS)) ]
 
 signoff-tile: build/sce_tile/final.gds
 	signoff run signoff/sce_tile.toml --record -j $(TILE_SIGNOFF_JOBS) --out build/signoff/sce_tile
