@@ -57,7 +57,7 @@ pass. A check marked as due has not run yet.
    * - R8. The band's chain launch and landing registers face row 0, clocked near 530 ps at SS, while a band tree built alone lands near 250 to 300 ps. About 1,050 bits needed hold buffers.
      - medium
      - The band tree is balanced to the mean arrival at the tiles' flops.
-     - Flat timing of the top at SS, TT and FF (``make flat-timing``): every tile-boundary group within 2.5 ps of the top's timing on the tile's views, on the final database (run records array-sixth-pass, clean-build and array-eighth-pass)
+     - Flat timing of the top at SS, TT and FF (``make flat-timing``): every tile-boundary group within 2.5 ps of the top's timing on the tile's views, on the final database (run records array-sixth-pass, clean-build, array-eighth-pass and release-1.0)
    * - R9. With mix, add and rotate in series and RVT flops, the ALU loop was about 1,350 ps with uncertainty and derate.
      - medium
      - Mix feeds only the XOR form, LVT comes first, and the specification budgets the loop by stage.
@@ -73,7 +73,7 @@ pass. A check marked as due has not run yet.
    * - R12. Counted from the clock at the pin, a stream output keeps 1,250 - 812 - 38 = 400 ps at SS for its register's clock latency, clock-to-output and wire, and ``irq`` and ``status`` keep 587 ps. Registers on the band's tree, at 511 ps, miss by more than 100 ps before clock-to-output. Counted from the mean arrival, the miss is hidden, but the chip sees the array's insertion inside every arc of its Liberty view.
      - high
      - Functional port budgets count from the clock at the pin (``against = "pin"`` in the limits). The stream, ``irq`` and ``status`` registers are clocked from an early branch of the clock and are listed in the sign-off configuration as clocked apart for pin timing.
-     - Sign-off's port and clock checks on the routed top, run record array-eighth-pass: every stream, AXI4-Lite, ``irq`` and ``status`` port meets its budget from the pin in both modes, the 1,051 early registers are listed, and the whole run gives SIGNOFF PASS. The eighth pass's Liberty views give a stream input setup of 378.8 ps (400 allowed) and a stream output clock-to-output of 341.3 ps (380.9 allowed) at SS, and every port arc meets its limit at SS, TT and FF (``make port-arcs``)
+     - Sign-off's port and clock checks on the routed top, run records array-eighth-pass and release-1.0: every stream, AXI4-Lite, ``irq`` and ``status`` port meets its budget from the pin in both modes, the 1,051 early registers are listed, and the whole run gives SIGNOFF PASS. The eighth pass's Liberty views give a stream input setup of 378.8 ps (400 allowed) and a stream output clock-to-output of 341.3 ps (380.9 allowed) at SS, and every port arc meets its limit at SS, TT and FF (``make port-arcs``)
    * - R13. When input went idle or the program was stopped, the last batch stayed in the tiles, because only the next iteration stores it.
      - high
      - The time-out starts an empty batch while results are unstored, and a stop closes the input and drains.

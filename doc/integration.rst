@@ -7,7 +7,9 @@ between two arrays. Ports and registers are specified in :doc:`interface`.
 Every figure on this page names the run that made it. The views described
 here are those of the eighth pass (run record array-eighth-pass), which is
 routed, passes the array's whole sign-off run and has its LEF and Liberty
-views at SS, TT and FF.
+views at SS, TT and FF. Release 1.0 (commit e1db3ef, run record
+release-1.0) rebuilt them from a clean checkout by ``make signoff``, byte
+for byte the same, and passed sign-off at both levels with ``--release``.
 
 Outline
 -------
@@ -562,6 +564,3 @@ Not checked
 * Power on any workload but the sustained AES-128 one, and in shift.
 * Timing inside the array through the SRAM, which rests on its typical-only
   view (see above).
-* A release run: the eighth pass was built stage by stage in the project's
-  checkout from the seventh pass's placement, not by ``make signoff`` from a
-  clean checkout.

@@ -228,7 +228,7 @@ rebuilt, faults, record):
 Item                                       Seventh pass            Eighth pass
 =========================================  ======================  ======================
 Setup, functional, SS                      -62.0 ps (322 ends)     +4.5 ps
-Setup, functional, TT and FF               met                     +134.4 and +191.2 ps
+Setup, functional, TT and FF               met                     +128.6 and +180.3 ps
 Hold, SS, TT and FF (both modes)           met                     +10.2, +10.9, +4.7 ps
 Slew, worst pin at SS (320 ps allowed)     362.1 ps                305.6 ps
 Port register skew (clk, SS, TT, FF)       122.7, 95.4, 81.7 ps    10.8, 19.8, 25.5 ps
@@ -237,6 +237,10 @@ Power, TT, workload                        115.6 mW                115.5 mW
 Die                                        187,776 um2             187,776 um2 (goal met)
 Cells, routed                              25,380                  24,144
 =========================================  ======================  ======================
+
+Setup at TT and FF is the worst of register and output paths, both at the
+output ``m_axis_tdata[63]``. This record first gave +134.4 and +191.2 ps,
+the register paths alone (corrected with the run record release-1.0).
 
 - The worst setup path at SS runs from ``core_rst_n`` to the output FIFO's
   ``m_axis_tdata[26]`` entry register on the early branch (+4.5 ps); the
@@ -262,9 +266,9 @@ Open
 ----
 
 - The eighth pass was built stage by stage in the project's checkout, from
-  the seventh pass's placement. It has not been rebuilt from an empty build
-  folder by ``make signoff``, which is the exit of this closure work and
-  the start of the release.
+  the seventh pass's placement. ``make signoff`` from an empty build folder
+  later rebuilt it byte for byte from its tree stage on (run record
+  release-1.0).
 - The tree stage's searches (the SRAM's and the port registers' nets) use
   placement parasitics; on the routes the port registers stood within 10 ps
   of the mean, the SRAM level with the band, which the ECO round then moved

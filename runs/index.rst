@@ -332,6 +332,36 @@ extracted tile.
      - 0 router violations; DRC deck passes (393 of 1,961 windows)
      - 24,144
      - die 520.6 x 360.7 um
+   * - :doc:`release-1.0`
+     - tile
+     - ``make signoff`` from a clean checkout and an empty build (e1db3ef); SIGNOFF PASS, and with ``--release``
+     - +145.1 (sign-off, SS)
+     - 0 (sign-off)
+     - +6.0 FF (sign-off)
+     - 0
+     - 0 router violations; DRC deck passes (36 of 96 windows)
+     - 40,017
+     - 5,205 (60.7%)
+   * - :doc:`release-1.0`
+     - array
+     - ``make signoff`` from a clean checkout and an empty build (e1db3ef); SIGNOFF PASS, and with ``--release``; 15 of 15 steps pass
+     - +4.5 (sign-off, SS)
+     - 0 (sign-off)
+     - +10.2 SS, +4.7 FF (sign-off)
+     - 0
+     - 0 router violations; DRC deck passes (393 of 1,961 windows)
+     - 24,144
+     - die 520.6 x 360.7 um
+   * - :doc:`release-1.0`
+     - array
+     - ``make signoff`` (e1db3ef) on a build that had kept every stage: the array's sign-off run started beside the tile's, and ``levels`` failed (14 of 15 steps); with b49f22c, 15 of 15
+     - +4.5 (sign-off, SS)
+     - 0 (sign-off)
+     - +10.2 SS, +4.7 FF (sign-off)
+     - 0
+     - 0 router violations; DRC deck passes (393 of 1,961 windows)
+     - 24,144
+     - die 520.6 x 360.7 um
 
 Cells count every placed instance but taps and end caps (the ``report-tile``
 and ``report-array`` targets). The array's figures are its own cells, with the
