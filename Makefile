@@ -13,7 +13,7 @@ include flow/dont_use.mk
 	report-tile abstract-tile synth-array scan-array floorplan-array tapcell-array pdn-array \
 	pins-array global-place-array stitch-array repair-array place-array report-array early \
 	check-floorplan check-floorplan-array pictures ci ci-model ci-cases ci-function-tile \
-	ci-function-array ci-flow ci-early ci-floorplan ci-faults FORCE
+	ci-function-array ci-function-eco ci-flow ci-early ci-floorplan ci-faults FORCE
 
 # test cases
 cases:
@@ -269,7 +269,7 @@ CI_FLOW_STEPS := ci-model ci-cases ci-flow ci-early ci-floorplan ci-faults
 ci:
 	@mkdir -p build/ci
 	@rm -f build/ci/*.rc; \
-	for step in function-tile function-array; do \
+	for step in function-tile function-array function-eco; do \
 		( $(MAKE) --no-print-directory ci-$$step > build/ci/$$step.log 2>&1; echo $$? > build/ci/$$step.rc ) & \
 	done; \
 	passed=0; failed=0; \
@@ -278,7 +278,7 @@ ci:
 		else failed=$$((failed + 1)); echo "ci: $$step FAILED"; fi; \
 	done; \
 	wait; \
-	for step in function-tile function-array; do \
+	for step in function-tile function-array function-eco; do \
 		cat build/ci/$$step.log; \
 		if [ "$$(cat build/ci/$$step.rc 2>/dev/null)" = 0 ]; then passed=$$((passed + 1)); echo "ci: ci-$$step passed"; \
 		else failed=$$((failed + 1)); echo "ci: ci-$$step FAILED"; fi; \
@@ -300,6 +300,10 @@ ci-function-tile:
 
 ci-function-array:
 	signoff run signoff/sce_array.toml --only lock,design,bench,coverage,mutants -j 4 --out build/ci/signoff-array
+
+# the ECO's patched sources, under the ECO's configuration
+ci-function-eco: $(ECO_SOURCES)/applied
+	signoff run signoff/sce_array_eco.toml --only lock,design,bench,coverage,mutants -j 4 --out build/ci/signoff-eco
 
 ci-flow:
 	$(MAKE) stitch-tile
@@ -508,6 +512,132 @@ handoff: $(HANDOFF)/MANIFEST flow/scripts/check_lef_pins.py flow/scripts/check_m
 	$(PYTHON) flow/scripts/check_manifest.py $(HANDOFF)
 
 .PHONY: handoff
+
+# functional ECO of release 1.1
+# The released RTL and bench stay as they are. The ECO's changes to them are
+# one patch, applied to a copy under build/, which the ECO's synthesis, its
+# bench and its sign-off configuration read.
+ECO_PATCH := eco/release-1.1.patch
+ECO_SOURCES := build/eco/src
+ECO_TREE := $(ARRAY_RTL) $(sort $(wildcard tb/*.sv tb/*/*))
+
+build/eco/sources.sum: $(ECO_PATCH) $(ECO_TREE) FORCE
+	$(content)
+
+$(ECO_SOURCES)/applied: build/eco/sources.sum
+	rm -rf $(ECO_SOURCES)
+	mkdir -p $(ECO_SOURCES)
+	cp -r rtl tb $(ECO_SOURCES)
+	patch -p1 -s -d $(ECO_SOURCES) < $(ECO_PATCH)
+	touch $@
+
+eco-sources: $(ECO_SOURCES)/applied
+
+ECO_RTL = $(patsubst %,$(ECO_SOURCES)/%,$(ARRAY_RTL))
+
+# synthesis of the patched RTL with the release's script and settings
+build/sce_array_eco/synth.sum: $(ECO_SOURCES)/applied constraints/sce_array.func.sdc flow/sce_array/config.mk \
+	flow/sce_array_eco/config.mk flow/scripts/synth.tcl flow/dont_use.mk FORCE
+	@mkdir -p $(@D)
+	@new=$$(mktemp $@.XXXXXX) && sha256sum $(filter-out FORCE $(ECO_SOURCES)/applied,$^) $(ECO_RTL) > $$new && \
+		if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
+
+build/sce_array_eco/synth.v: build/sce_array_eco/synth.sum
+	rm -rf build/sce_array_eco/orfs
+	mkdir -p build/sce_array_eco/logs
+	$(MAKE) -C $(FLOW_HOME) --no-print-directory DESIGN_CONFIG=$(abspath flow/sce_array_eco/config.mk) \
+		WORK_HOME=$(abspath build/sce_array_eco/orfs) DONT_USE_CELLS="$(DONT_USE_CELLS)" \
+		$(abspath build/sce_array_eco/orfs/results/asap7/sce_array/base/1_2_yosys.v) > build/sce_array_eco/logs/synth.log 2>&1 \
+		|| (tail -20 build/sce_array_eco/logs/synth.log; exit 1)
+	cp build/sce_array_eco/orfs/results/asap7/sce_array/base/1_2_yosys.v $@
+	cp build/sce_array_eco/orfs/reports/asap7/sce_array/base/synth_stat.txt build/sce_array_eco/synth_stat.txt
+
+synth-eco: build/sce_array_eco/synth.v
+
+# cones of the ECO
+# The patched netlist names a few released registers otherwise: a column
+# port's landing flag now also drives a port of its own, and the interrupt
+# bits became buses.
+ECO_RENAMES := $(foreach column,0 1 2 3,g_column[$(column)].u_column_port/landed_out=g_column[$(column)].u_column_port/landed_valid) \
+	u_control_regs.irq_enable[0]=u_control_regs.irq_enable u_control_regs.irq_status[0]=u_control_regs.irq_status
+
+build/sce_array_eco/eco_edits.tcl: flow/scripts/eco_cones.py build/sce_array/synth.v build/sce_array_eco/synth.v
+	$(PYTHON) flow/scripts/eco_cones.py build/sce_array/synth.v build/sce_array_eco/synth.v \
+		--liberty $(PLATFORM_DIR)/lib/NLDM $(foreach rename,$(ECO_RENAMES),--rename '$(rename)') \
+		--output build/sce_array_eco/eco_cones.json --edits $@ | tee build/sce_array_eco/logs/eco_cones.log
+
+# The ECO's stages run the array's scripts in a workspace of their own, in
+# which build/sce_array is the ECO's folder and build/released the
+# release's, so that every script reads and writes the ECO's databases.
+ECO_WORK := build/eco/array
+
+$(ECO_WORK)/ready: $(ECO_SOURCES)/applied
+	rm -rf $(ECO_WORK)
+	mkdir -p $(ECO_WORK)/build build/sce_array_eco/logs
+	ln -s $(CURDIR)/constraints $(CURDIR)/flow $(CURDIR)/model $(CURDIR)/tests $(ECO_WORK)/
+	ln -s $(CURDIR)/$(ECO_SOURCES)/rtl $(CURDIR)/$(ECO_SOURCES)/tb $(ECO_WORK)/
+	ln -s $(CURDIR)/build/sce_array_eco $(ECO_WORK)/build/sce_array
+	ln -s $(CURDIR)/build/sce_array $(ECO_WORK)/build/released
+	ln -s $(CURDIR)/build/sce_tile $(ECO_WORK)/build/sce_tile
+	touch $@
+
+ECO_STAGE_INPUTS := flow/scripts/array_corners.tcl flow/scripts/corners.tcl flow/scripts/open.tcl \
+	constraints/sce_array.func.sdc $(TILE_VIEWS)
+
+build/sce_array_eco/functional.sum: flow/scripts/array_functional_eco.tcl flow/scripts/early.tcl flow/scripts/groups.tcl \
+	flow/scripts/hold_chains.tcl build/sce_array/final.odb build/sce_array/final.spef build/sce_array_eco/eco_edits.tcl \
+	$(ECO_STAGE_INPUTS) FORCE
+	$(content)
+
+build/sce_array_eco/functional.odb: build/sce_array_eco/functional.sum $(ECO_WORK)/ready
+	cd $(ECO_WORK) && LEVEL=sce_array openroad -exit -no_init -threads $(ARRAY_ROUTE_THREADS) \
+		flow/scripts/array_functional_eco.tcl > build/sce_array/logs/functional.log 2>&1 \
+		|| (tail -20 build/sce_array/logs/functional.log; exit 1)
+
+build/sce_array_eco/functional_extract.sum: flow/scripts/extract.tcl build/sce_array_eco/functional.odb FORCE
+	$(content)
+
+build/sce_array_eco/functional.spef: build/sce_array_eco/functional_extract.sum
+	cd $(ECO_WORK) && LEVEL=sce_array STAGE=functional $(OPENROAD) flow/scripts/extract.tcl \
+		> build/sce_array/logs/extract_functional.log 2>&1 || (tail -20 build/sce_array/logs/extract_functional.log; exit 1)
+
+build/sce_array_eco/trim.sum: flow/scripts/array_trim.tcl build/sce_array_eco/functional.odb \
+	build/sce_array_eco/functional.spef $(ECO_STAGE_INPUTS) FORCE
+	$(content)
+
+build/sce_array_eco/trim.odb: build/sce_array_eco/trim.sum
+	cd $(ECO_WORK) && LEVEL=sce_array TRIM_FROM=functional $(OPENROAD) flow/scripts/array_trim.tcl \
+		> build/sce_array/logs/trim.log 2>&1 || (tail -20 build/sce_array/logs/trim.log; exit 1)
+
+build/sce_array_eco/final.sum: flow/scripts/array_final.tcl build/sce_array_eco/trim.odb $(ECO_STAGE_INPUTS) FORCE
+	$(content)
+
+build/sce_array_eco/final.odb: build/sce_array_eco/final.sum
+	cd $(ECO_WORK) && LEVEL=sce_array $(OPENROAD) flow/scripts/array_final.tcl \
+		> build/sce_array/logs/final.log 2>&1 || (tail -20 build/sce_array/logs/final.log; exit 1)
+
+build/sce_array_eco/final.def build/sce_array_eco/final.v: build/sce_array_eco/final.odb ;
+
+build/sce_array_eco/klayout.lyt: Makefile
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+		--output $@ --lef-files $(ARRAY_LEFS) --reference-dir $(@D)
+
+build/sce_array_eco/gds.sum: build/sce_array_eco/final.def build/sce_array_eco/klayout.lyt $(TILE_GDS) FORCE
+	$(content)
+
+build/sce_array_eco/final.gds: build/sce_array_eco/gds.sum
+	GDS_ALLOW_EMPTY='fakeram_256x128' \
+	klayout -zz -rd design_name=sce_array -rd in_def=build/sce_array_eco/final.def -rd in_files="$(KIT_GDS) $(TILE_GDS)" \
+		-rd seal_file= -rd out_file=$@ -rd tech_file=build/sce_array_eco/klayout.lyt -rd layer_map= \
+		-r $(FLOW_HOME)/util/def2stream.py > build/sce_array_eco/logs/gds.log 2>&1 \
+		|| (tail -20 build/sce_array_eco/logs/gds.log; exit 1)
+
+eco-edits: build/sce_array_eco/eco_edits.tcl
+functional-eco: build/sce_array_eco/functional.odb
+final-eco: build/sce_array_eco/final.odb
+gds-eco: build/sce_array_eco/final.gds
+
+.PHONY: eco-sources synth-eco eco-edits functional-eco final-eco gds-eco
 
 # sign-off
 # Both levels are built to GDS from the committed sources, ECOs included,

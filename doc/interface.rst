@@ -301,15 +301,43 @@ loaded in the previous iteration. Landed results are numbered 0 to 15 in
 arrival order. Result ``n`` of the oldest descriptor goes to the output if ``n`` is
 below the count, with ``m_axis_tlast`` set on result ``count-1`` of a batch that
 ended a packet, and is dropped otherwise. The descriptor is removed after
-result 15. If two columns land in one cycle the highest column is taken and the
-other result is dropped and returns no room.
+result 15.
 
-The descriptor FIFO holds 4 descriptors, and a load is not held while it is
-full, so a program must never have more than 4 waiting. A program that stores
-each batch in the iteration after its load has at most 3: the batch that the
-iteration's stores return, the batch it has just loaded and, until the last
-results of the iteration before have landed, the batch they belong to. What a
-fifth does is given under Outcomes where requests meet.
+The descriptor FIFO holds 4 descriptors, the empty ones that ``START`` pushes
+or a stop leaves included. A program that stores each batch in the iteration
+after its load has at most 3 in the FIFO: the batch that the iteration's
+stores return, the batch it has just loaded and, until the last results of the
+iteration before have landed, the batch they belong to.
+
+Refused batches. The sequencer never holds a load for the descriptor FIFO,
+since the stores that drain the FIFO come after the load. A load sent while the
+FIFO holds 4 descriptors, or while an earlier refused batch is not yet queued,
+is refused. It is sent to the tiles as usual, its descriptor is not queued, and
+``IRQ_STATUS.BATCH_REFUSED`` is set. The refused batch keeps its turn: it is
+queued as a descriptor of count 0 in the first cycle in which the FIFO has
+room, one a cycle, so its 16 results are dropped as they land and return their
+room, and every later batch keeps its own descriptor. Up to 15 refused batches
+can wait to be queued. A refusal made while 15 wait is lost, and from then on
+results are numbered one batch early for each one lost, until a core reset.
+
+Stores that name several columns. A ``STORE`` whose mask has more than one bit
+set makes the named columns land together, in each of its four landing cycles.
+Every word of such a cycle is dropped, the numbering advances by the number of
+columns that landed, and the cycle returns one word of room, so the store's 4
+words of room come back over its four landing cycles. ``IRQ_STATUS.STORE_REFUSED``
+is set in each of them. For example, a ``STORE 0011`` sent when the numbering
+stands at 0 drops results 0 to 7, and the batch's next single-column store
+lands results 8 to 11.
+
+A refusal loses the dropped results of its batch. A packet that loses its
+last result also loses its ``tlast``, so at ``m_axis`` its remaining blocks run
+into the next packet, which leaves whole with its own ``tlast``. After either
+refusal bit is seen, the host discards the output up to and including the
+next ``tlast``. The next packet after that leaves whole and is numbered
+correctly, with no core reset, provided the program stores every batch it
+loads, the refused ones included. Batches that a program loads and never
+stores stay queued through a stop and a later ``START``, so after such a
+program the next one must follow a core reset.
 
 Output room. The landing buffer (4 words) and the output FIFO (4 words) hold 8
 words. A store counts 4 words as used from the cycle it is sent, and each
@@ -363,12 +391,12 @@ The registers are 32 bits wide, on ``lite_clk``, at word-aligned byte addresses.
      - ``IRQ_ENABLE``
      - RW
      - 0
-     - [0] stopped
+     - [0] stopped, [1] batch refused, [2] store refused
    * - 0x14
      - ``IRQ_STATUS``
      - R, W1C
      - 0
-     - [0] stopped
+     - [0] ``STOPPED``, [1] ``BATCH_REFUSED``, [2] ``STORE_REFUSED``
    * - 0x18
      - ``BLOCKS_IN``
      - R
@@ -438,8 +466,10 @@ Outcomes where requests meet
      - ``START`` has no effect and the sequencer stays stopped. ``STOP`` adds nothing to that stop, which sets ``IRQ_STATUS.STOPPED`` once. The ``status`` port shows the state of that cycle one cycle later.
    * - Read and write accepted in the same ``lite_clk`` cycle
      - both are accepted, and the read returns the value from before the write
-   * - ``IRQ_STATUS`` cleared at the ``lite_clk`` edge where a new stop sets it
+   * - An ``IRQ_STATUS`` bit cleared at the ``lite_clk`` edge where its event sets it
      - the bit stays set
+   * - ``IRQ_STATUS`` read accepted at the ``lite_clk`` edge where a refusal sets a bit
+     - The read returns the bit clear, as the register stood in the ``clk`` cycle before that edge, and the next read returns it set.
    * - Write address without write data, or the reverse
      - neither is accepted until both are valid, and ``awready`` and ``wready`` rise together
    * - ``s_axil_aresetn`` during a write
@@ -464,8 +494,14 @@ Outcomes where requests meet
      - OKAY while stopped. The word is written at 255 and ``UCODE_ADDR`` wraps to 0, so it reads 0 and the next ``UCODE_WRITE`` goes to word 0.
    * - ``START`` while the input FIFO is full
      - ``s_axis_tready`` stays low until the sequencer first takes a block and rises at that edge. For example, with a closed batch waiting and its load at ``PROG_ADDR``, the load is sent in the cycle after ``START`` acts, the first block leaves in the cycle after that, and ``s_axis_tready`` rises at the third ``clk`` edge after the accepting one.
-   * - A load sent while 4 descriptors are waiting
-     - The new descriptor overwrites the oldest, which is lost, and it is then used twice, first in the oldest one's turn and again in its own. This is a fault of the RTL, which does not hold a load while the FIFO is full, and it is kept as it stands because the rule under Descriptors excludes it. The outcome of a sixth is not specified.
+   * - A load sent while the descriptor FIFO holds 4 descriptors, or while a refused batch is not yet queued
+     - Refused, as under Refused batches, and ``IRQ_STATUS.BATCH_REFUSED`` set. A load sent in the cycle in which the oldest batch's 16th result lands still sees 4 descriptors and is refused.
+   * - ``STOP``, or a time-out that closes a batch, after a refused load
+     - As without the refusal, since a refusal holds nothing. The sequencer stops at the next load with the input FIFO empty and the previous batch stored. Refused batches that still wait stay queued, and a later ``START`` pushes its empty descriptor only if the FIFO is empty.
+   * - Core reset while the descriptor FIFO is full or refused batches wait
+     - The FIFO, the refused batches and the numbering are cleared with the rest of the output side. ``IRQ_STATUS`` keeps its bits.
+   * - ``STORE`` whose mask names more than one column
+     - Its words are dropped and numbered, as under Stores that name several columns, also while ``m_axis_tready`` is low, since nothing of the store enters the landing buffer. ``IRQ_STATUS.STORE_REFUSED`` is set at up to four successive ``lite_clk`` edges, so a clear accepted at one of them leaves the bit set and only a clear after the last takes effect.
 
 The slave accepts one write and one read at a time, and every ready is a
 register output, so no path runs from a valid to a ready within a cycle.

@@ -316,4 +316,6 @@ order (a loop is checked around its back edge as well):
 
 The assembler also checks two array-level rules. A ``STORE`` mask has exactly
 one bit set, and the stores of a batch go to columns 0, 1, 2 and 3 in that
-order.
+order. From release 1.1 the array refuses a store that breaks the first rule
+and drops its results, as :doc:`interface` gives under stores that name
+several columns.

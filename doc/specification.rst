@@ -177,6 +177,33 @@ its 4 words. Words still on the chains count as used. Stores are also at least 8
 cycles apart, and the four stores of a batch take about 32 cycles of the
 iteration.
 
+Program faults
+~~~~~~~~~~~~~~
+
+Two program faults are caught in hardware from release 1.1 on, by a functional
+ECO on the released layout. Before it, each was excluded only by a program
+rule, and one firmware mistake could send ciphertext with the wrong packet
+boundaries until a core reset.
+
+A fifth waiting batch cannot be held at its load. The descriptor FIFO drains
+only when a batch's results land, and the stores that land them come after the
+load, so holding the load would deadlock the sequencer. The output side
+refuses the descriptor instead. The refused batch keeps its place in the
+order as a batch of count 0, so its results are dropped as they land and
+every later batch still gets its own count and ``tlast``. A four-bit counter
+of refused batches not yet queued stands in for the entries that the FIFO
+lacks.
+
+A store that names several columns cannot be landed either. The merge chain
+carries one word a cycle, and a ``STORE 1111`` under back-pressure would land 16
+words into 8 words of room. The output side counts the columns that land in
+each cycle, drops all their words, and advances the numbering by that count,
+so later batches stay in step. Each landing cycle returns one word of room,
+which matches the 4 words that the sequencer reserved for the store.
+
+Both faults set a bit in ``IRQ_STATUS`` and can raise ``irq``. The outcomes,
+cycle by cycle, are in :doc:`interface`.
+
 Start and stop
 ~~~~~~~~~~~~~~
 

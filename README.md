@@ -87,7 +87,7 @@ stage input has changed since the release.
 
 Closed, in the release run:
 
-- SIGNOFF PASS for the tile and for the array, with `signoff/pending`
+- SIGNOFF PASS for the tile and for the array, with the pending list
   empty;
 - top-level timing on the tile's views within 2.5 ps of flat timing on
   every one of the 132 tile-pin groups, at SS, TT and FF (`make
