@@ -484,34 +484,55 @@ port-arcs: $(filter %.lib,$(ARRAY_VIEWS))
 # hand-off for chip integration
 # ASAP7 has one set of RC rules, so each level's one SPEF serves SS, TT and
 # FF. The array's per-corner insertion SPEFs differ from it only in date.
+# The hand-off of release 1.1 takes the array from the ECO's folder, and
+# handoff-1.0 collects the release 1.0 set.
 HANDOFF := build/handoff
+HANDOFF_10 := build/handoff-1.0
 HANDOFF_IMAGES := tests/cases/aes128_enc.ucode.hex $(sort $(wildcard tests/cases/aria*.ucode.hex))
 
-# $(call handoff_copy,COPY,SOURCE)
+# $(call handoff_copy,SET,COPY,SOURCE)
 define handoff_copy
-$(HANDOFF)/$(1): $(2)
+$$(HANDOFF$(1))/$(2): $(3)
 	@mkdir -p $$(@D)
 	cp $$< $$@
-HANDOFF_COPIES += $(1)=$(2)
+HANDOFF$(1)_COPIES += $(2)=$(3)
 endef
 
+# $(call handoff_set,SET,ARRAY_FOLDER)
+define handoff_set
 $(foreach level,sce_tile sce_array, \
-	$(foreach kind,gds v spef,$(eval $(call handoff_copy,$(level)/$(level).$(kind),build/$(level)/final.$(kind)))) \
-	$(foreach view,.lef _SS.lib _TT.lib _FF.lib,$(eval $(call handoff_copy,$(level)/$(level)$(view),build/$(level)/$(level)$(view)))) \
-	$(foreach sdc,$(wildcard constraints/$(level).*.sdc),$(eval $(call handoff_copy,$(level)/$(notdir $(sdc)),$(sdc)))))
-$(foreach image,$(HANDOFF_IMAGES),$(eval $(call handoff_copy,microcode/$(notdir $(image)),$(image))))
+	$(foreach kind,gds v spef,$(eval $(call handoff_copy,$(1),$(level)/$(level).$(kind),$(if $(filter sce_array,$(level)),$(2),build/sce_tile)/final.$(kind)))) \
+	$(foreach view,.lef _SS.lib _TT.lib _FF.lib,$(eval $(call handoff_copy,$(1),$(level)/$(level)$(view),$(if $(filter sce_array,$(level)),$(2),build/sce_tile)/$(level)$(view)))) \
+	$(foreach sdc,$(wildcard constraints/$(level).*.sdc),$(eval $(call handoff_copy,$(1),$(level)/$(notdir $(sdc)),$(sdc)))))
+$(foreach image,$(HANDOFF_IMAGES),$(eval $(call handoff_copy,$(1),microcode/$(notdir $(image)),$(image))))
+endef
+
+$(eval $(call handoff_set,,build/sce_array_eco))
+$(eval $(call handoff_set,_10,build/sce_array))
 
 # The manifest is written on every run, since the commit and the state of the
 # checkout that it records have no file date for make to follow.
 $(HANDOFF)/MANIFEST: flow/scripts/handoff.py $(foreach copy,$(HANDOFF_COPIES),$(HANDOFF)/$(firstword $(subst =, ,$(copy)))) FORCE
 	$(PYTHON) flow/scripts/handoff.py $(HANDOFF) $(HANDOFF_COPIES)
 
-handoff: $(HANDOFF)/MANIFEST flow/scripts/check_lef_pins.py flow/scripts/check_manifest.py build/sce_tile/final.def build/sce_array/final.def
+$(HANDOFF_10)/MANIFEST: flow/scripts/handoff.py $(foreach copy,$(HANDOFF_10_COPIES),$(HANDOFF_10)/$(firstword $(subst =, ,$(copy)))) FORCE
+	$(PYTHON) flow/scripts/handoff.py $(HANDOFF_10) $(HANDOFF_10_COPIES)
+
+# The array's LEF pins of release 1.1 must equal release 1.0's.
+handoff: $(HANDOFF)/MANIFEST flow/scripts/check_lef_pins.py flow/scripts/check_manifest.py build/sce_tile/final.def \
+	build/sce_array_eco/final.def build/sce_array/final.def
 	$(PYTHON) flow/scripts/check_lef_pins.py $(HANDOFF)/sce_tile/sce_tile.lef build/sce_tile/final.def
+	$(PYTHON) flow/scripts/check_lef_pins.py $(HANDOFF)/sce_array/sce_array.lef build/sce_array_eco/final.def
 	$(PYTHON) flow/scripts/check_lef_pins.py $(HANDOFF)/sce_array/sce_array.lef build/sce_array/final.def
 	$(PYTHON) flow/scripts/check_manifest.py $(HANDOFF)
 
-.PHONY: handoff
+handoff-1.0: $(HANDOFF_10)/MANIFEST flow/scripts/check_lef_pins.py flow/scripts/check_manifest.py build/sce_tile/final.def \
+	build/sce_array/final.def
+	$(PYTHON) flow/scripts/check_lef_pins.py $(HANDOFF_10)/sce_tile/sce_tile.lef build/sce_tile/final.def
+	$(PYTHON) flow/scripts/check_lef_pins.py $(HANDOFF_10)/sce_array/sce_array.lef build/sce_array/final.def
+	$(PYTHON) flow/scripts/check_manifest.py $(HANDOFF_10)
+
+.PHONY: handoff handoff-1.0
 
 # functional ECO of release 1.1
 # The released RTL and bench stay as they are. The ECO's changes to them are
@@ -632,6 +653,73 @@ build/sce_array_eco/final.gds: build/sce_array_eco/gds.sum
 		-r $(FLOW_HOME)/util/def2stream.py > build/sce_array_eco/logs/gds.log 2>&1 \
 		|| (tail -20 build/sce_array_eco/logs/gds.log; exit 1)
 
+# checks and views of the ECO's database
+# Each runs the release's script in the ECO's workspace, on the ECO's final
+# database and its extraction.
+build/sce_array_eco/final_extract.sum: flow/scripts/extract.tcl build/sce_array_eco/final.odb FORCE
+	$(content)
+
+build/sce_array_eco/final.spef: build/sce_array_eco/final_extract.sum
+	cd $(ECO_WORK) && LEVEL=sce_array STAGE=final $(OPENROAD) flow/scripts/extract.tcl \
+		> build/sce_array/logs/extract_final.log 2>&1 || (tail -20 build/sce_array/logs/extract_final.log; exit 1)
+
+ECO_VIEWS := build/sce_array_eco/sce_array.lef build/sce_array_eco/sce_array_SS.lib build/sce_array_eco/sce_array_TT.lib \
+	build/sce_array_eco/sce_array_FF.lib
+
+build/sce_array_eco/abstract.sum: flow/scripts/array_abstract.tcl flow/scripts/view_derate.tcl constraints/sce_array.func.sdc \
+	flow/scripts/open.tcl build/sce_array_eco/final.odb build/sce_array_eco/final.spef $(TILE_VIEWS) FORCE
+	$(content)
+
+$(ECO_VIEWS) &: build/sce_array_eco/abstract.sum
+	for corner in SS TT FF; do \
+		(cd $(ECO_WORK) && LEVEL=sce_array CORNER=$$corner SPEF=build/sce_array/final.spef $(OPENROAD) flow/scripts/array_abstract.tcl \
+			> build/sce_array/logs/abstract_$$corner.log 2>&1) || { tail -20 build/sce_array_eco/logs/abstract_$$corner.log; exit 1; }; \
+	done
+
+abstract-eco: $(ECO_VIEWS)
+
+insertion-eco: build/sce_array_eco/final.odb
+	for corner in SS TT FF; do \
+		(cd $(ECO_WORK) && LEVEL=sce_array CORNERS=$$corner $(OPENROAD) flow/scripts/array_insertion.tcl \
+			> build/sce_array/logs/insertion_$$corner.log 2>&1); status=$$?; \
+		grep -E "^(corner|tile pins|band flops|SRAM|insertion|PASS|FAIL)" build/sce_array_eco/logs/insertion_$$corner.log; \
+		test $$status -eq 0 || exit 1; \
+	done
+
+flat-timing-eco: build/sce_array_eco/final.v build/sce_array_eco/final.spef build/sce_tile/final.v build/sce_tile/final.spef $(TILE_VIEWS)
+	failed=0; \
+	for view in model flat; do \
+		for corner in SS TT FF; do \
+			mkdir -p $(ECO_WORK)/build/flat/logs; \
+			(cd $(ECO_WORK) && FLAT_DIR=build/flat CORNER=$$corner VIEW=$$view sta -no_init -exit -threads $(THREADS) \
+				flow/scripts/flat_timing.tcl > build/flat/logs/$${view}_$$corner.log 2>&1) || failed=1; \
+			test $$view = model || grep -E "^(corner|PASS|FAIL [0-9]|Error)" $(ECO_WORK)/build/flat/logs/flat_$$corner.log; \
+		done; \
+	done; \
+	test $$failed -eq 0
+
+check-final-eco: build/sce_array_eco/final.odb
+	cd $(ECO_WORK) && LEVEL=sce_array STAGE=final $(OPENROAD) flow/scripts/check_floorplan.tcl
+
+build/sce_array_eco/scan/final.v: build/sce_array_eco/final.odb flow/scripts/scan_netlist.tcl
+	cd $(ECO_WORK) && LEVEL=sce_array STAGE=final $(OPENROAD) flow/scripts/scan_netlist.tcl \
+		> build/sce_array/logs/scan_netlist.log 2>&1 || (tail -20 build/sce_array/logs/scan_netlist.log; exit 1)
+
+scan-sim-eco: $(TILE_SCAN_NETLIST) build/sce_array_eco/scan/final.v
+	$(PYTHON) tb/scan/scan_shift.py sce_array build/sce_array_eco/scan/final.v --tile $(TILE_SCAN_NETLIST)
+
+xprop-sim-eco: $(ECO_SOURCES)/applied
+	@mkdir -p build/sce_array_eco/xprop
+	iverilog -g2012 -o build/sce_array_eco/xprop/xprop.vvp -s sce_array_xprop_tb $(ECO_RTL) \
+		$(ECO_SOURCES)/tb/xprop/fakeram_256x128.v $(ECO_SOURCES)/tb/xprop/sce_array_xprop_tb.sv
+	vvp -n build/sce_array_eco/xprop/xprop.vvp
+
+signoff-eco: build/sce_array_eco/final.gds
+	signoff run signoff/sce_array_eco.toml --record -j $(SIGNOFF_JOBS) --out build/signoff/sce_array_eco
+
+.PHONY: abstract-eco insertion-eco flat-timing-eco check-final-eco scan-sim-eco xprop-sim-eco signoff-eco
+
+eco-edits: build/sce_array_eco/eco_edits.tcl
 eco-edits: build/sce_array_eco/eco_edits.tcl
 functional-eco: build/sce_array_eco/functional.odb
 final-eco: build/sce_array_eco/final.odb
@@ -654,8 +742,11 @@ SIGNOFF_BUILD_STEPS := signoff-builds
 SIGNOFF_TILE_STEPS := signoff-tile clock-latency-tile check-floorplan check-final-tile xprop-sim
 SIGNOFF_ARRAY_BUILD_STEPS := gds-array
 SIGNOFF_ARRAY_STEPS := signoff-array insertion-array flat-timing check-floorplan-array check-final-array scan-sim
-# The array's views and the hand-off come last, once both levels are through.
-SIGNOFF_HANDOFF_STEPS := abstract-array handoff
+# The functional ECO of release 1.1 starts from the release's array once that
+# is signed off, and its checks follow.
+SIGNOFF_ECO_STEPS := gds-eco signoff-eco insertion-eco flat-timing-eco check-final-eco scan-sim-eco xprop-sim-eco
+# The views and both hand-off sets come last, once every level is through.
+SIGNOFF_HANDOFF_STEPS := abstract-array abstract-eco handoff handoff-1.0
 SIGNOFF_LOGS := build/signoff/steps
 
 # The tile's run shares the machine with the array's flow, and the array's
@@ -683,12 +774,13 @@ signoff:
 	$(call signoff_steps,$(SIGNOFF_ARRAY_BUILD_STEPS)); \
 	while [ ! -f $(SIGNOFF_LOGS)/signoff-tile.result ]; do sleep 10; done; \
 	$(call signoff_steps,$(SIGNOFF_ARRAY_STEPS)); \
+	$(call signoff_steps,$(SIGNOFF_ECO_STEPS)); \
 	wait; \
 	$(call signoff_steps,$(SIGNOFF_HANDOFF_STEPS)); \
 	passed=$$(grep -l " passed " $(SIGNOFF_LOGS)/*.result | wc -l); \
 	failed=$$(grep -l " FAILED " $(SIGNOFF_LOGS)/*.result | wc -l); \
 	echo "signoff: $$passed passed, $$failed failed"; \
-	[ $$failed -eq 0 ] && [ $$passed -eq $(words $(SIGNOFF_BUILD_STEPS) $(SIGNOFF_TILE_STEPS) $(SIGNOFF_ARRAY_BUILD_STEPS) $(SIGNOFF_ARRAY_STEPS) $(SIGNOFF_HANDOFF_STEPS)) ]
+	[ $$failed -eq 0 ] && [ $$passed -eq $(words $(SIGNOFF_BUILD_STEPS) $(SIGNOFF_TILE_STEPS) $(SIGNOFF_ARRAY_BUILD_STEPS) $(SIGNOFF_ARRAY_STEPS) $(SIGNOFF_ECO_STEPS) $(SIGNOFF_HANDOFF_STEPS)) ]
 
 signoff-tile: build/sce_tile/final.gds
 	signoff run signoff/sce_tile.toml --record -j $(TILE_SIGNOFF_JOBS) --out build/signoff/sce_tile

@@ -67,7 +67,9 @@
       "+test=resets",
       "+test=preload",
       "+test=stop",
-      "+test=ops"
+      "+test=ops",
+      "+test=refusals",
+      "+test=refusal_irq"
     ]
   },
   "spec": "doc/specification.rst",

@@ -12,6 +12,7 @@ ROWS = 4
 FIFO_DEPTH = 4
 OUTPUT_ROOM = 8
 STORE_SPACING = 8
+REFUSED_LIMIT = 15
 
 
 class Array:
@@ -46,6 +47,10 @@ class Array:
         self.descriptors = collections.deque()
         self.previous_pending = False
         self.result_number = 0
+        self.refused_waiting = 0
+        self.queue_refused = False
+        self.batch_refusals = []
+        self.store_refusals = []
 
         # landing and output
         self.landing = [0] * COLUMNS
@@ -112,7 +117,7 @@ class Array:
                 elif word >> isa.CONTROL_BITS["keyhi"] & 1:
                     broadcast = int.from_bytes(self.key[16:], "little")
                 if load:
-                    self.descriptors.append((self.batch_count, self.batch_last))
+                    self.push_descriptor(self.batch_count, self.batch_last)
                     self.previous_pending = self.batch_count > 0
                     self.batch_count = 0
                     self.batch_closed = False
@@ -158,34 +163,57 @@ class Array:
             self.held_empty = 0
         return instr, blocks
 
+    def push_descriptor(self, count, last):
+        # A load meets the FIFO as it stood at the start of the cycle, and it
+        # is never held for it.
+        full = len(self.descriptors) - self.queue_refused == FIFO_DEPTH
+        if full or self.refused_waiting or self.queue_refused:
+            self.batch_refusals.append(self.cycle)
+            if self.refused_waiting < REFUSED_LIMIT or self.queue_refused:
+                self.refused_waiting += 1
+            return
+        self.descriptors.append((count, last))
+
+    def queue_refused_batch(self):
+        """Queues one refused batch as a count of zero, before the cycle's load."""
+        self.queue_refused = bool(self.refused_waiting) and len(self.descriptors) < FIFO_DEPTH
+        if self.queue_refused:
+            self.descriptors.append((0, False))
+            self.refused_waiting -= 1
+
     def land(self):
-        # the merge chain gives the highest column priority
-        arrived = [c for c in reversed(range(COLUMNS)) if self.landing[c] >> isa.RESULT_VALID & 1]
-        for position, c in enumerate(arrived):
-            value = self.landing[c]
-            if position > 0:
-                self.reserved -= 1
-                continue
-            count, last = self.descriptors[0]
-            n = self.result_number
-            if n < count:
-                if value >> UNKNOWN_RESULT & 1:
-                    raise ModelError(f"cycle {self.cycle}: result {n} of a batch is an unknown value")
-                self.landing_buffer.append((value & isa.MASK128, last and n == count - 1))
-                if len(self.landing_buffer) > 4:
-                    raise ModelError(f"cycle {self.cycle}: landing buffer overflow")
-            else:
-                self.reserved -= 1
-            self.result_number += 1
-            if self.result_number == 16:
+        arrived = [c for c in range(COLUMNS) if self.landing[c] >> isa.RESULT_VALID & 1]
+        if not arrived:
+            return
+        n = self.result_number
+        count, last = self.descriptors[0] if self.descriptors else (0, False)
+
+        # Columns that land together are dropped and numbered, and return one
+        # word of room for the cycle.
+        if len(arrived) > 1:
+            self.store_refusals.append(self.cycle)
+            self.reserved -= 1
+        elif n < count:
+            value = self.landing[arrived[0]]
+            if value >> UNKNOWN_RESULT & 1:
+                raise ModelError(f"cycle {self.cycle}: result {n} of a batch is an unknown value")
+            self.landing_buffer.append((value & isa.MASK128, last and n == count - 1))
+            if len(self.landing_buffer) > 4:
+                raise ModelError(f"cycle {self.cycle}: landing buffer overflow")
+        else:
+            self.reserved -= 1
+        self.result_number = n + len(arrived)
+        if self.result_number >= 16:
+            if self.descriptors:
                 self.descriptors.popleft()
-                self.result_number = 0
+            self.result_number -= 16
 
     def step(self, s_valid=0, s_data=0, s_last=0, m_ready=1):
         s_ready = self.running and not self.stopping and len(self.input_fifo) < FIFO_DEPTH
         m_valid = bool(self.output_fifo)
         m_data, m_last = self.output_fifo[0] if m_valid else (0, False)
 
+        self.queue_refused_batch()
         instr, blocks = self.sequencer()
 
         # chains, rows one cycle apart

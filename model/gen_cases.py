@@ -107,6 +107,96 @@ def ops_case(program, seed):
     write_program_case("ops_check", program, key, inputs, expected)
 
 
+# refusals
+# Programs for the refused stores and batches of the interface. The several-
+# column stores are past the assembler's rules, so they are assembled without
+# them, and each program is placed at its own address of one image. The last
+# two words halt and have zero words (NOP) ahead of them, so that a START a
+# few words earlier sends them later.
+
+ECHO = """
+        ldmb r0 | mark
+        store r4, col 0
+        store r4, col 1
+        store r4, col 2
+        store r4, col 3
+        mov r4, r0 | loop
+"""
+
+
+def several_column_program(mask):
+    """Two iterations as the echo loop, a third that stores the second batch with mask first, then the echo loop."""
+    columns = mask.bit_length()
+    if mask != (1 << columns) - 1:
+        raise ValueError(f"mask {mask:04b} does not name columns 0 up")
+    singles = "\n".join(f"        store r4, col {c}" for c in range(4))
+    iteration = f"        ldmb r0\n{singles}\n        mov r4, r0\n"
+    refused = [f"        store r4, mask {mask}"] + [f"        store r4, col {c}" for c in range(columns, 4)]
+    return iteration * 2 + "        ldmb r0\n" + "\n".join(refused) + "\n        mov r4, r0\n" + ECHO
+
+
+REFUSAL_PROGRAMS = [
+    (0x00, "echo", ECHO),
+    (0x10, "mask_0011", several_column_program(0b0011)),
+    (0x30, "mask_0111", several_column_program(0b0111)),
+    (0x50, "mask_1111", several_column_program(0b1111)),
+    (0x7c, "store_0011", "        store r0, mask 3 | halt"),
+    (0x9c, "load", "        ldmb r0 | halt"),
+]
+
+
+def refusals_image():
+    image = [0] * 256
+    programs = {}
+    for address, name, text in REFUSAL_PROGRAMS:
+        program = asm.assemble(text, name, array_rules=False)
+        words = [w.encode() for w in program.words]
+        if any(image[address:address + len(words)]):
+            raise AssertionError(f"refusals: {name} overlaps another program")
+        image[address:address + len(words)] = words
+        programs[name] = (address, program)
+    return image, programs
+
+
+def echo_expected(batches, mask=None):
+    """Blocks and tlast at m_axis when the second batch is stored with mask first."""
+    expected = []
+    for index, (blocks, lasts) in enumerate(batches):
+        dropped = 4 * bin(mask).count("1") if index == 1 and mask else 0
+        expected += [(b, l) for n, (b, l) in enumerate(zip(blocks, lasts)) if n >= dropped]
+    return expected
+
+
+def refusals_case(seed):
+    image, programs = refusals_image()
+    rng = random.Random(seed)
+    packets = [random_blocks(rng, n) for n in (28, 7, 16)]
+    blocks = [b for packet in packets for b in packet]
+    lasts = [i == len(packet) - 1 for packet in packets for i in range(len(packet))]
+    batches = [(blocks[0:16], lasts[0:16]), (blocks[16:28], lasts[16:28]), (blocks[28:35], lasts[28:35]),
+               (blocks[35:51], lasts[35:51])]
+
+    for name, mask in (("echo", None), ("mask_0011", 0b0011), ("mask_0111", 0b0111), ("mask_1111", 0b1111)):
+        address, _ = programs[name]
+        expected = echo_expected(batches, mask)
+        unit = array.Array(image)
+        unit.start(address)
+        sent = 0
+        while unit.cycle < 1000 or (unit.cycle < 4000 and len(unit.outputs) < len(expected)):
+            offer = sent < len(blocks)
+            out = unit.step(offer, isa.to_bus(blocks[sent]) if offer else 0, lasts[sent] if offer else False,
+                            1 if mask is None else unit.cycle % 5 != 0)
+            if offer and out["s_ready"]:
+                sent += 1
+        got = [(isa.from_bus(data), last) for _, data, last in unit.outputs]
+        if got != expected:
+            raise AssertionError(f"refusals: {name} gives {len(got)} blocks, {len(expected)} expected")
+        if bool(unit.store_refusals) != bool(mask) or unit.batch_refusals:
+            raise AssertionError(f"refusals: {name} refused {len(unit.store_refusals)} landings "
+                                 f"and {len(unit.batch_refusals)} loads")
+    write("refusals.ucode.hex", [f"{value:032x}" for value in image])
+
+
 # tile cases
 
 def write_tile_case(name, row, col, stimulus, outputs):
@@ -300,6 +390,13 @@ def main():
     except (AssertionError, tile.ModelError) as error:
         failures += 1
         print(f"FAILED ops_check: {error}")
+
+    try:
+        refusals_case(60)
+        print("wrote refusals.ucode.hex")
+    except (AssertionError, tile.ModelError) as error:
+        failures += 1
+        print(f"FAILED refusals: {error}")
 
     rng = random.Random(20)
     if "aes128_enc" in programs:

@@ -5,6 +5,7 @@ import unittest
 import aes
 import array
 import asm
+import gen_cases
 import isa
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -60,6 +61,54 @@ class ArrayTest(unittest.TestCase):
         for _ in range(40):
             unit.step()
         self.assertEqual(self.outputs(unit), self.expected[:20])
+
+
+    def test_refused_batches(self):
+        # five loads ahead of the stores, with the empty batch of START in the FIFO
+        text = "\n".join(["ldmb r0"] * 5 + ["store r0, col 0", "store r0, col 1", "store r0, col 2",
+                                            "store r0, col 3"] * 6 + ["halt"])
+        program = asm.assemble(text, "five_loads", array_rules=False)
+        unit = array.Array(program, self.key)
+        unit.start()
+        lengths = [1, 2, 3, 4, 5]
+        for length in lengths:
+            for i in range(length):
+                while not unit.step(1, isa.to_bus(self.blocks[i]), i == length - 1)["s_ready"]:
+                    pass
+        for _ in range(600):
+            unit.step()
+        self.assertEqual(len(unit.batch_refusals), 2)
+        self.assertFalse(unit.running)
+
+        # The empty batch, the first three, and the two refused batches as
+        # counts of zero: every store returns the fifth batch's tiles.
+        self.assertEqual(self.outputs(unit), self.blocks[:1] + self.blocks[:2] + self.blocks[:3])
+        self.assertEqual([last for _, _, last in unit.outputs], [True, False, True, False, False, True])
+        self.assertEqual((len(unit.descriptors), unit.refused_waiting, unit.room), (0, 0, array.OUTPUT_ROOM))
+
+    def test_several_column_stores(self):
+        image, programs = gen_cases.refusals_image()
+        batches = [self.blocks[0:16], self.blocks[16:28], self.blocks[28:35], self.blocks[35:51]]
+        lasts = [False] * 15 + [False] + [False] * 11 + [True] + [False] * 6 + [True] + [False] * 15 + [True]
+        for name, dropped in (("mask_0011", 8), ("mask_0111", 12), ("mask_1111", 16)):
+            address, _ = programs[name]
+            unit = array.Array(image, self.key)
+            unit.start(address)
+            sent = 0
+            while unit.cycle < 3000:
+                offer = sent < 51
+                # the output held back for long stretches
+                ready = unit.cycle % 400 > 250
+                out = unit.step(offer, isa.to_bus(self.blocks[sent]) if offer else 0,
+                                lasts[sent] if offer else False, ready)
+                if offer and out["s_ready"]:
+                    sent += 1
+            kept = batches[0] + batches[1][dropped:] + batches[2] + batches[3]
+            kept_lasts = lasts[:16] + lasts[16 + dropped:28] + lasts[28:]
+            self.assertEqual(self.outputs(unit), kept, name)
+            self.assertEqual([last for _, _, last in unit.outputs], kept_lasts, name)
+            self.assertEqual(len(unit.store_refusals), 4, name)
+            self.assertEqual(unit.room, array.OUTPUT_ROOM, name)
 
 
 if __name__ == "__main__":

@@ -6,9 +6,14 @@
 source [file join [file dirname [info script]] array_corners.tcl]
 set clock_tree_built 1
 
-read_db build/released/final.odb
-foreach corner $corners {
-    read_spef -corner $corner build/released/final.spef
+# A trial can start from another stage of the release (ECO_FROM) and stop
+# before the repair (ECO_TRIAL).
+set start_stage [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "final"}]
+read_db build/released/$start_stage.odb
+if {[file exists build/released/$start_stage.spef]} {
+    foreach corner $corners {
+        read_spef -corner $corner build/released/$start_stage.spef
+    }
 }
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*}
 read_constraints
@@ -438,6 +443,12 @@ proc legalize {} {
 }
 legalize
 utl::info FLW 215 "[llength $new_cells] cells, [dict size $new_registers] registers and $tie_count tie cells added"
+if {[info exists ::env(ECO_TRIAL)]} {
+    report_worst_slack -max
+    report_worst_slack -min
+    save_stage trial
+    exit
+}
 
 # repair
 # Start cells keep their masters and places, so repair works by buffers and
