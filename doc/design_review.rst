@@ -10,7 +10,10 @@ are reported. R1 to R10 come from that review, and R11 to R14 from a second
 review of the fixed plan. After the first full pass the plan was revised, and
 the revision was reviewed in the same way from the requirements, the revised
 plan and the built design's documents. That review reworked R12 and found R15
-to R19. R20 and R21 come from reading the interface against the RTL. Every fix below is in :doc:`specification`, :doc:`isa` and
+to R19. R20 and R21 come from reading the interface against the RTL, and
+their fixes, made as the functional ECO of release 1.1, were reviewed in the
+same way from the requirements, the interface and the proposed change, which
+found R22 to R26. Every fix below is in :doc:`specification`, :doc:`isa` and
 :doc:`interface`. A ``test=`` run is one of the top testbench
 (``sce_array_tb``) and a ``case=`` run one of the tile testbench
 (``sce_tile_tb``). Every such run, and ``model/test_asm.py``, runs in CI's
@@ -102,11 +105,31 @@ pass. A check marked as due has not run yet.
      - medium
      - ``s_axis_tready`` falls in the first cycle of a core reset, and :doc:`interface` states the outcome.
      - ``test=resets`` with a block offered at each of the first two ``clk`` edges of ``rst_n``, which passes and failed on the RTL before the fix (commit d7476b5)
-   * - R20. A load sent while 4 descriptors wait in the output side's descriptor FIFO overwrites the oldest, which is lost, and the new one is then used twice. The RTL does not hold a load while the FIFO is full.
+   * - R20. A load sent while 4 descriptors wait in the output side's descriptor FIFO overwrites the oldest, which is lost, and the new one is then used twice, so every later batch leaves with another batch's count and ``tlast`` until a core reset. The sequencer cannot hold the load instead: the FIFO drains only when results land, and the stores that land them come after the load.
+     - high
+     - Release 1.1, by a functional ECO on the released layout. A load sent while the FIFO is full, or while an earlier refused batch is not yet queued, is refused and sets ``IRQ_STATUS.BATCH_REFUSED``. The refused batch keeps its turn as a descriptor of count 0, so its results are dropped as they land and later batches keep their own count and ``tlast`` (:doc:`interface`, Refused batches).
+     - ECO bench ``test=batches`` (``descriptors_past_depth`` asserts the new outcome) and ``test=refusals`` cases 9 to 11 (five descriptors under back-pressure, around a core reset, and 16 refusals in a row), each failing on the release 1.0 RTL (run record release-1.1-bench)
+   * - R21. A ``STORE`` whose mask names several columns lands them in the same cycles. The merge keeps the highest column, so the other columns' words are lost, the numbering advances 4 words where the program meant 4 a column, and every later result is numbered early until a core reset. Landing every column cannot be built, since a ``STORE 1111`` under back-pressure lands 16 words into 8 words of room.
+     - high
+     - Release 1.1, by the same ECO. Every word of a cycle in which several columns land is dropped, the numbering advances by the number of columns, and the cycle returns one word of room, so the store's 4 reserved words come back. ``IRQ_STATUS.STORE_REFUSED`` is set (:doc:`interface`, Stores that name several columns).
+     - ECO bench ``test=refusals`` cases 0 to 8 (masks 0011, 0111 and 1111, alone, under back-pressure and around a core reset), each failing on the release 1.0 RTL (run record release-1.1-bench)
+   * - R22. A correct program started after a refusal, with no core reset between, finds the refused and unstored batches of the faulty program still queued, since ``START`` pushes its empty descriptor only into an empty FIFO. Its loads are then refused in turn and its results dropped.
+     - high
+     - The interface states the outcome: batches that a program loads and never stores stay queued through a stop, so the next program must follow a core reset. A flush at ``START`` was rejected, because ``START`` can act while the last store's words still land (up to 10 cycles). A program that stores every batch it loads, the refused one included, recovers with no reset.
+     - ECO bench ``test=refusals`` cases 9 and 10, which run a correct program after the refusals and check its packets exact
+   * - R23. A refusal that drops result ``count-1`` of a packet's last batch drops its ``tlast`` too, so at ``m_axis`` the damaged packet's remaining blocks run into the next packet.
+     - medium
+     - The interface states the outcome and the host's recovery: after a refusal bit, discard the output up to and including the next ``tlast``.
+     - ECO bench ``test=refusals`` cases 0 to 5, which apply that recovery and then check the next packet exact
+   * - R24. The proposed text refused a load while any refused batch still waited for its results, and the implementation refuses only while the FIFO is full or a refused batch is not yet queued. A bench written from the text fails against the RTL.
+     - medium
+     - The interface takes the implementation's rule, which keeps more data and keeps order, and counts the 15 refused batches as those not yet queued.
+     - ECO bench ``test=refusals`` case 11 (the 16th refusal in a row is lost) and the model's refusal tests
+   * - R25. Each descriptor entry's clock-gate enable takes the push from the microcode word, on one of the band's worst paths, and the refusal adds a gate to it.
+     - medium
+     - The RTL builds each enable as the push through one AND-OR gate with terms from registers. The ECO's timing at these enables is read on the routed ECO database.
+     - ECO sign-off run (timing at SS and FF), run record release-1.1
+   * - R26. A refused store lands in four cycles, two apart, and each sets ``STORE_REFUSED``, so a clear accepted at one of up to four ``lite_clk`` edges leaves the bit set.
      - low
-     - None in the RTL, which is frozen. :doc:`interface` specifies the outcome and limits a program to 4 waiting descriptors; a program that stores each batch in the next iteration has at most 3 (an argument, which the bench cannot observe). Open.
-     - ``test=batches``, case ``descriptors_past_depth``: five descriptors in the FIFO of four return the outcome as specified. The case failed on a changed RTL copy that drops a push on a full FIFO
-   * - R21. If two columns land results in one cycle, the highest column is taken and the other result is dropped, and its output room is not returned, so the array's output room shrinks for good.
-     - low
-     - None in the RTL. The sequencer holds stores 8 cycles apart and a store lands its four words 2 cycles apart, so only a ``STORE`` whose mask has more than one bit set makes two columns land together, and the assembler rejects such a mask (:doc:`isa`, program rules). This is argued from the landing schedule in :doc:`interface`, not simulated. Open.
-     - ``model/test_asm.py`` (``test_store_mask``: masks 5 and 0 are rejected). No bench case reaches the drop
+     - The interface states it: only a clear after the last landing takes effect.
+     - ECO bench ``test=refusal_irq``, which sweeps a read and a clear around each setting edge

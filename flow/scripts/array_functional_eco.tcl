@@ -52,6 +52,12 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 global_route -start_incremental
 
 # nets of the edits
+# The database keeps the netlist's escaped names, with each bracket of an
+# instance name behind a backslash.
+proc db_name {name} {
+    return [string map [list "\[" "\\\[" "\]" "\\\]"] $name]
+}
+
 proc output_net {inst pin} {
     global block
     set iterm [$inst findITerm $pin]
@@ -79,14 +85,14 @@ proc token_net {token} {
             return $net
         }
         register - macro {
-            set inst [$block findInst $first]
+            set inst [$block findInst [db_name $first]]
             if {$inst eq "NULL"} {
                 utl::error FLW 202 "$first is not in the released database"
             }
             return [output_net $inst $second]
         }
         new {
-            return [output_net [dict get $new_registers $first] $second]
+            return [output_net [dict get $new_registers [db_name $first]] $second]
         }
         port {
             set bterm [$block findBTerm $first]
@@ -116,6 +122,7 @@ foreach register $eco_registers {
     if {![regexp {^DFFHQNx([123])_ASAP7_75t_(\w+)$} $master -> size vt]} {
         utl::error FLW 205 "new register $name is a $master, which has no scan twin"
     }
+    set name [db_name $name]
     set inst [odb::dbInst_create $block [$db findMaster SDFHx${size}_ASAP7_75t_$vt] $name]
     dict set new_registers $name $inst
 }
@@ -137,7 +144,7 @@ foreach cell $eco_cells {
 }
 foreach register $eco_registers {
     lassign $register name master clock data
-    [[dict get $new_registers $name] findITerm D] connect [token_net $data]
+    [[dict get $new_registers [db_name $name]] findITerm D] connect [token_net $data]
 }
 
 # cone ends
@@ -174,13 +181,14 @@ set gates_moved 0
 foreach end $eco_ends {
     if {[lindex $end 0] eq "register"} {
         lassign $end kind name pin token
-        set iterm [[$block findInst $name] findITerm $pin]
+        set iterm [[$block findInst [db_name $name]] findITerm $pin]
         lappend old_nets [[$iterm getNet] getName]
         $iterm disconnect
         $iterm connect [token_net $token]
         continue
     }
     lassign $end kind registers token
+    set registers [lmap register $registers {db_name $register}]
     set copies {}
     foreach register $registers {
         if {![dict exists $gate_copies $register]} {
@@ -375,12 +383,13 @@ if {[llength $pending] > 0} {
 
 # clock and scan of the new registers
 # A new register takes the clock net of the nearest free band flop of its
-# clock, and joins that flop's chain right after it: the flop's output then
-# feeds the new register's scan input, and the new register's output the
-# scan input that the flop fed.
+# clock, and joins that flop's chain right before it: the new register's
+# scan input takes what fed the flop's, and the flop's takes the new
+# register's output.
 set scan_enable [$block findNet scan_en]
 foreach register $eco_registers {
     lassign $register name master clock
+    set name [db_name $name]
     set inst [dict get $new_registers $name]
     lassign [$inst getLocation] x y
     set best ""
@@ -403,24 +412,12 @@ foreach register $eco_registers {
     [$inst findITerm CLK] connect [[$best findITerm CLK] getNet]
     [$inst findITerm SE] connect [[$best findITerm SE] getNet]
 
-    set chain_net [[$best findITerm QN] getNet]
-    set next ""
-    foreach iterm [$chain_net getITerms] {
-        set load [$iterm getInst]
-        set pin [[$iterm getMTerm] getName]
-        if {$pin eq "SI" || ([string match BUF* [[$load getMaster] getName]]
-                && [string match "scan_out*" [[[$load findITerm Y] getNet] getName]])} {
-            set next $iterm
-        }
-    }
-    if {$next eq ""} {
-        utl::error FLW 213 "[$best getName] feeds no scan input"
-    }
-    [$inst findITerm SI] connect $chain_net
-    $next disconnect
-    $next connect [output_net $inst QN]
+    set scan_input [$best findITerm SI]
+    [$inst findITerm SI] connect [$scan_input getNet]
+    $scan_input disconnect
+    $scan_input connect [output_net $inst QN]
     dict lappend band_flops $clock [list $inst 1]
-    utl::info FLW 214 [format "%s: clock and chain after %s, %.1f um away" $name [$best getName] \
+    utl::info FLW 214 [format "%s: clock and chain before %s, %.1f um away" $name [$best getName] \
         [ord::dbu_to_microns $best_distance]]
 }
 global_connect
