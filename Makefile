@@ -717,7 +717,13 @@ xprop-sim-eco: $(ECO_SOURCES)/applied
 signoff-eco: build/sce_array_eco/final.gds
 	signoff run signoff/sce_array_eco.toml --record -j $(SIGNOFF_JOBS) --out build/signoff/sce_array_eco
 
-.PHONY: abstract-eco insertion-eco flat-timing-eco check-final-eco scan-sim-eco xprop-sim-eco signoff-eco
+.PHONY: eco-frozen-table abstract-eco insertion-eco flat-timing-eco check-final-eco scan-sim-eco xprop-sim-eco signoff-eco
+
+# The ECO's [frozen] exceptions, written from its record of the edits and
+# committed with the sign-off configuration.
+eco-frozen-table: build/sce_array_eco/functional.odb flow/scripts/eco_frozen.py
+	$(PYTHON) flow/scripts/eco_frozen.py build/sce_array_eco/eco_cones.json build/sce_array_eco/eco_removed.txt \
+		signoff/sce_array_eco.frozen.toml
 
 eco-edits: build/sce_array_eco/eco_edits.tcl
 eco-edits: build/sce_array_eco/eco_edits.tcl

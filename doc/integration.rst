@@ -11,6 +11,26 @@ views at SS, TT and FF. Release 1.0 (commit e1db3ef, run record
 release-1.0) rebuilt them from a clean checkout by ``make signoff``, byte
 for byte the same, and passed sign-off at both levels with ``--release``.
 
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0 with one functional ECO on the array's routed
+database, for review rows R20 and R21. Only the control band's output side
+and control registers change. The array refuses a fifth waiting batch and a
+store that names several columns, with defined outcomes, instead of
+corrupting the numbering of later packets, and reports each refusal in
+``IRQ_STATUS`` bits 1 and 2 (:doc:`interface`). The tile is untouched: its
+GDS, LEF, Liberty and sign-off are release 1.0's.
+
+What the ECO must keep, and the ECO's sign-off configuration holds it to
+with its ``[frozen]`` table against release 1.0's final database: the
+ports, the pin shapes, their edge and order, the die and core outline, and
+every placed cell of release 1.0 that the change does not remove. The power
+grid, the bumps and the clock tree's buffers and gates are not edited. The
+new registers hang on existing leaves of the band's tree and join the
+nearest band scan chain of their clock, which changes chains 32 to 36's
+lengths.
+
 Outline
 -------
 
@@ -465,8 +485,16 @@ literals, so a cipher needs only its image and key. With the sequencer stopped:
 3. Write the key to ``KEY0`` to ``KEY7``, byte ``4n`` in bits [7:0] of ``KEYn``.
    The FIPS-197 key ``000102...0f`` gives ``KEY0`` = 0x03020100.
 4. Write ``PROG_ADDR``, ``TIMEOUT`` if 64 cycles does not suit, and
-   ``IRQ_ENABLE`` bit 0 to get ``irq`` when the sequencer stops.
+   ``IRQ_ENABLE`` bit 0 to get ``irq`` when the sequencer stops. From
+   release 1.1, bits 1 and 2 also raise ``irq`` when the array refuses a
+   batch or a store.
 5. Write 1 to ``CTRL``.
+
+After ``IRQ_STATUS.BATCH_REFUSED`` or ``STORE_REFUSED`` (release 1.1), the
+host discards the output up to and including the next ``tlast``, since the
+damaged packet may have lost its own. The next packet is then whole. A
+program that left batches unstored must be followed by a core reset before
+the next ``START`` (:doc:`interface`, Refused batches).
 
 To change the key or the program, write 2 to ``CTRL``, wait for
 ``IRQ_STATUS.STOPPED``, then load and start again. Blocks already accepted are

@@ -48,6 +48,15 @@ foreach inst [$block getInsts] {
     dict set start_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
+# M7 over the tiles is closed again for the router, as in the guides stage,
+# and the final stage opens it.
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "sce_tile"} {
+        set box [$inst getBBox]
+        odb::dbObstruction_create $block [[ord::get_db_tech] findLayer M7] \
+            [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }
+}
 set_routing_layers -signal M2-M7 -clock M4-M7
 global_route -start_incremental
 

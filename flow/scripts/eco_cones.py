@@ -431,12 +431,13 @@ def main():
     removed = sorted(set(old_ends) - set(new_ends))
 
     old_registers = {register_name(n) for n, (k, _) in old.cells.items() if SEQUENTIAL.match(k) and not k.startswith("ICG")}
-    new_registers = {register_name(n): n for n, (k, _) in new.cells.items() if SEQUENTIAL.match(k) and not k.startswith("ICG")}
+    new_registers = {new.register(n): n for n, (k, _) in new.cells.items() if SEQUENTIAL.match(k) and not k.startswith("ICG")}
     report = {
         "changed": changed,
         "added": added,
         "removed": removed,
         "new_registers": sorted(r for r in new_registers if r not in old_registers),
+        "new_register_cells": sorted(n for r, n in new_registers.items() if r not in old_registers),
         "cones": {key: len(new.cone(new_ends[key][2])) for key in changed + added},
     }
     with open(args.output, "w") as stream:
