@@ -302,7 +302,7 @@ ci-function-array:
 	signoff run signoff/sce_array.toml --only lock,design,bench,coverage,mutants -j 4 --out build/ci/signoff-array
 
 # the ECO's patched sources, under the ECO's configuration
-ci-function-eco: $(ECO_SOURCES)/applied
+ci-function-eco: build/eco/src/applied
 	signoff run signoff/sce_array_eco.toml --only lock,design,bench,coverage,mutants -j 4 --out build/ci/signoff-eco
 
 ci-flow:

@@ -363,6 +363,17 @@ extracted tile.
      - 24,144
      - die 520.6 x 360.7 um
 
+   * - :doc:`release-1.1-bench`
+     - array, ECO
+     - RTL bench, coverage and mutants on the patched copy (34127f9); each new check also run on the release 1.0 RTL, where it fails
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+
 Cells count every placed instance but taps and end caps (the ``report-tile``
 and ``report-array`` targets). The array's figures are its own cells, with the
 tiles as macros.

@@ -25,6 +25,9 @@ their figures from. The array is the eighth pass: the stream, AXI4-Lite,
 `irq` and `status` budgets and every port in shift mode are counted from
 the clock edge at the array's pin, the control band's rows are sized at
 52%, and both outlines are within their die-area goals. The open items are listed under Release 1.0.
+Release 1.1, a functional ECO for review rows R20 and R21, is in progress:
+its RTL and bench are done and pass, and its layout is not yet built (see
+Release 1.1).
 
 **RTL freeze** is declared at commit 5e6f95c. Its changes came from the
 array's fourth-pass sign-off run: registered AXI4-Lite readies (a shift-mode
@@ -67,6 +70,67 @@ clocks before the clock tree and propagated clocks after it.
 | Flat timing against tile models | within 10 ps | both netlists with every copy's parasitics, the ports timed from the model view's reference registers: all 132 tile-pin groups within 2.5 ps at SS, TT and FF, eighth pass after its ECO round and the trim stage (`make flat-timing`) | [array-eighth-pass](runs/array-eighth-pass.rst) (b6fffb1), the same in [release-1.0](runs/release-1.0.rst) (e1db3ef) | met |
 | Hand-off views | GDS, LEF, Liberty per corner | tile: GDS, LEF and Liberty at SS, TT and FF from the routed tile; array, eighth pass: GDS, netlist, DEF, LEF (520.56 x 360.72 um) and Liberty at SS, TT and FF (`make abstract-array`: 900 check and 212 delay arcs within 1.8 ps of the session at each corner, delay tables from the session's arrivals); `make handoff` collects 25 files with a manifest, and its LEF-pin and manifest checks pass | [tile-first-pass](runs/tile-first-pass.rst) (9f2146f, rebuilt at 470c6ae), [array-eighth-pass](runs/array-eighth-pass.rst) (b6fffb1); all rebuilt byte for byte, with the manifest and checks, in [release-1.0](runs/release-1.0.rst) (e1db3ef) | met |
 
+## Release 1.1 (in progress)
+
+Release 1.1 fixes review rows R20 and R21 as a functional ECO on release
+1.0's routed array, the way a change after sign-off is made. Release 1.0's
+RTL, bench and scripts stay as they are, so `make` still rebuilds it, and
+`make handoff-1.0` collects its hand-off set.
+
+What changes for the chip:
+
+- A load sent while the descriptor FIFO is full is refused. Its batch keeps
+  its turn as a batch of count 0, so its 16 results are dropped and every
+  later batch keeps its own count and `tlast`. `IRQ_STATUS[1]`
+  (`BATCH_REFUSED`) is set, and `IRQ_ENABLE[1]` routes it to `irq`.
+- A `STORE` that names several columns is refused: the words of each cycle
+  in which several columns land are dropped and numbered, and the store's
+  room comes back. `IRQ_STATUS[2]` (`STORE_REFUSED`) is set, and
+  `IRQ_ENABLE[2]` routes it to `irq`.
+- After either bit the host discards the output up to the next `tlast`. The
+  outcomes, cycle by cycle, are in [the interface](doc/interface.rst), and
+  the ports, pins, outline, power grid, bumps and clock pins do not change.
+
+How it is built: `eco/release-1.1.patch` holds the RTL and bench changes,
+and make applies it to a copy under `build/eco/src`. The patched RTL is
+synthesized with the release's own script (`make synth-eco`).
+`flow/scripts/eco_cones.py` compares the two synthesis netlists end by end
+(register data pins and clock-gate enables, by random simulation of 2,048
+patterns and by their cones' leaves) and writes the edits:
+the cones of 56 changed ends and 12 new registers, 417 cells in all. The
+scripted stage `flow/scripts/array_functional_eco.tcl` opens release 1.0's
+final database, adds the cells and registers, reconnects the changed ends
+(every copy of a changed clock gate, found by the registers that it
+gates), sweeps the dead gates, places the new cells without moving a start
+cell, clocks each new register from the nearest free band flop's leaf and
+puts it in that flop's scan chain, repairs, and routes. The release's trim
+and final stages, extraction, GDS, views and checks then run on it
+(`make gds-eco`, `make signoff-eco` and the `-eco` checks). The ECO has its
+own sign-off configuration, `signoff/sce_array_eco.toml`, with the locked
+limits, a `[frozen]` table and goals on the cells and nets it changes.
+
+Closed so far:
+
+- the new outcomes are specified, and their review found five more faults
+  (R22 to R26), each with its fix or stated outcome in the
+  [design review](doc/design_review.rst);
+- the patched bench passes all 16 runs, coverage (100% lines, 98.9%
+  branches) and mutants (29 of 30, the survivor release 1.0's), with
+  `bench_aes_batch_cycles` at 42; every new check fails on release 1.0's RTL
+  ([release-1.1-bench](runs/release-1.1-bench.rst), 34127f9). CI runs
+  the ECO configuration's `lock,design,bench,coverage,mutants` on the
+  patched copy;
+- the edits were applied to release 1.0's global-route database as a trial:
+  404 cells, 12 registers and a tie cell added, 56 ends and 78 clock-gate
+  copies reconnected, 160 dead cells swept, all legally placed with no
+  start cell moved, and the `[frozen]` check found ports, pins, pin order
+  and outline unchanged.
+
+Open: the ECO has not yet run on release 1.0's final database, so the ECO's
+timing, sign-off, views, hand-off set and the clean `make signoff` of
+release 1.1 are still to come (listed in `tb/pending`). Release 1.0 stays
+the signed-off release.
+
 ## Release 1.0
 
 Release 1.0 is commit e1db3ef. It is the commit on which one `make
@@ -105,7 +169,7 @@ Open, with their figures:
 - the RTL's descriptor FIFO takes a fifth waiting descriptor by overwriting
   the oldest (review row R20), and two columns landing in one cycle lose
   output room (R21); both are excluded by program rules and not fixed in
-  the frozen RTL;
+  the frozen RTL (release 1.1 fixes them by ECO);
 - the SRAM has only a typical view, so timing through it, the array's
   power (115.5 mW at TT, with the SRAM counted at 4 mW) and its IR drop
   (1.40%) are estimates in that part;
