@@ -374,6 +374,17 @@ extracted tile.
      - not run
      - not run
 
+   * - :doc:`release-1.1-eco-trial`
+     - array, ECO
+     - the ECO's edits and repair on release 1.0's global-route database, legalized, not routed (trial)
+     - +30.2 (placement estimate)
+     - not run
+     - +10.0 (placement estimate)
+     - not run
+     - not run
+     - 417 cells added, 160 removed, 1,003 hold buffers
+     - not run
+
 Cells count every placed instance but taps and end caps (the ``report-tile``
 and ``report-array`` targets). The array's figures are its own cells, with the
 tiles as macros.

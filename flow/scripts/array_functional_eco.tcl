@@ -7,7 +7,7 @@ source [file join [file dirname [info script]] array_corners.tcl]
 set clock_tree_built 1
 
 # A trial can start from another stage of the release (ECO_FROM) and stop
-# before the repair (ECO_TRIAL).
+# after the edits or after the repair (ECO_TRIAL = edits or repair).
 set start_stage [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "final"}]
 read_db build/released/$start_stage.odb
 if {[file exists build/released/$start_stage.spef]} {
@@ -301,10 +301,14 @@ proc clock_root {net} {
     return ""
 }
 
+# A leaf of a clock gate, or of the copies that hold the port registers at
+# the registers' mean arrival (port_gate_*), takes no new register.
 proc free_clock_driver {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
-            return [expr {![string match ICG* [[[$iterm getInst] getMaster] getName]]}]
+            set driver [$iterm getInst]
+            return [expr {![string match ICG* [[$driver getMaster] getName]]
+                          && ![string match port_gate_* [$driver getName]]}]
         }
     }
     return 0
@@ -313,7 +317,7 @@ proc free_clock_driver {net} {
 set band_flops {clk {} lite_clk {}}
 foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]] || [dict exists $new_registers [$inst getName]]
-            || [dict exists $early_set [$inst getName]]} {
+            || [dict exists $early_set [$inst getName]] || [string match core_rst_n* [$inst getName]]} {
         continue
     }
     set clock_net [[$inst findITerm CLK] getNet]
@@ -449,7 +453,7 @@ proc legalize {} {
 }
 legalize
 utl::info FLW 215 "[llength $new_cells] cells, [dict size $new_registers] registers and $tie_count tie cells added"
-if {[info exists ::env(ECO_TRIAL)]} {
+if {[info exists ::env(ECO_TRIAL)] && $::env(ECO_TRIAL) eq "edits"} {
     report_worst_slack -max
     report_worst_slack -min
     save_stage trial
@@ -457,30 +461,30 @@ if {[info exists ::env(ECO_TRIAL)]} {
 }
 
 # repair
-# Start cells keep their masters and places, so repair works by buffers and
-# by the new cells' sizes, with the margins of the release's own ECO round:
-# the new nets have no parasitics until they are routed.
-foreach inst [$block getInsts] {
-    if {[dict exists $start_cells [$inst getName]]} {
-        $inst setDoNotTouch 1
-    }
-}
+# Start cells keep their places: repair swaps them only for cells of the
+# same footprint (another threshold voltage), removes none of their
+# buffers and clones none of their gates, and otherwise works by new
+# buffers and the new cells' sizes. The margins are those of the release's
+# own ECO round, since the new nets have no parasitics until they are
+# routed.
+set keep_places {-match_cell_footprint -skip_buffer_removal -skip_gate_cloning}
 set eco_margin 30
 unset_case_analysis [get_ports scan_en]
-repair_design
+repair_design -match_cell_footprint
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin $eco_margin -verbose
+repair_timing -setup -setup_margin $eco_margin {*}$keep_places -verbose
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_SL]
-repair_timing -hold -hold_margin 10 -setup_margin $eco_margin -verbose
+repair_timing -hold -hold_margin 10 -setup_margin $eco_margin {*}$keep_places -verbose
 source [file join [file dirname [info script]] hold_chains.tcl]
 utl::info FLW 216 "[endpoint_chains 20] delay cells at endpoints left short of hold"
 set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_SL]
-foreach inst [$block getInsts] {
-    $inst setDoNotTouch 0
-}
 legalize
 report_worst_slack -max
 report_worst_slack -min
+if {[info exists ::env(ECO_TRIAL)] && $::env(ECO_TRIAL) eq "repair"} {
+    save_stage trial
+    exit
+}
 
 # routing
 # The round keeps the global routes and routes every signal net again, as
