@@ -120,16 +120,21 @@ Closed so far:
   ([release-1.1-bench](runs/release-1.1-bench.rst), 34127f9). CI runs
   the ECO configuration's `lock,design,bench,coverage,mutants` on the
   patched copy;
-- the edits were applied to release 1.0's global-route database as a trial:
-  404 cells, 12 registers and a tie cell added, 56 ends and 78 clock-gate
-  copies reconnected, 160 dead cells swept, all legally placed with no
-  start cell moved, and the `[frozen]` check found ports, pins, pin order
-  and outline unchanged.
+- the edits and the repair were tried on release 1.0's global-route
+  database: 404 cells, 12 registers and a tie cell added, 56 ends and 78
+  clock-gate copies reconnected, 160 dead cells swept, the repair at setup
+  +30.2 ps and hold +10.0 ps on placement estimates, every new cell legally
+  placed with no start cell moved, and the command's `frozen` check finding
+  ports, pins, pin order and outline unchanged
+  ([release-1.1-eco-trial](runs/release-1.1-eco-trial.rst)).
 
-Open: the ECO has not yet run on release 1.0's final database, so the ECO's
-timing, sign-off, views, hand-off set and the clean `make signoff` of
-release 1.1 are still to come (listed in `tb/pending`). Release 1.0 stays
-the signed-off release.
+Open: release 1.0's final database was being rebuilt in an empty build
+folder and was not ready in time, so the ECO has not run on it. Its reroute,
+timing, the `[frozen]` exceptions and the goals on `cells_added`,
+`cells_removed` and `nets_rerouted` (bounds to be derived from that run),
+the ECO's sign-off, our scripts on its database, its views, the 1.1
+hand-off set and the clean `make signoff` of release 1.1 are still to come,
+each listed in `tb/pending`. Release 1.0 stays the signed-off release.
 
 ## Release 1.0
 
