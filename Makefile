@@ -388,19 +388,25 @@ build/sce_array/final.def build/sce_array/final.v: build/sce_array/final.odb ;
 ARRAY_LEFS := $(KIT_LEFS) $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(abspath build/sce_tile/sce_tile.lef)
 TILE_GDS := build/sce_tile/final.gds
 
-build/sce_array/klayout.lyt: Makefile
-	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
-		--output $@ --lef-files $(ARRAY_LEFS) --reference-dir $(@D)
+# $(call array_gds,FOLDER): the GDS of the array whose final DEF is in FOLDER,
+# the release's or the ECO's
+define array_gds
+$(1)/klayout.lyt: Makefile
+	$$(PYTHON) $$(FLOW_HOME)/util/generate_klayout_tech.py --template $$(PLATFORM_DIR)/KLayout/asap7.lyt \
+		--output $$@ --lef-files $$(ARRAY_LEFS) --reference-dir $$(@D)
 
-build/sce_array/gds.sum: build/sce_array/final.def build/sce_array/klayout.lyt $(TILE_GDS) FORCE
-	$(content)
+$(1)/gds.sum: $(1)/final.def $(1)/klayout.lyt $$(TILE_GDS) FORCE
+	$$(content)
 
-build/sce_array/final.gds: build/sce_array/gds.sum
+$(1)/final.gds: $(1)/gds.sum
 	GDS_ALLOW_EMPTY='fakeram_256x128' \
-	klayout -zz -rd design_name=sce_array -rd in_def=build/sce_array/final.def -rd in_files="$(KIT_GDS) $(TILE_GDS)" \
-		-rd seal_file= -rd out_file=$@ -rd tech_file=build/sce_array/klayout.lyt -rd layer_map= \
-		-r $(FLOW_HOME)/util/def2stream.py > build/sce_array/logs/gds.log 2>&1 \
-		|| (tail -20 build/sce_array/logs/gds.log; exit 1)
+	klayout -zz -rd design_name=sce_array -rd in_def=$(1)/final.def -rd in_files="$$(KIT_GDS) $$(TILE_GDS)" \
+		-rd seal_file= -rd out_file=$$@ -rd tech_file=$(1)/klayout.lyt -rd layer_map= \
+		-r $$(FLOW_HOME)/util/def2stream.py > $(1)/logs/gds.log 2>&1 \
+		|| (tail -20 $(1)/logs/gds.log; exit 1)
+endef
+
+$(eval $(call array_gds,build/sce_array))
 
 # clock insertion of the array, the tiles' own latency included
 # Each corner is timed in a session of its own.
@@ -639,19 +645,7 @@ build/sce_array_eco/final.odb: build/sce_array_eco/final.sum
 
 build/sce_array_eco/final.def build/sce_array_eco/final.v: build/sce_array_eco/final.odb ;
 
-build/sce_array_eco/klayout.lyt: Makefile
-	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
-		--output $@ --lef-files $(ARRAY_LEFS) --reference-dir $(@D)
-
-build/sce_array_eco/gds.sum: build/sce_array_eco/final.def build/sce_array_eco/klayout.lyt $(TILE_GDS) FORCE
-	$(content)
-
-build/sce_array_eco/final.gds: build/sce_array_eco/gds.sum
-	GDS_ALLOW_EMPTY='fakeram_256x128' \
-	klayout -zz -rd design_name=sce_array -rd in_def=build/sce_array_eco/final.def -rd in_files="$(KIT_GDS) $(TILE_GDS)" \
-		-rd seal_file= -rd out_file=$@ -rd tech_file=build/sce_array_eco/klayout.lyt -rd layer_map= \
-		-r $(FLOW_HOME)/util/def2stream.py > build/sce_array_eco/logs/gds.log 2>&1 \
-		|| (tail -20 build/sce_array_eco/logs/gds.log; exit 1)
+$(eval $(call array_gds,build/sce_array_eco))
 
 # checks and views of the ECO's database
 # Each runs the release's script in the ECO's workspace, on the ECO's final
