@@ -506,4 +506,4 @@ check_antennas -report_file $build/reports/antennas_functional.rpt
 if {![design_is_routed]} {
     utl::error FLW 218 "the ECO left unrouted nets"
 }
-save_stage functional
+save_stage [expr {$start_stage eq "final" ? "functional" : "trial"}]
