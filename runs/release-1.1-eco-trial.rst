@@ -101,9 +101,31 @@ are release 1.0's and not the patch's: on the final database, which meets
 hold at every corner, the repair will have only the new cones' paths to
 mend.
 
+Routed trial
+------------
+
+Once release 1.0's routed database and its extraction were built, the whole
+stage ran from them (``ECO_FROM=route``, 8 threads, beside release 1.0's own
+ECO round on 12). That database is release 1.0 before its ECO round, at
+-108.5 ps of setup and -24.2 ps of hold on the extracted routes. The edits
+were as above, and the repair::
+
+    [INFO RSZ-0051] Resized 253 instances: 71 up, 0 up match, 0 down, 182 VT
+    [INFO RSZ-0032] Inserted 426 hold buffers.
+    worst slack max 30.07
+    worst slack min 10.00
+    [INFO FLW-0217] wires of 27100 nets destroyed, global routes kept
+
+Detailed routing of all 27,100 signal nets had reached half of its first
+iteration after 16.5 minutes (8,532 violations), on a machine shared with
+release 1.0's own round, and was stopped so that that round could end
+before the session did. The report does not say whether the 71 up-sizes
+were start cells, so whether any start cell moved is left to the
+``frozen`` check of the run on the final database.
+
 Not run
 -------
 
-The stage's reroute, extraction, trim, final stage,
+The stage's reroute to the end, extraction, trim, final stage,
 GDS, the ECO's sign-off run, our scripts on its database, its views and the
 1.1 hand-off set: all wait for release 1.0's final database.
