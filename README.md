@@ -199,7 +199,8 @@ abstract-tile gds-array abstract-array handoff`. The views land in
 
 The test command is `make ci`, which CI runs through `.ci/run`. It runs the
 model and assembler tests, checks that the generated test cases match their
-generator, runs `signoff run --only lock,design,bench,coverage,mutants` on both levels,
+generator, runs `signoff run --only lock,design,bench,coverage,mutants` on both levels
+and, for release 1.1, on the ECO's patched copy (`signoff/sce_array_eco.toml`),
 takes the tile through synthesis, floorplan, power grid, pin placement, scan
 and global placement (stopping on an unconstrained endpoint, an unmatched
 constraint, an illegal macro or an unconnected supply), runs `signoff run
@@ -221,21 +222,35 @@ routed databases) and `make port-arcs` (the worst arc of each port group in
 the array's Liberty views).
 `ROUTE_END_ITER=N` ends the array's detailed routing after N iterations,
 and `ECO_ROUND=0` keeps the routed array without an ECO round.
+The functional ECO of release 1.1 has its own targets: `make eco-sources`
+(the patched copy), `make synth-eco`, `make eco-edits` (the cone comparison
+and the edits), `make functional-eco final-eco gds-eco` (the stage on
+release 1.0's final database, then the release's trim and final stages and
+the GDS, in a workspace under `build/eco/array`), `make eco-frozen-table`,
+`make signoff-eco`, `make insertion-eco flat-timing-eco check-final-eco
+scan-sim-eco xprop-sim-eco abstract-eco`, and `make handoff-1.0` for release
+1.0's hand-off set. `ECO_FROM=STAGE` and `ECO_TRIAL=edits` or `repair` run
+the stage as a trial on another of release 1.0's databases.
 `make signoff` builds both levels to GDS, runs `signoff run ... --record` on
 each and then our own scripts (clock latency, floorplan checks on the placed
 and the routed databases, insertion, flat timing, scan shift and four-state
-simulation), then the array's views and `make handoff`, and counts the steps
-that fail. Once the tile is built, its sign-off run and the scripts that need
+simulation), then the ECO of release 1.1 with its sign-off run and the same
+scripts on its database, then the views of both arrays, `make handoff` and
+`make handoff-1.0`, and counts the steps that fail. Until the ECO has run on
+release 1.0's final database its steps are open (`tb/pending`), so `make
+signoff` at this commit does not pass. Once the tile is built, its sign-off run and the scripts that need
 no routed array run beside the array's flow; each step writes its log to
 `build/signoff/steps`. The array's sign-off run waits for the tile's to end,
 since its `levels` check reads the tile's report. From a clean checkout and
 an empty build it took 3 hours 14 minutes (run record release-1.0).
-`make handoff`, the last step of `make signoff`, copies each level's GDS, LEF,
+`make handoff` copies each level's GDS, LEF,
 Liberty at SS, TT and FF, netlist, SPEF (one per level, since ASAP7 has one
 set of RC rules) and SDC per mode, with the AES-128 and ARIA microcode, into
-`build/handoff` beside a manifest of sizes, checksums and commit. It then
-checks each LEF's pins against the level's DEF and the folder against the
-manifest.
+`build/handoff` beside a manifest of sizes, checksums and commit, with the
+array of release 1.1 (`build/sce_array_eco`). It then checks each LEF's pins
+against the level's DEF, the 1.1 array's LEF pins against release 1.0's DEF
+as well, and the folder against the manifest. `make handoff-1.0` does the
+same for release 1.0's set in `build/handoff-1.0`.
 In the sixth pass the array's stages ran one by one from its floorplan to
 the routed database in a second checkout of the same scripts, and that
 build was copied into this one (content sums match); its ECO round, trim
