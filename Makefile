@@ -596,6 +596,8 @@ build/sce_array_eco/eco_edits.tcl: flow/scripts/eco_cones.py build/sce_array/syn
 # The ECO's stages run the array's scripts in a workspace of their own, in
 # which build/sce_array is the ECO's folder and build/released the
 # release's, so that every script reads and writes the ECO's databases.
+# The workspace holds only links, so a stage needs it to exist but does not
+# run again when it is laid anew (a bench-only change of the patch does that).
 ECO_WORK := build/eco/array
 
 $(ECO_WORK)/ready: $(ECO_SOURCES)/applied
@@ -616,7 +618,7 @@ build/sce_array_eco/functional.sum: flow/scripts/array_functional_eco.tcl flow/s
 	$(ECO_STAGE_INPUTS) FORCE
 	$(content)
 
-build/sce_array_eco/functional.odb: build/sce_array_eco/functional.sum $(ECO_WORK)/ready
+build/sce_array_eco/functional.odb: build/sce_array_eco/functional.sum | $(ECO_WORK)/ready
 	cd $(ECO_WORK) && LEVEL=sce_array openroad -exit -no_init -threads $(ARRAY_ROUTE_THREADS) \
 		flow/scripts/array_functional_eco.tcl > build/sce_array/logs/functional.log 2>&1 \
 		|| (tail -20 build/sce_array/logs/functional.log; exit 1)

@@ -319,6 +319,11 @@ room, one a cycle, so its 16 results are dropped as they land and return their
 room, and every later batch keeps its own descriptor. Up to 15 refused batches
 can wait to be queued. A refusal made while 15 wait is lost, and from then on
 results are numbered one batch early for each one lost, until a core reset.
+A refusal in a cycle in which a waiting batch is queued is kept, since the
+queued batch no longer waits, so 15 still wait. Only a refusal in a cycle with
+15 waiting and none queued is lost. For example, with 15 waiting, a load sent
+in the cycle in which the oldest batch's 16th result lands is lost, and one
+sent in the next cycle is kept.
 
 Stores that name several columns. A ``STORE`` whose mask has more than one bit
 set makes the named columns land together, in each of its four landing cycles.

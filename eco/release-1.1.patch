@@ -484,7 +484,7 @@
      beat.last = last;
      source_queue.push_back(beat);
    endfunction
-@@ -1296,72 +1320,509 @@
+@@ -1296,72 +1320,589 @@
      $display("%s: time-out %0d, last result %0d cycles after its block", what, timeout_cycles, latency_last);
    endtask
  
@@ -568,7 +568,8 @@
  
 -  task automatic descriptors_past_depth();
 -    logic [127:0] blocks [4];
-+  task automatic descriptor_load(input int length, output logic [127:0] blocks [5]);
++  task automatic descriptor_load(input int length, output logic [127:0] blocks [5],
++                                 input logic [7:0] address = LOAD_ADDRESS);
      beat_t beat;
 -    expected_t entry;
 -    int counts [6];
@@ -581,7 +582,7 @@
 +      source_queue.push_back(beat);
 +      blocks[i] = beat.data;
 +    end
-+    write_register(PROG_ADDR, 32'(LOAD_ADDRESS));
++    write_register(PROG_ADDR, 32'(address));
 +    start_program();
 +    wait_status(0, 1'b0, 200, $sformatf("load of a batch of %0d blocks", length));
 +    if (source_queue.size() != 0 || s_axis_tvalid)
@@ -663,12 +664,7 @@
 +      for (int i = 0; i < 2; i++)
 +        queue_expected(blocks[i], i == 1);
 +      write_register(PROG_ADDR, 32'(LOAD_ADDRESS) + 32'd1);
-       start_program();
--      wait_status(0, 1'b0, 200, $sformatf("load of a batch of %0d blocks", length));
--    end
--    if (source_queue.size() != 0 || s_axis_tvalid)
--      error("bench: the batches of 1 to 4 blocks were not all taken");
--    scoreboard.delete();
++      start_program();
 +      write_register(PROG_ADDR, 32'h0);
 +      repeat (random_range(0, 12)) @(negedge clk);
 +      reset_pulse(1'b1, 1'b0);
@@ -686,6 +682,27 @@
 +      descriptor_run(blocks, 5, mode, {what, ": stores of the batch of 5"});
 +      descriptor_run(blocks, 0, mode, {what, ": stores of the empty descriptor of the last START"});
 +      expect_irq(3'b001, 1'b0, {what, ", after the stores"});
++
++      // a correct program, with no core reset
++      write_register(PROG_ADDR, 32'h0);
+       start_program();
+-      wait_status(0, 1'b0, 200, $sformatf("load of a batch of %0d blocks", length));
+     end
+-    if (source_queue.size() != 0 || s_axis_tvalid)
+-      error("bench: the batches of 1 to 4 blocks were not all taken");
+-    scoreboard.delete();
++    queue_packet(7, 1'b1);
++    queue_packet(16, 1'b1);
++    queue_packet(3, 1'b1);
++    if (mode == HELD)
++      wait_drained_held(8000, {what, ", packets after"});
++    else
++      wait_drained(8000, {what, ", packets after"});
++    stop_program();
++    write_register(IRQ_STATUS, 32'h7);
++    write_register(IRQ_ENABLE, 32'h0);
++    check_register(IRQ_STATUS);
++  endtask
  
 -    // Run n returns descriptor n, whose count and tlast come from the
 -    // batch of counts[n] blocks.
@@ -705,31 +722,6 @@
 -      outputs_before = outputs_total;
 -      if (n > 0)
 -        outputs_repeated += counts[n];
-+      // a correct program, with no core reset
-+      write_register(PROG_ADDR, 32'h0);
-       start_program();
--      wait_status(0, 1'b0, 200, $sformatf("stores of descriptor %0d", n));
--      repeat (40) @(negedge clk);
--      if (outputs_total - outputs_before != counts[n] || scoreboard.size() != 0)
--        error($sformatf("stores of descriptor %0d of a FIFO that took five: %0d blocks out, expected %0d", n,
--                        outputs_total - outputs_before, counts[n]));
--      scoreboard.delete();
-     end
--    write_register(PROG_ADDR, 32'h0);
--    write_register(IRQ_STATUS, 32'h1);
-+    queue_packet(7, 1'b1);
-+    queue_packet(16, 1'b1);
-+    queue_packet(3, 1'b1);
-+    if (mode == HELD)
-+      wait_drained_held(8000, {what, ", packets after"});
-+    else
-+      wait_drained(8000, {what, ", packets after"});
-+    stop_program();
-+    write_register(IRQ_STATUS, 32'h7);
-+    write_register(IRQ_ENABLE, 32'h0);
-+    check_register(IRQ_STATUS);
-+  endtask
-+
 +  // Sixteen loads refused in a row behind a full FIFO: fifteen wait to be
 +  // queued and the last is lost. Once they are all queued a batch of 2 is
 +  // loaded, and it is returned by the stores meant for the lost batch.
@@ -771,6 +763,89 @@
 +  localparam logic [7:0] ECHO_ADDRESS = 8'h00;
 +  localparam logic [7:0] STORE_REFUSAL_ADDRESS = 8'h7c;
 +  localparam logic [7:0] LOAD_REFUSAL_ADDRESS = 8'h9c;
++  localparam logic [7:0] LANDING_ADDRESS = 8'hb0;
++  localparam logic [7:0] QUEUEING_ADDRESS = 8'hc0;
++
++  // A load refused with 15 batches waiting, in the cycle in which one of
++  // them is queued. The programs at LANDING_ADDRESS and QUEUEING_ADDRESS
++  // store the oldest batch and then load, and the second has one more NOP
++  // word ahead of its load. The first load is sent in the cycle in which the
++  // 16th result lands, while the FIFO still holds 4, so it is lost. The
++  // second is sent one cycle later, as a waiting batch is queued, and it is
++  // kept, so 15 still wait. Both runs start from a core reset and the same
++  // loads, so their loads are exactly one cycle apart, and the loss of the
++  // first shows that the second meets the first cycle with room.
++  int landing_stop_after = -1;
++
++  task automatic refused_as_queued(input bit queueing);
++    logic [127:0] blocks [5];
++    int started;
++    int stop_after;
++    string what;
++
++    what = queueing ? "refusal as a batch is queued" : "refusal as the 16th result lands";
++    reset_pulse(1'b1, 1'b0);
++    smooth_traffic();
++    write_ucode_word(LOAD_ADDRESS, load_word(1'b1));
++    for (int column = 0; column < 4; column++)
++      write_ucode_word(LOAD_ADDRESS + 8'(column + 1), store_word(column, column == 3));
++    write_register(IRQ_STATUS, 32'h7);
++    write_register(IRQ_ENABLE, 32'h0);
++    irq_model_known = 1'b0;
++
++    // the empty descriptor and three batches of 1 fill the FIFO, and 15 wait
++    for (int i = 0; i < 18; i++)
++      descriptor_load(1, blocks);
++    last_refusal_cycle = cycle;
++    write_register(IRQ_STATUS, 32'h7);
++    expect_irq(3'b000, 1'b0, {what, ", IRQ_STATUS cleared"});
++
++    stop_cycles.delete();
++    descriptor_load(1, blocks, queueing ? QUEUEING_ADDRESS : LANDING_ADDRESS);
++    started = answer_accept_cycle;
++    last_refusal_cycle = cycle;
++    expect_irq(3'b011, 1'b0, {what, ", load refused"});
++    stop_after = stop_cycles.size() == 1 ? stop_cycles[0] - started : -1;
++    $display("%s: stopped %0d cycles after START", what, stop_after);
++    if (!queueing)
++      landing_stop_after = stop_after;
++    if (stop_after < 0 || landing_stop_after < 0 || stop_after != landing_stop_after + int'(queueing))
++      error($sformatf("%s: the load stopped %0d cycles after START, and %0d for the load one word earlier",
++                      what, stop_after, landing_stop_after));
++
++    // The batches of 1, then refused batches until the FIFO has room, which
++    // takes one run more when the load was kept. The batch of 2 loaded then
++    // is queued behind three refused batches.
++    for (int run = 0; run < 15 + int'(queueing); run++)
++      descriptor_run(blocks, run < 3, SMOOTH, $sformatf("%s: stores of batch %0d", what, run));
++    descriptor_load(2, blocks);
++    for (int run = 0; run < 3; run++)
++      descriptor_run(blocks, 0, SMOOTH, $sformatf("%s: stores of refused batch %0d before the batch of 2", what,
++                                                  run));
++    descriptor_run(blocks, 2, SMOOTH, {what, ": stores of the batch of 2"});
++
++    // A lost batch leaves the numbering one batch early until a core reset.
++    // A kept one leaves it right, so a correct program follows with no reset.
++    if (queueing) begin
++      write_register(PROG_ADDR, 32'(ECHO_ADDRESS));
+       start_program();
+-      wait_status(0, 1'b0, 200, $sformatf("stores of descriptor %0d", n));
+-      repeat (40) @(negedge clk);
+-      if (outputs_total - outputs_before != counts[n] || scoreboard.size() != 0)
+-        error($sformatf("stores of descriptor %0d of a FIFO that took five: %0d blocks out, expected %0d", n,
+-                        outputs_total - outputs_before, counts[n]));
+-      scoreboard.delete();
++      queue_packet(7, 1'b1);
++      queue_packet(16, 1'b1);
++      queue_packet(3, 1'b1);
++      wait_drained(8000, {what, ", packets after"});
++      stop_program();
+     end
+-    write_register(PROG_ADDR, 32'h0);
+-    write_register(IRQ_STATUS, 32'h1);
++    write_register(IRQ_STATUS, 32'h7);
++    check_register(IRQ_STATUS);
++  endtask
 +
 +  function automatic logic [7:0] mask_address(input logic [3:0] mask);
 +    return mask == 4'b0011 ? 8'h10 : mask == 4'b0111 ? 8'h30 : 8'h50;
@@ -1042,11 +1117,15 @@
 +      descriptors_past_depth(CORE_RESET);
 +    if (only_case < 0 || only_case == 11)
 +      refused_past_limit();
++    if (only_case < 0 || only_case == 12) begin
++      refused_as_queued(1'b0);
++      refused_as_queued(1'b1);
++    end
 +    check_idle("refusals");
    endtask
  
    task automatic test_batches();
-@@ -1424,7 +1885,7 @@
+@@ -1424,7 +1965,7 @@
  
      stop_program();
      check_idle("batches");
@@ -1055,7 +1134,7 @@
      check_idle("descriptors past the FIFO's depth");
    endtask
  
-@@ -1532,7 +1993,7 @@
+@@ -1532,7 +2073,7 @@
      if (kind != 3 || set_edge >= 0)
        if (value[0] != (kind != 3 || second <= set_edge))
          error($sformatf("%s: IRQ_STATUS reads %0d", what, value[0]));
@@ -1064,7 +1143,7 @@
      irq_model_known = 1'b1;
      check_register(UCODE_ADDR);
    endtask
-@@ -1884,7 +2345,7 @@
+@@ -1884,7 +2425,7 @@
          error("IRQ_STATUS still set after a clear well after the stop");
        if (!value[0] && last_clear_cycle < last_stop_cycle - 12)
          error("IRQ_STATUS clear after a stop that came well after the clear");
@@ -1073,7 +1152,7 @@
        irq_model_known = 1'b1;
        write_register(IRQ_STATUS, 32'h1);
        start_program();
-@@ -2727,6 +3188,7 @@
+@@ -2727,6 +3268,7 @@
        test_name = "workload";
      seed = 1;
      void'($value$plusargs("seed=%d", seed));
@@ -1081,7 +1160,7 @@
      random_state ^= 64'(seed) * 64'h9e3779b97f4a7c15;
      void'(random_word());
      $display("test %s, seed %0d, clk %0.3f ns", test_name, seed, period_ns);
-@@ -2741,6 +3203,8 @@
+@@ -2741,6 +3283,8 @@
        "preload": test_preload();
        "stop": test_stop();
        "ops": test_ops();

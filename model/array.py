@@ -52,7 +52,9 @@ class Array:
         self.batch_refusals = []
         self.store_refusals = []
 
-        # landing and output
+        # launch, landing and output
+        self.launch = [(0, 0)] * COLUMNS
+        self.chain_out = [0] * COLUMNS
         self.landing = [0] * COLUMNS
         self.landing_buffer = collections.deque()
         self.output_fifo = collections.deque()
@@ -216,16 +218,18 @@ class Array:
         self.queue_refused_batch()
         instr, blocks = self.sequencer()
 
-        # chains, rows one cycle apart
+        # chains, rows one cycle apart, behind a launch and a landing register in each column
         for c in range(COLUMNS):
             column = self.tiles[c]
             inputs = []
             for r in range(ROWS):
-                instr_in = instr if r == 0 else column[r - 1].instr_chain
-                block_in = blocks[c] if r == 0 else column[r - 1].block_chain
+                instr_in = self.launch[c][0] if r == 0 else column[r - 1].instr_chain
+                block_in = self.launch[c][1] if r == 0 else column[r - 1].block_chain
                 result_in = column[r + 1].result_chain if r < ROWS - 1 else 0
                 inputs.append((instr_in, block_in, result_in))
-            landed = column[0].result_chain
+            landed = self.chain_out[c]
+            self.chain_out[c] = column[0].result_chain
+            self.launch[c] = (instr, blocks[c])
             for r in range(ROWS):
                 if self.probe == (c, r):
                     outputs = column[r].step(*inputs[r])

@@ -135,6 +135,17 @@ def several_column_program(mask):
     return iteration * 2 + "        ldmb r0\n" + "\n".join(refused) + "\n        mov r4, r0\n" + ECHO
 
 
+def queued_refusal_program(nops):
+    """Stores of the oldest batch, then a load that halts after nops NOP words."""
+    stores = "\n".join(f"        store r0, col {c}" for c in range(4))
+    return stores + "\n        nop" * nops + "\n        ldmb r0 | halt\n"
+
+
+# With the FIFO full and 15 refused batches waiting, the load of "landing" is
+# sent in the cycle in which the 16th result of the oldest batch lands, and
+# that of "queueing" one cycle later, in which a waiting batch is queued.
+LANDING_NOPS = 10
+
 REFUSAL_PROGRAMS = [
     (0x00, "echo", ECHO),
     (0x10, "mask_0011", several_column_program(0b0011)),
@@ -142,6 +153,8 @@ REFUSAL_PROGRAMS = [
     (0x50, "mask_1111", several_column_program(0b1111)),
     (0x7c, "store_0011", "        store r0, mask 3 | halt"),
     (0x9c, "load", "        ldmb r0 | halt"),
+    (0xb0, "landing", queued_refusal_program(LANDING_NOPS)),
+    (0xc0, "queueing", queued_refusal_program(LANDING_NOPS + 1)),
 ]
 
 
@@ -194,7 +207,99 @@ def refusals_case(seed):
         if bool(unit.store_refusals) != bool(mask) or unit.batch_refusals:
             raise AssertionError(f"refusals: {name} refused {len(unit.store_refusals)} landings "
                                  f"and {len(unit.batch_refusals)} loads")
+    for name in ("landing", "queueing"):
+        queued_refusal_case(image, programs, name, seed)
     write("refusals.ucode.hex", [f"{value:032x}" for value in image])
+
+
+# refusal as a waiting batch is queued
+# The bench writes its own words at 0xf0: a load that halts, then one store a
+# column, the last of them halting. Each run is a START at one of them, with
+# the batch that the load takes offered at s_axis.
+
+BENCH_LOAD_ADDRESS = 0xf0
+
+
+def bench_words():
+    load = asm.assemble("ldmb r0 | halt", "load", array_rules=False)
+    stores = asm.assemble("\n".join(f"store r0, col {c}" for c in range(4)) + " | halt", "stores",
+                          array_rules=False)
+    return [w.encode() for w in load.words + stores.words]
+
+
+class QueuedRefusalRun:
+
+    def __init__(self, image, seed):
+        image = list(image)
+        words = bench_words()
+        image[BENCH_LOAD_ADDRESS:BENCH_LOAD_ADDRESS + len(words)] = words
+        self.unit = array.Array(image)
+        self.rng = random.Random(seed)
+        self.queued = []
+        self.loaded = []
+
+    def run(self, address, length=0):
+        unit = self.unit
+        batch = [(isa.to_bus(random_blocks(self.rng, 1)[0]), i == length - 1) for i in range(length)]
+        before = len(unit.outputs)
+        unit.start(address)
+        sent = 0
+        idle = 0
+        while idle < 40 and unit.cycle < 200000:
+            offer = sent < length
+            out = unit.step(offer, batch[sent][0] if offer else 0, batch[sent][1] if offer else False)
+            if offer and out["s_ready"]:
+                sent += 1
+            if unit.queue_refused:
+                self.queued.append(unit.cycle - 1)
+            idle = 0 if unit.running else idle + 1
+        if length:
+            self.loaded = [data for data, _ in batch]
+        return [(data, last) for _, data, last in unit.outputs[before:]]
+
+    def stores(self, count, what):
+        got = self.run(BENCH_LOAD_ADDRESS + 1)
+        expected = [(data, n == count - 1) for n, data in enumerate(self.loaded[:count])]
+        if got != expected:
+            raise AssertionError(f"refusals: {what} gives {len(got)} blocks, {count} expected")
+
+
+def queued_refusal_case(image, programs, name, seed):
+    """Case 12 of the bench on the model, for the load of one of the two programs."""
+    address, _ = programs[name]
+    test = QueuedRefusalRun(image, seed)
+    unit = test.unit
+
+    # the empty descriptor and three batches of 1 fill the FIFO, and 15 wait
+    for _ in range(18):
+        test.run(BENCH_LOAD_ADDRESS, 1)
+    if (len(unit.descriptors), unit.refused_waiting) != (array.FIFO_DEPTH, array.REFUSED_LIMIT):
+        raise AssertionError(f"refusals: {name} finds {len(unit.descriptors)} descriptors and "
+                             f"{unit.refused_waiting} waiting")
+
+    refusals = len(unit.batch_refusals)
+    test.run(address, 1)
+    refused = unit.batch_refusals[refusals:]
+    kept = name == "queueing"
+    if len(refused) != 1 or (refused[0] in test.queued) != kept or refused[0] + 1 - kept not in test.queued:
+        raise AssertionError(f"refusals: {name} refused loads in cycles {refused}, "
+                             f"refused batches queued in {test.queued[-2:]}")
+    if unit.refused_waiting != array.REFUSED_LIMIT - 1 + kept:
+        raise AssertionError(f"refusals: {name} leaves {unit.refused_waiting} waiting")
+
+    # The batches of 1 and the refused ones, until the FIFO has room, which
+    # takes one run more when the load was kept. The batch of 2 loaded then
+    # is queued behind three refused batches.
+    for run in range(15 + kept):
+        test.stores(int(run < 3), f"{name}, stores of batch {run}")
+    test.run(BENCH_LOAD_ADDRESS, 2)
+    for run in range(3):
+        test.stores(0, f"{name}, stores of a refused batch ahead of the batch of 2")
+    test.stores(2, f"{name}, stores of the batch of 2")
+    if unit.descriptors or unit.refused_waiting or unit.room != array.OUTPUT_ROOM:
+        raise AssertionError(f"refusals: {name} leaves {len(unit.descriptors)} descriptors, "
+                             f"{unit.refused_waiting} waiting and room of {unit.room}")
+    return test
 
 
 # tile cases

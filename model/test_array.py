@@ -110,6 +110,13 @@ class ArrayTest(unittest.TestCase):
             self.assertEqual(len(unit.store_refusals), 4, name)
             self.assertEqual(unit.room, array.OUTPUT_ROOM, name)
 
+    def test_refusal_as_a_batch_is_queued(self):
+        # One NOP word apart, the first load meets the 16th landing and is
+        # lost, and the second meets the queueing and is kept.
+        image, programs = gen_cases.refusals_image()
+        for name in ("landing", "queueing"):
+            gen_cases.queued_refusal_case(image, programs, name, 4)
+
 
 if __name__ == "__main__":
     unittest.main()
