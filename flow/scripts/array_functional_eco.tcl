@@ -468,17 +468,47 @@ if {[info exists ::env(ECO_TRIAL)] && $::env(ECO_TRIAL) eq "edits"} {
 # own ECO round, since the new nets have no parasitics until they are
 # routed.
 set keep_places {-match_cell_footprint -skip_buffer_removal -skip_gate_cloning}
+
+# A start cell keeps its width. The repair still sizes some start cells up
+# into a wider cell despite -match_cell_footprint, and a wider cell locked
+# in its place overlaps its neighbour: the first run on the final database
+# left two overlaps (an INVx1 on core_rst_n's flop, a buffer on a tap), and
+# the final stage stopped on them (DPL-0033). Such a cell gets its start
+# master back; swaps to another threshold voltage, of the same width, stay.
+proc start_widths {} {
+    global block db start_cells
+    set restored 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $start_cells $name]} {
+            continue
+        }
+        set start_master [$db findMaster [lindex [dict get $start_cells $name] 0]]
+        set master [$inst getMaster]
+        if {$master ne $start_master && [$master getWidth] != [$start_master getWidth]} {
+            utl::info FLW 219 "[$inst getName]: [$master getName] back to [$start_master getName]"
+            $inst swapMaster $start_master
+            incr restored
+        }
+    }
+    utl::info FLW 220 "$restored start cells given their start width back"
+}
 set eco_margin 30
 unset_case_analysis [get_ports scan_en]
 repair_design -match_cell_footprint
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $eco_margin {*}$keep_places -verbose
+start_widths
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_SL]
 repair_timing -hold -hold_margin 10 -setup_margin $eco_margin {*}$keep_places -verbose
+start_widths
 source [file join [file dirname [info script]] hold_chains.tcl]
 utl::info FLW 216 "[endpoint_chains 20] delay cells at endpoints left short of hold"
 set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_SL]
 legalize
+# The placement is checked before the long reroute, not only in the final
+# stage after it.
+check_placement -verbose
 report_worst_slack -max
 report_worst_slack -min
 if {[info exists ::env(ECO_TRIAL)] && $::env(ECO_TRIAL) eq "repair"} {
