@@ -465,9 +465,18 @@ if {[info exists ::env(ECO_TRIAL)] && $::env(ECO_TRIAL) eq "edits"} {
 # same footprint (another threshold voltage), removes none of their
 # buffers and clones none of their gates, and otherwise works by new
 # buffers and the new cells' sizes. The margins are those of the release's
-# own ECO round, since the new nets have no parasitics until they are
-# routed.
+# own ECO round.
 set keep_places {-match_cell_footprint -skip_buffer_removal -skip_gate_cloning}
+
+# The new and reconnected nets have no parasitics in the release's
+# extraction, so the repair works on placement estimates for every net, as
+# the release's own stages before routing do. The first run on the final
+# database kept the extraction, saw no wire on the new nets (setup +30.0 ps
+# before routing), and its routed database missed setup by 1,440.7 ps, with
+# 256 pins over the slew limit, on the new cones' unbuffered x1 cells.
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
 
 # A start cell keeps its width. The repair still sizes some start cells up
 # into a wider cell despite -match_cell_footprint, and a wider cell locked
