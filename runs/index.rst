@@ -385,6 +385,17 @@ extracted tile.
      - 417 cells added, 160 removed, 1,003 hold buffers
      - not run
 
+   * - :doc:`release-1.1-eco-first-run`
+     - array, ECO
+     - the ECO's stage on release 1.0's final database, routed (0 violations), trimmed; the final stage stopped on two overlaps
+     - -1440.7 routed, -679.0 after trim
+     - not run
+     - -8.0 routed, +5.3 after trim
+     - not run
+     - 0 (router)
+     - 417 cells added, 173 removed, 383 hold buffers
+     - not run
+
 Cells count every placed instance but taps and end caps (the ``report-tile``
 and ``report-array`` targets). The array's figures are its own cells, with the
 tiles as macros.

@@ -26,8 +26,8 @@ their figures from. The array is the eighth pass: the stream, AXI4-Lite,
 the clock edge at the array's pin, the control band's rows are sized at
 52%, and both outlines are within their die-area goals. The open items are listed under Release 1.0.
 Release 1.1, a functional ECO for review rows R20 and R21, is in progress:
-its RTL and bench are done and pass, and its layout is not yet built (see
-Release 1.1).
+its RTL and bench are done and pass, and its layout stage has run once on
+release 1.0's final database and missed timing (see Release 1.1).
 
 **RTL freeze** is declared at commit 5e6f95c. Its changes came from the
 array's fourth-pass sign-off run: registered AXI4-Lite readies (a shift-mode
@@ -117,7 +117,10 @@ Closed so far:
 - the patched bench passes all 16 runs, coverage (100% lines, 98.9%
   branches) and mutants (29 of 30, the survivor release 1.0's), with
   `bench_aes_batch_cycles` at 42; every new check fails on release 1.0's RTL
-  ([release-1.1-bench](runs/release-1.1-bench.rst), 34127f9). CI runs
+  ([release-1.1-bench](runs/release-1.1-bench.rst), 34127f9). Case 12
+  (d021d0a) adds a refusal in the cycle in which a waiting refused batch
+  is queued, at 15 waiting: kept, and one cycle earlier lost; it fails on
+  release 1.0's RTL and on a mutant that loses it. CI runs
   the ECO configuration's `lock,design,bench,coverage,mutants` on the
   patched copy;
 - the edits and the repair were tried on release 1.0's global-route
@@ -128,13 +131,26 @@ Closed so far:
   ports, pins, pin order and outline unchanged
   ([release-1.1-eco-trial](runs/release-1.1-eco-trial.rst)).
 
-Open: release 1.0's final database was being rebuilt in an empty build
-folder and was not ready in time, so the ECO has not run on it. Its reroute,
-timing, the `[frozen]` exceptions and the goals on `cells_added`,
-`cells_removed` and `nets_rerouted` (bounds to be derived from that run),
-the ECO's sign-off, our scripts on its database, its views, the 1.1
-hand-off set and the clean `make signoff` of release 1.1 are still to come,
-each listed in `tb/pending`. Release 1.0 stays the signed-off release.
+Run on the final database: the stage's first run on release 1.0's final
+database (commit d021d0a, [release-1.1-eco-first-run](runs/release-1.1-eco-first-run.rst))
+swept 173 cells, added the same 417, and routed every signal net to 0
+violations in 1 hour 57 minutes on 12 threads. It showed two faults in the
+stage. Its repair had read release 1.0's extraction, which has no
+parasitics for the new nets, so its +30.0 ps before routing left the new
+cones' long nets unbuffered, and the routed database missed setup by
+1,440.7 ps (-679.0 ps after the trim stage, with 212 pins over the slew
+limit). And the repair had widened start cells, two of which then
+overlapped their neighbours, which stopped the final stage. The stage now
+repairs on placement estimates for every net and gives every widened start
+cell its start master back, and it checks the placement before the reroute
+(commits eeb4665, f33cad4).
+
+Open, each listed in `tb/pending`: the stage's second run and its routed
+timing; the `[frozen]` exceptions and the goals on `cells_added`,
+`cells_removed` and `nets_rerouted` (bounds to be derived from that run);
+the ECO's sign-off, our scripts on its database, its views and the 1.1
+hand-off set; and the clean `make signoff` of release 1.1. Release 1.0
+stays the signed-off release.
 
 ## Release 1.0
 
