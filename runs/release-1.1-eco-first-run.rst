@@ -97,5 +97,47 @@ Faults found, and what changed
    placement before the reroute, so a fault of this kind stops the stage
    in its first minutes instead of after two hours of routing.
 
-A second run with both changes started at once from the same build. Its
-record follows in the next run record of release 1.1.
+Second run, before routing
+--------------------------
+
+A second run with both changes (commit f33cad4) started at once from the
+same build. Its log, up to the reroute::
+
+    worst slack max -1126.60                    (placement estimates, after the edits)
+    worst slack min -483.20
+    [INFO RSZ-0034] Found 54 slew violations.
+    [INFO RSZ-0038] Inserted 130 buffers in 54 nets.
+    [INFO RSZ-0094] Found 140 endpoints with setup violations.
+    [INFO RSZ-0051] Resized 335 instances: 144 up, 0 up match, 0 down, 191 VT
+    [INFO FLW-0220] 81 start cells given their start width back
+    [INFO RSZ-0046] Found 197 endpoints with hold violations.
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+    [INFO RSZ-0032] Inserted 303 hold buffers.
+    worst slack max -30.46
+    worst slack min 2.06
+    [INFO FLW-0217] wires of 28937 nets destroyed, global routes kept
+
+The setup repair reached +30.1 ps before the widened start cells got their
+width back, and -30.5 ps after. Estimating every net also re-times release
+1.0's routed clock tree, so these figures mix the new cones with the
+estimate's error on the tree. The run's routing had not ended when the
+session stopped, so its routed timing is not known.
+
+Two further changes are open. Each new register takes the leaf of the
+nearest free band flop, but it is placed by its data neighbours first:
+``store_refused`` stands 73.2 um from that flop. Placing it beside the flop
+would keep the leaf short. And the repair could keep the release's
+extraction for untouched nets and estimate only the new ones.
+
+Trial netlist, logic checks
+---------------------------
+
+The logic checks ran on the trial database of release-1.1-eco-trial (the
+edits and repair on the global-route database), through a scratch
+configuration with the ECO's synthesis netlist as ``files.synth``::
+
+    PASS  equiv        6 of 6 items passed, 45 s
+    PASS  rtl          6 of 6 items passed, 49 s
+
+This is not the ECO's final database. The sign-off run on that database is
+still to come.
