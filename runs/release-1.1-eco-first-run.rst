@@ -120,8 +120,16 @@ same build. Its log, up to the reroute::
 The setup repair reached +30.1 ps before the widened start cells got their
 width back, and -30.5 ps after. Estimating every net also re-times release
 1.0's routed clock tree, so these figures mix the new cones with the
-estimate's error on the tree. The run's routing had not ended when the
-session stopped, so its routed timing is not known.
+estimate's error on the tree. Its reroute ended at 0 violations, and
+the final stage passed its placement check (no overlap). The trim stage on
+its extraction (``build/sce_array_eco/logs/trim.log``)::
+
+    [INFO FLW-0102] before: setup -234.8 ps, hold 4.6 ps
+    [INFO FLW-0127] slew: 11 pins over their limit, 6 swaps, 3 pins over after
+    [INFO FLW-0103] after 200 setup, 0 hold and 6 slew swaps: setup -144.1 ps, hold 4.6 ps
+
+So the second run also misses setup, by 144.1 ps after its 200 swaps. Its
+GDS was being written at the stop, and no sign-off run was made on it.
 
 Two further changes are open. Each new register takes the leaf of the
 nearest free band flop, but it is placed by its data neighbours first:
