@@ -122,6 +122,25 @@ proc token_net {token} {
     utl::error FLW 204 "edit token not understood: $token"
 }
 
+# Each net's pins before the edits, to find the nets that the edits change
+# (see the repair).
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    foreach bterm [$net getBTerms] {
+        lappend pins [$bterm getName]
+    }
+    return [lsort $pins]
+}
+set start_pins [dict create]
+foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+        dict set start_pins [$net getName] [net_pins $net]
+    }
+}
+
 # new registers
 # Each is a scan flop of the patched netlist's size and threshold voltage,
 # as the scan stage makes every flop.
@@ -394,6 +413,130 @@ if {[llength $pending] > 0} {
     utl::error FLW 211 "[llength $pending] new cells connect to nothing placed"
 }
 
+# The first pass puts a cell at the mean of its placed neighbours only, so a
+# cone's cells stand wherever their registers happen to pull them one by
+# one: on the second run's routed database the worst path, from
+# descriptor_read[1] to buffer_fill[1], ran through 14 new cells strung
+# from x = 27 um to 346 um and back to 122 um, about 1 mm of wire and
+# 300 ps of wire delay. Relaxation passes then move every new cell to the
+# weighted mean of all its neighbours, new cells at their latest points and
+# start cells fixed, each net weighing 1/(pins - 1): the least total of
+# squared net lengths with the start cells as anchors (the clique model
+# of quadratic placement). Clock and scan nets are not yet connected to
+# the new registers, and nets of more than 64 pins are left out.
+set new_insts [concat $new_cells [dict values $new_registers]]
+foreach inst [$block getInsts] {
+    if {[string match eco_tie_* [$inst getName]]} {
+        lappend new_insts $inst
+    }
+}
+set new_index [dict create]
+foreach inst $new_insts {
+    dict set new_index [$inst getName] 1
+}
+# For each new cell: the fixed weighted sum and weight from start cells and
+# ports, and its new neighbours with their weights.
+set springs [dict create]
+foreach inst $new_insts {
+    set name [$inst getName]
+    set fixed_x 0.0
+    set fixed_y 0.0
+    set fixed_w 0.0
+    set links {}
+    set seen {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [lsearch -exact $seen $net] >= 0} {
+            continue
+        }
+        lappend seen $net
+        set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+        if {$pins < 2 || $pins > 64} {
+            continue
+        }
+        set weight [expr {1.0 / ($pins - 1)}]
+        foreach other [$net getITerms] {
+            set neighbour [$other getInst]
+            set other_name [$neighbour getName]
+            if {$other_name eq $name} {
+                continue
+            }
+            if {[dict exists $new_index $other_name]} {
+                lappend links $other_name $weight
+            } else {
+                lassign [$neighbour getLocation] x y
+                set fixed_x [expr {$fixed_x + $weight * $x}]
+                set fixed_y [expr {$fixed_y + $weight * $y}]
+                set fixed_w [expr {$fixed_w + $weight}]
+            }
+        }
+        foreach bterm [$net getBTerms] {
+            foreach pin [$bterm getBPins] {
+                set box [$pin getBBox]
+                set fixed_x [expr {$fixed_x + $weight * ([$box xMin] + [$box xMax]) / 2.0}]
+                set fixed_y [expr {$fixed_y + $weight * ([$box yMin] + [$box yMax]) / 2.0}]
+                set fixed_w [expr {$fixed_w + $weight}]
+            }
+        }
+    }
+    dict set springs $name [list $fixed_x $fixed_y $fixed_w $links]
+}
+proc new_cells_length {} {
+    global new_insts
+    set total 0
+    set nets {}
+    foreach inst $new_insts {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                dict set nets [$net getName] $net
+            }
+        }
+    }
+    foreach net [dict values $nets] {
+        set xs {}
+        set ys {}
+        foreach iterm [$net getITerms] {
+            lassign [[$iterm getInst] getLocation] x y
+            lappend xs $x
+            lappend ys $y
+        }
+        if {[llength $xs] > 1 && [llength $xs] <= 64} {
+            set total [expr {$total + [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+                                 + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+        }
+    }
+    return [ord::dbu_to_microns $total]
+}
+utl::info FLW 221 [format "new cells' nets: %.0f um of half-perimeter after the first pass" [new_cells_length]]
+for {set pass 0} {$pass < 200} {incr pass} {
+    set moved 0
+    foreach inst $new_insts {
+        lassign [dict get $springs [$inst getName]] sum_x sum_y sum_w links
+        foreach {other weight} $links {
+            lassign [dict get $placed $other] x y
+            set sum_x [expr {$sum_x + $weight * $x}]
+            set sum_y [expr {$sum_y + $weight * $y}]
+            set sum_w [expr {$sum_w + $weight}]
+        }
+        if {$sum_w == 0} {
+            continue
+        }
+        set point [list [expr {int($sum_x / $sum_w)}] [expr {int($sum_y / $sum_w)}]]
+        lassign [dict get $placed [$inst getName]] x0 y0
+        set moved [expr {max($moved, abs([lindex $point 0] - $x0) + abs([lindex $point 1] - $y0))}]
+        dict set placed [$inst getName] $point
+    }
+    if {$moved < 100} {
+        break
+    }
+}
+foreach inst $new_insts {
+    $inst setLocation {*}[dict get $placed [$inst getName]]
+}
+utl::info FLW 222 [format "new cells' nets: %.0f um of half-perimeter after %d relaxation passes" \
+    [new_cells_length] [expr {$pass + 1}]]
+
 # clock and scan of the new registers
 # A new register takes the clock net of the nearest free band flop of its
 # clock, and joins that flop's chain right before it: the new register's
@@ -468,39 +611,127 @@ if {[info exists ::env(ECO_TRIAL)] && $::env(ECO_TRIAL) eq "edits"} {
 # own ECO round.
 set keep_places {-match_cell_footprint -skip_buffer_removal -skip_gate_cloning}
 
-# The new and reconnected nets have no parasitics in the release's
-# extraction, so the repair works on placement estimates for every net, as
-# the release's own stages before routing do. The first run on the final
-# database kept the extraction, saw no wire on the new nets (setup +30.0 ps
-# before routing), and its routed database missed setup by 1,440.7 ps, with
-# 256 pins over the slew limit, on the new cones' unbuffered x1 cells.
+# Parasitics: the release's extraction for every net that the edits leave
+# as it was, and placement estimates for the new and changed nets. The
+# first run on the final database kept the extraction alone, saw no wire on
+# the new nets (setup +30.0 ps before routing), and its routed database
+# missed setup by 1,440.7 ps, with 256 pins over the slew limit, on the new
+# cones' unbuffered x1 cells. The second run estimated every net, the
+# routed clock tree too: the estimates put hold at -483.2 ps and setup at
+# -1,126.6 ps, its repair widened 81 start cells and added 303 hold
+# buffers against them, and the routed database missed setup by 234.8 ps.
+# read_spef replaces every net's parasitics, so the estimates come first,
+# to set the source from which the repair estimates the nets it changes,
+# then the extraction again, then an estimate for each new or changed net.
+# A trial on this stage's placement gave setup -265.3 ps with every net
+# estimated and -265.9 ps mixed, and a tile input far from the edits kept
+# its extracted slack in the mixed case (584.1 ps, against 559.3 ps
+# estimated) through the repair.
+set changed_nets {}
+foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+        continue
+    }
+    set name [$net getName]
+    if {![dict exists $start_pins $name] || [dict get $start_pins $name] ne [net_pins $net]} {
+        lappend changed_nets $name
+    }
+}
+unset start_pins
 estimate_parasitics -placement
+foreach corner $corners {
+    read_spef -corner $corner build/released/$start_stage.spef
+}
+foreach name $changed_nets {
+    est::estimate_parasitic_net [get_nets $name]
+}
+sta::delays_invalid
+utl::info FLW 224 "[llength $changed_nets] new or changed nets estimated, the others extracted"
 report_worst_slack -max
 report_worst_slack -min
 
-# A start cell keeps its width. The repair still sizes some start cells up
-# into a wider cell despite -match_cell_footprint, and a wider cell locked
-# in its place overlaps its neighbour: the first run on the final database
-# left two overlaps (an INVx1 on core_rst_n's flop, a buffer on a tap), and
-# the final stage stopped on them (DPL-0033). Such a cell gets its start
-# master back; swaps to another threshold voltage, of the same width, stay.
+# A start cell keeps its place, and its width where it has no room. The
+# repair sizes some start cells up into a wider cell despite
+# -match_cell_footprint, and a wider cell locked in its place can overlap
+# its neighbour: the first run on the final database left two overlaps (an
+# INVx1 on core_rst_n's flop, a buffer on a tap), and the final stage
+# stopped on them (DPL-0033). The second run gave all 81 widened start cells
+# their start master back, the launching descriptor_read[1] among them
+# (SDFHx4 back to SDFHx1, 14 loads, 216 ps of slew), and lost 60 ps of
+# setup by it. A widened start cell now keeps its size where its new box
+# stays in the core and overlaps no other start cell (the fill is gone, so
+# most have room), and otherwise gets its start master back; swaps to
+# another threshold voltage, of the same width, stay. New cells move
+# round the kept ones in legalization.
 proc start_widths {} {
     global block db start_cells
-    set restored 0
+    set core [$block getCoreArea]
+    set changed {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
         if {![dict exists $start_cells $name]} {
             continue
         }
         set start_master [$db findMaster [lindex [dict get $start_cells $name] 0]]
-        set master [$inst getMaster]
-        if {$master ne $start_master && [$master getWidth] != [$start_master getWidth]} {
-            utl::info FLW 219 "[$inst getName]: [$master getName] back to [$start_master getName]"
-            $inst swapMaster $start_master
-            incr restored
+        if {[[$inst getMaster] getWidth] != [$start_master getWidth]} {
+            lappend changed $inst
         }
     }
-    utl::info FLW 220 "$restored start cells given their start width back"
+    # the start cells' boxes by row, and the blocks' boxes
+    set rows [dict create]
+    set blocks {}
+    foreach inst [$block getInsts] {
+        if {![dict exists $start_cells [$inst getName]]} {
+            continue
+        }
+        set box [$inst getBBox]
+        if {[[$inst getMaster] isBlock]} {
+            lappend blocks [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        } else {
+            dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$inst getName]]
+        }
+    }
+    set restored 0
+    set kept 0
+    foreach inst $changed {
+        set name [$inst getName]
+        set box [$inst getBBox]
+        set x0 [$box xMin]
+        set y0 [$box yMin]
+        set x1 [$box xMax]
+        set y1 [$box yMax]
+        set room [expr {$x0 >= [$core xMin] && $x1 <= [$core xMax]}]
+        if {$room} {
+            foreach entry [dict get $rows $y0] {
+                lassign $entry a b other
+                if {$other ne $name && $a < $x1 && $b > $x0} {
+                    set room 0
+                    break
+                }
+            }
+        }
+        if {$room} {
+            foreach entry $blocks {
+                lassign $entry a c b d
+                if {$a < $x1 && $b > $x0 && $c < $y1 && $d > $y0} {
+                    set room 0
+                    break
+                }
+            }
+        }
+        set start_master [$db findMaster [lindex [dict get $start_cells $name] 0]]
+        if {$room} {
+            utl::info FLW 223 "$name: [[$inst getMaster] getName] kept in place of [$start_master getName]"
+            incr kept
+            continue
+        }
+        utl::info FLW 219 "$name: [[$inst getMaster] getName] back to [$start_master getName]"
+        $inst swapMaster $start_master
+        # its row entry keeps the wider box, which only narrows the room of
+        # the cells checked after it
+        incr restored
+    }
+    utl::info FLW 220 "$kept widened start cells kept where they have room, $restored given their start width back"
 }
 set eco_margin 30
 unset_case_analysis [get_ports scan_en]
