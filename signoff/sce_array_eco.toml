@@ -1,5 +1,5 @@
 # Itasca-SCE array top after the functional ECO of release 1.1
-include = "signoff/sce_array_eco.limits.toml"
+include = ["signoff/sce_array_eco.limits.toml", "signoff/sce_array_eco.frozen.toml"]
 design = "designs/sce_array_eco.json"
 related_clocks = [["clk", "lite_clk"]]
 
