@@ -674,6 +674,13 @@ $(ECO_VIEWS) &: build/sce_array_eco/abstract.sum
 
 abstract-eco: $(ECO_VIEWS)
 
+# worst port arcs of the ECO's views, and every arc that moved from release
+# 1.0's views by more than 1 ps
+port-arcs-eco: $(filter %.lib,$(ECO_VIEWS)) $(filter %.lib,$(ARRAY_VIEWS))
+	@mkdir -p build/sce_array_eco/reports
+	$(PYTHON) flow/scripts/port_arcs.py $(filter %.lib,$(ECO_VIEWS)) --against $(filter %.lib,$(ARRAY_VIEWS)) \
+		--output build/sce_array_eco/reports/port_arcs.txt
+
 insertion-eco: build/sce_array_eco/final.odb
 	for corner in SS TT FF; do \
 		(cd $(ECO_WORK) && LEVEL=sce_array CORNERS=$$corner $(OPENROAD) flow/scripts/array_insertion.tcl \
@@ -694,8 +701,10 @@ flat-timing-eco: build/sce_array_eco/final.v build/sce_array_eco/final.spef buil
 	done; \
 	test $$failed -eq 0
 
-check-final-eco: build/sce_array_eco/final.odb
-	cd $(ECO_WORK) && LEVEL=sce_array STAGE=final $(OPENROAD) flow/scripts/check_floorplan.tcl
+# The ECO keeps the release's floorplan, whose band rows were sized from the
+# release's scan database.
+check-final-eco: build/sce_array_eco/final.odb build/sce_array/scan.odb
+	cd $(ECO_WORK) && LEVEL=sce_array STAGE=final SCAN_DB=build/released/scan.odb $(OPENROAD) flow/scripts/check_floorplan.tcl
 
 build/sce_array_eco/scan/final.v: build/sce_array_eco/final.odb flow/scripts/scan_netlist.tcl
 	cd $(ECO_WORK) && LEVEL=sce_array STAGE=final $(OPENROAD) flow/scripts/scan_netlist.tcl \
@@ -713,7 +722,7 @@ xprop-sim-eco: $(ECO_SOURCES)/applied
 signoff-eco: build/sce_array_eco/final.gds
 	signoff run signoff/sce_array_eco.toml --record -j $(SIGNOFF_JOBS) --out build/signoff/sce_array_eco
 
-.PHONY: eco-frozen-table abstract-eco insertion-eco flat-timing-eco check-final-eco scan-sim-eco xprop-sim-eco signoff-eco
+.PHONY: eco-frozen-table abstract-eco port-arcs-eco insertion-eco flat-timing-eco check-final-eco scan-sim-eco xprop-sim-eco signoff-eco
 
 # The ECO's [frozen] exceptions, written from its record of the edits and
 # committed with the sign-off configuration.
@@ -748,7 +757,7 @@ SIGNOFF_ARRAY_STEPS := signoff-array insertion-array flat-timing check-floorplan
 # is signed off, and its checks follow.
 SIGNOFF_ECO_STEPS := gds-eco signoff-eco insertion-eco flat-timing-eco check-final-eco scan-sim-eco xprop-sim-eco
 # The views and both hand-off sets come last, once every level is through.
-SIGNOFF_HANDOFF_STEPS := abstract-array abstract-eco handoff handoff-1.0
+SIGNOFF_HANDOFF_STEPS := abstract-array abstract-eco port-arcs-eco handoff handoff-1.0
 SIGNOFF_LOGS := build/signoff/steps
 
 # The tile's run shares the machine with the array's flow, and the array's

@@ -262,8 +262,10 @@ if {$level eq "sce_tile"} {
 
     # band start
     # The floorplan sizes the band's rows from every cell but the macros in
-    # the scan stage's database, rounded up to whole pairs of rows.
-    set scan_file build/$level/scan.odb
+    # the scan stage's database, rounded up to whole pairs of rows. A
+    # functional ECO keeps its release's floorplan, so its check reads the
+    # release's scan database (SCAN_DB).
+    set scan_file [expr {[info exists ::env(SCAN_DB)] ? $::env(SCAN_DB) : "build/$level/scan.odb"}]
     if {![file exists $scan_file]} {
         utl::error FLW 122 "$scan_file is missing"
     }

@@ -265,6 +265,43 @@ def table_text(path, corner, rows, kinds, point):
     return "\n".join(line.rstrip() for line in lines)
 
 
+# Every arc, port by port, that differs from the same corner's view of
+# another release by more than the given ps, or that only one of the two has.
+def moved_text(views, against, point, threshold):
+    lines = [f"Arcs that moved by more than {threshold:g} ps from the views {', '.join(against)}"]
+    for path in against:
+        corner, old_ports, kinds = view_arcs(path, point)
+        if corner not in views:
+            raise ViewError(f"{path}: corner {corner} has no view to compare with")
+        new_path, new_ports = views[corner]
+        old_arcs = {(port, related, check): value for port, (direction, group, arcs) in old_ports.items()
+                    for (related, check), value in arcs.items()}
+        new_arcs = {(port, related, check): value for port, (direction, group, arcs) in new_ports.items()
+                    for (related, check), value in arcs.items()}
+        moved = []
+        for key in sorted(set(old_arcs) | set(new_arcs)):
+            old = old_arcs.get(key)
+            new = new_arcs.get(key)
+            if old is None or new is None or abs(new - old) > threshold:
+                moved.append((key, old, new))
+        lines.append("")
+        lines.append(f"{corner}: {len(moved)} of {len(new_arcs)} arcs moved ({len(old_arcs)} arcs before)")
+        changes = [(abs(new - old), new - old, key) for key, old, new in moved if old is not None and new is not None]
+        if changes:
+            size, change, (port, related, check) = max(changes)
+            lines.append(f"  largest move {change:+.1f} ps, {check} arc of {port} from {related}; "
+                         f"{sum(1 for change in changes if change[1] > 0)} arcs later, "
+                         f"{sum(1 for change in changes if change[1] < 0)} earlier")
+        if moved:
+            lines.append(f"  {'Port':<22}  {'Clock':<8}  {'Arc':<6}  {'Before (ps)':>12}  {'After (ps)':>11}  {'Moved':>8}")
+        for (port, related, check), old, new in moved:
+            before = f"{old:.1f}" if old is not None else "none"
+            after = f"{new:.1f}" if new is not None else "none"
+            change = f"{new - old:+.1f}" if old is not None and new is not None else ""
+            lines.append(f"  {port:<22}  {related:<8}  {check:<6}  {before:>12}  {after:>11}  {change:>8}")
+    return "\n".join(lines)
+
+
 def main():
     parser = argparse.ArgumentParser(description="Worst setup, hold and clock-to-output arcs by port group")
     parser.add_argument("views", nargs="+", help="Liberty views of sce_array, one a corner")
@@ -272,14 +309,21 @@ def main():
     parser.add_argument("--data-slew", type=float, default=20.0, help="ps (default 20)")
     parser.add_argument("--clock-slew", type=float, default=20.0, help="ps (default 20)")
     parser.add_argument("--load", type=float, default=11.52, help="fF (default 11.52)")
+    parser.add_argument("--against", nargs="+", metavar="VIEW",
+                        help="views of another release, one a corner: list every arc that moved from them")
+    parser.add_argument("--moved", type=float, default=1.0, help="ps that an arc must move to be listed (default 1)")
     arguments = parser.parse_args()
     point = {"data_slew": arguments.data_slew, "clock_slew": arguments.clock_slew, "load": arguments.load}
 
     texts = []
     try:
+        views = {}
         for path in arguments.views:
             corner, ports, kinds = view_arcs(path, point)
+            views[corner] = (path, ports)
             texts.append(table_text(path, corner, group_rows(path, ports), kinds, point))
+        if arguments.against:
+            texts.append(moved_text(views, arguments.against, point, arguments.moved))
     except ViewError as error:
         print(f"port_arcs.py: {error}", file=sys.stderr)
         return 1
