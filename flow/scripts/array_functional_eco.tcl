@@ -81,6 +81,28 @@ proc output_net {inst pin} {
     return $net
 }
 
+# An input port's new loads join its net where the release's own loads
+# are: past the buffers and delay cells that the release strung at the
+# port, which hold its paths to the band's registers (12 HB4xp67 cells at
+# each AXI4-Lite input, against lite_clk's 300 ps at the band at FF). The
+# third run joined them at the pin, before that chain, and its hold repair
+# strung 270 new delay cells on those paths (hold -446.5 ps before it), which
+# took setup from +30.0 ps to -22.6 ps before routing.
+proc port_net {net} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+        if {[llength $loads] != 1} {
+            return $net
+        }
+        set inst [[lindex $loads 0] getInst]
+        if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+            return $net
+        }
+        set net [[$inst findITerm Y] getNet]
+    }
+    utl::error FLW 225 "a chain of over 64 buffers at an input port"
+}
+
 set tie_count 0
 proc token_net {token} {
     global block db new_registers tie_count
@@ -108,7 +130,7 @@ proc token_net {token} {
             if {$bterm eq "NULL"} {
                 utl::error FLW 203 "port $first is not in the released database"
             }
-            return [$bterm getNet]
+            return [port_net [$bterm getNet]]
         }
         const {
             set master [expr {$first eq "1" ? "TIEHIx1_ASAP7_75t_R" : "TIELOx1_ASAP7_75t_R"}]
@@ -627,28 +649,40 @@ set keep_places {-match_cell_footprint -skip_buffer_removal -skip_gate_cloning}
 # estimated and -265.9 ps mixed, and a tile input far from the edits kept
 # its extracted slack in the mixed case (584.1 ps, against 559.3 ps
 # estimated) through the repair.
-set changed_nets {}
-foreach net [$block getNets] {
-    if {[$net isSpecial]} {
-        continue
+#
+# The repair itself estimates every net that it touches, a net whose
+# driver or load it only resizes too, and so the clock net of a start flop
+# that it sizes: in a trial, core_rst_n's flop was sized up and back, its
+# clock net came back estimated with the clock layer's RC, its data pin
+# read a hold miss of about 30 ps, and the hold repair put two buffers on
+# rst_n, which made s_axis_tready miss setup by 23.5 ps. A net whose pins
+# are those of the start keeps its wires, and its extraction is the better
+# figure, so the parasitics are laid again this way after every repair step.
+proc mixed_parasitics {} {
+    global block corners start_pins start_stage
+    set changed_nets {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} {
+            continue
+        }
+        set name [$net getName]
+        if {![dict exists $start_pins $name] || [dict get $start_pins $name] ne [net_pins $net]} {
+            lappend changed_nets $name
+        }
     }
-    set name [$net getName]
-    if {![dict exists $start_pins $name] || [dict get $start_pins $name] ne [net_pins $net]} {
-        lappend changed_nets $name
+    estimate_parasitics -placement
+    foreach corner $corners {
+        read_spef -corner $corner build/released/$start_stage.spef
     }
+    foreach name $changed_nets {
+        est::estimate_parasitic_net [get_nets $name]
+    }
+    sta::delays_invalid
+    utl::info FLW 224 "[llength $changed_nets] new or changed nets estimated, the others extracted"
+    report_worst_slack -max
+    report_worst_slack -min
 }
-unset start_pins
-estimate_parasitics -placement
-foreach corner $corners {
-    read_spef -corner $corner build/released/$start_stage.spef
-}
-foreach name $changed_nets {
-    est::estimate_parasitic_net [get_nets $name]
-}
-sta::delays_invalid
-utl::info FLW 224 "[llength $changed_nets] new or changed nets estimated, the others extracted"
-report_worst_slack -max
-report_worst_slack -min
+mixed_parasitics
 
 # A start cell keeps its place, and its width where it has no room. The
 # repair sizes some start cells up into a wider cell despite
@@ -727,21 +761,41 @@ proc start_widths {} {
         }
         utl::info FLW 219 "$name: [[$inst getMaster] getName] back to [$start_master getName]"
         $inst swapMaster $start_master
+        set_dont_touch [get_cells [$inst getName]]
+        lappend ::held_start_cells [$inst getName]
         # its row entry keeps the wider box, which only narrows the room of
         # the cells checked after it
         incr restored
     }
     utl::info FLW 220 "$kept widened start cells kept where they have room, $restored given their start width back"
+    return $restored
 }
+set held_start_cells {}
 set eco_margin 30
 unset_case_analysis [get_ports scan_en]
 repair_design -match_cell_footprint
 set_case_analysis 0 [get_ports scan_en]
+mixed_parasitics
 repair_timing -setup -setup_margin $eco_margin {*}$keep_places -verbose
-start_widths
+# A start cell given its width back stays as it is (dont_touch), and the
+# repair runs again round it: in a trial, core_rst_n's flop went back from
+# SDFHx4 to SDFHx2, which took m_axis_tdata[18] from +30.0 to +28.0 ps, and
+# a second repair with that flop held brought it back with one buffer.
+if {[start_widths] > 0} {
+    mixed_parasitics
+    repair_timing -setup -setup_margin $eco_margin {*}$keep_places -verbose
+    start_widths
+}
+# The hold repair stops on a dont_touch cell (RSZ-3009, insert_buffer
+# failed at a driver).
+foreach name [lsort -unique $held_start_cells] {
+    unset_dont_touch [get_cells $name]
+}
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_SL]
+mixed_parasitics
 repair_timing -hold -hold_margin 10 -setup_margin $eco_margin {*}$keep_places -verbose
 start_widths
+mixed_parasitics
 source [file join [file dirname [info script]] hold_chains.tcl]
 utl::info FLW 216 "[endpoint_chains 20] delay cells at endpoints left short of hold"
 set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_SL]
@@ -749,8 +803,8 @@ legalize
 # The placement is checked before the long reroute, not only in the final
 # stage after it.
 check_placement -verbose
-report_worst_slack -max
-report_worst_slack -min
+mixed_parasitics
+report_checks -path_delay max -group_path_count 3 -endpoint_path_count 1 -fields {slew cap fanout} -digits 1
 if {[info exists ::env(ECO_TRIAL)] && $::env(ECO_TRIAL) eq "repair"} {
     save_stage trial
     exit
