@@ -74,6 +74,31 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops, their chains and the clock gates' test enables are added after synthesis"
 
+# The ECO's own targets, each bound derived in the run record
+# release-1.1-eco-fourth-run (Goals).
+# cells_removed: the 173 gates of the old cones that drive nothing once the
+# new cones are in (flow/scripts/array_functional_eco.tcl sweeps them); the
+# patch needs no other cell removed.
+[[goal]]
+figure = "cells_removed"
+max = 173
+
+# cells_added: the patch's 417 cells (404 gates of the new cones, 12
+# registers and one tie cell), and at most as many again for the repair's
+# buffers and hold delay cells.
+[[goal]]
+figure = "cells_added"
+max = 834
+
+# nets_rerouted: the ECO routes every signal net again, since rerouting
+# only the changed nets stopped the release's own round on an untouched pin
+# (DRT-1231). The bound comes from a trial round, the second run on the
+# final database, which changed the wiring of 17,881 nets, with about 10%
+# added for the router's own spread.
+[[goal]]
+figure = "nets_rerouted"
+max = 20000
+
 
 # Supplies are fed at the chip's bumps, not over the whole M9 mesh.
 [power]
