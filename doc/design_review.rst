@@ -115,7 +115,7 @@ pass. A check marked as due has not run yet.
      - ECO bench ``test=refusals`` cases 0 to 8 (masks 0011, 0111 and 1111, alone, under back-pressure and around a core reset), each failing on the release 1.0 RTL (run record release-1.1-bench)
    * - R22. A correct program started after a refusal, with no core reset between, finds the refused and unstored batches of the faulty program still queued, since ``START`` pushes its empty descriptor only into an empty FIFO. Its loads are then refused in turn and its results dropped.
      - high
-     - The interface states the outcome: batches that a program loads and never stores stay queued through a stop, so the next program must follow a core reset. A flush at ``START`` was rejected, because ``START`` can act while the last store's words still land (up to 10 cycles). A program that stores every batch it loads, the refused one included, recovers with no reset.
+     - The interface states the outcome: batches that a program loads and never stores stay queued through a stop, so the next program must follow a core reset. A flush at ``START`` was rejected, because ``START`` can act while the last store's words still land (up to 11 cycles). A program that stores every batch it loads, the refused one included, recovers with no reset.
      - ECO bench ``test=refusals`` cases 9 and 10, which run a correct program after the refusals and check its packets exact
    * - R23. A refusal that drops result ``count-1`` of a packet's last batch drops its ``tlast`` too, so at ``m_axis`` the damaged packet's remaining blocks run into the next packet.
      - medium

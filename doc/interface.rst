@@ -6,8 +6,10 @@ reset and scan ports, and the array sees each tile (``sce_tile``) through its
 chain ports. Bit numbering, byte order and the instruction set are in
 :doc:`isa`.
 
-Every output has a defined value in every cycle after reset. Where a valid
-signal is low, the data that goes with it is zero.
+Every array output has a defined value in every cycle after reset, and where a
+valid signal is low, the data that goes with it is zero (``tdata`` and
+``tlast``, ``rdata`` and ``rresp``, ``bresp``). The data of a tile's chain word
+is free while its valid bit is low.
 
 Array ports
 -----------
@@ -195,7 +197,9 @@ A tile takes a block word when valid is set, broadcast is clear and the row
 tag equals ``tile_row``. It takes a broadcast word into its broadcast register
 whatever the tag. A tile with an invalid word in its decode register does
 nothing. The chains are reset (valid low) while the tile's registered reset is
-asserted, and the S-box pipeline and decode registers are emptied.
+asserted, and the S-box pipeline and decode registers are emptied. In the
+first cycle of the tile's registered reset, the word in the decode register
+still issues, and a pass in its last stage still writes.
 
 Array organisation
 ------------------
@@ -208,8 +212,8 @@ takes row ``r+1``'s ``result_out``. Row 3's ``result_in`` is zero.
 
 The four columns get the same instruction word in the same cycle, so tiles of
 one row are in step and each row runs one cycle behind the row to its south.
-A store sent in cycle ``u`` lands in the band in cycles ``u+4``, ``u+6``, ``u+8`` and
-``u+10``, from rows 0, 1, 2 and 3.
+A store sent in cycle ``u`` lands in the band's landing registers in cycles
+``u+5``, ``u+7``, ``u+9`` and ``u+11``, from rows 0, 1, 2 and 3.
 
 Stream handshakes
 -----------------
@@ -282,16 +286,20 @@ of these applies:
 On a word with ``LIT``, the ``LOOP`` and ``HALT`` bits act after the literal.
 A word with both ``MARK`` and ``LOOP`` loops to itself.
 
-Batches. Blocks leave the input FIFO one a cycle. Block ``i`` of a batch goes to
-column ``i / 4`` with row tag ``i mod 4``. A batch closes when it holds 16 blocks,
-when its last block had ``s_axis_tlast`` set, or when the sequencer has held a
-load for ``TIMEOUT`` cycles with the input FIFO empty and either the batch holds
-at least one block (a short batch) or the previous batch's results are not
-stored yet (an empty batch). The load is sent in the cycle after its batch
-closes or later. Blocks of the next batch leave from the cycle after the load
-is sent. A packet that ends without ``s_axis_tlast`` and is followed by no more
-input therefore waits two time-outs for its results: one closes its batch, the
-next closes the empty batch whose stores return it. In a cycle that carries a broadcast no block leaves.
+Batches. A block leaves the input FIFO in every cycle in which the sequencer is
+running (stopping and the cycle of a ``HALT`` word included), the FIFO holds a
+block, the batch is open and no broadcast goes out. Block ``i`` of a batch goes
+to column ``i / 4`` with row tag ``i mod 4``. A batch closes when it holds 16
+blocks, when its last block had ``s_axis_tlast`` set, or when the sequencer has
+held a load for ``TIMEOUT`` consecutive cycles with the input FIFO empty, and
+closes in the last of them, if either the batch holds at least one block (a
+short batch) or the batch of the last load sent held a block (an empty batch).
+The sequencer cannot see stores, so that batch stands for results not yet
+stored. The load is sent in the cycle after its batch closes or later. Blocks
+of the next batch leave from the cycle after the load is sent. A packet that
+ends without ``s_axis_tlast`` and is followed by no more input therefore waits
+two time-outs for its results: one closes its batch, the next closes the empty
+batch whose stores return it.
 
 Descriptors. Sending a load pushes the batch's descriptor (block count 0 to
 16, and whether it ended a packet) into the descriptor FIFO. ``START`` pushes an
@@ -348,16 +356,20 @@ Output room. The landing buffer (4 words) and the output FIFO (4 words) hold 8
 words. A store counts 4 words as used from the cycle it is sent, and each
 landed word returns its count when it leaves the array at ``m_axis``, or when
 it is dropped. A store is sent only while at least 4 of the 8 words are free.
+A store sent in the cycle after a word is dropped, or in the second cycle after
+its transfer at ``m_axis``, counts that word as free.
 
 Start, stop and halt. Writing ``CTRL.START`` while stopped sets ``PC`` to
 ``PROG_ADDR`` and the loop address to ``PROG_ADDR``, and starts fetching. The
 word at ``PROG_ADDR`` is sent, or held, in the cycle after the one in which
 ``START`` acts. Writing ``CTRL.STOP`` while running sets stopping. While
-stopping the input port is closed, blocks already in the input FIFO are still
-formed into batches (a partial batch closes once the FIFO is empty), and when
-the sequencer reaches a load with no block left and the previous batch stored,
-it stops there without sending it. A word with ``HALT`` also stops the sequencer after it is sent. Each
-stop sets ``IRQ_STATUS.STOPPED``.
+stopping, bits 0 and 1 of ``STATUS`` both read 1, and the ``status`` port shows
+both. While stopping the input port is closed, blocks already in the input FIFO
+are still formed into batches (a partial batch, or an empty one after a batch
+that held blocks, closes once the FIFO is empty), and when the sequencer
+reaches a load with no block left and the batch of the last load sent held no
+block, it stops there without sending it. A word with ``HALT`` also stops the
+sequencer after it is sent. Each stop sets ``IRQ_STATUS.STOPPED``.
 
 Control registers
 -----------------
@@ -441,7 +453,10 @@ and zero data. ``CTRL``, ``IRQ_STATUS`` and ``UCODE_WRITE`` writes take effect
 in the core once, in the core cycle after the ``lite_clk`` edge that accepts
 them. A read returns the register as it stood in the ``clk`` cycle before the
 ``lite_clk`` edge that accepts it, and for ``STATUS``, ``BLOCKS_IN`` and
-``BLOCKS_OUT`` that is the core's state in that cycle.
+``BLOCKS_OUT`` that is the core's state in that cycle. A stop, a refused load,
+or a landing cycle of a refused store, in ``clk`` cycle ``t``, sets its
+``IRQ_STATUS`` bit at the first ``lite_clk`` edge after the ``clk`` edge that ends
+cycle ``t``.
 
 The ``status`` port shows the same state one ``clk`` cycle later. In the cycle
 after a ``lite_clk`` edge it holds what a ``STATUS`` read accepted at that edge
@@ -538,7 +553,10 @@ values. ``s_axis_tready`` is low from the first ``clk`` edge that samples
 input FIFO. A block transferred at the first edge goes into the FIFO and is
 dropped with the rest of its contents, and ``BLOCKS_IN`` does not count it.
 From the second edge until the cycle after ``rst_n`` is released,
-``s_axis_tready`` and ``m_axis_tvalid`` are low and ``STATUS`` bit 2 reads 1.
+``s_axis_tready`` and ``m_axis_tvalid`` are low. A ``STATUS`` read accepted at
+any ``clk`` edge from the second that samples ``rst_n`` low to the second that
+samples it high returns bit 2 set, and a ``UCODE_WRITE`` accepted there gets
+SLVERR.
 The ``status`` port is zero from the second edge until the sequencer is started
 again. A block that the array offers with ``m_axis_tvalid`` high in the cycle
 before that second edge leaves if ``m_axis_tready`` is high there. A core reset stops the sequencer without

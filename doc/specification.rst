@@ -146,7 +146,7 @@ tile in exactly one cycle:
   that waits for its load.
 * The result chain runs south. A store carries a column mask, and each tile
   whose ``tile_col`` bit is set puts its result on the chain. A store sent in
-  one cycle lands in the band 4, 6, 8 and 10 cycles later, from rows 0 to 3.
+  one cycle lands in the band 5, 7, 9 and 11 cycles later, from rows 0 to 3.
 
 Batches
 ~~~~~~~
