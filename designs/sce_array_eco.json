@@ -60,16 +60,16 @@
     "plusargs": [
       "+test=workload",
       "+test=aria",
-      "+test=backpressure +seed=1",
-      "+test=backpressure +seed=2",
+      "+test=backpressure +seed=1,2",
       "+test=batches",
       "+test=registers",
       "+test=resets",
       "+test=preload",
       "+test=stop",
       "+test=ops",
-      "+test=refusals",
-      "+test=refusal_irq"
+      "+test=refusals,refusal_irq",
+      "+test=recovery_batch +seed=1,2",
+      "+test=recovery_store +seed=1,2"
     ]
   },
   "spec": "doc/specification.rst",

@@ -13,7 +13,10 @@ plan and the built design's documents. That review reworked R12 and found R15
 to R19. R20 and R21 come from reading the interface against the RTL, and
 their fixes, made as the functional ECO of release 1.1, were reviewed in the
 same way from the requirements, the interface and the proposed change, which
-found R22 to R26. Every fix below is in :doc:`specification`, :doc:`isa` and
+found R22 to R26. R27 came from running the documented host recovery under
+continuous traffic against the patch, and its fix was reviewed in the same way
+from the requirements, the interface and the proposed text, which found R28 to
+R33. Every fix below is in :doc:`specification`, :doc:`isa` and
 :doc:`interface`. A ``test=`` run is one of the top testbench
 (``sce_array_tb``) and a ``case=`` run one of the tile testbench
 (``sce_tile_tb``). Every such run, and ``model/test_asm.py``, runs in CI's
@@ -107,11 +110,11 @@ pass. A check marked as due has not run yet.
      - ``test=resets`` with a block offered at each of the first two ``clk`` edges of ``rst_n``, which passes and failed on the RTL before the fix (commit d7476b5)
    * - R20. A load sent while 4 descriptors wait in the output side's descriptor FIFO overwrites the oldest, which is lost, and the new one is then used twice, so every later batch leaves with another batch's count and ``tlast`` until a core reset. The sequencer cannot hold the load instead: the FIFO drains only when results land, and the stores that land them come after the load.
      - high
-     - Release 1.1, by a functional ECO on the released layout. A load sent while the FIFO is full, or while an earlier refused batch is not yet queued, is refused and sets ``IRQ_STATUS.BATCH_REFUSED``. The refused batch keeps its turn as a descriptor of count 0, so its results are dropped as they land and later batches keep their own count and ``tlast`` (:doc:`interface`, Refused batches).
+     - Release 1.1, by a functional ECO on the released layout. A load sent while the FIFO is full, or while an earlier refused batch is not yet queued, is refused. The refused batch keeps its turn as a refused descriptor of count 0, so its results are dropped as they land and later batches keep their own count and ``tlast``. ``IRQ_STATUS.BATCH_REFUSED`` is set once the output side reaches the batch (R27, :doc:`interface`, Refused batches).
      - ECO bench ``test=batches`` (``descriptors_past_depth`` asserts the new outcome) and ``test=refusals`` cases 9 to 11 (five descriptors under back-pressure, around a core reset, and 16 refusals in a row), each failing on the release 1.0 RTL (run record release-1.1-bench)
    * - R21. A ``STORE`` whose mask names several columns lands them in the same cycles. The merge keeps the highest column, so the other columns' words are lost, the numbering advances 4 words where the program meant 4 a column, and every later result is numbered early until a core reset. Landing every column cannot be built, since a ``STORE 1111`` under back-pressure lands 16 words into 8 words of room.
      - high
-     - Release 1.1, by the same ECO. Every word of a cycle in which several columns land is dropped, the numbering advances by the number of columns, and the cycle returns one word of room, so the store's 4 reserved words come back. ``IRQ_STATUS.STORE_REFUSED`` is set (:doc:`interface`, Stores that name several columns).
+     - Release 1.1, by the same ECO. Every word of a cycle in which several columns land is dropped, the numbering advances by the number of columns, and the cycle returns one word of room, so the store's 4 reserved words come back. ``IRQ_STATUS.STORE_REFUSED`` is set once the output side reaches the landing (R27, :doc:`interface`, Stores that name several columns).
      - ECO bench ``test=refusals`` cases 0 to 8 (masks 0011, 0111 and 1111, alone, under back-pressure and around a core reset), each failing on the release 1.0 RTL (run record release-1.1-bench)
    * - R22. A correct program started after a refusal, with no core reset between, finds the refused and unstored batches of the faulty program still queued, since ``START`` pushes its empty descriptor only into an empty FIFO. Its loads are then refused in turn and its results dropped.
      - high
@@ -119,8 +122,8 @@ pass. A check marked as due has not run yet.
      - ECO bench ``test=refusals`` cases 9 and 10, which run a correct program after the refusals and check its packets exact
    * - R23. A refusal that drops result ``count-1`` of a packet's last batch drops its ``tlast`` too, so at ``m_axis`` the damaged packet's remaining blocks run into the next packet.
      - medium
-     - The interface states the outcome and the host's recovery: after a refusal bit, discard the output up to and including the next ``tlast``.
-     - ECO bench ``test=refusals`` cases 0 to 5, which apply that recovery and then check the next packet exact
+     - The output side drops the rest of the damaged packet itself (R27), and the host discards only the blocks taken since the last ``tlast``.
+     - ECO bench ``test=recovery_batch`` and ``test=recovery_store``, which follow the recovery under continuous traffic and check every kept packet exact
    * - R24. The proposed text refused a load while any refused batch still waited for its results, and the implementation refuses only while the FIFO is full or a refused batch is not yet queued. A bench written from the text fails against the RTL.
      - medium
      - The interface takes the implementation's rule, which keeps more data and keeps order, and counts the 15 refused batches as those not yet queued.
@@ -128,8 +131,37 @@ pass. A check marked as due has not run yet.
    * - R25. Each descriptor entry's clock-gate enable takes the push from the microcode word, on one of the band's worst paths, and the refusal adds a gate to it.
      - medium
      - The RTL builds each enable as the push through one AND-OR gate with terms from registers. The ECO's timing at these enables is read on the routed ECO database.
-     - ECO sign-off run (timing at SS and FF), run record release-1.1
+     - Due: the ECO's sign-off run on its routed database (timing at SS and FF)
    * - R26. A refused store lands in four cycles, two apart, and each sets ``STORE_REFUSED``, so a clear accepted at one of up to four ``lite_clk`` edges leaves the bit set.
      - low
-     - The interface states it: only a clear after the last landing takes effect.
-     - ECO bench ``test=refusal_irq``, which sweeps a read and a clear around each setting edge
+     - Superseded by R27: the bit is set once, when the output side signals the damage.
+     - ECO bench ``test=refusal_irq``, which sweeps a read and a clear around the setting edge
+
+   * - R27. The refusal bits are set at the refusal, ahead of the damage in the output stream. Up to four batches ahead of a refused load, and up to 8 kept words ahead of a refused store, still have to leave, and any ``tlast`` among them ends the host's discard before the damage. A refused batch that held its packet's ``tlast`` also sends the packet's earlier blocks with no end. With two batches loaded a loop, a refused one-block batch that ended a 17-block packet left the packet's other 16 blocks joined to the next 8-block packet.
+     - high
+     - The output side treats a refused batch's first landing, a refused store's landing and a lost refusal as damage. From there it drops every word, sets the bit once the words ahead have left, drops on until the host has cleared both bits, and keeps words again from the next packet start. A refused descriptor is marked by count 0 with the last flag set, which no real batch has. The host discards only its partial packet, however long it takes to react (:doc:`interface`, Damaged output).
+     - ECO bench ``test=recovery_batch`` and ``test=recovery_store``, seeds 1 and 2, each failing on the patch before the fix (14 and 5, 33 and 41 errors)
+   * - R28. A lost refusal sets the same bit as a recoverable one, or none if the output side already drops, and no block leaves again, so a host that follows the recovery is never told to reset the core.
+     - high
+     - The output side signals a lost refusal again after each clear, so the bit returns at once with no block between, and the interface tells the host that this may need a core reset.
+     - ECO bench ``test=refusals`` case 11
+   * - R29. Packets that land while the output side drops are lost, and their number depends on the host's reaction time. Neither the host nor the array can count them, so a host that matches packets to its input by order loses step.
+     - medium
+     - None in release 1.1, which adds no register. The interface states the loss. A correct program never meets a refusal.
+     - Not applicable
+   * - R30. A core reset or ``s_axil_aresetn`` around the signal could end the drop, or keep the bit from being set, before the host had discarded its partial packet, which then ran into the next one.
+     - medium
+     - After a core reset the output side drops while either refusal bit is set, as if the reset ended a packet. If ``s_axil_aresetn`` held ``IRQ_STATUS`` clear at or after the signal, the output side signals again once that reset has ended.
+     - ECO bench ``test=refusals`` cases 6 to 8 and 11 (a core reset with a bit set) and ``test=refusal_irq`` (``s_axil_aresetn`` during the drop)
+   * - R31. With input that never uses ``tlast``, no real result ends a packet, so the drop never ends.
+     - low
+     - The interface makes ``tlast`` on every packet a condition of the recovery.
+     - Not applicable
+   * - R32. The proposed text let the drop end in the cycles between the signal and the ``lite_clk`` edge that sets the bit, gave the resume cycle twice with different outcomes, let dropped words of a store naming several columns return a word each, and set both bits where the refused batch was reached in a later landing cycle.
+     - medium
+     - The text defines cycle ``R`` from the third cycle after the signal, states the resume rule once, returns room as under Output room, and sets both bits only in a refused store's first landing cycle.
+     - ECO bench ``test=refusals`` case 13 (a packet's first result landing from 2 cycles before ``R`` to 2 after) and ``test=refusal_irq`` (the setting edge)
+   * - R33. A store naming several columns that drops only results above its batch's count is still treated as damage, so the next packet is dropped too.
+     - low
+     - Kept and stated, since a correct program never sends such a store and the recovery still keeps only whole packets.
+     - ECO bench ``test=refusals`` cases 0 to 2

@@ -18,8 +18,9 @@ Release 1.1 is release 1.0 with one functional ECO on the array's routed
 database, for review rows R20 and R21. Only the control band's output side
 and control registers change. The array refuses a fifth waiting batch and a
 store that names several columns, with defined outcomes, instead of
-corrupting the numbering of later packets, and reports each refusal in
-``IRQ_STATUS`` bits 1 and 2 (:doc:`interface`). The tile is untouched: its
+corrupting the numbering of later packets. It drops the damaged packet and
+reports it in ``IRQ_STATUS`` bits 1 and 2 once the blocks ahead of it have
+left (:doc:`interface`). The tile is untouched: its
 GDS, LEF, Liberty and sign-off are release 1.0's.
 
 What the ECO must keep, and the ECO's sign-off configuration holds it to
@@ -486,15 +487,17 @@ literals, so a cipher needs only its image and key. With the sequencer stopped:
    The FIPS-197 key ``000102...0f`` gives ``KEY0`` = 0x03020100.
 4. Write ``PROG_ADDR``, ``TIMEOUT`` if 64 cycles does not suit, and
    ``IRQ_ENABLE`` bit 0 to get ``irq`` when the sequencer stops. From
-   release 1.1, bits 1 and 2 also raise ``irq`` when the array refuses a
-   batch or a store.
+   release 1.1, bits 1 and 2 also raise ``irq`` when the output reaches a
+   refused batch or store.
 5. Write 1 to ``CTRL``.
 
-After ``IRQ_STATUS.BATCH_REFUSED`` or ``STORE_REFUSED`` (release 1.1), the
-host discards the output up to and including the next ``tlast``, since the
-damaged packet may have lost its own. The next packet is then whole. A
-program that left batches unstored must be followed by a core reset before
-the next ``START`` (:doc:`interface`, Refused batches).
+When ``IRQ_STATUS.BATCH_REFUSED`` or ``STORE_REFUSED`` is set (release 1.1),
+every block ahead of the damaged packet has left ``m_axis``, and no block
+leaves until both bits are clear. The host discards the blocks that it has
+taken since the last ``tlast``, then writes 6 to ``IRQ_STATUS``. Every packet
+after that is whole, however long the host took to react. A program that left
+batches unstored must be followed by a core reset before the next ``START``
+(:doc:`interface`, Damaged output).
 
 To change the key or the program, write 2 to ``CTRL``, wait for
 ``IRQ_STATUS.STOPPED``, then load and start again. Blocks already accepted are

@@ -280,8 +280,8 @@ of these applies:
 
 * it is a load (any cluster ``op`` is ``LDMB``) and the batch is not closed,
 * it is a ``STORE`` and the output side lacks room for four words, or a
-  ``STORE`` was sent less than eight cycles ago. A ``STORE`` whose mask is zero
-  is never held and takes no room.
+  ``STORE`` with a nonzero mask was sent less than eight cycles ago. A
+  ``STORE`` whose mask is zero is never held and takes no room.
 
 On a word with ``LIT``, the ``LOOP`` and ``HALT`` bits act after the literal.
 A word with both ``MARK`` and ``LOOP`` loops to itself.
@@ -295,7 +295,8 @@ held a load for ``TIMEOUT`` consecutive cycles with the input FIFO empty, and
 closes in the last of them, if either the batch holds at least one block (a
 short batch) or the batch of the last load sent held a block (an empty batch).
 The sequencer cannot see stores, so that batch stands for results not yet
-stored. The load is sent in the cycle after its batch closes or later. Blocks
+stored, and the empty descriptor that ``START`` pushes counts as a load of an
+empty batch. The load is sent in the cycle after its batch closes or later. Blocks
 of the next batch leave from the cycle after the load is sent. A packet that
 ends without ``s_axis_tlast`` and is followed by no more input therefore waits
 two time-outs for its results: one closes its batch, the next closes the empty
@@ -320,14 +321,15 @@ iteration before have landed, the batch they belong to.
 Refused batches. The sequencer never holds a load for the descriptor FIFO,
 since the stores that drain the FIFO come after the load. A load sent while the
 FIFO holds 4 descriptors, or while an earlier refused batch is not yet queued,
-is refused. It is sent to the tiles as usual, its descriptor is not queued, and
-``IRQ_STATUS.BATCH_REFUSED`` is set. The refused batch keeps its turn: it is
-queued as a descriptor of count 0 in the first cycle in which the FIFO has
-room, one a cycle, so its 16 results are dropped as they land and return their
-room, and every later batch keeps its own descriptor. Up to 15 refused batches
-can wait to be queued. A refusal made while 15 wait is lost, and from then on
-results are numbered one batch early for each one lost, until a core reset.
-A refusal in a cycle in which a waiting batch is queued is kept, since the
+is refused. It is sent to the tiles as usual and its descriptor is not queued.
+The refused batch keeps its turn: it is queued as a refused descriptor, of
+count 0, in the first cycle in which the FIFO has room, one a cycle, so its 16
+results are dropped as they land and return their room, and every later batch
+keeps its own descriptor. Up to 15 refused batches can wait to be queued. A
+refusal made while 15 wait is lost. Later results would then be numbered one
+batch early, so the output side treats a lost refusal as damage at once (see
+Damaged output) and drops every word from then on until a core reset. A
+refusal in a cycle in which a waiting batch is queued is kept, since the
 queued batch no longer waits, so 15 still wait. Only a refusal in a cycle with
 15 waiting and none queued is lost. For example, with 15 waiting, a load sent
 in the cycle in which the oldest batch's 16th result lands is lost, and one
@@ -337,20 +339,59 @@ Stores that name several columns. A ``STORE`` whose mask has more than one bit
 set makes the named columns land together, in each of its four landing cycles.
 Every word of such a cycle is dropped, the numbering advances by the number of
 columns that landed, and the cycle returns one word of room, so the store's 4
-words of room come back over its four landing cycles. ``IRQ_STATUS.STORE_REFUSED``
-is set in each of them. For example, a ``STORE 0011`` sent when the numbering
-stands at 0 drops results 0 to 7, and the batch's next single-column store
-lands results 8 to 11.
+words of room come back over its four landing cycles. For example, a ``STORE
+0011`` sent when the numbering stands at 0 drops results 0 to 7, and the
+batch's next single-column store lands results 8 to 11.
 
-A refusal loses the dropped results of its batch. A packet that loses its
-last result also loses its ``tlast``, so at ``m_axis`` its remaining blocks run
-into the next packet, which leaves whole with its own ``tlast``. After either
-refusal bit is seen, the host discards the output up to and including the
-next ``tlast``. The next packet after that leaves whole and is numbered
-correctly, with no core reset, provided the program stores every batch it
-loads, the refused ones included. Batches that a program loads and never
-stores stay queued through a stop and a later ``START``, so after such a
-program the next one must follow a core reset.
+Damaged output. A refused batch, a landing cycle of a refused store and a lost
+refusal are damage in the output stream, since the packet around them has lost
+blocks and perhaps its ``tlast``. A landing cycle of a refused store is damage
+even if it drops no real result, where a real result is one that lands alone
+and is numbered below its batch's count. The output side reaches a refused
+batch in the cycle in which the batch's first result lands, a refused store in
+its first landing cycle, and a lost refusal in the cycle in which it is made.
+From the next cycle on it drops every word that lands, while the words that it
+kept before still leave at ``m_axis``. It signals the damage in the first of
+those cycles in which the landing buffer and the output FIFO are both empty, so
+that every word ahead of the damage has left, and the latest ``lite_clk`` edge
+sampled ``s_axil_aresetn`` high. ``IRQ_STATUS.BATCH_REFUSED`` is then set
+for a refused batch or a lost refusal, ``STORE_REFUSED`` for a refused store,
+and both where the first landing cycle of a refused store lands a refused
+batch's first result.
+
+The output side drops on until the host has cleared both bits. Cycle ``R`` is
+the first ``clk`` cycle, from the third after the one that signalled, in which
+both bits read clear. If the latest real result to land after the damage was
+reached, up to and including cycle ``R``, ended a packet (result ``count-1`` of a
+batch that ended a packet), and no damage landed after it, the words that land
+from cycle ``R+1`` on are kept. Otherwise the output side drops on up to and
+including the next real result that ends a packet, and keeps the words that
+land after it. Damage reached while the output side drops sets no bit of its
+own, except a lost refusal. After a lost refusal the output side keeps no word
+until a core reset, and signals again in the cycle after each ``R``, or in the
+cycle after the refusal if it is made while the output side drops on after
+``R``. If the latest ``lite_clk`` edge
+has sampled ``s_axil_aresetn`` low in a cycle from the third after the signal,
+before ``R``, the output side goes back to waiting for the buffer and the FIFO
+as above, and signals again once that reset has ended. A core reset ends a
+drop, but if either refusal bit is set when it ends, the output side drops as
+it does before ``R`` and counts the reset as the end of a packet. Throughout,
+results are numbered and descriptors removed as usual, and dropped words
+return their room as under Output room.
+
+The host's recovery follows from this. When either refusal bit is set, every
+block ahead of the damage has left ``m_axis``, and no block leaves until the
+host clears both bits. The host discards the blocks that it has taken since
+the last ``tlast``, then clears both bits. Every packet that leaves after that
+is whole and numbered correctly, with no core reset, provided every packet
+ends with ``tlast``, the program stores every batch it loads, the refused ones
+included, and no refusal is lost. A bit that is set again at once after a
+clear, with no block between, may be a lost refusal, which needs a core reset.
+The host also discards the blocks taken since the last ``tlast`` when it resets
+the core. Packets whose results land while the output side drops are lost,
+and how many depends on how long the host takes to react. Batches that a
+program loads and never stores stay queued through a stop and a later
+``START``, so after such a program the next one must follow a core reset.
 
 Output room. The landing buffer (4 words) and the output FIFO (4 words) hold 8
 words. A store counts 4 words as used from the cycle it is sent, and each
@@ -453,8 +494,8 @@ and zero data. ``CTRL``, ``IRQ_STATUS`` and ``UCODE_WRITE`` writes take effect
 in the core once, in the core cycle after the ``lite_clk`` edge that accepts
 them. A read returns the register as it stood in the ``clk`` cycle before the
 ``lite_clk`` edge that accepts it, and for ``STATUS``, ``BLOCKS_IN`` and
-``BLOCKS_OUT`` that is the core's state in that cycle. A stop, a refused load,
-or a landing cycle of a refused store, in ``clk`` cycle ``t``, sets its
+``BLOCKS_OUT`` that is the core's state in that cycle. A stop, or the output
+side's signal of damage (see Damaged output), in ``clk`` cycle ``t``, sets its
 ``IRQ_STATUS`` bit at the first ``lite_clk`` edge after the ``clk`` edge that ends
 cycle ``t``.
 
@@ -488,7 +529,7 @@ Outcomes where requests meet
      - both are accepted, and the read returns the value from before the write
    * - An ``IRQ_STATUS`` bit cleared at the ``lite_clk`` edge where its event sets it
      - the bit stays set
-   * - ``IRQ_STATUS`` read accepted at the ``lite_clk`` edge where a refusal sets a bit
+   * - ``IRQ_STATUS`` read accepted at the ``lite_clk`` edge where a refusal bit is set
      - The read returns the bit clear, as the register stood in the ``clk`` cycle before that edge, and the next read returns it set.
    * - Write address without write data, or the reverse
      - neither is accepted until both are valid, and ``awready`` and ``wready`` rise together
@@ -515,13 +556,17 @@ Outcomes where requests meet
    * - ``START`` while the input FIFO is full
      - ``s_axis_tready`` stays low until the sequencer first takes a block and rises at that edge. For example, with a closed batch waiting and its load at ``PROG_ADDR``, the load is sent in the cycle after ``START`` acts, the first block leaves in the cycle after that, and ``s_axis_tready`` rises at the third ``clk`` edge after the accepting one.
    * - A load sent while the descriptor FIFO holds 4 descriptors, or while a refused batch is not yet queued
-     - Refused, as under Refused batches, and ``IRQ_STATUS.BATCH_REFUSED`` set. A load sent in the cycle in which the oldest batch's 16th result lands still sees 4 descriptors and is refused.
+     - Refused, as under Refused batches. ``IRQ_STATUS.BATCH_REFUSED`` is set only once the output side reaches the refused batch, unless it already drops then (Damaged output). A load sent in the cycle in which the oldest batch's 16th result lands still sees 4 descriptors and is refused.
    * - ``STOP``, or a time-out that closes a batch, after a refused load
-     - As without the refusal, since a refusal holds nothing. The sequencer stops at the next load with the input FIFO empty and the previous batch stored. Refused batches that still wait stay queued, and a later ``START`` pushes its empty descriptor only if the FIFO is empty.
+     - As without the refusal, since a refusal holds nothing. The sequencer stops at the next load with the input FIFO empty and the batch of the last load sent empty. Refused batches that still wait stay queued, and a later ``START`` pushes its empty descriptor only if the FIFO is empty.
    * - Core reset while the descriptor FIFO is full or refused batches wait
-     - The FIFO, the refused batches and the numbering are cleared with the rest of the output side. ``IRQ_STATUS`` keeps its bits.
+     - The FIFO, the refused batches and the numbering are cleared with the rest of the output side, and a drop after damage ends unless a refusal bit is still set (Damaged output). ``IRQ_STATUS`` keeps its bits.
    * - ``STORE`` whose mask names more than one column
-     - Its words are dropped and numbered, as under Stores that name several columns, also while ``m_axis_tready`` is low, since nothing of the store enters the landing buffer. ``IRQ_STATUS.STORE_REFUSED`` is set at up to four successive ``lite_clk`` edges, so a clear accepted at one of them leaves the bit set and only a clear after the last takes effect.
+     - Its words are dropped and numbered, as under Stores that name several columns, also while ``m_axis_tready`` is low, since nothing of the store enters the landing buffer. ``IRQ_STATUS.STORE_REFUSED`` is set once, when the output side signals the damage, unless it already drops (Damaged output).
+   * - Refusal bits cleared while the output side drops and has not yet signalled
+     - No effect on the drop, which signals as usual.
+   * - ``s_axil_aresetn`` asserted while the output side drops
+     - The output side signals once the reset has ended, also where the reset held ``IRQ_STATUS`` clear at the edge that would have set the bit (Damaged output).
 
 The slave accepts one write and one read at a time, and every ready is a
 register output, so no path runs from a valid to a ready within a cycle.

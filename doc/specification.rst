@@ -201,6 +201,19 @@ each cycle, drops all their words, and advances the numbering by that count,
 so later batches stay in step. Each landing cycle returns one word of room,
 which matches the 4 words that the sequencer reserved for the store.
 
+Either fault damages the packet around it, which loses blocks and perhaps its
+``tlast``, while up to four batches ahead of a refused load, or 8 kept words
+ahead of a refused store, still have to leave. A refusal bit set at the
+refusal would reach the host before those words, so a host could not tell
+where the damage lies. The output side therefore marks a refused batch in its
+descriptor (count 0 with the last flag set, which no real batch has) and
+treats the batch's first landing, or a refused store's landing, as the
+damage. From there it drops every word, sets the refusal bit once the words
+ahead have left, and drops on until the host has cleared the bits and the
+next packet begins. The host then only discards its partial packet, however
+long it takes to react. Packets that land in the meantime are lost. A correct
+program never meets a refusal, so it loses nothing.
+
 Both faults set a bit in ``IRQ_STATUS`` and can raise ``irq``. The outcomes,
 cycle by cycle, are in :doc:`interface`.
 

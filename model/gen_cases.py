@@ -141,6 +141,30 @@ def queued_refusal_program(nops):
     return stores + "\n        nop" * nops + "\n        ldmb r0 | halt\n"
 
 
+def column_stores(register, first=0):
+    return "".join(f"        store {register}, col {c}\n" for c in range(first, 4))
+
+
+# The sequencer holds a store until eight cycles after the one before, so NOPs
+# between stores would change nothing and are left out. NOPs after the last
+# store of a group delay the next load and stay.
+SEVEN_NOPS = "        nop\n" * 7
+
+# Two loads an iteration and both batches stored in the next, which fills the
+# descriptor FIFO whenever the second load comes before the last results of
+# the iteration before have landed.
+TWO_BATCHES = ("        mov r3, z\n        mov r4, z\n        ldmb r1\n        ldmb r2\n"
+               + column_stores("r3") + SEVEN_NOPS
+               + "        mov r3, r1\n        mov r4, r2\n        ldmb r1 | mark\n        ldmb r2\n"
+               + column_stores("r3") + column_stores("r4")
+               + "        mov r3, r1\n        mov r4, r2 | loop\n")
+
+# The echo loop with every second batch stored as a STORE 0011, then columns 2
+# and 3. The seven NOPs after the first group are left out to fit the image.
+ALTERNATE_0011 = ("        mov r0, z\n        ldmb r1 | mark\n" + column_stores("r0")
+                  + "        mov r0, r1\n        ldmb r1\n        store r0, mask 3\n" + column_stores("r0", 2)
+                  + SEVEN_NOPS + "        mov r0, r1 | loop\n")
+
 # With the FIFO full and 15 refused batches waiting, the load of "landing" is
 # sent in the cycle in which the 16th result of the oldest batch lands, and
 # that of "queueing" one cycle later, in which a waiting batch is queued.
@@ -153,8 +177,10 @@ REFUSAL_PROGRAMS = [
     (0x50, "mask_1111", several_column_program(0b1111)),
     (0x7c, "store_0011", "        store r0, mask 3 | halt"),
     (0x9c, "load", "        ldmb r0 | halt"),
+    (0x9d, "alternate_0011", ALTERNATE_0011),
     (0xb0, "landing", queued_refusal_program(LANDING_NOPS)),
     (0xc0, "queueing", queued_refusal_program(LANDING_NOPS + 1)),
+    (0xd0, "two_batches", TWO_BATCHES),
 ]
 
 
@@ -171,45 +197,157 @@ def refusals_image():
     return image, programs
 
 
-def echo_expected(batches, mask=None):
-    """Blocks and tlast at m_axis when the second batch is stored with mask first."""
-    expected = []
-    for index, (blocks, lasts) in enumerate(batches):
-        dropped = 4 * bin(mask).count("1") if index == 1 and mask else 0
-        expected += [(b, l) for n, (b, l) in enumerate(zip(blocks, lasts)) if n >= dropped]
-    return expected
+class Host:
+    """Takes m_axis and follows the recovery after a refusal bit."""
+
+    def __init__(self, unit, rng=None, latency=(0, 0)):
+        self.unit = unit
+        self.rng = rng or random.Random(0)
+        self.latency = latency
+        self.taken = []
+        self.packets = []
+        self.discarded = []
+        self.react_cycle = None
+        self.clear_cycles = []
+
+    def step(self, s_valid=0, s_data=0, s_last=0, m_ready=1):
+        unit = self.unit
+
+        # discard and clear after the bit is seen, once the last clear has acted
+        if unit.refusal_bits and self.react_cycle is None and not unit.pending_clear:
+            self.react_cycle = unit.cycle + self.rng.randint(*self.latency)
+        if self.react_cycle is not None and unit.cycle >= self.react_cycle:
+            self.discarded.append(self.taken)
+            self.taken = []
+            unit.clear_refusals()
+            self.clear_cycles.append(unit.cycle)
+            self.react_cycle = None
+
+        out = unit.step(s_valid, s_data, s_last, m_ready)
+        if out["m_valid"] and m_ready:
+            if unit.refusal_bits:
+                raise AssertionError(f"refusals: a block leaves in cycle {unit.cycle - 1} with a refusal bit set")
+            self.taken.append(isa.from_bus(out["m_data"]))
+            if out["m_last"]:
+                self.packets.append(self.taken)
+                self.taken = []
+        return out
+
+
+def check_packets(name, kept, packets):
+    """Each kept packet is an input packet, in order and none twice."""
+    previous = -1
+    for number, packet in enumerate(kept):
+        try:
+            previous = packets.index(packet, previous + 1)
+        except ValueError:
+            raise AssertionError(f"refusals: {name} keeps a packet of {len(packet)} blocks (number {number}) "
+                                 f"that is not a later input packet") from None
+
+
+def stream_packets(unit, host, packets, cycles, ready=None, valid=None):
+    """Offers the packets at s_axis until all are in and the output has been idle for a while."""
+    blocks = [(isa.to_bus(b), i == len(packet) - 1) for packet in packets for i, b in enumerate(packet)]
+    sent = 0
+    idle = 0
+    while unit.cycle < cycles and idle < 400:
+        offer = sent < len(blocks) and (valid is None or valid(unit.cycle))
+        data, last = blocks[sent] if offer else (0, False)
+        out = host.step(offer, data, last, 1 if ready is None else ready(unit.cycle))
+        if offer and out["s_ready"]:
+            sent += 1
+        idle = 0 if sent < len(blocks) or out["m_valid"] else idle + 1
+    return sent
 
 
 def refusals_case(seed):
     image, programs = refusals_image()
     rng = random.Random(seed)
     packets = [random_blocks(rng, n) for n in (28, 7, 16)]
-    blocks = [b for packet in packets for b in packet]
-    lasts = [i == len(packet) - 1 for packet in packets for i in range(len(packet))]
-    batches = [(blocks[0:16], lasts[0:16]), (blocks[16:28], lasts[16:28]), (blocks[28:35], lasts[28:35]),
-               (blocks[35:51], lasts[35:51])]
 
-    for name, mask in (("echo", None), ("mask_0011", 0b0011), ("mask_0111", 0b0111), ("mask_1111", 0b1111)):
+    # The store that names several columns damages the first packet, and the
+    # host discards the 16 blocks that left ahead of the damage. Where the
+    # store drops the packet's last result, no real result ends the packet,
+    # so the next one is dropped too.
+    for name, mask, dropped in (("echo", None, 0), ("mask_0011", 0b0011, 1), ("mask_0111", 0b0111, 2),
+                                ("mask_1111", 0b1111, 2)):
         address, _ = programs[name]
-        expected = echo_expected(batches, mask)
         unit = array.Array(image)
         unit.start(address)
-        sent = 0
-        while unit.cycle < 1000 or (unit.cycle < 4000 and len(unit.outputs) < len(expected)):
-            offer = sent < len(blocks)
-            out = unit.step(offer, isa.to_bus(blocks[sent]) if offer else 0, lasts[sent] if offer else False,
-                            1 if mask is None else unit.cycle % 5 != 0)
-            if offer and out["s_ready"]:
-                sent += 1
-        got = [(isa.from_bus(data), last) for _, data, last in unit.outputs]
-        if got != expected:
-            raise AssertionError(f"refusals: {name} gives {len(got)} blocks, {len(expected)} expected")
-        if bool(unit.store_refusals) != bool(mask) or unit.batch_refusals:
-            raise AssertionError(f"refusals: {name} refused {len(unit.store_refusals)} landings "
-                                 f"and {len(unit.batch_refusals)} loads")
+        host = Host(unit, rng, (0, 20))
+        stream_packets(unit, host, packets, 4000, ready=None if mask is None else lambda cycle: cycle % 5 != 0)
+        expected = packets[dropped:]
+        if host.packets != expected or host.taken:
+            raise AssertionError(f"refusals: {name} keeps {len(host.packets)} packets, {len(expected)} expected")
+        signals = [bits for _, bits in unit.signals]
+        if signals != ([] if mask is None else [array.STORE_REFUSED]) or unit.batch_refusals:
+            raise AssertionError(f"refusals: {name} signals {signals} and refuses {len(unit.batch_refusals)} loads")
+        if mask and host.discarded != [packets[0][:16]]:
+            raise AssertionError(f"refusals: {name} discards {[len(d) for d in host.discarded]} blocks")
+
     for name in ("landing", "queueing"):
         queued_refusal_case(image, programs, name, seed)
+    for offset in range(3):
+        two_batches_case(image, programs, seed + offset)
+        alternate_0011_case(image, programs, seed + offset)
     write("refusals.ucode.hex", [f"{value:032x}" for value in image])
+
+
+# continuous traffic with refusals
+# Forty packets of 1 to 24 blocks, offered 30% and 100% of the time in
+# alternate 500-cycle spans, and a host that clears after a random delay.
+
+def traffic(rng, count=40):
+    return [random_blocks(rng, rng.randint(1, 24)) for _ in range(count)]
+
+
+def bursts(rng):
+    return lambda cycle: rng.random() < (0.3 if cycle // 500 % 2 == 0 else 1.0)
+
+
+def slow_spans(rng):
+    """m_axis_tready high 10% of the time in one 300-cycle span of three."""
+    return lambda cycle: cycle // 300 % 3 != 0 or rng.random() < 0.1
+
+
+def recovery_run(image, programs, name, seed, latency, ready=None, flush=False):
+    rng = random.Random(seed)
+    packets = traffic(rng)
+
+    # The last one or two batches of two_batches are never stored, so its
+    # traffic ends with a packet of 32 blocks that may stay in the array.
+    if flush:
+        packets.append(random_blocks(rng, 32))
+    address, _ = programs[name]
+    unit = array.Array(image, timeout=rng.randint(8, 37), lite_phase=rng.randrange(2))
+    unit.start(address)
+    host = Host(unit, rng, latency)
+    sent = stream_packets(unit, host, packets, 30000, ready=ready and ready(rng), valid=bursts(rng))
+    if sent != sum(map(len, packets)):
+        raise AssertionError(f"refusals: {name} takes {sent} blocks of {sum(map(len, packets))}")
+    check_packets(name, host.packets, packets)
+    if not unit.signals or not [cycle for cycle in unit.resumes if cycle > unit.signals[0][0]]:
+        raise AssertionError(f"refusals: {name} signals {len(unit.signals)} times and never resumes")
+    if len(host.clear_cycles) != len(unit.signals):
+        raise AssertionError(f"refusals: {name} signals {len(unit.signals)} times and is cleared "
+                             f"{len(host.clear_cycles)} times")
+    return unit, host, packets
+
+
+def two_batches_case(image, programs, seed):
+    unit, host, packets = recovery_run(image, programs, "two_batches", seed, (1, 20), flush=True)
+    if not unit.batch_refusals or unit.lost_refusals:
+        raise AssertionError(f"refusals: two_batches refuses {len(unit.batch_refusals)} loads "
+                             f"and loses {len(unit.lost_refusals)}")
+    return unit, host, packets
+
+
+def alternate_0011_case(image, programs, seed):
+    unit, host, packets = recovery_run(image, programs, "alternate_0011", seed, (12, 12), ready=slow_spans)
+    if not unit.store_refusals or unit.batch_refusals:
+        raise AssertionError(f"refusals: alternate_0011 refuses {len(unit.store_refusals)} landings "
+                             f"and {len(unit.batch_refusals)} loads")
+    return unit, host, packets
 
 
 # refusal as a waiting batch is queued
@@ -235,19 +373,20 @@ class QueuedRefusalRun:
         image[BENCH_LOAD_ADDRESS:BENCH_LOAD_ADDRESS + len(words)] = words
         self.unit = array.Array(image)
         self.rng = random.Random(seed)
+        self.host = Host(self.unit, self.rng, (0, 8))
         self.queued = []
         self.loaded = []
 
-    def run(self, address, length=0):
+    def run(self, address, length=0, last=True):
         unit = self.unit
-        batch = [(isa.to_bus(random_blocks(self.rng, 1)[0]), i == length - 1) for i in range(length)]
+        batch = [(isa.to_bus(random_blocks(self.rng, 1)[0]), last and i == length - 1) for i in range(length)]
         before = len(unit.outputs)
         unit.start(address)
         sent = 0
         idle = 0
         while idle < 40 and unit.cycle < 200000:
             offer = sent < length
-            out = unit.step(offer, batch[sent][0] if offer else 0, batch[sent][1] if offer else False)
+            out = self.host.step(offer, batch[sent][0] if offer else 0, batch[sent][1] if offer else False)
             if offer and out["s_ready"]:
                 sent += 1
             if unit.queue_refused:
@@ -284,21 +423,38 @@ def queued_refusal_case(image, programs, name, seed):
     if len(refused) != 1 or (refused[0] in test.queued) != kept or refused[0] + 1 - kept not in test.queued:
         raise AssertionError(f"refusals: {name} refused loads in cycles {refused}, "
                              f"refused batches queued in {test.queued[-2:]}")
-    if unit.refused_waiting != array.REFUSED_LIMIT - 1 + kept:
-        raise AssertionError(f"refusals: {name} leaves {unit.refused_waiting} waiting")
+    if unit.refused_waiting != array.REFUSED_LIMIT - 1 + kept or unit.lost_refusals != ([] if kept else refused):
+        raise AssertionError(f"refusals: {name} leaves {unit.refused_waiting} waiting and "
+                             f"loses {len(unit.lost_refusals)}")
 
     # The batches of 1 and the refused ones, until the FIFO has room, which
     # takes one run more when the load was kept. The batch of 2 loaded then
-    # is queued behind three refused batches.
+    # is queued behind three refused batches. A lost refusal drops them all,
+    # and a kept one drops from the first refused batch up to and including
+    # the batch of 2, which ends the next packet.
     for run in range(15 + kept):
-        test.stores(int(run < 3), f"{name}, stores of batch {run}")
+        test.stores(int(run < 3 and kept), f"{name}, stores of batch {run}")
     test.run(BENCH_LOAD_ADDRESS, 2)
     for run in range(3):
         test.stores(0, f"{name}, stores of a refused batch ahead of the batch of 2")
-    test.stores(2, f"{name}, stores of the batch of 2")
+    test.stores(0, f"{name}, stores of the batch of 2")
     if unit.descriptors or unit.refused_waiting or unit.room != array.OUTPUT_ROOM:
         raise AssertionError(f"refusals: {name} leaves {len(unit.descriptors)} descriptors, "
                              f"{unit.refused_waiting} waiting and room of {unit.room}")
+    # A lost refusal signals again in the cycle after each clear.
+    signals = [cycle for cycle, _ in unit.signals]
+    again = [cycle + 1 for cycle, _ in unit.clears]
+    repeats = len(signals) == 1 if kept else len(signals) > 1 and signals[1:] in (again, again[:-1])
+    if {bits for _, bits in unit.signals} != {array.BATCH_REFUSED} or not repeats or not test.host.clear_cycles:
+        raise AssertionError(f"refusals: {name} signals {unit.signals} and is cleared in {test.host.clear_cycles}")
+
+    # A batch of 3 leaves after a kept refusal, and after a lost one once a
+    # core reset has ended the drop. START queues an empty batch ahead of it.
+    if not kept:
+        unit.core_reset()
+    test.run(BENCH_LOAD_ADDRESS, 3)
+    test.stores(0, f"{name}, stores of the empty batch of START")
+    test.stores(3, f"{name}, stores of a batch of 3")
     return test
 
 
