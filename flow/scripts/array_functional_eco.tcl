@@ -811,20 +811,112 @@ if {[info exists ::env(ECO_TRIAL)] && $::env(ECO_TRIAL) eq "repair"} {
 }
 
 # routing
-# The round keeps the global routes and routes every signal net again, as
-# the release's own round does, since rerouting only the changed nets
-# stopped that round's router on an untouched pin (DRT-1231).
+# Only the wires that the edits touch are laid again, on the kept global
+# routes: nets whose pins changed, and the nets of new and resized cells and
+# of their neighbours within 0.5 um in the row. A kept neighbour can still
+# lose its pin access beside a new cell and stop the router (DRT-1231, which
+# stopped the release's own round three times on one untouched register), so
+# the nets of that cell and its neighbours are laid again and the router
+# runs again. After a second such stop every signal net is routed again, as
+# the release's own round does.
 global_route -end_incremental
-set destroyed 0
+
+proc cell_nets {insts} {
+    set names {}
+    foreach inst $insts {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                lappend names [$net getName]
+            }
+        }
+    }
+    return $names
+}
+
+proc row_neighbours {insts} {
+    global block
+    set reach [ord::microns_to_dbu 0.5]
+    set zones {}
+    foreach inst $insts {
+        set box [$inst getBBox]
+        lappend zones [list [expr {[$box xMin] - $reach}] [$box yMin] [expr {[$box xMax] + $reach}] [$box yMax]]
+    }
+    set found {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getType] ne "CORE"} {
+            continue
+        }
+        set box [$inst getBBox]
+        foreach zone $zones {
+            lassign $zone x0 y0 x1 y1
+            if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+                lappend found $inst
+                break
+            }
+        }
+    }
+    return $found
+}
+
+proc destroy_wires {names} {
+    global block
+    set count 0
+    foreach name [lsort -unique $names] {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr count
+        }
+    }
+    return $count
+}
+
+set reroute {}
 foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr destroyed
+    if {[$net isSpecial]} {
+        continue
+    }
+    set name [$net getName]
+    if {![dict exists $start_pins $name] || [dict get $start_pins $name] ne [net_pins $net]} {
+        lappend reroute $name
     }
 }
-utl::info FLW 217 "wires of $destroyed nets destroyed, global routes kept"
+set touched {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $start_cells $name] || [[$inst getMaster] getName] ne [lindex [dict get $start_cells $name] 0]} {
+        lappend touched $inst
+    }
+}
+set reroute [lsort -unique [concat $reroute [cell_nets [concat $touched [row_neighbours $touched]]]]]
+set destroyed [destroy_wires $reroute]
+utl::info FLW 217 "wires of $destroyed nets destroyed ([llength $touched] new or resized cells), global routes kept"
+
 file mkdir $build/reports
-detailed_route -output_drc $build/reports/functional_drc.rpt -drc_report_iter_step 5 -verbose 1
+set route_args [list -output_drc $build/reports/functional_drc.rpt -drc_report_iter_step 5 -verbose 1]
+set attempt 1
+while {[catch {detailed_route {*}$route_args} message]} {
+    if {![regexp {Pin (\S+) does not have access point} $message -> pin] || $attempt > 2} {
+        utl::error FLW 225 "the router stopped: $message"
+    }
+    set inst [$block findInst [string range $pin 0 [expr {[string last "/" $pin] - 1}]]]
+    if {$inst eq "NULL"} {
+        utl::error FLW 226 "the router stopped on $pin, which names no cell"
+    }
+    if {$attempt == 2} {
+        set names {}
+        foreach net [$block getNets] {
+            if {![$net isSpecial]} {
+                lappend names [$net getName]
+            }
+        }
+    } else {
+        set names [cell_nets [concat [list $inst] [row_neighbours [list $inst]]]]
+    }
+    utl::warn FLW 227 "the router stopped on $pin (attempt $attempt), wires of [destroy_wires $names] more nets destroyed"
+    incr attempt
+}
 global_connect
 check_antennas -report_file $build/reports/antennas_functional.rpt
 if {![design_is_routed]} {
