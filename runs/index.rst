@@ -396,6 +396,61 @@ extracted tile.
      - 417 cells added, 173 removed, 383 hold buffers
      - not run
 
+   * - :doc:`release-1.1-eco-first-run` (second run)
+     - array, ECO
+     - the same stage with the repair on placement estimates and start widths given back (f33cad4), routed (0 violations), trimmed; GDS not written, no sign-off run
+     - -30.5 before routing (estimate), -234.8 routed, -144.1 after trim
+     - not run
+     - +2.1 before routing (estimate), +4.6 after trim
+     - not run
+     - 0 (router)
+     - 417 cells added, 173 removed, 130 buffers, 303 hold buffers
+     - not run
+
+   * - :doc:`release-1.1-eco-third-run` (third run)
+     - array, ECO
+     - relaxation placement of the new cells and mixed parasitics (f5571d5), repaired, stopped in detailed routing once trials had found two causes
+     - -22.6 before routing (mixed estimate)
+     - not run
+     - +10.0 before routing (mixed estimate)
+     - not run
+     - not run
+     - 17 buffers, 270 hold buffers
+     - not run
+
+   * - :doc:`release-1.1-eco-third-run` (trial on ce2060c)
+     - array, ECO
+     - port loads joined past the hold chain, parasitics laid again after each repair step, start cells held in the second setup repair; trial up to routing
+     - +30.0 before routing (mixed estimate)
+     - not run
+     - +10.0 before routing (mixed estimate)
+     - not run
+     - not run
+     - 18 buffers, 81 hold buffers
+     - not run
+
+   * - :doc:`release-1.1-eco-third-run` (fourth run)
+     - array, ECO
+     - the trial's stage (ce2060c) on release 1.0's final database; ended by a session stop in the router's second iteration
+     - +30.0 before routing (mixed estimate)
+     - not run
+     - +10.0 before routing (mixed estimate)
+     - not run
+     - 17,621 after the router's first iteration
+     - 18 buffers, 81 hold buffers
+     - not run
+
+   * - :doc:`release-1.1-damaged-output`
+     - array, ECO
+     - RTL bench, coverage and mutants on the patch with the damaged-output rule (3da6f52); the new recovery runs fail on the patch before it
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 473 cells and 19 registers in the edits (synthesis)
+     - not run
+
 Cells count every placed instance but taps and end caps (the ``report-tile``
 and ``report-array`` targets). The array's figures are its own cells, with the
 tiles as macros.

@@ -74,27 +74,27 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops, their chains and the clock gates' test enables are added after synthesis"
 
-# The ECO's own targets, each bound derived in the run record
-# release-1.1-eco-fourth-run (Goals).
-# cells_removed: the 173 gates of the old cones that drive nothing once the
-# new cones are in (flow/scripts/array_functional_eco.tcl sweeps them); the
-# patch needs no other cell removed.
+# The ECO's own targets. The run record release-1.1-damaged-output gives the
+# patch's edits, from which the first two bounds follow.
+# cells_removed: the gates of the old cones that drive nothing once the new
+# cones are in (flow/scripts/array_functional_eco.tcl sweeps them). The patch
+# changes the same 56 ends as the patch before the damaged-output rule, whose
+# runs on the final database swept 173 cells, and needs no other removal.
 [[goal]]
 figure = "cells_removed"
 max = 173
 
-# cells_added: the patch's 417 cells (404 gates of the new cones, 12
-# registers and one tie cell), and at most as many again for the repair's
-# buffers and hold delay cells.
+# cells_added: the patch's 493 cells (473 gates of the new cones, 19
+# registers and the tie cell that the earlier runs needed), and at most as
+# many again for the repair's buffers and hold delay cells.
 [[goal]]
 figure = "cells_added"
-max = 834
+max = 986
 
-# nets_rerouted: the ECO routes every signal net again, since rerouting
-# only the changed nets stopped the release's own round on an untouched pin
-# (DRT-1231). The bound comes from a trial round, the second run on the
-# final database, which changed the wiring of 17,881 nets, with about 10%
-# added for the router's own spread.
+# nets_rerouted: provisional. The stage now lays again only the nets that the
+# edits touch; this bound is the second run's on the patch before the rule
+# (17,881 nets with every signal net routed again, and about 10% more), until
+# the stage's run on the final database counts the nets it touches.
 [[goal]]
 figure = "nets_rerouted"
 max = 20000

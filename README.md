@@ -26,8 +26,8 @@ their figures from. The array is the eighth pass: the stream, AXI4-Lite,
 the clock edge at the array's pin, the control band's rows are sized at
 52%, and both outlines are within their die-area goals. The open items are listed under Release 1.0.
 Release 1.1, a functional ECO for review rows R20 and R21, is in progress:
-its RTL and bench are done and pass, and its layout stage has run once on
-release 1.0's final database and missed timing (see Release 1.1).
+its RTL, bench and model pass, and the patch is not laid out yet (see
+Release 1.1).
 
 **RTL freeze** is declared at commit 5e6f95c. Its changes came from the
 array's fourth-pass sign-off run: registered AXI4-Lite readies (a shift-mode
@@ -80,77 +80,80 @@ RTL, bench and scripts stay as they are, so `make` still rebuilds it, and
 What changes for the chip:
 
 - A load sent while the descriptor FIFO is full is refused. Its batch keeps
-  its turn as a batch of count 0, so its 16 results are dropped and every
-  later batch keeps its own count and `tlast`. `IRQ_STATUS[1]`
-  (`BATCH_REFUSED`) is set, and `IRQ_ENABLE[1]` routes it to `irq`.
+  its turn as a refused descriptor of count 0, so its 16 results are dropped
+  and every later batch keeps its own count and `tlast`.
 - A `STORE` that names several columns is refused: the words of each cycle
   in which several columns land are dropped and numbered, and the store's
-  room comes back. `IRQ_STATUS[2]` (`STORE_REFUSED`) is set, and
-  `IRQ_ENABLE[2]` routes it to `irq`.
-- After either bit the host discards the output up to the next `tlast`. The
-  outcomes, cycle by cycle, are in [the interface](doc/interface.rst), and
-  the ports, pins, outline, power grid, bumps and clock pins do not change.
+  room comes back.
+- Either refusal damages the packet around it. From the damage the output
+  side drops every word, sets `IRQ_STATUS[1]` (`BATCH_REFUSED`) or
+  `IRQ_STATUS[2]` (`STORE_REFUSED`) once every block ahead of the damage has
+  left `m_axis`, and keeps dropping until the host has cleared both bits and
+  the next packet begins. The host discards only the blocks that it has taken
+  since the last `tlast`, however long it takes to react, and every packet
+  after that is whole. `IRQ_ENABLE[2:1]` route the bits to `irq`. Packets
+  that land during the drop are lost. The outcomes, cycle by cycle, are in
+  [the interface](doc/interface.rst) (Damaged output), and the ports, pins,
+  outline, power grid, bumps and clock pins do not change.
 
 How it is built: `eco/release-1.1.patch` holds the RTL and bench changes,
 and make applies it to a copy under `build/eco/src`. The patched RTL is
 synthesized with the release's own script (`make synth-eco`).
 `flow/scripts/eco_cones.py` compares the two synthesis netlists end by end
 (register data pins and clock-gate enables, by random simulation of 2,048
-patterns and by their cones' leaves) and writes the edits:
-the cones of 56 changed ends and 12 new registers, 417 cells in all. The
-scripted stage `flow/scripts/array_functional_eco.tcl` opens release 1.0's
-final database, adds the cells and registers, reconnects the changed ends
-(every copy of a changed clock gate, found by the registers that it
-gates), sweeps the dead gates, places the new cells without moving a start
-cell, clocks each new register from the nearest free band flop's leaf and
-puts it in that flop's scan chain, repairs, and routes. The release's trim
-and final stages, extraction, GDS, views and checks then run on it
-(`make gds-eco`, `make signoff-eco` and the `-eco` checks). The ECO has its
-own sign-off configuration, `signoff/sce_array_eco.toml`, with the locked
-limits, a `[frozen]` table and goals on the cells and nets it changes.
+patterns and by their cones' leaves) and writes the edits. The scripted
+stage `flow/scripts/array_functional_eco.tcl` opens release 1.0's final
+database, adds the cells and registers, reconnects the changed ends (every
+copy of a changed clock gate, found by the registers that it gates), sweeps
+the dead gates, places the new cells without moving a start cell, clocks
+each new register from the nearest free band flop's leaf and puts it in
+that flop's scan chain, repairs on the release's extraction with estimates
+for the changed nets, and routes again only the nets that the edits touch.
+The release's trim and final stages, extraction, GDS, views and checks then
+run on it (`make gds-eco`, `make signoff-eco` and the `-eco` checks). The
+ECO has its own sign-off configuration, `signoff/sce_array_eco.toml`, with
+the locked limits, a `[frozen]` table and goals on the cells and nets it
+changes.
 
 Closed so far:
 
-- the new outcomes are specified, and their review found five more faults
-  (R22 to R26), each with its fix or stated outcome in the
-  [design review](doc/design_review.rst);
-- the patched bench passes all 16 runs, coverage (100% lines, 98.9%
-  branches) and mutants (29 of 30, the survivor release 1.0's), with
-  `bench_aes_batch_cycles` at 42; every new check fails on release 1.0's RTL
-  ([release-1.1-bench](runs/release-1.1-bench.rst), 34127f9). Case 12
-  (d021d0a) adds a refusal in the cycle in which a waiting refused batch
-  is queued, at 15 waiting: kept, and one cycle earlier lost; it fails on
-  release 1.0's RTL and on a mutant that loses it. CI runs
-  the ECO configuration's `lock,design,bench,coverage,mutants` on the
-  patched copy;
-- the edits and the repair were tried on release 1.0's global-route
-  database: 404 cells, 12 registers and a tie cell added, 56 ends and 78
-  clock-gate copies reconnected, 160 dead cells swept, the repair at setup
-  +30.2 ps and hold +10.0 ps on placement estimates, every new cell legally
-  placed with no start cell moved, and the command's `frozen` check finding
-  ports, pins, pin order and outline unchanged
-  ([release-1.1-eco-trial](runs/release-1.1-eco-trial.rst)).
+- the outcomes are specified and reviewed, R22 to R33 in the
+  [design review](doc/design_review.rst), each with its fix or stated
+  outcome;
+- the patched bench passes all 16 runs, with coverage of 100% of lines
+  (599) and 99.0% of branches (300 of 303), mutants 29 of 30 (the survivor
+  release 1.0's) and `bench_aes_batch_cycles` at 42; `test=recovery_batch`
+  and `test=recovery_store` follow the host's recovery under continuous
+  traffic and fail on the patch before the damaged-output rule
+  ([release-1.1-damaged-output](runs/release-1.1-damaged-output.rst),
+  3da6f52). Every check added for R20 and R21 failed on release 1.0's RTL
+  ([release-1.1-bench](runs/release-1.1-bench.rst), 34127f9). CI runs the
+  ECO configuration's `lock,design,bench,coverage,mutants` on the patched
+  copy;
+- the model follows the same text (61 model tests).
 
-Run on the final database: the stage's first run on release 1.0's final
-database (commit d021d0a, [release-1.1-eco-first-run](runs/release-1.1-eco-first-run.rst))
-swept 173 cells, added the same 417, and routed every signal net to 0
-violations in 1 hour 57 minutes on 12 threads. It showed two faults in the
-stage. Its repair had read release 1.0's extraction, which has no
-parasitics for the new nets, so its +30.0 ps before routing left the new
-cones' long nets unbuffered, and the routed database missed setup by
-1,440.7 ps (-679.0 ps after the trim stage, with 212 pins over the slew
-limit). And the repair had widened start cells, two of which then
-overlapped their neighbours, which stopped the final stage. The stage now
-repairs on placement estimates for every net and gives every widened start
-cell its start master back, and it checks the placement before the reroute
-(commits eeb4665, f33cad4).
+Where the layout stands. The stage has run four times on release 1.0's
+final database with the patch as it stood before the damaged-output rule
+(commit 97b8afe; the patch is kept as
+`eco/superseded/release-1.1-bits-at-refusal.patch`, outside the build and
+CI). The first run missed setup by 1,440.7 ps, the second by 144.1 ps after
+the trim stage, the third was stopped once its trials had found two causes,
+and the fourth, at setup +30.0 ps and hold +10.0 ps before routing, was
+ended by a session stop in detailed routing
+([release-1.1-eco-first-run](runs/release-1.1-eco-first-run.rst),
+[release-1.1-eco-third-run](runs/release-1.1-eco-third-run.rst)). None of
+them has a sign-off run. The patch with the damaged-output rule synthesizes
+to 473 cells and 19 registers on 56 changed ends (`make eco-edits`), and it
+has not been laid out yet: release 1.0's final database has to be rebuilt
+first (about four hours from an empty build).
 
-Open, each listed in `tb/pending`: the stage's second run and its routed
-timing; the `[frozen]` exceptions and the goals on `cells_added`,
-`cells_removed` and `nets_rerouted` (bounds to be derived from that run);
-the ECO's sign-off, our scripts on its database, its views and the 1.1
-hand-off set; and the clean `make signoff` of release 1.1. Release 1.0
-stays the signed-off release.
+Open, each listed in `tb/pending`: the layout of the patch on release
+1.0's final database, its sign-off (`frozen`, `equiv`, `rtl`, `goals`,
+`lock` and the layout checks), the goals on `cells_added`,
+`cells_removed` and `nets_rerouted` derived from that run, our scripts on
+its database, its views and the 1.1 hand-off set, and the clean `make
+signoff` and `--release` of release 1.1. Release 1.0 stays the signed-off
+release.
 
 ## Release 1.0
 
