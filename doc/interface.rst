@@ -362,22 +362,21 @@ batch's first result.
 The output side drops on until the host has cleared both bits. Cycle ``R`` is
 the first ``clk`` cycle, from the third after the one that signalled, in which
 both bits read clear. If the latest real result to land after the damage was
-reached, up to and including cycle ``R``, ended a packet (result ``count-1`` of a
-batch that ended a packet), and no damage landed after it, the words that land
-from cycle ``R+1`` on are kept. Otherwise the output side drops on up to and
-including the next real result that ends a packet, and keeps the words that
+reached, up to and including cycle ``R``, ended a packet (result ``count-1`` of
+a batch that ended a packet), and no damage landed after it, the words that
+land from cycle ``R+1`` on are kept. Otherwise the output side drops on up to
+and including the next real result that ends a packet, and keeps the words that
 land after it. Damage reached while the output side drops sets no bit of its
 own, except a lost refusal. After a lost refusal the output side keeps no word
 until a core reset, and signals again in the cycle after each ``R``, or in the
 cycle after the refusal if it is made while the output side drops on after
-``R``. If the latest ``lite_clk`` edge
-has sampled ``s_axil_aresetn`` low in a cycle from the third after the signal,
-before ``R``, the output side goes back to waiting for the buffer and the FIFO
-as above, and signals again once that reset has ended. A core reset ends a
-drop, but if either refusal bit is set when it ends, the output side drops as
-it does before ``R`` and counts the reset as the end of a packet. Throughout,
-results are numbered and descriptors removed as usual, and dropped words
-return their room as under Output room.
+``R``. If the latest ``lite_clk`` edge has sampled ``s_axil_aresetn`` low in a
+cycle from the third after the signal, before ``R``, the output side goes back
+to waiting for the buffer and the FIFO as above, and signals again once that
+reset has ended. A core reset ends a drop, but if either refusal bit is set
+when it ends, the output side drops as it does before ``R`` and counts the
+reset as the end of a packet. Throughout, results are numbered and descriptors
+removed as usual, and dropped words return their room as under Output room.
 
 The host's recovery follows from this. When either refusal bit is set, every
 block ahead of the damage has left ``m_axis``, and no block leaves until the
