@@ -100,7 +100,7 @@ proc port_net {net} {
         }
         set net [[$inst findITerm Y] getNet]
     }
-    utl::error FLW 225 "a chain of over 64 buffers at an input port"
+    utl::error FLW 230 "a chain of over 64 buffers at an input port"
 }
 
 set tie_count 0
@@ -401,6 +401,67 @@ proc neighbours_centre {inst placed} {
     return [list [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}] [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]]
 }
 
+# A mean of neighbours can fall on a tile or the SRAM: a cell whose
+# neighbours sit on both sides of a tile lands in its middle, where no row
+# lies within the legalizer's reach (the fifth run on the final database
+# stopped there, DPL-0036 on five registers of u_stream_out whose
+# neighbours are in the control registers and along the bottom edge).
+# Each new cell's point is therefore moved out of every macro, widened by
+# the 2 um halo that the tap and power grids keep around it and by the
+# cell's own size, to the nearest side of it, and kept inside the core.
+set macro_boxes {}
+set halo [ord::microns_to_dbu 2.0]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend macro_boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+                                 [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+    }
+}
+set core_box [$block getCoreArea]
+proc outside_macros {inst point} {
+    global macro_boxes core_box
+    set width [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
+    lassign $point x y
+    for {set round 0} {$round < 8} {incr round} {
+        set x [expr {min(max($x, [$core_box xMin]), [$core_box xMax] - $width)}]
+        set y [expr {min(max($y, [$core_box yMin]), [$core_box yMax] - $height)}]
+        set inside ""
+        foreach box $macro_boxes {
+            lassign $box x0 y0 x1 y1
+            if {$x + $width > $x0 && $x < $x1 && $y + $height > $y0 && $y < $y1} {
+                set inside $box
+                break
+            }
+        }
+        if {$inside eq ""} {
+            return [list $x $y]
+        }
+        lassign $inside x0 y0 x1 y1
+        set best ""
+        set best_distance ""
+        foreach candidate [list [list [expr {$x0 - $width}] $y] [list $x1 $y] \
+                               [list $x [expr {$y0 - $height}]] [list $x $y1]] {
+            lassign $candidate cx cy
+            if {$cx < [$core_box xMin] || $cx + $width > [$core_box xMax] ||
+                $cy < [$core_box yMin] || $cy + $height > [$core_box yMax]} {
+                continue
+            }
+            set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+            if {$best eq "" || $distance < $best_distance} {
+                set best $candidate
+                set best_distance $distance
+            }
+        }
+        if {$best eq ""} {
+            utl::error FLW 228 "no side of a macro outside the core for [$inst getName]"
+        }
+        lassign $best x y
+    }
+    utl::error FLW 229 "[$inst getName] still on a macro after 8 moves"
+}
+
 set placed [dict create]
 foreach inst [$block getInsts] {
     if {[$inst isPlaced]} {
@@ -421,7 +482,7 @@ for {set pass 0} {$pass < 20 && [llength $pending] > 0} {incr pass} {
             lappend left $inst
             continue
         }
-        dict set placed [$inst getName] $centre
+        dict set placed [$inst getName] [outside_macros $inst $centre]
     }
     foreach inst $pending {
         if {[dict exists $placed [$inst getName]]} {
@@ -544,7 +605,7 @@ for {set pass 0} {$pass < 200} {incr pass} {
         if {$sum_w == 0} {
             continue
         }
-        set point [list [expr {int($sum_x / $sum_w)}] [expr {int($sum_y / $sum_w)}]]
+        set point [outside_macros $inst [list [expr {int($sum_x / $sum_w)}] [expr {int($sum_y / $sum_w)}]]]
         lassign [dict get $placed [$inst getName]] x0 y0
         set moved [expr {max($moved, abs([lindex $point 0] - $x0) + abs([lindex $point 1] - $y0))}]
         dict set placed [$inst getName] $point
@@ -601,7 +662,14 @@ foreach register $eco_registers {
 global_connect
 
 # legal places
-# Only the new cells move in legalization.
+# Only the new cells move in legalization. The control band's rows west of
+# x = 140 um are 95 to 97% full on the release's database, and the patch's
+# cells gather there (about 260 of the 493 west of x = 100 um), so some
+# registers find no room within the legalizer's default reach of 500 sites
+# (27 um) and 100 rows: the sixth run on the final database stopped with
+# DPL-0036 on four registers. The reach is therefore 200 um along the band
+# and 40 um across it; on that run's database the four moved 37 to 45 um,
+# to gaps at the band's west end, and the mean move was 0.6 um.
 proc legalize {} {
     global block start_cells
     set locked {}
@@ -611,7 +679,7 @@ proc legalize {} {
             lappend locked $inst
         }
     }
-    detailed_placement
+    detailed_placement -max_displacement {200 40}
     foreach inst $locked {
         $inst setPlacementStatus PLACED
     }
