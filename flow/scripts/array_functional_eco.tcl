@@ -879,111 +879,48 @@ if {[info exists ::env(ECO_TRIAL)] && $::env(ECO_TRIAL) eq "repair"} {
 }
 
 # routing
-# Only the wires that the edits touch are laid again, on the kept global
-# routes: nets whose pins changed, and the nets of new and resized cells and
-# of their neighbours within 0.5 um in the row. A kept neighbour can still
-# lose its pin access beside a new cell and stop the router (DRT-1231, which
-# stopped the release's own round three times on one untouched register), so
-# the nets of that cell and its neighbours are laid again and the router
-# runs again. After a second such stop every signal net is routed again, as
-# the release's own round does.
+# Every signal net is routed again on the kept global routes, as in the
+# release's own ECO round. The seventh run on the final database laid again
+# only the wires that the edits touch (2,417 nets: those whose pins changed,
+# and the nets of the 637 new and resized cells and of their neighbours
+# within 0.5 um in the row). Its router found as many violations as the
+# second run, which routed every net (17,144 after iteration 0 against
+# 17,286, and 4,424 after iteration 1), took as long, and then stopped in
+# iteration 2, 1 hour 40 minutes in, on a pin of an untouched register
+# without an access point (DRT-1231 on u_stream_out.buffer_data[303]'s scan
+# enable), as the release's own round had stopped three times before it
+# routed every net.
 global_route -end_incremental
 
-proc cell_nets {insts} {
-    set names {}
-    foreach inst $insts {
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial]} {
-                lappend names [$net getName]
-            }
-        }
-    }
-    return $names
-}
-
-proc row_neighbours {insts} {
-    global block
-    set reach [ord::microns_to_dbu 0.5]
-    set zones {}
-    foreach inst $insts {
-        set box [$inst getBBox]
-        lappend zones [list [expr {[$box xMin] - $reach}] [$box yMin] [expr {[$box xMax] + $reach}] [$box yMax]]
-    }
-    set found {}
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getType] ne "CORE"} {
-            continue
-        }
-        set box [$inst getBBox]
-        foreach zone $zones {
-            lassign $zone x0 y0 x1 y1
-            if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
-                lappend found $inst
-                break
-            }
-        }
-    }
-    return $found
-}
-
-proc destroy_wires {names} {
-    global block
-    set count 0
-    foreach name [lsort -unique $names] {
-        set net [$block findNet $name]
-        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-            incr count
-        }
-    }
-    return $count
-}
-
-set reroute {}
+set destroyed 0
+set edited 0
 foreach net [$block getNets] {
-    if {[$net isSpecial]} {
-        continue
-    }
-    set name [$net getName]
-    if {![dict exists $start_pins $name] || [dict get $start_pins $name] ne [net_pins $net]} {
-        lappend reroute $name
-    }
-}
-set touched {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $start_cells $name] || [[$inst getMaster] getName] ne [lindex [dict get $start_cells $name] 0]} {
-        lappend touched $inst
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        set name [$net getName]
+        if {![dict exists $start_pins $name] || [dict get $start_pins $name] ne [net_pins $net]} {
+            incr edited
+        }
+        odb::dbWire_destroy [$net getWire]
+        incr destroyed
     }
 }
-set reroute [lsort -unique [concat $reroute [cell_nets [concat $touched [row_neighbours $touched]]]]]
-set destroyed [destroy_wires $reroute]
-utl::info FLW 217 "wires of $destroyed nets destroyed ([llength $touched] new or resized cells), global routes kept"
+utl::info FLW 217 "wires of $destroyed nets destroyed ($edited of them with changed pins), global routes kept"
 
 file mkdir $build/reports
-set route_args [list -output_drc $build/reports/functional_drc.rpt -drc_report_iter_step 5 -verbose 1]
-set attempt 1
-while {[catch {detailed_route {*}$route_args} message]} {
-    if {![regexp {Pin (\S+) does not have access point} $message -> pin] || $attempt > 2} {
-        utl::error FLW 225 "the router stopped: $message"
-    }
-    set inst [$block findInst [string range $pin 0 [expr {[string last "/" $pin] - 1}]]]
-    if {$inst eq "NULL"} {
-        utl::error FLW 226 "the router stopped on $pin, which names no cell"
-    }
-    if {$attempt == 2} {
-        set names {}
-        foreach net [$block getNets] {
-            if {![$net isSpecial]} {
-                lappend names [$net getName]
+# The router's error carries only its code, so its output is kept to name
+# the cause in the stage's error.
+set route_command [list detailed_route -output_drc $build/reports/functional_drc.rpt \
+                       -drc_report_iter_step 5 -verbose 1]
+if {[catch {tee -variable route_output $route_command} message]} {
+    set cause $message
+    if {[info exists route_output]} {
+        foreach line [split $route_output "\n"] {
+            if {[string match {\[ERROR*} $line]} {
+                set cause $line
             }
         }
-    } else {
-        set names [cell_nets [concat [list $inst] [row_neighbours [list $inst]]]]
     }
-    utl::warn FLW 227 "the router stopped on $pin (attempt $attempt), wires of [destroy_wires $names] more nets destroyed"
-    incr attempt
+    utl::error FLW 225 "the router stopped: $cause"
 }
 global_connect
 check_antennas -report_file $build/reports/antennas_functional.rpt
