@@ -144,7 +144,7 @@ pass. A check marked as due has not run yet.
    * - R28. A lost refusal sets the same bit as a recoverable one, or none if the output side already drops, and no block leaves again, so a host that follows the recovery is never told to reset the core.
      - high
      - The output side signals a lost refusal again after each clear, so the bit returns at once with no block between, and the interface tells the host that this may need a core reset.
-     - ECO bench ``test=refusals`` case 11
+     - ECO bench ``test=refusals`` case 11, and case 15 (a refusal lost while the output side drops on after ``R``: the bit comes back after each of four clears, and nothing leaves until a core reset)
    * - R29. Packets that land while the output side drops are lost, and their number depends on the host's reaction time. Neither the host nor the array can count them, so a host that matches packets to its input by order loses step.
      - medium
      - None in release 1.1, which adds no register. The interface states the loss. A correct program never meets a refusal.
@@ -160,8 +160,12 @@ pass. A check marked as due has not run yet.
    * - R32. The proposed text let the drop end in the cycles between the signal and the ``lite_clk`` edge that sets the bit, gave the resume cycle twice with different outcomes, let dropped words of a store naming several columns return a word each, and set both bits where the refused batch was reached in a later landing cycle.
      - medium
      - The text defines cycle ``R`` from the third cycle after the signal, states the resume rule once, returns room as under Output room, and sets both bits only in a refused store's first landing cycle.
-     - ECO bench ``test=refusals`` case 13 (a packet's first result landing from 2 cycles before ``R`` to 2 after) and ``test=refusal_irq`` (the setting edge)
+     - ECO bench ``test=refusals`` case 13 (a packet's first result landing from 2 cycles before ``R`` to 2 after), case 14 (both bits from a refused store's first landing cycle on a refused batch's first results, with ``m_axis_tready`` high and held low) and ``test=refusal_irq`` (the setting edge)
    * - R33. A store naming several columns that drops only results above its batch's count is still treated as damage, so the next packet is dropped too.
      - low
      - Kept and stated, since a correct program never sends such a store and the recovery still keeps only whole packets.
      - ECO bench ``test=refusals`` cases 0 to 2
+   * - R34. Two cases that the interface (Damaged output) does not settle. A refusal lost after a store's damage and before the output side signals: the text does not say whether ``BATCH_REFUSED`` joins that first signal. The RTL (read, not simulated) sets ``STORE_REFUSED`` alone there and ``BATCH_REFUSED`` only after the host's clear, by the signal again. A refusal lost after ``R`` while ``s_axil_aresetn`` is asserted: the rule "in the cycle after the refusal" and the outcome row for ``s_axil_aresetn`` during the drop ("signals once the reset has ended") differ, and the RTL follows the row.
+     - low
+     - Open: the text is to state both outcomes. Either way the host is told, a lost refusal keeps the drop until a core reset, and no damaged word leaves.
+     - Not checked by a bench run

@@ -76,9 +76,9 @@ run there on three seeds with the same host.
 Not checked
 -----------
 
-- Both bits set by one landing cycle (a refused store whose first landing
-  cycle lands a refused batch's first result).
-- A lost refusal made while the output side drops on after ``R``.
+- Both bits set by one landing cycle, and a lost refusal made while the
+  output side drops on after ``R``: checked since, as ``test=refusals``
+  cases 14 and 15 (see Later cases below).
 - With ``alternate_0011`` under the traffic above, almost every packet is
   lost to the drops, so each recovery run ends with six 12-block packets and
   a host that answers within 8 cycles to show that later packets leave whole.
@@ -87,3 +87,39 @@ The patch is not laid out yet. Its synthesis gives 473 cells and 19
 registers on the same 56 changed ends as before (``make eco-edits`` at
 3da6f52), against
 404 cells and 12 registers for the patch before the fix.
+
+Later cases
+-----------
+
+Two cases were added to ``test=refusals`` after this record's runs, in the
+same patch (the bench only):
+
+- Case 14: both bits from one landing cycle. Loads of 1, 2 and 3 blocks fill
+  the descriptor FIFO behind START's empty descriptor, a load of 4 is
+  refused, and a STORE of columns 0011 (or 1111, with ``m_axis_tready``
+  held low) on the refused batch lands its first results in the store's
+  first landing cycle. Four runs, each enabling one bit's interrupt, check
+  the signal's cycle (START's edge + 7 with ``m_axis_tready`` high; the
+  cycle in which the last block ahead leaves when it is held low), the
+  ``lite_clk`` edge that sets both bits, that no result of the refused
+  batch leaves, that a clear of one bit keeps the drop, and that later
+  packets leave whole.
+- Case 15: a refusal lost while the output side drops on after ``R``. After
+  a ``STORE_REFUSED`` whose clear is cycle ``R`` with no real result landed
+  since the damage, a 16th refused load is lost. ``BATCH_REFUSED`` must come
+  from a signal in the cycle after the refusal, come back in the cycle
+  after each of four clears, and nothing may leave until a core reset.
+
+On scratch copies of ``sce_stream_out.sv`` (not committed), case 14 failed
+where either bit was ignored (28 errors each) or where the clear looked at
+one bit (18), and case 15 failed where the signal was not given again (20),
+came a cycle late (1) or the lost refusal was forgotten while dropping
+(14); in five of the six the older cases passed. With both cases, ``signoff
+run signoff/sce_array_eco.toml --only design,bench,coverage,mutants`` in a
+scratch copy of the project gave design 14 of 14, bench 16 of 16, lines
+599 of 599, branches 300 of 303, mutants 29 of 30 (control 20 of 20) and
+``bench_aes_batch_cycles`` 42. The bench's runs took 41.7 s of simulation
+together, on a loaded machine, and the command notes that over 40 s makes
+its gate-level and mutant runs slow; this is a note, not a failed item.
+Two questions that the text leaves open came out of writing the cases:
+design review R34.
