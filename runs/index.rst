@@ -451,6 +451,39 @@ extracted tile.
      - 473 cells and 19 registers in the edits (synthesis)
      - not run
 
+   * - :doc:`release-1.1-eco` (fifth and sixth runs)
+     - array, ECO
+     - the patch with the damaged-output rule on release 1.0's final database; stopped in legalization (DPL-0036 on five, then four registers in the full west end of the control band)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 473 cells, 19 registers, 1 tie cell
+     - not run
+
+   * - :doc:`release-1.1-eco` (seventh run)
+     - array, ECO
+     - points moved off the macros, legalization reach 200 um along the band (d9ebf8c); stopped 1 h 40 min into detailed routing on DRT-1231 at an untouched register
+     - +25.0 before routing (mixed estimate)
+     - not run
+     - +10.0 before routing (mixed estimate)
+     - not run
+     - 4,424 after the router's iteration 1
+     - 35 buffers, 87 hold buffers
+     - not run
+
+   * - :doc:`release-1.1-eco` (eighth run)
+     - array, ECO
+     - every signal net routed again (6bbd042); routed, trimmed, final, extracted and streamed to GDS; no sign-off run
+     - +8.6 after the trim stage (the stage's extraction)
+     - not run
+     - -8.6 after the trim stage (two new registers)
+     - not run
+     - 0 after routing
+     - 35 buffers, 87 hold buffers
+     - not run
+
 Cells count every placed instance but taps and end caps (the ``report-tile``
 and ``report-array`` targets). The array's figures are its own cells, with the
 tiles as macros.

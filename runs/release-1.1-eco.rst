@@ -1,0 +1,153 @@
+Release 1.1 ECO on release 1.0's final database, with the damaged-output rule
+=============================================================================
+
+These runs lay out the release 1.1 patch with the damaged-output rule
+(commit 3da6f52; run record release-1.1-damaged-output) on release 1.0's
+final array database and its extraction. They follow the four runs on the
+patch before the rule (run records release-1.1-eco-first-run and
+release-1.1-eco-third-run), and the runs are numbered on from them. They
+ran in a clone beside the project, whose build was laid empty at commit
+97b8afe at 17:52 UTC on 2026-12-29, where release 1.0 was rebuilt from
+synthesis by 23:54 (the content sums found every release 1.0 stage up to
+date at the later commits), so this is not a clean ``make signoff``. The ECO stage ran on 12 threads (``ARRAY_ROUTE_THREADS``),
+beside the clean build of release 1.1 in a second clone, which ran at
+``nice`` 5 and then 19.
+
+``flow/scripts/eco_cones.py`` wrote the same edits as ``make eco-edits`` at
+3da6f52::
+
+    edits: 473 cells, 19 registers, 56 ends
+
+Fifth and sixth runs: legalization (commit de100f3, then a local change)
+----------------------------------------------------------------------
+
+Both stopped in the stage's legalization, minutes in
+(``build/sce_array_eco/logs/functional.log``)::
+
+    [INFO FLW-0210] 173 dead cells removed
+    [INFO FLW-0222] new cells' nets: 17155 um of half-perimeter after 66 relaxation passes
+    [INFO DPL-0005] Max displacement: +/- 500 sites horizontally, +/- 100 rows vertically.
+    [INFO DPL-0034] Detailed placement failed on the following 5 instances:
+    [INFO DPL-0035]  u_stream_out.lost$_SDFFE_PN0P_
+    [INFO DPL-0035]  u_stream_out.refused_waiting\[3\]$_SDFF_PN0_
+    ...
+    [ERROR DPL-0036] Detailed placement failed.
+
+The relaxation puts each new cell at the weighted mean of its neighbours,
+and a cell whose neighbours lie on two sides of a tile can land on the
+tile, out of the legalizer's reach. The sixth run moved every point off
+the tiles and the SRAM (each widened by its 2 um halo and the cell's size)
+in every pass, and still stopped on four registers (``batch_refused``,
+``store_refused``, ``u_stream_out.refused_waiting[1]`` and ``[2]``), all
+in the control band's rows.
+
+A probe on the sixth run's database before legalization read the band:
+its rows run from y = 1.08 to 9.18 um, with the routing channel above them,
+and the release's cells fill 95 to 97% of the rows' area west of
+x = 140 um (95 to 158 um2 of each 162 um2 column of 20 um), and about 60%
+east of it. About 260 of the 493 new cells stand west of x = 100 um, where
+the control registers and the output side's FIFO are. With the legalizer's
+reach at 200 um along the band and 40 um across, the four registers moved
+37 to 45 um, to gaps at the band's west end, and the mean move was 0.6 um.
+Both changes are commit d9ebf8c.
+
+Seventh run (commit d9ebf8c)
+----------------------------
+
+The stage's log up to the reroute::
+
+    [INFO FLW-0222] new cells' nets: 16588 um of half-perimeter after 66 relaxation passes
+    [INFO DPL-0005] Max displacement: +/- 3703 sites horizontally, +/- 148 rows vertically.
+    max displacement           45.1 u
+    [INFO FLW-0215] 473 cells, 19 registers and 1 tie cells added
+    [INFO FLW-0224] 684 new or changed nets estimated, the others extracted
+    worst slack max -631.51
+    worst slack min -52.59
+    [INFO RSZ-0038] Inserted 34 buffers in 17 nets.
+    worst slack max -98.43
+    [INFO RSZ-0051] Resized 31 instances: 8 up, 0 up match, 0 down, 23 VT
+    [INFO FLW-0220] 5 widened start cells kept where they have room, 3 given their start width back
+    worst slack max 16.88
+    [INFO RSZ-0040] Inserted 1 buffers.
+    worst slack max 30.03
+    worst slack min -90.38
+    [INFO RSZ-0032] Inserted 87 hold buffers.
+    worst slack max 30.03
+    worst slack min 10.01
+    worst slack max 25.02                      (after the second legalization)
+    worst slack min 10.01
+    [INFO FLW-0217] wires of 2417 nets destroyed (637 new or resized cells), global routes kept
+
+The worst path before routing ran from ``g_column[3].u_column_port/landed_valid``
+to a clock gate's enable (``_12555__split_9``), +25.0 ps on the mixed
+parasitics (the release's extraction, and placement estimates for the 873
+new or changed nets).
+
+This run laid again only the wires that the edits touch (commit d5d096b):
+nets whose pins changed, and the nets of new and resized cells and of their
+neighbours within 0.5 um in the row. Its router found as many violations as
+the second run, which routed every signal net, and took as long:
+
+===========================  ======================  ======================
+router                       second run (all nets)   seventh run (2,417)
+===========================  ======================  ======================
+violations after iteration 0  17,286                  17,144
+violations after iteration 1  not in its record       4,424
+===========================  ======================  ======================
+
+Then, 1 hour 40 minutes in, in iteration 2, it stopped::
+
+    [ERROR DRT-1231] Pin u_stream_out.buffer_data\[303\]$_DFFE_PP_/SE does not have access point
+    [ERROR FLW-0225] the router stopped: DRT-1231
+
+The register is a start cell whose nets the stage had kept. The retry that
+commit d5d096b added read the pin's name from the error's message, which
+carries only the code, so it never ran; on ORFS's gcd it had been probed
+with an error raised by the probe, which carried the whole line. The
+release's own ECO round had stopped three times on one untouched register
+in the same way before it routed every net. The stage now routes every
+signal net again on the kept global routes, as the release's round does,
+and a router stop names the router's own error line (commit 6bbd042). The
+partial reroute saved no router time, so nothing is lost by it.
+
+Eighth run (commit 6bbd042)
+---------------------------
+
+The stage's log up to the reroute equals the seventh run's (setup +25.0 ps
+and hold +10.0 ps on the mixed parasitics), then::
+
+    [INFO FLW-0217] wires of 29225 nets destroyed (0 of them with changed pins), global routes kept
+
+The count of nets with changed pins reads 0 because the edit step has
+already removed the wires of every net whose pins it changed; the 873 new
+or changed nets are those of FLW-0224. The message is wrong in that sense
+and is left as it is, since changing the script would lay this run's
+stage again.
+
+Detailed routing took 2 hours 40 minutes on 12 threads (18 h of CPU,
+14.9 GB at peak) and ended at 0 violations (16,002 after iteration 0,
+6,997, 5,950, 2,045, 1,240, 864, 560, 356, 211, 118 and 59 after the next
+ones). The trim stage then read, on the stage's extraction
+(``build/sce_array_eco/logs/trim.log``)::
+
+    [INFO FLW-0102] before: setup -149.9 ps, hold -8.6 ps
+    [INFO FLW-0103] after 34 setup, 1 hold and 17 slew swaps: setup 8.6 ps, hold -8.6 ps
+    [WARNING FLW-0104] u_stream_out.damage_store_seen$_DFFE_PP_/D: no swap on its worst path helps
+    [WARNING FLW-0104] u_stream_out.store_refused_first$_SDFF_PN0_/SI: no swap on its worst path helps
+
+The worst setup paths after routing ended at the clock gates' enables of
+the landing buffer (``_12555__split_9``, ``_12557__split_10``,
+``_12558__split_10``, ``_12556__split_16``) and ``port_gate_3``, through new
+gates (``eco_cell_1``, ``_88``, ``_90``) and the buffers after them; the
+trim swapped them to faster threshold voltages. The hold of -8.6 ps is left
+at two new registers' data and scan inputs, where no swap helps. The final
+stage, the extraction and the GDS (``build/sce_array_eco/final.gds``)
+were built, and the make ended without an error.
+
+These are the flow's own figures; none is a sign-off figure. The session
+ended before the ECO's sign-off run (``make signoff-eco``) and its own
+checks could start, so frozen, equiv, rtl, goals, the layout checks, slack
+at every corner, the goal on nets_rerouted, the timing at the descriptor
+entries' clock gates (design review R25), the views and the hand-off set
+are open. The two hold misses need an ECO step (a delay cell at each end)
+before sign-off can pass; that is the next step.

@@ -26,7 +26,8 @@ their figures from. The array is the eighth pass: the stream, AXI4-Lite,
 the clock edge at the array's pin, the control band's rows are sized at
 52%, and both outlines are within their die-area goals. The open items are listed under Release 1.0.
 Release 1.1, a functional ECO for review rows R20 and R21, is in progress:
-its RTL, bench and model pass, and the patch is not laid out yet (see
+its RTL, bench and model pass, and the patch is routed on release 1.0's
+final database with two hold misses left and no sign-off run yet (see
 Release 1.1).
 
 **RTL freeze** is declared at commit 5e6f95c. Its changes came from the
@@ -108,7 +109,7 @@ copy of a changed clock gate, found by the registers that it gates), sweeps
 the dead gates, places the new cells without moving a start cell, clocks
 each new register from the nearest free band flop's leaf and puts it in
 that flop's scan chain, repairs on the release's extraction with estimates
-for the changed nets, and routes again only the nets that the edits touch.
+for the changed nets, and routes every signal net again on the kept global routes, as the release's own ECO round does.
 The release's trim and final stages, extraction, GDS, views and checks then
 run on it (`make gds-eco`, `make signoff-eco` and the `-eco` checks). The
 ECO has its own sign-off configuration, `signoff/sce_array_eco.toml`, with
@@ -132,23 +133,24 @@ Closed so far:
   copy;
 - the model follows the same text (61 model tests).
 
-Where the layout stands. The stage has run four times on release 1.0's
-final database with the patch as it stood before the damaged-output rule
-(commit 97b8afe; the patch is kept as
-`eco/superseded/release-1.1-bits-at-refusal.patch`, outside the build and
-CI). The first run missed setup by 1,440.7 ps, the second by 144.1 ps after
-the trim stage, the third was stopped once its trials had found two causes,
-and the fourth, at setup +30.0 ps and hold +10.0 ps before routing, was
-ended by a session stop in detailed routing
-([release-1.1-eco-first-run](runs/release-1.1-eco-first-run.rst),
-[release-1.1-eco-third-run](runs/release-1.1-eco-third-run.rst)). None of
-them has a sign-off run. The patch with the damaged-output rule synthesizes
-to 473 cells and 19 registers on 56 changed ends (`make eco-edits`), and it
-has not been laid out yet: release 1.0's final database has to be rebuilt
-first (about four hours from an empty build).
+Where the layout stands. The stage ran four times on release 1.0's final
+database with the patch as it stood before the damaged-output rule (commit
+97b8afe; that patch is kept as `eco/superseded/release-1.1-bits-at-refusal.patch`,
+outside the build and CI; run records
+[release-1.1-eco-first-run](runs/release-1.1-eco-first-run.rst) and
+[release-1.1-eco-third-run](runs/release-1.1-eco-third-run.rst)), and four
+times with the damaged-output rule
+([release-1.1-eco](runs/release-1.1-eco.rst)). The fifth and sixth stopped
+in legalization, the seventh in detailed routing (DRT-1231 on an untouched
+register), and the eighth (commit 6bbd042) routed to 0 violations in
+2 hours 40 minutes and reached the final database and GDS. The flow's own
+figures after its trim stage are setup +8.6 ps and hold -8.6 ps at two new
+registers; none of them is a sign-off figure, and the ECO has no sign-off
+run yet. The patch synthesizes to 473 cells and 19 registers on 56 changed
+ends (`make eco-edits`).
 
-Open, each listed in `tb/pending`: the layout of the patch on release
-1.0's final database, its sign-off (`frozen`, `equiv`, `rtl`, `goals`,
+Open, each listed in `tb/pending`: the two hold misses of the routed ECO,
+its sign-off (`frozen`, `equiv`, `rtl`, `goals`,
 `lock` and the layout checks), the goals on `cells_added`,
 `cells_removed` and `nets_rerouted` derived from that run, our scripts on
 its database, its views and the 1.1 hand-off set, and the clean `make
