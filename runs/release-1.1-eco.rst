@@ -151,3 +151,22 @@ at every corner, the goal on nets_rerouted, the timing at the descriptor
 entries' clock gates (design review R25), the views and the hand-off set
 are open. The two hold misses need an ECO step (a delay cell at each end)
 before sign-off can pass; that is the next step.
+
+Frozen check on the eighth run's database
+-----------------------------------------
+
+``signoff run signoff/sce_array_eco.toml --only frozen,goals`` on the
+eighth run's final database (in the clone above, its own ``--out``) failed
+``frozen`` at 5 of 7 items: the committed [frozen] table was still the one
+written for the patch before the damaged-output rule, so nine of the 19 new
+registers were not excepted under clock_tree, and two names
+(``u_control_regs.irq_status[1]`` and ``[2]``) matched no change. ``goals``
+could not judge ``bench_aes_batch_cycles`` and ``die_area_um2``, whose
+checks ``--only`` left out. The run measured cells_added 615, cells_removed
+173, cells_resized 30, cells_moved 0 and nets_rerouted 17,008, within the
+goals (986, 173 and the provisional 20,000).
+
+``make eco-frozen-table`` on the eighth run's functional database wrote the
+table again ("19 added registers and 173 removed cells excepted"), and
+``--only frozen`` then passed 7 of 7 items. The new table is committed with
+this record. No other sign-off check has run on this database.
