@@ -16,7 +16,7 @@ same way from the requirements, the interface and the proposed change, which
 found R22 to R26. R27 came from running the documented host recovery under
 continuous traffic against the patch, and its fix was reviewed in the same way
 from the requirements, the interface and the proposed text, which found R28 to
-R33. Every fix below is in :doc:`specification`, :doc:`isa` and
+R33. R34 comes from reading that text against the patched RTL. Every fix below is in :doc:`specification`, :doc:`isa` and
 :doc:`interface`. A ``test=`` run is one of the top testbench
 (``sce_array_tb``) and a ``case=`` run one of the tile testbench
 (``sce_tile_tb``). Every such run, and ``model/test_asm.py``, runs in CI's
@@ -165,7 +165,7 @@ pass. A check marked as due has not run yet.
      - low
      - Kept and stated, since a correct program never sends such a store and the recovery still keeps only whole packets.
      - ECO bench ``test=refusals`` cases 0 to 2
-   * - R34. Two cases that the interface (Damaged output) does not settle. A refusal lost after a store's damage and before the output side signals: the text does not say whether ``BATCH_REFUSED`` joins that first signal. The RTL (read, not simulated) sets ``STORE_REFUSED`` alone there and ``BATCH_REFUSED`` only after the host's clear, by the signal again. A refusal lost after ``R`` while ``s_axil_aresetn`` is asserted: the rule "in the cycle after the refusal" and the outcome row for ``s_axil_aresetn`` during the drop ("signals once the reset has ended") differ, and the RTL follows the row.
+   * - R34. Two cases that the interface (Damaged output) did not settle. A refusal lost after a store's damage and before the output side signals: the text did not say whether ``BATCH_REFUSED`` joins that first signal. A refusal lost after ``R`` while ``s_axil_aresetn`` is asserted: the rule "in the cycle after the refusal" and the outcome row for ``s_axil_aresetn`` during the drop ("signals once the reset has ended") differed.
      - low
-     - Open: the text is to state both outcomes. Either way the host is told, a lost refusal keeps the drop until a core reset, and no damaged word leaves.
-     - Not checked by a bench run
+     - Damaged output now states both outcomes as the RTL gives them: "A refusal lost before the signal adds no bit to it" (``BATCH_REFUSED`` is set by the signal after the host's clear), and "Every signal waits for a cycle in which the latest ``lite_clk`` edge sampled ``s_axil_aresetn`` high". Either way the host is told, a lost refusal keeps the drop until a core reset, and no damaged word leaves.
+     - Not checked by a bench run; the RTL's outcome in both cases is read, not simulated

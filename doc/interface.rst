@@ -367,11 +367,13 @@ a batch that ended a packet), and no damage landed after it, the words that
 land from cycle ``R+1`` on are kept. Otherwise the output side drops on up to
 and including the next real result that ends a packet, and keeps the words that
 land after it. Damage reached while the output side drops sets no bit of its
-own, except a lost refusal. After a lost refusal the output side keeps no word
+own, except a lost refusal. A refusal lost before the signal adds no bit to
+it. After a lost refusal the output side keeps no word
 until a core reset, and signals again in the cycle after each ``R``, or in the
 cycle after the refusal if it is made while the output side drops on after
-``R``. If the latest ``lite_clk`` edge has sampled ``s_axil_aresetn`` low in a
-cycle from the third after the signal, before ``R``, the output side goes back
+``R``. Every signal waits for a cycle in which the latest ``lite_clk`` edge
+sampled ``s_axil_aresetn`` high. If the latest ``lite_clk`` edge has sampled
+``s_axil_aresetn`` low in a cycle from the third after the signal, before ``R``, the output side goes back
 to waiting for the buffer and the FIFO as above, and signals again once that
 reset has ended. A core reset ends a drop, but if either refusal bit is set
 when it ends, the output side drops as it does before ``R`` and counts the
@@ -496,7 +498,8 @@ them. A read returns the register as it stood in the ``clk`` cycle before the
 ``BLOCKS_OUT`` that is the core's state in that cycle. A stop, or the output
 side's signal of damage (see Damaged output), in ``clk`` cycle ``t``, sets its
 ``IRQ_STATUS`` bit at the first ``lite_clk`` edge after the ``clk`` edge that ends
-cycle ``t``.
+cycle ``t``. If that ``clk`` edge samples ``rst_n`` low and is a ``lite_clk``
+edge, the bit is not set.
 
 The ``status`` port shows the same state one ``clk`` cycle later. In the cycle
 after a ``lite_clk`` edge it holds what a ``STATUS`` read accepted at that edge
