@@ -630,12 +630,30 @@ build/sce_array_eco/functional.spef: build/sce_array_eco/functional_extract.sum
 	cd $(ECO_WORK) && LEVEL=sce_array STAGE=functional $(OPENROAD) flow/scripts/extract.tcl \
 		> build/sce_array/logs/extract_functional.log 2>&1 || (tail -20 build/sce_array/logs/extract_functional.log; exit 1)
 
-build/sce_array_eco/trim.sum: flow/scripts/array_trim.tcl build/sce_array_eco/functional.odb \
+# Hold misses left on the routed ECO get delay cells, and only their nets
+# are routed again, ahead of the trim stage, which keeps hold where it finds it.
+build/sce_array_eco/hold.sum: flow/scripts/array_eco_hold.tcl build/sce_array_eco/functional.odb \
 	build/sce_array_eco/functional.spef $(ECO_STAGE_INPUTS) FORCE
 	$(content)
 
+build/sce_array_eco/hold.odb: build/sce_array_eco/hold.sum
+	cd $(ECO_WORK) && LEVEL=sce_array openroad -exit -no_init -threads $(ARRAY_ROUTE_THREADS) \
+		flow/scripts/array_eco_hold.tcl > build/sce_array/logs/hold.log 2>&1 \
+		|| (tail -20 build/sce_array/logs/hold.log; exit 1)
+
+build/sce_array_eco/hold_extract.sum: flow/scripts/extract.tcl build/sce_array_eco/hold.odb FORCE
+	$(content)
+
+build/sce_array_eco/hold.spef: build/sce_array_eco/hold_extract.sum
+	cd $(ECO_WORK) && LEVEL=sce_array STAGE=hold $(OPENROAD) flow/scripts/extract.tcl \
+		> build/sce_array/logs/extract_hold.log 2>&1 || (tail -20 build/sce_array/logs/extract_hold.log; exit 1)
+
+build/sce_array_eco/trim.sum: flow/scripts/array_trim.tcl build/sce_array_eco/hold.odb \
+	build/sce_array_eco/hold.spef $(ECO_STAGE_INPUTS) FORCE
+	$(content)
+
 build/sce_array_eco/trim.odb: build/sce_array_eco/trim.sum
-	cd $(ECO_WORK) && LEVEL=sce_array TRIM_FROM=functional $(OPENROAD) flow/scripts/array_trim.tcl \
+	cd $(ECO_WORK) && LEVEL=sce_array TRIM_FROM=hold $(OPENROAD) flow/scripts/array_trim.tcl \
 		> build/sce_array/logs/trim.log 2>&1 || (tail -20 build/sce_array/logs/trim.log; exit 1)
 
 build/sce_array_eco/final.sum: flow/scripts/array_final.tcl build/sce_array_eco/trim.odb $(ECO_STAGE_INPUTS) FORCE
@@ -731,12 +749,12 @@ eco-frozen-table: build/sce_array_eco/functional.odb flow/scripts/eco_frozen.py
 		signoff/sce_array_eco.frozen.toml
 
 eco-edits: build/sce_array_eco/eco_edits.tcl
-eco-edits: build/sce_array_eco/eco_edits.tcl
 functional-eco: build/sce_array_eco/functional.odb
+hold-eco: build/sce_array_eco/hold.odb
 final-eco: build/sce_array_eco/final.odb
 gds-eco: build/sce_array_eco/final.gds
 
-.PHONY: eco-sources synth-eco eco-edits functional-eco final-eco gds-eco
+.PHONY: eco-sources synth-eco eco-edits functional-eco hold-eco final-eco gds-eco
 
 # sign-off
 # Both levels are built to GDS from the committed sources, ECOs included,

@@ -866,6 +866,45 @@ start_widths
 mixed_parasitics
 source [file join [file dirname [info script]] hold_chains.tcl]
 utl::info FLW 216 "[endpoint_chains 20] delay cells at endpoints left short of hold"
+
+# A new register's wires, its clock wire among them, have no extraction
+# until they are routed. The eighth run on the final database read at least
+# +10.0 ps of hold at every endpoint here, and its routed database missed
+# hold by 8.6 ps at two new registers' inputs (u_stream_out.damage_store_seen
+# D and u_stream_out.store_refused_first SI), where the trim stage found no
+# swap that helps: 18.6 ps or more lost in routing. The data and scan inputs
+# of every new register therefore get delay cells, at the pin, until they
+# read new_register_hold ps here, as many as the pin's setup slack allows
+# (the sizing of endpoint_chains).
+set new_register_hold 30.0
+proc new_register_chains {target limit} {
+    global new_registers
+    set cells 0
+    dict for {name inst} $new_registers {
+        foreach pin_name {D SI} {
+            set pin [sta::find_pin "[$inst getName]/$pin_name"]
+            if {$pin eq "NULL" || $pin eq ""} {
+                utl::error FLW 231 "new register [$inst getName] has no pin $pin_name"
+            }
+            set hold [get_property $pin slack_min]
+            set setup [get_property $pin slack_max]
+            if {$hold eq "INF" || $hold >= $target || $setup eq "INF"} {
+                continue
+            }
+            set count [expr {min(int(ceil(($target - $hold) / 33.0)), int(floor(($setup - 40) / 62.0)), $limit)}]
+            lassign [$inst getLocation] x y
+            for {set k 0} {$k < $count} {incr k} {
+                insert_buffer -load_pins [list $pin] -buffer_cell HB4xp67_ASAP7_75t_SL \
+                    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name new_register_hold
+                incr cells
+            }
+            utl::info FLW 232 [format "%s/%s: hold %.1f ps, setup %.1f ps, %d delay cells" [$inst getName] $pin_name \
+                $hold $setup [expr {max($count, 0)}]]
+        }
+    }
+    return $cells
+}
+utl::info FLW 233 "[new_register_chains $new_register_hold 3] delay cells at new registers' inputs short of $new_register_hold ps of hold"
 set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_SL]
 legalize
 # The placement is checked before the long reroute, not only in the final
