@@ -109,9 +109,13 @@ copy of a changed clock gate, found by the registers that it gates), sweeps
 the dead gates, places the new cells without moving a start cell, clocks
 each new register from the nearest free band flop's leaf and puts it in
 that flop's scan chain, repairs on the release's extraction with estimates
-for the changed nets, and routes every signal net again on the kept global routes, as the release's own ECO round does.
-The release's trim and final stages, extraction, GDS, views and checks then
-run on it (`make gds-eco`, `make signoff-eco` and the `-eco` checks). The
+for the changed nets (each new register's data and scan inputs up to 30 ps
+of hold), and routes every signal net again on the kept global routes, as
+the release's own ECO round does. The ECO's hold stage
+(`flow/scripts/array_eco_hold.tcl`, `make hold-eco`) then puts delay cells
+at any endpoint left short of hold on the extraction and routes only their
+nets, and passes a database with no miss unchanged. The release's trim and
+final stages, extraction, GDS, views and checks then run on it (`make gds-eco`, `make signoff-eco` and the `-eco` checks). The
 ECO has its own sign-off configuration, `signoff/sce_array_eco.toml`, with
 the locked limits, a `[frozen]` table and goals on the cells and nets it
 changes.
