@@ -484,6 +484,17 @@ extracted tile.
      - 35 buffers, 87 hold buffers
      - not run
 
+   * - :doc:`release-1.1-eco` (ninth run)
+     - array, ECO
+     - clean ``make signoff`` (7cc31dc, then fc56cba): release 1.0 rebuilt and signed off again (SIGNOFF PASS at both levels); the ECO with 14 delay cells at new registers' inputs (hold margin 30 ps); stopped in detailed routing when the session ended
+     - +23.9 before routing (mixed estimate)
+     - not run
+     - +10.0 before routing (mixed estimate)
+     - not run
+     - 408 after the router's iteration 10
+     - 35 buffers, 87 hold buffers, 14 delay cells
+     - not run
+
 Cells count every placed instance but taps and end caps (the ``report-tile``
 and ``report-array`` targets). The array's figures are its own cells, with the
 tiles as macros.

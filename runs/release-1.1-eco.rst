@@ -170,3 +170,68 @@ goals (986, 173 and the provisional 20,000).
 table again ("19 added registers and 173 removed cells excepted"), and
 ``--only frozen`` then passed 7 of 7 items. The new table is committed with
 this record. No other sign-off check has run on this database.
+
+Ninth run: a clean build (commits 7cc31dc, then fc56cba)
+--------------------------------------------------------
+
+A clean clone of 7cc31dc, with its build folder laid empty, ran ``make
+signoff`` from 20:20 UTC on 2026-12-30, with no other flow on the machine.
+Before any ECO step had started, the clone was moved on to fc56cba (hold
+margin at the new registers and the ECO's hold stage) and then to the
+later commits; none of them changes an input of release 1.0's stages, whose
+content sums decide what runs. Steps of ``build/signoff/steps``:
+
+========================  ===========  =====
+step                      passed at    UTC
+========================  ===========  =====
+signoff-builds            tile to GDS  21:26
+signoff-tile              SIGNOFF PASS 21:41
+clock-latency-tile                     21:43
+check-floorplan                        21:43
+check-final-tile                       21:43
+xprop-sim                              21:43
+gds-array                 array to GDS 23:24
+signoff-array             SIGNOFF PASS 00:04
+insertion-array                        00:06
+flat-timing                            00:23
+check-floorplan-array                  00:23
+check-final-array                      00:24
+scan-sim                               00:28
+========================  ===========  =====
+
+The tile passed 28 checks (setup +145.1 ps, hold +6.0 ps) and the array 29
+(setup +4.5 ps, hold +4.7 ps, 115.46 mW), the figures of run record
+release-1.0. The array's step took 1 hour 58 minutes from synthesis to GDS;
+its own ECO round's reroute took 44 minutes on 12 threads, where the
+eighth run's ECO reroute, beside another build, took 2 hours 40 minutes.
+Release 1.0's final database, as rebuilt, holds 30,726 signal nets, 29,709
+of them with wires (counted with ``getNets`` on
+``build/sce_array/final.odb``); the goal on nets_rerouted is derived from
+that count (see ``signoff/sce_array_eco.toml``).
+
+The ECO's step ``gds-eco`` started at 00:28. The patch gave the same edits
+(473 cells, 19 registers, 56 ends; 173 dead cells removed). The stage's
+repair read, on the mixed parasitics, as in the eighth run up to the hold
+repair (87 hold buffers, 0 endpoint chains), then the new registers' own
+margin (``build/sce_array_eco/logs/functional.log``)::
+
+    [INFO FLW-0232] u_stream_out.damage_store_seen$_DFFE_PP_/D: hold 18.6 ps, setup 395.7 ps, 1 delay cells
+    [INFO FLW-0232] u_stream_out.store_refused_first$_SDFF_PN0_/SI: hold 22.2 ps, setup 1021.2 ps, 1 delay cells
+    ...
+    [INFO FLW-0233] 14 delay cells at new registers' inputs short of 30.0 ps of hold
+
+Fourteen of the 38 data and scan inputs read under 30 ps, the two that
+missed after the eighth run's routing among them (that run lost 27.2 and
+30.8 ps there in routing, from these readings to -8.6 ps); one HB4xp67 cell
+adds about 33 ps at FF, so the margin after routing at those two is small,
+and the hold stage after routing is what mends a miss that is left. After
+legalization the stage read setup +23.9 ps and hold +10.0 ps, destroyed the
+wires of 29,225 nets and started detailed routing: 18,806 violations after
+iteration 0, then 7,432, 6,596, 2,312, 1,353, 992, 821, 719, 606 and 408
+after iteration 10, at 01:40.
+
+The session stopped the run before its routing ended, so no routed ECO
+database, hold stage, trim, sign-off run or ECO check comes from this run.
+If the build folder is kept, ``make signoff`` goes on from its content
+sums: every step up to ``scan-sim`` and the ECO's synthesis and edits are
+up to date, and the functional stage runs again from its start.

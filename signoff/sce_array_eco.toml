@@ -91,13 +91,16 @@ max = 173
 figure = "cells_added"
 max = 986
 
-# nets_rerouted: provisional. The stage now lays again only the nets that the
-# edits touch; this bound is the second run's on the patch before the rule
-# (17,881 nets with every signal net routed again, and about 10% more), until
-# the stage's run on the final database counts the nets it touches.
+# nets_rerouted: the stage routes every signal net again on the kept global
+# routes, since reroutes of only the touched nets stopped the router on an
+# untouched pin (DRT-1231; run record release-1.1-eco, seventh run), so any
+# net may come back with other wires. The bound is every signal net with
+# wires in release 1.0's final database (29,709 of 30,726, counted on that
+# database as rebuilt at commit fc56cba; run record release-1.1-eco, ninth
+# run) and one more for each cell that the cells_added bound allows (986).
 [[goal]]
 figure = "nets_rerouted"
-max = 20000
+max = 30695
 
 
 # Supplies are fed at the chip's bumps, not over the whole M9 mesh.

@@ -142,21 +142,24 @@ database with the patch as it stood before the damaged-output rule (commit
 97b8afe; that patch is kept as `eco/superseded/release-1.1-bits-at-refusal.patch`,
 outside the build and CI; run records
 [release-1.1-eco-first-run](runs/release-1.1-eco-first-run.rst) and
-[release-1.1-eco-third-run](runs/release-1.1-eco-third-run.rst)), and four
+[release-1.1-eco-third-run](runs/release-1.1-eco-third-run.rst)), and five
 times with the damaged-output rule
 ([release-1.1-eco](runs/release-1.1-eco.rst)). The fifth and sixth stopped
 in legalization, the seventh in detailed routing (DRT-1231 on an untouched
 register), and the eighth (commit 6bbd042) routed to 0 violations in
-2 hours 40 minutes and reached the final database and GDS. The flow's own
-figures after its trim stage are setup +8.6 ps and hold -8.6 ps at two new
-registers; none of them is a sign-off figure, and the ECO has no sign-off
-run yet. The patch synthesizes to 473 cells and 19 registers on 56 changed
-ends (`make eco-edits`).
+2 hours 40 minutes and reached the final database and GDS, with the flow's
+own figures after its trim stage at setup +8.6 ps and hold -8.6 ps at two
+new registers. The ninth run, a clean `make signoff` at commit fc56cba
+(new registers' inputs held to 30 ps of hold before routing, and the hold
+stage), rebuilt release 1.0 and passed its 13 steps with SIGNOFF PASS at
+both levels, then stopped in the ECO's detailed routing when the session
+ended. None of the ECO's figures is a sign-off figure, and the ECO has no
+sign-off run yet. The patch synthesizes to 473 cells and 19 registers on
+56 changed ends (`make eco-edits`).
 
-Open, each listed in `tb/pending`: the two hold misses of the routed ECO,
-its sign-off (`frozen`, `equiv`, `rtl`, `goals`,
-`lock` and the layout checks), the goals on `cells_added`,
-`cells_removed` and `nets_rerouted` derived from that run, our scripts on
+Open, each listed in `tb/pending`: a routed ECO database of the current
+stage, its sign-off (`frozen`, `equiv`, `rtl`, `goals`,
+`lock` and the layout checks), our scripts on
 its database, its views and the 1.1 hand-off set, and the clean `make
 signoff` and `--release` of release 1.1. Release 1.0 stays the signed-off
 release.
