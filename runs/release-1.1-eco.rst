@@ -19,7 +19,7 @@ beside the clean build of release 1.1 in a second clone, which ran at
     edits: 473 cells, 19 registers, 56 ends
 
 Fifth and sixth runs: legalization (commit de100f3, then a local change)
-----------------------------------------------------------------------
+------------------------------------------------------------------------
 
 Both stopped in the stage's legalization, minutes in
 (``build/sce_array_eco/logs/functional.log``)::
@@ -88,12 +88,12 @@ nets whose pins changed, and the nets of new and resized cells and of their
 neighbours within 0.5 um in the row. Its router found as many violations as
 the second run, which routed every signal net, and took as long:
 
-===========================  ======================  ======================
-router                       second run (all nets)   seventh run (2,417)
-===========================  ======================  ======================
+============================  ======================  ======================
+router                        second run (all nets)   seventh run (2,417)
+============================  ======================  ======================
 violations after iteration 0  17,286                  17,144
 violations after iteration 1  not in its record       4,424
-===========================  ======================  ======================
+============================  ======================  ======================
 
 Then, 1 hour 40 minutes in, in iteration 2, it stopped::
 
@@ -181,23 +181,23 @@ margin at the new registers and the ECO's hold stage) and then to the
 later commits; none of them changes an input of release 1.0's stages, whose
 content sums decide what runs. Steps of ``build/signoff/steps``:
 
-========================  ===========  =====
-step                      passed at    UTC
-========================  ===========  =====
-signoff-builds            tile to GDS  21:26
-signoff-tile              SIGNOFF PASS 21:41
-clock-latency-tile                     21:43
-check-floorplan                        21:43
-check-final-tile                       21:43
-xprop-sim                              21:43
-gds-array                 array to GDS 23:24
-signoff-array             SIGNOFF PASS 00:04
-insertion-array                        00:06
-flat-timing                            00:23
-check-floorplan-array                  00:23
-check-final-array                      00:24
-scan-sim                               00:28
-========================  ===========  =====
+========================  ============  =====
+step                      passed        UTC
+========================  ============  =====
+signoff-builds            tile to GDS   21:26
+signoff-tile              SIGNOFF PASS  21:41
+clock-latency-tile                      21:43
+check-floorplan                         21:43
+check-final-tile                        21:43
+xprop-sim                               21:43
+gds-array                 array to GDS  23:24
+signoff-array             SIGNOFF PASS  00:04
+insertion-array                         00:06
+flat-timing                             00:23
+check-floorplan-array                   00:23
+check-final-array                       00:24
+scan-sim                                00:28
+========================  ============  =====
 
 The tile passed 28 checks (setup +145.1 ps, hold +6.0 ps) and the array 29
 (setup +4.5 ps, hold +4.7 ps, 115.46 mW), the figures of run record
