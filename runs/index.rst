@@ -486,12 +486,12 @@ extracted tile.
 
    * - :doc:`release-1.1-eco` (ninth run)
      - array, ECO
-     - clean ``make signoff`` (7cc31dc, then fc56cba): release 1.0 rebuilt and signed off again (SIGNOFF PASS at both levels); the ECO with 14 delay cells at new registers' inputs (hold margin 30 ps); stopped in detailed routing when the session ended
-     - +23.9 before routing (mixed estimate)
+     - clean ``make signoff`` (7cc31dc, then fc56cba): release 1.0 rebuilt and signed off again (SIGNOFF PASS at both levels); the ECO with 14 delay cells at new registers' inputs (hold margin 30 ps) routed in 1 h 9 min, hold stage found no miss, trimmed, final and GDS built; its sign-off run did not finish before the session ended
+     - -6.9 after the trim stage (the stage's extraction; clock-gate enables of the landing buffer and port_gate_3)
      - not run
-     - +10.0 before routing (mixed estimate)
+     - +6.0 after the trim stage
      - not run
-     - 408 after the router's iteration 10
+     - 0 after routing
      - 35 buffers, 87 hold buffers, 14 delay cells
      - not run
 

@@ -197,6 +197,7 @@ flat-timing                             00:23
 check-floorplan-array                   00:23
 check-final-array                       00:24
 scan-sim                                00:28
+gds-eco                   ECO to GDS    01:46
 ========================  ============  =====
 
 The tile passed 28 checks (setup +145.1 ps, hold +6.0 ps) and the array 29
@@ -224,14 +225,38 @@ Fourteen of the 38 data and scan inputs read under 30 ps, the two that
 missed after the eighth run's routing among them (that run lost 27.2 and
 30.8 ps there in routing, from these readings to -8.6 ps); one HB4xp67 cell
 adds about 33 ps at FF, so the margin after routing at those two is small,
-and the hold stage after routing is what mends a miss that is left. After
+and the hold stage after routing is there to mend a miss that is left. After
 legalization the stage read setup +23.9 ps and hold +10.0 ps, destroyed the
 wires of 29,225 nets and started detailed routing: 18,806 violations after
-iteration 0, then 7,432, 6,596, 2,312, 1,353, 992, 821, 719, 606 and 408
-after iteration 10, at 01:40.
+iteration 0, then 7,432, 6,596, 2,312, 1,353, 992, 821, 719, 606, 408, 135,
+6, 1, 1 and 0, in 1 hour 9 minutes on 12 threads (the eighth run, beside
+another build, took 2 hours 40 minutes), with 0 antenna violations.
 
-The session stopped the run before its routing ended, so no routed ECO
-database, hold stage, trim, sign-off run or ECO check comes from this run.
-If the build folder is kept, ``make signoff`` goes on from its content
-sums: every step up to ``scan-sim`` and the ECO's synthesis and edits are
-up to date, and the functional stage runs again from its start.
+The hold stage then read the stage's extraction
+(``build/sce_array_eco/logs/hold.log``)::
+
+    worst slack max -192.47
+    worst slack min 5.95
+    [INFO FLW-0234] 0 endpoints short of 2.0 ps of hold
+
+so it passed the database on unchanged, with no routing, and the trim
+stage read (``build/sce_array_eco/logs/trim.log``)::
+
+    [INFO FLW-0102] before: setup -192.5 ps, hold 6.0 ps
+    [INFO FLW-0103] after 44 setup, 0 hold and 16 slew swaps: setup -6.9 ps, hold 6.0 ps
+    [WARNING FLW-0104] port_gate_3/ENA: no swap on its worst path helps
+    [WARNING FLW-0104] _12557__split_10/ENA: no swap on its worst path helps
+    [WARNING FLW-0104] _12558__split_10/ENA: no swap on its worst path helps
+    [WARNING FLW-0104] _12555__split_9/ENA: no swap on its worst path helps
+
+The new registers' margin closed hold: +6.0 ps, where the eighth run left
+-8.6 ps. Setup now misses by 6.9 ps on the flow's extraction at the same
+clock-gate enables that bound the eighth run (the landing buffer's gates
+and ``port_gate_3``), where the repair's mixed parasitics read +23.9 ps
+before routing and the extraction -192.5 ps after it; the eighth run's
+figures were +25.0 and -149.9 ps, and its trim reached +8.6 ps. The final
+database and the GDS were built (step ``gds-eco`` passed at 01:46), and
+``signoff-eco`` started at 01:46. The session ended that run before it
+finished, so the ECO still has no sign-off figure; the build folder holds
+the routed, trimmed and final databases, from which ``make signoff`` goes
+on.

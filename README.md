@@ -152,13 +152,16 @@ own figures after its trim stage at setup +8.6 ps and hold -8.6 ps at two
 new registers. The ninth run, a clean `make signoff` at commit fc56cba
 (new registers' inputs held to 30 ps of hold before routing, and the hold
 stage), rebuilt release 1.0 and passed its 13 steps with SIGNOFF PASS at
-both levels, then stopped in the ECO's detailed routing when the session
-ended. None of the ECO's figures is a sign-off figure, and the ECO has no
+both levels, then routed the ECO to 0 violations in 1 hour 9 minutes and
+built its final database and GDS: after the trim stage, hold is +6.0 ps
+and setup misses by 6.9 ps at the landing buffer's clock-gate enables and
+`port_gate_3`, on the flow's extraction. The session ended its sign-off
+run before it finished. None of the ECO's figures is a sign-off figure, and the ECO has no
 sign-off run yet. The patch synthesizes to 473 cells and 19 registers on
 56 changed ends (`make eco-edits`).
 
-Open, each listed in `tb/pending`: a routed ECO database of the current
-stage, its sign-off (`frozen`, `equiv`, `rtl`, `goals`,
+Open, each listed in `tb/pending`: the setup miss of 6.9 ps at the
+clock-gate enables, the ECO's sign-off (`frozen`, `equiv`, `rtl`, `goals`,
 `lock` and the layout checks), our scripts on
 its database, its views and the 1.1 hand-off set, and the clean `make
 signoff` and `--release` of release 1.1. Release 1.0 stays the signed-off
