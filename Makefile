@@ -456,7 +456,7 @@ route-array: build/sce_array/route.odb
 eco-array: build/sce_array/eco.odb
 trim-array: build/sce_array/trim.odb
 final-array: build/sce_array/final.odb
-gds-array: build/sce_array/final.gds
+gds-array: build/sce_array/final.gds build/sce_array/final.spef
 
 .PHONY: cts-array global-route-array route-array eco-array trim-array final-array gds-array insertion-array flat-timing picture-array-routed
 
@@ -771,16 +771,19 @@ SIGNOFF_BUILD_STEPS := signoff-builds
 SIGNOFF_TILE_STEPS := signoff-tile clock-latency-tile check-floorplan check-final-tile xprop-sim
 SIGNOFF_ARRAY_BUILD_STEPS := gds-array
 SIGNOFF_ARRAY_STEPS := signoff-array insertion-array flat-timing check-floorplan-array check-final-array scan-sim
-# The functional ECO of release 1.1 starts from the release's array once that
-# is signed off, and its checks follow.
+# The functional ECO of release 1.1 starts from the release's final database
+# as soon as the array's build has made it and its extraction, beside the
+# array's own checks, which read the release's files only; the ECO's checks
+# follow its layout.
 SIGNOFF_ECO_STEPS := gds-eco signoff-eco insertion-eco flat-timing-eco check-final-eco scan-sim-eco xprop-sim-eco
 # The views and both hand-off sets come last, once every level is through.
 SIGNOFF_HANDOFF_STEPS := abstract-array abstract-eco port-arcs-eco handoff handoff-1.0
 SIGNOFF_LOGS := build/signoff/steps
 
-# The tile's run shares the machine with the array's flow, and the array's
-# run has it to itself.
+# The tile's run shares the machine with the array's flow, the array's run
+# with the ECO's layout, and the ECO's run has it to itself.
 TILE_SIGNOFF_JOBS ?= 3
+ARRAY_SIGNOFF_JOBS ?= 3
 SIGNOFF_JOBS ?= 13
 
 signoff-builds:
@@ -802,7 +805,7 @@ signoff:
 	@( $(call signoff_steps,$(SIGNOFF_TILE_STEPS)) ) & \
 	$(call signoff_steps,$(SIGNOFF_ARRAY_BUILD_STEPS)); \
 	while [ ! -f $(SIGNOFF_LOGS)/signoff-tile.result ]; do sleep 10; done; \
-	$(call signoff_steps,$(SIGNOFF_ARRAY_STEPS)); \
+	( $(call signoff_steps,$(SIGNOFF_ARRAY_STEPS)) ) & \
 	$(call signoff_steps,$(SIGNOFF_ECO_STEPS)); \
 	wait; \
 	$(call signoff_steps,$(SIGNOFF_HANDOFF_STEPS)); \
@@ -815,6 +818,6 @@ signoff-tile: build/sce_tile/final.gds
 	signoff run signoff/sce_tile.toml --record -j $(TILE_SIGNOFF_JOBS) --out build/signoff/sce_tile
 
 signoff-array: build/sce_array/final.gds
-	signoff run signoff/sce_array.toml --record -j $(SIGNOFF_JOBS) --out build/signoff/sce_array
+	signoff run signoff/sce_array.toml --record -j $(ARRAY_SIGNOFF_JOBS) --out build/signoff/sce_array
 
 .PHONY: signoff signoff-builds signoff-tile signoff-array
