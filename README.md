@@ -110,7 +110,10 @@ the dead gates, places the new cells without moving a start cell, clocks
 each new register from the nearest free band flop's leaf and puts it in
 that flop's scan chain, repairs on the release's extraction with estimates
 for the changed nets (each new register's data and scan inputs up to 30 ps
-of hold), and routes every signal net again on the kept global routes, as
+of hold), puts clock buffers ahead of each clock gate whose enable the
+patch made late, to 60 ps of setup within its flops' launch slack and the
+insertion bound (useful skew, as the release's own ECO round gives its
+late gates), and routes every signal net again on the kept global routes, as
 the release's own ECO round does. The ECO's hold stage
 (`flow/scripts/array_eco_hold.tcl`, `make hold-eco`) then puts delay cells
 at any endpoint left short of hold on the extraction and routes only their
@@ -272,7 +275,10 @@ release 1.0's final database its steps are open (`tb/pending`), so `make
 signoff` at this commit does not pass. Once the tile is built, its sign-off run and the scripts that need
 no routed array run beside the array's flow; each step writes its log to
 `build/signoff/steps`. The array's sign-off run waits for the tile's to end,
-since its `levels` check reads the tile's report. From a clean checkout and
+since its `levels` check reads the tile's report. The ECO's layout starts
+once the array's build has made release 1.0's final database and its
+extraction, beside the array's own sign-off run (3 jobs) and scripts, which
+read only the release's files. From a clean checkout and
 an empty build it took 3 hours 14 minutes (run record release-1.0).
 `make handoff` copies each level's GDS, LEF,
 Liberty at SS, TT and FF, netlist, SPEF (one per level, since ASAP7 has one
