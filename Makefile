@@ -614,7 +614,7 @@ ECO_STAGE_INPUTS := flow/scripts/array_corners.tcl flow/scripts/corners.tcl flow
 	constraints/sce_array.func.sdc $(TILE_VIEWS)
 
 build/sce_array_eco/functional.sum: flow/scripts/array_functional_eco.tcl flow/scripts/early.tcl flow/scripts/groups.tcl \
-	flow/scripts/hold_chains.tcl build/sce_array/final.odb build/sce_array/final.spef build/sce_array_eco/eco_edits.tcl \
+	flow/scripts/hold_chains.tcl flow/scripts/eco_skew.tcl build/sce_array/final.odb build/sce_array/final.spef build/sce_array_eco/eco_edits.tcl \
 	$(ECO_STAGE_INPUTS) FORCE
 	$(content)
 
@@ -630,10 +630,21 @@ build/sce_array_eco/functional.spef: build/sce_array_eco/functional_extract.sum
 	cd $(ECO_WORK) && LEVEL=sce_array STAGE=functional $(OPENROAD) flow/scripts/extract.tcl \
 		> build/sce_array/logs/extract_functional.log 2>&1 || (tail -20 build/sce_array/logs/extract_functional.log; exit 1)
 
-# Hold misses left on the routed ECO get delay cells, and only their nets
-# are routed again, ahead of the trim stage, which keeps hold where it finds it.
-build/sce_array_eco/hold.sum: flow/scripts/array_eco_hold.tcl build/sce_array_eco/functional.odb \
+# The trim stage's swaps run first on the routed ECO (pretrim). A clock-gate
+# enable that they leave short of setup then gets clock buffers, and each
+# hold miss delay cells, and only their nets are routed again; the trim
+# stage then runs again on the result, and keeps hold where it finds it.
+build/sce_array_eco/pretrim.sum: flow/scripts/array_trim.tcl build/sce_array_eco/functional.odb \
 	build/sce_array_eco/functional.spef $(ECO_STAGE_INPUTS) FORCE
+	$(content)
+
+build/sce_array_eco/pretrim.odb: build/sce_array_eco/pretrim.sum
+	cd $(ECO_WORK) && LEVEL=sce_array TRIM_FROM=functional $(OPENROAD) flow/scripts/array_trim.tcl \
+		> build/sce_array/logs/pretrim.log 2>&1 || (tail -20 build/sce_array/logs/pretrim.log; exit 1)
+	mv build/sce_array_eco/trim.odb $@
+
+build/sce_array_eco/hold.sum: flow/scripts/array_eco_hold.tcl flow/scripts/eco_skew.tcl flow/scripts/early.tcl \
+	build/sce_array_eco/pretrim.odb build/sce_array_eco/functional.spef $(ECO_STAGE_INPUTS) FORCE
 	$(content)
 
 build/sce_array_eco/hold.odb: build/sce_array_eco/hold.sum

@@ -1,17 +1,20 @@
-# Last hold misses of the functional ECO, on its routed database
-# Runs in the ECO's workspace between the functional stage and the trim
-# stage. The trim stage keeps hold at its level when it starts, so misses
-# are mended here first: each endpoint still short of hold_target on the
-# extraction gets delay cells at its pin, sized as in the functional stage,
-# the new cells are legalized with every other cell locked, and only the
-# nets whose pins changed are routed again. A database with no miss passes
-# unchanged, with no routing.
+# Last setup misses at clock-gate enables and hold misses of the
+# functional ECO, on its routed database
+# Runs in the ECO's workspace on the database that a first pass of the trim
+# stage has swapped (pretrim), with the functional stage's extraction, whose
+# wires the swaps keep. A clock gate whose enable is still short of
+# setup_target there takes clock buffers up to skew_aim (eco_skew.tcl), as
+# no swap can mend it; each endpoint then short of hold_target gets delay
+# cells at its pin, sized as in the functional stage. The new cells are
+# legalized with every other cell locked, and only the nets whose pins
+# changed are routed again; the trim stage then runs again on the result. A
+# database with no miss passes unchanged, with no routing.
 source [file join [file dirname [info script]] array_corners.tcl]
 set clock_tree_built 1
 
 # The SDC is read after the parasitics, as sign-off reads it (see the
 # release's ECO round).
-read_db $build/functional.odb
+read_db $build/pretrim.odb
 foreach corner $corners {
     read_spef -corner $corner $build/functional.spef
 }
@@ -23,21 +26,38 @@ set block [ord::get_db_block]
 report_worst_slack -max
 report_worst_slack -min
 
-# Targets in ps: the trim stage's hold target, and the slack that the
-# delay cells aim at, as the functional stage's endpoint chains do. A trial
-# on a database without misses may raise the target (HOLD_TARGET) to run
+# Targets in ps: the trim stage's setup and hold targets, the setup that
+# the clock buffers aim at, and the hold slack that the delay cells aim at,
+# as the functional stage's endpoint chains do. A trial on a database
+# without misses may raise the targets (SETUP_TARGET, HOLD_TARGET) to run
 # the insertion and the reroute.
+set setup_target [expr {[info exists ::env(SETUP_TARGET)] ? $::env(SETUP_TARGET) : 3.0}]
 set hold_target [expr {[info exists ::env(HOLD_TARGET)] ? $::env(HOLD_TARGET) : 2.0}]
+set skew_aim [expr {$setup_target + 12.0}]
 set hold_aim 10.0
 set max_cells 3
 
-set misses {}
-foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
-                  -slack_max $hold_target] {
-    lappend misses [get_full_name [[$path vertex] pin]]
+set late_enables 0
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name=~ICG*" *] -filter "name==ENA"] {
+    set slack [get_property $pin slack_max]
+    if {$slack ne "INF" && $slack < $setup_target} {
+        utl::info FLW 250 [format "%s: enable %.1f ps" [get_full_name $pin] $slack]
+        incr late_enables
+    }
 }
+utl::info FLW 251 "$late_enables clock-gate enables short of $setup_target ps of setup"
+
+proc hold_misses {target} {
+    set misses {}
+    foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+                      -slack_max $target] {
+        lappend misses [get_full_name [[$path vertex] pin]]
+    }
+    return $misses
+}
+set misses [hold_misses $hold_target]
 utl::info FLW 234 "[llength $misses] endpoints short of $hold_target ps of hold"
-if {[llength $misses] == 0} {
+if {$late_enables == 0 && [llength $misses] == 0} {
     save_stage hold
     exit
 }
@@ -65,11 +85,26 @@ foreach inst [$block getInsts] {
 
 set_routing_layers -signal M2-M7 -clock M4-M7
 global_route -start_incremental
+if {$late_enables > 0} {
+    source [file join [file dirname [info script]] early.tcl]
+    set early_set [dict create]
+    foreach name [early_registers $block] {
+        dict set early_set $name 1
+    }
+    source [file join [file dirname [info script]] eco_skew.tcl]
+    utl::info FLW 252 "[skew_gates $setup_target "" $skew_aim] clock buffers at clock-gate enables short of $setup_target ps"
+    set misses [hold_misses $hold_target]
+    utl::info FLW 253 "[llength $misses] endpoints short of $hold_target ps of hold after the clock buffers"
+}
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_SL]
 set cells 0
 set short {}
 foreach name $misses {
-    set pin [get_pins $name]
+    # an end may be a port, which get_pins does not find
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || $pin eq ""} {
+        utl::error FLW 254 "hold end $name is not found"
+    }
     set hold [get_property $pin slack_min]
     set setup [get_property $pin slack_max]
     set count [expr {min(int(ceil(($hold_aim - $hold) / 33.0)), $max_cells)}]
@@ -81,8 +116,13 @@ foreach name $misses {
         lappend short $name
         continue
     }
-    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-    lassign [$inst getLocation] x y
+    if {[$pin is_top_level_port]} {
+        set box [[$block findBTerm [get_full_name $pin]] getBBox]
+        set x [$box xMin]
+        set y [$box yMin]
+    } else {
+        lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
+    }
     for {set k 0} {$k < $count} {incr k} {
         insert_buffer -load_pins [list $pin] -buffer_cell HB4xp67_ASAP7_75t_SL \
             -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \

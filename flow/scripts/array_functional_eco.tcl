@@ -869,106 +869,15 @@ if {[start_widths] > 0} {
 # with port_gate_3 (the copy that clocks a port register), the worst
 # enables after the repair (+25.0 and +23.9 ps on the mixed parasitics),
 # and lost 16.4 and 30.8 ps there to routing and the trim stage (+8.6 and
-# -6.9 ps on the extraction), where no threshold-voltage swap helps. As in
-# the release's own ECO round, such a gate gets buffers ahead of its clock
-# pin, about 18 ps each at SS, which move the gate and its flops later
-# together, here to skew_margin ps of setup, the repair's margin and the
-# ninth run's loss. Only gates whose enable reads at least 5 ps worse than
-# on the release's database take them, so that the release's other gates
-# keep their tree. A gate takes none on the early branch, none that would
-# leave its flops' launch less than 50 ps after twice the move, and none
-# that would put its flops later than 585 ps at SS (derated), inside the
-# 600 ps insertion target. A port_gate_* copy stays within 40 ps of the band
-# flops' mean arrival, inside the 62.5 ps that sign-off holds its register
-# to. Hold at the moved flops is repaired below.
+# -6.9 ps on the extraction), where no threshold-voltage swap helps. Such
+# gates take clock buffers (eco_skew.tcl) to skew_margin ps of setup, the
+# repair's margin and the ninth run's loss; only enables at least 5 ps worse
+# than on the release's database, so that the release's other gates keep
+# their tree. Hold at the moved flops is repaired below.
 set skew_margin 60.0
-proc late_factor {} {
-    global level
-    set stream [open constraints/$level.func.sdc]
-    set text [read $stream]
-    close $stream
-    if {![regexp -line {^set_timing_derate -late -cell_delay (\S+)$} $text -> factor]} {
-        utl::error FLW 244 "constraints/$level.func.sdc has no design-wide late cell derate"
-    }
-    return $factor
-}
-proc gated_latest {gate} {
-    set latest 0.0
-    foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins -of_objects $gate -filter "name==GCLK"]] \
-                     -filter "direction==input"] {
-        set latest [expr {max($latest, [clock_arrival $pin])}]
-    }
-    return $latest
-}
-proc skew_gates {margin} {
-    global start_enable_slack early_set block
-    set bound [expr {585.0 * [late_factor]}]
-    set sum 0.0
-    set count 0
-    foreach pin [all_registers -edge_triggered -clock_pins -clock clk] {
-        set cell [get_cells -of_objects $pin]
-        if {[get_property $cell ref_name] in {sce_tile fakeram_256x128}
-                || [dict exists $early_set [[sta::sta_to_db_inst $cell] getName]]} {
-            continue
-        }
-        set sum [expr {$sum + [clock_arrival $pin]}]
-        incr count
-    }
-    set band_mean [expr {$sum / $count}]
-    utl::info FLW 245 [format "band flops' mean clock arrival %.1f ps, insertion bound %.1f ps" $band_mean $bound]
-    set buffers 0
-    foreach pin [get_pins -of_objects [get_cells -filter "ref_name=~ICG*" *] -filter "name==ENA"] {
-        set name [get_full_name $pin]
-        set slack [get_property $pin slack_max]
-        if {$slack eq "INF" || $slack >= $margin || ![dict exists $start_enable_slack $name]} {
-            continue
-        }
-        set start [dict get $start_enable_slack $name]
-        if {$start ne "INF" && $slack > $start - 5.0} {
-            continue
-        }
-        set gate [get_cells -of_objects $pin]
-        set gate_name [get_full_name $gate]
-        if {[dict exists $early_set [[sta::sta_to_db_inst $gate] getName]]} {
-            utl::warn FLW 246 [format "%s: enable %.1f ps (%.1f ps on the release), on the early branch, left as it is" \
-                $gate_name $slack $start]
-            continue
-        }
-        set launch 1e9
-        foreach flop [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects \
-                          [get_pins -of_objects $gate -filter "name==GCLK"]] -filter "direction==input"]] {
-            foreach output [get_pins -of_objects $flop -filter "direction==output"] {
-                set launch [expr {min($launch, [get_property $output slack_max])}]
-            }
-        }
-        set latest [gated_latest $gate]
-        set want [expr {int(ceil(($margin - $slack) / 18.0))}]
-        set by_launch [expr {int(floor(($launch - 50.0) / 36.0))}]
-        set by_bound [expr {int(floor(($bound - $latest) / 18.0))}]
-        set number [expr {min($want, $by_launch, $by_bound)}]
-        if {[string match port_gate_* $gate_name]} {
-            set number [expr {min($number, int(floor(($band_mean + 40.0 - $latest) / 18.0)))}]
-        }
-        if {$number <= 0} {
-            utl::warn FLW 247 [format "%s: enable %.1f ps (%.1f ps on the release), launch %.1f ps, flops at %.1f ps, no room" \
-                $gate_name $slack $start $launch $latest]
-            continue
-        }
-        set clock_pin [get_pins -of_objects $gate -filter "name==CLK"]
-        lassign [[sta::sta_to_db_inst $gate] getLocation] x y
-        for {set k 0} {$k < $number} {incr k} {
-            insert_buffer -net [get_full_name [get_nets -of_objects $clock_pin]] -load_pins [list $clock_pin] \
-                -buffer_cell BUFx4f_ASAP7_75t_L -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-                -buffer_name eco_clk_skew
-        }
-        incr buffers $number
-        utl::info FLW 248 [format "%s: enable %.1f ps (%.1f ps on the release), launch %.1f ps, flops at %.1f ps, %d clock buffers" \
-            $gate_name $slack $start $launch $latest $number]
-    }
-    return $buffers
-}
+source [file join [file dirname [info script]] eco_skew.tcl]
 mixed_parasitics
-utl::info FLW 249 "[skew_gates $skew_margin] clock buffers at clock-gate enables short of $skew_margin ps"
+utl::info FLW 249 "[skew_gates $skew_margin $start_enable_slack] clock buffers at clock-gate enables short of $skew_margin ps"
 mixed_parasitics
 report_checks -path_delay max -group_path_count 3 -endpoint_path_count 1 -fields {slew cap fanout} -digits 1
 

@@ -114,11 +114,13 @@ of hold), puts clock buffers ahead of each clock gate whose enable the
 patch made late, to 60 ps of setup within its flops' launch slack and the
 insertion bound (useful skew, as the release's own ECO round gives its
 late gates), and routes every signal net again on the kept global routes, as
-the release's own ECO round does. The ECO's hold stage
-(`flow/scripts/array_eco_hold.tcl`, `make hold-eco`) then puts delay cells
-at any endpoint left short of hold on the extraction and routes only their
-nets, and passes a database with no miss unchanged. The release's trim and
-final stages, extraction, GDS, views and checks then run on it (`make gds-eco`, `make signoff-eco` and the `-eco` checks). The
+the release's own ECO round does. The release's trim stage then swaps
+threshold voltages on the routed ECO once (`pretrim`), and the ECO's hold
+stage (`flow/scripts/array_eco_hold.tcl`, `make hold-eco`) gives clock
+buffers to any clock-gate enable that the swaps leave short of setup and
+delay cells to any endpoint short of hold, on the extraction, and routes
+only their nets; it passes a database with no miss unchanged. The release's trim and
+final stages, extraction, GDS, views and checks then run on its result (`make gds-eco`, `make signoff-eco` and the `-eco` checks). The
 ECO has its own sign-off configuration, `signoff/sce_array_eco.toml`, with
 the locked limits, a `[frozen]` table and goals on the cells and nets it
 changes.
