@@ -260,3 +260,75 @@ database and the GDS were built (step ``gds-eco`` passed at 01:46), and
 finished, so the ECO still has no sign-off figure; the build folder holds
 the routed, trimmed and final databases, from which ``make signoff`` goes
 on.
+
+Changes after the ninth run, not yet laid out (commits 4d74f22 and e8e2f5d)
+----------------------------------------------------------------------------
+
+The ninth run's miss sits where no threshold-voltage swap helps, at the
+clock-gate enables that the patch made late; the release's own ECO round
+meets such enables with clock buffers ahead of the gate (useful skew). Two
+changes follow that rule (``flow/scripts/eco_skew.tcl``):
+
+- the functional stage, after its setup repair, gives each clock gate whose
+  enable reads under 60 ps on the mixed parasitics, and at least 5 ps worse
+  than on the release's database, BUFx4f buffers (about 18 ps each at SS)
+  up to 60 ps, within its flops' launch slack, the 585 ps insertion bound
+  and, for a ``port_gate_*`` copy, 40 ps of the band flops' mean arrival;
+  60 ps is the repair's 30 ps and the ninth run's loss of 30.8 ps between
+  the mixed parasitics and the trimmed extraction;
+- the trim stage now runs once on the routed ECO (``pretrim``), and the
+  hold stage that follows gives clock buffers to any enable still short of
+  3 ps, then delay cells to hold misses, and routes only the changed nets;
+  the trim stage then runs again.
+
+The [frozen] table excepts ``*eco_clk_skew*`` under the clock tree. None of
+this has run on release 1.0's final database.
+
+Trials of the scripts on the tile, in a scratch workspace on a copy of the
+tile's ``eco.odb`` with its own extraction (``LEVEL=sce_tile``), at commit
+e8e2f5d's content, 2026-12-31:
+
+- the hold stage with its default targets found no enable short of 3 ps
+  and no hold miss, and passed the database on unchanged;
+- with ``HOLD_TARGET=12`` it stopped with STA-2200 at its second end,
+  ``result_out[3]``, a port, which ``get_pins`` does not find; the stage now
+  finds ends with ``sta::find_pin`` and places a port's delay cells at its
+  pin. The second trial put 79 delay cells at 79 ends, legalized them and
+  started detailed routing; it was stopped by hand in iteration 0 (299
+  violations at 80%, 26 minutes on 4 threads) to leave the machine to the
+  array's build, so the partial reroute and its DRT-1231 retry have still
+  not run to the end;
+- ``skew_gates`` with a margin of 2,000 ps (every gate) put 682 buffers,
+  each call adding one cell, in chains ahead of the gates' clock pins; the
+  buffers inside a module carry its prefix (``u_tables/eco_clk_skew8207``),
+  hence the leading ``*`` in the table.
+
+Tenth run: a clean build, ended in release 1.0's array (commits 4dd6ef8, then 01293c3 to e8e2f5d)
+---------------------------------------------------------------------------------------------------
+
+A clean clone of 4dd6ef8, with its build folder laid empty (the ninth run's
+folder was gone), ran ``make signoff`` from 03:47 UTC on 2026-12-31. At
+06:31, with the tile's build done, the make was started again at 01293c3,
+whose step order runs the ECO beside the array's checks; stages resumed
+from their content sums, and the clone was moved on to e8e2f5d before any
+ECO step. Steps of ``build/signoff/steps``:
+
+========================  ============  =====
+step                      passed        UTC
+========================  ============  =====
+signoff-builds            tile to GDS   06:32
+signoff-tile              SIGNOFF PASS  07:01
+clock-latency-tile                      07:05
+check-floorplan                         07:05
+check-final-tile                        07:05
+xprop-sim                               07:05
+========================  ============  =====
+
+This machine was slower than the ninth run's: the tile's detailed routing
+took about 2 hours on 8 threads (04:20 to 06:20; 13,922 violations after
+iteration 0), and the array's, from 07:13, ended at 0 violations at 09:05
+on 12 threads. The array's own ECO round had started when the run was
+stopped at 09:19, so that CI could have the machine before the session's
+end. No ECO step ran; ``build/sce_array/route.odb`` and ``route.spef`` are
+built, and ``make signoff`` resumes from the array's ECO round where the
+build folder is kept.

@@ -161,12 +161,17 @@ both levels, then routed the ECO to 0 violations in 1 hour 9 minutes and
 built its final database and GDS: after the trim stage, hold is +6.0 ps
 and setup misses by 6.9 ps at the landing buffer's clock-gate enables and
 `port_gate_3`, on the flow's extraction. The session ended its sign-off
-run before it finished. None of the ECO's figures is a sign-off figure, and the ECO has no
+run before it finished. Commits 4d74f22 and e8e2f5d give the enables that
+the patch made late clock buffers (useful skew, as the release's ECO round
+does), in the functional stage and again after a first trim pass; they have
+not been laid out, since the tenth run, a clean `make signoff` on a slower
+machine, was stopped after the array's detailed routing, before any ECO
+step. None of the ECO's figures is a sign-off figure, and the ECO has no
 sign-off run yet. The patch synthesizes to 473 cells and 19 registers on
 56 changed ends (`make eco-edits`).
 
-Open, each listed in `tb/pending`: the setup miss of 6.9 ps at the
-clock-gate enables, the ECO's sign-off (`frozen`, `equiv`, `rtl`, `goals`,
+Open, each listed in `tb/pending`: the layout of the useful-skew change
+for the setup miss of 6.9 ps at the clock-gate enables, the ECO's sign-off (`frozen`, `equiv`, `rtl`, `goals`,
 `lock` and the layout checks), our scripts on
 its database, its views and the 1.1 hand-off set, and the clean `make
 signoff` and `--release` of release 1.1. Release 1.0 stays the signed-off
