@@ -755,9 +755,10 @@ signoff-eco: build/sce_array_eco/final.gds
 
 # The ECO's [frozen] exceptions, written from its record of the edits and
 # committed with the sign-off configuration.
-eco-frozen-table: build/sce_array_eco/functional.odb flow/scripts/eco_frozen.py
+eco-frozen-table: build/sce_array_eco/hold.odb flow/scripts/eco_frozen.py
 	$(PYTHON) flow/scripts/eco_frozen.py build/sce_array_eco/eco_cones.json build/sce_array_eco/eco_removed.txt \
-		signoff/sce_array_eco.frozen.toml
+		signoff/sce_array_eco.frozen.toml --skewed build/sce_array_eco/eco_skewed.txt \
+		--skewed build/sce_array_eco/eco_skewed_hold.txt
 
 eco-edits: build/sce_array_eco/eco_edits.tcl
 functional-eco: build/sce_array_eco/functional.odb

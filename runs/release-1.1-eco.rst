@@ -332,3 +332,150 @@ stopped at 09:19, so that CI could have the machine before the session's
 end. No ECO step ran; ``build/sce_array/route.odb`` and ``route.spef`` are
 built, and ``make signoff`` resumes from the array's ECO round where the
 build folder is kept.
+
+Eleventh run: the tenth run's build resumed (commit 714f4cc)
+------------------------------------------------------------
+
+The tenth run's build folder was kept on this machine. Its clone was moved
+on to 714f4cc, whose stage inputs equal e8e2f5d's, and ``make signoff``
+started again at 10:31 UTC on 2026-12-31; stages resumed from their content
+sums, from the array's own ECO round on. Steps of ``build/signoff/steps``
+(log ``rel11-signoff.log`` of the run):
+
+========================  ============  =====
+step                      passed        UTC
+========================  ============  =====
+signoff-builds            tile to GDS   10:31
+signoff-tile              SIGNOFF PASS  11:05
+clock-latency-tile                      11:10
+check-floorplan                         11:10
+check-final-tile                        11:10
+xprop-sim                               11:10
+gds-array                 array to GDS  12:14
+========================  ============  =====
+
+The array's ECO round rerouted to 0 violations, reported 1,556 cells added
+or resized (``build/sce_array/logs/eco.log``) and wrote ``eco.odb`` at
+12:10; its trim and final stages and the GDS followed by 12:14. The ECO's step ``gds-eco`` started at
+12:14 beside ``signoff-array``. The patch gave the same edits as in the
+ninth run (473 cells, 19 registers, 56 cone ends with 78 clock-gate copies;
+173 dead cells removed), and the stage's repair on the mixed parasitics
+read setup +30.0 ps and hold -90.4 ps before the new useful-skew step
+(``build/sce_array_eco/logs/functional.log``)::
+
+    [INFO FLW-0245] band flops' mean clock arrival 531.5 ps, insertion bound 614.2 ps
+    [INFO FLW-0248] _12555__split_9: enable 32.2 ps (62.2 ps on the release), launch 561.8 ps, flops at 488.1 ps, 2 clock buffers
+    [INFO FLW-0248] _12555__split_10: enable 38.4 ps (76.2 ps on the release), launch 529.9 ps, flops at 505.0 ps, 2 clock buffers
+    [INFO FLW-0248] _12557__split_10: enable 32.1 ps (40.4 ps on the release), launch 540.8 ps, flops at 493.0 ps, 2 clock buffers
+    [INFO FLW-0248] _12558__split_10: enable 33.0 ps (38.4 ps on the release), launch 578.5 ps, flops at 491.9 ps, 2 clock buffers
+    [INFO FLW-0249] 8 clock buffers at clock-gate enables short of 60.0 ps
+
+``port_gate_3``, which bound the ninth run after routing, is not among
+them: on the mixed parasitics its enable read either 60 ps or more, or less
+than 5 ps worse than on the release, so the rule left it (the step logs
+only the gates that it changes). The hold repair then put 91 hold buffers
+(87 in the ninth run), and the new registers' margin 14 delay cells, as in
+the ninth run. After legalization the stage read setup
++26.8 ps and hold +10.0 ps, destroyed the wires of 29,219 nets and started
+detailed routing: 18,811 violations after iteration 0, then 7,252, 6,128,
+1,878, 1,241, 812, 654, 484, 288, 265, 139, 27, 1, 1 and 0, in 2 hours 10
+minutes on 12 threads beside ``signoff-array``, with 0 antenna violations.
+
+The first trim pass (``build/sce_array_eco/logs/pretrim.log``)::
+
+    [INFO FLW-0102] before: setup -157.6 ps, hold -0.4 ps
+    [INFO FLW-0103] after 39 setup, 1 hold and 21 slew swaps: setup 4.1 ps, hold 4.2 ps
+    [WARNING FLW-0104] port_gate_3/ENA: no swap on its worst path helps
+
+The hold stage read setup +4.09 ps and hold +4.22 ps, found 0 enables short
+of 3 ps and 0 endpoints short of 2 ps, and passed the database on
+unchanged; the second trim pass made 1 slew swap and left setup +4.1 ps and
+hold +4.2 ps, with 19 pins still over the slew limit (FLW-0127). The final
+database and the GDS followed (step ``gds-eco`` passed at 14:42).
+
+``signoff-eco`` (``signoff run signoff/sce_array_eco.toml --record -j 13``)
+started at 14:42. Slack passed 36 of 36 items: setup +4.1 ps at SS (at
+``port_gate_3``'s gating check) and hold +4.2 ps at FF. By 15:20 these
+had passed: ``lock``, ``design``, ``size``, ``structure``, ``equiv``,
+``placement``, ``grid``, ``bench``, ``parasitics``, ``slack``,
+``corners``, ``crossings``, ``rtl``, ``coverage``, ``exceptions``,
+``constrained``, ``sdc``, ``macros``, ``gatesim``, ``power``, ``routing``,
+``mutants``, ``ir`` and ``lvs`` (``rebuilt`` and ``antenna`` do not apply),
+and three had failed:
+
+- ``clocks``, slew at TT: 311.84 ps against 60 ps at
+  ``u_stream_out.draining``'s clock pin, 29 of 3,748 pins over. All 29 are
+  the loads of one leaf, ``net8670`` (``clk_free8704``, a BUFx4f): the
+  stage had hung 15 of the 19 new registers on it, each on the leaf of the
+  nearest band flop before legalization, new registers included, so that
+  they took it one from another; the leaf then spanned 130 um;
+- ``electrical``, slew at SS: 19 pins over 320 ps, the worst 372.4 ps at
+  ``eco_cell_229/A``, on nets of about 100 um driven by x1 start flops
+  (``u_sequencer.words_used[0]``, ``u_stream_out.buffer_fill[2]``), which
+  the stage's ``repair_design`` had passed on its parasitics;
+- ``frozen``, ``clock_tree``: five changes, the four clock gates that the
+  useful-skew step gave buffers (their clock now comes from the buffers,
+  and the table excepted only the buffers) and ``clk_free8704``, the
+  overloaded leaf's driver, which the trim stage had swapped from L to SL.
+
+The ECO's later steps did not run before the session's end.
+
+Changes after the eleventh run, not yet laid out
+------------------------------------------------
+
+Each of the three failures has its cause mended where it arises:
+
+- clocks: the functional stage clocks a new register from the leaf of the
+  release's nearest free band flop, never from another new register, and
+  chooses again from the register's legal place after legalization. Where
+  no such flop lies within 25 um (the band is gated round the output side),
+  the registers that would take one leaf are grouped, and each group gets a
+  leaf of its own: a copy of that leaf's buffer, fed from the buffer's
+  input and placed at the group's centre (``eco_clk_leaf_*``, FLW-0259);
+- slew: the stage's ``repair_design`` repairs the new and changed nets to
+  75% of the slew and capacitance limits (``-slew_margin 25 -cap_margin
+  25``), with the release's own nets held (dont_touch) meanwhile;
+- frozen: ``skew_gates`` records each clock gate that it gives buffers; the
+  functional and hold stages write them to ``eco_skewed.txt`` and
+  ``eco_skewed_hold.txt``, and ``eco_frozen.py`` excepts them with the
+  buffers and the new leaves. The committed table holds the eleventh run's
+  four gates until the next run's table replaces it
+  (``make eco-frozen-table``).
+
+The swap of ``clk_free8704`` came from the trim stage, a release 1.0
+script that stays as it is; with the leaf's load back near the release's
+the swap is expected to go, and the next sign-off decides it.
+
+Trials of the functional stage to the end of its repair, on a copy of the
+tenth run's release 1.0 database in a scratch workspace
+(``ECO_TRIAL=repair``, 4 threads), 2026-12-31:
+
+========================================  ================  ============  ==========
+trial                                     slew repair       setup, hold   new leaves
+========================================  ================  ============  ==========
+eleventh run (for comparison)             no margin         +26.8, +10.0  none
+nearest release flop, after legalization  25%, every net    +18.1, +10.0  none
+the changes above                         25%, new nets     +29.6, +10.0  3
+========================================  ================  ============  ==========
+
+Setup and hold are the stage's last readings before routing, on its mixed
+parasitics, in ps. The second trial, with the margin on every net, found
+52 slew misses and changed release nets, and its worst path, from the
+microcode SRAM, lost setup; it also left 10 new registers on ``net8670``,
+60 to 70 um from that leaf's release loads, which led to the leaf copies.
+The third trial found 38 slew misses on new and changed nets (65 buffers
+on 31 nets, 19 cells resized, 30,357 release nets held) and made three
+leaves: ``eco_clk_leaf_0`` (a BUFx12f copy of the ``lite_clk`` leaf
+buffer, 2 registers), ``eco_clk_leaf_1`` (a BUFx4f copy of
+``clk_free8704``, 8 registers) and ``eco_clk_leaf_2`` (a copy of
+``clk_free8703``, 2 registers); every new register lies within 10.1 um of
+its leaf's load or copy. The useful-skew step gave 2 buffers to one gate
+(``_12557__split_10``), and the hold repair put 89 hold buffers and 13
+delay cells at new registers' inputs. On placement estimates of every net
+(``estimate_parasitics -placement``), no pin of the trial's database was
+over a slew or capacitance limit, and the new registers' clock pins read
+9.7 to 39.2 ps of slew at SS, against 311.84 ps at TT on the eleventh
+run's routed leaf. These are estimates before routing, not sign-off
+figures: on them, the second trial's ``net8670`` (24 loads, about 70 um)
+read 112 ps at SS, where the eleventh run's routed leaf (29 loads, 130 um)
+read 311.84 ps at TT in sign-off.

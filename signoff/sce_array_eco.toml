@@ -86,7 +86,8 @@ max = 173
 
 # cells_added: the patch's 493 cells (473 gates of the new cones, 19
 # registers and the tie cell that the earlier runs needed), and at most as
-# many again for the repair's buffers and hold delay cells.
+# many again for the repair's buffers, the ECO's clock buffers and hold
+# delay cells.
 [[goal]]
 figure = "cells_added"
 max = 986

@@ -57,7 +57,9 @@ proc hold_misses {target} {
 }
 set misses [hold_misses $hold_target]
 utl::info FLW 234 "[llength $misses] endpoints short of $hold_target ps of hold"
+source [file join [file dirname [info script]] eco_skew.tcl]
 if {$late_enables == 0 && [llength $misses] == 0} {
+    write_skewed_gates $build/eco_skewed_hold.txt
     save_stage hold
     exit
 }
@@ -91,7 +93,6 @@ if {$late_enables > 0} {
     foreach name [early_registers $block] {
         dict set early_set $name 1
     }
-    source [file join [file dirname [info script]] eco_skew.tcl]
     utl::info FLW 252 "[skew_gates $setup_target "" $skew_aim] clock buffers at clock-gate enables short of $setup_target ps"
     set misses [hold_misses $hold_target]
     utl::info FLW 253 "[llength $misses] endpoints short of $hold_target ps of hold after the clock buffers"
@@ -214,4 +215,5 @@ if {![design_is_routed]} {
 foreach name $short {
     utl::warn FLW 243 "$name: short of hold with no room for a delay cell"
 }
+write_skewed_gates $build/eco_skewed_hold.txt
 save_stage hold

@@ -629,21 +629,26 @@ utl::info FLW 222 [format "new cells' nets: %.0f um of half-perimeter after %d r
     [new_cells_length] [expr {$pass + 1}]]
 
 # clock and scan of the new registers
-# A new register takes the clock net of the nearest free band flop of its
-# clock, and joins that flop's chain right before it: the new register's
-# scan input takes what fed the flop's, and the flop's takes the new
-# register's output.
-set scan_enable [$block findNet scan_en]
-foreach register $eco_registers {
-    lassign $register name master clock
-    set name [db_name $name]
-    set inst [dict get $new_registers $name]
-    lassign [$inst getLocation] x y
+# A new register joins the chain of the nearest free band flop of its
+# clock, new registers included, right before it: the new register's scan
+# input takes what fed the flop's, and the flop's takes the new register's
+# output.
+#
+# Its clock comes from the nearest free flop of the release (start_only),
+# never from another new register, and again from the new register's legal
+# place once legalization has moved it (new_register_clocks below). The
+# ninth and eleventh runs took it from the chain's flop before
+# legalization: 15 of the 19 new registers hung, one from another, on one
+# leaf (net8670, BUFx4f), which then spanned 130 um with 29 loads, and the
+# eleventh run's sign-off read 311.84 ps of slew at TT at
+# u_stream_out.draining's clock pin, against 60 ps.
+proc nearest_band_flop {clock x y start_only} {
+    global band_flops start_cells
     set best ""
     set best_distance 1e18
     foreach entry [dict get $band_flops $clock] {
         lassign $entry flop free
-        if {!$free} {
+        if {!$free || ($start_only && ![dict exists $start_cells [$flop getName]])} {
             continue
         }
         lassign [$flop getLocation] fx fy
@@ -653,10 +658,93 @@ foreach register $eco_registers {
             set best_distance $distance
         }
     }
+    return [list $best $best_distance]
+}
+# A new register within new_register_reach of such a flop takes that flop's
+# leaf. Registers farther from every free flop of the release (the band is
+# gated round the output side) are grouped by the leaf that they would have
+# taken, and each group gets a leaf of its own: a copy of that leaf's
+# driver, fed from the driver's input and placed at the group's centre
+# (eco_clk_leaf*). A trial of the nearest-leaf rule alone on the final
+# database still put 10 new registers on net8670, 60 to 70 um from its
+# release loads.
+set new_register_reach 25.0
+proc new_register_clocks {} {
+    global eco_registers new_registers block new_register_reach
+    set groups [dict create]
+    set worst 0
+    foreach register $eco_registers {
+        lassign $register name master clock
+        set inst [dict get $new_registers [db_name $name]]
+        lassign [$inst getLocation] x y
+        lassign [nearest_band_flop $clock $x $y 1] flop distance
+        if {$flop eq ""} {
+            utl::error FLW 255 "no free $clock flop of the release in the band for [$inst getName]"
+        }
+        set leaf [[$flop findITerm CLK] getNet]
+        if {[ord::dbu_to_microns $distance] > $new_register_reach} {
+            dict lappend groups [$leaf getName] $inst
+            continue
+        }
+        set clock_pin [$inst findITerm CLK]
+        if {[$clock_pin getNet] ne $leaf} {
+            $clock_pin disconnect
+            $clock_pin connect $leaf
+        }
+        set worst [expr {max($worst, $distance)}]
+    }
+    set count 0
+    dict for {leaf_name insts} $groups {
+        set leaf [$block findNet $leaf_name]
+        set driver ""
+        foreach iterm [$leaf getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || [$driver findITerm A] eq "NULL"} {
+            utl::error FLW 258 "leaf $leaf_name has no buffer to copy for its far new registers"
+        }
+        set sum_x 0
+        set sum_y 0
+        foreach inst $insts {
+            lassign [$inst getLocation] x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        set cx [expr {$sum_x / [llength $insts]}]
+        set cy [expr {$sum_y / [llength $insts]}]
+        set buffer [odb::dbInst_create $block [$driver getMaster] eco_clk_leaf_$count]
+        set net [odb::dbNet_create $block eco_clk_leaf_net_$count]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+        [$buffer findITerm Y] connect $net
+        $buffer setLocation {*}[outside_macros $buffer [list $cx $cy]]
+        $buffer setPlacementStatus PLACED
+        foreach inst $insts {
+            set clock_pin [$inst findITerm CLK]
+            $clock_pin disconnect
+            $clock_pin connect $net
+            lassign [$inst getLocation] x y
+            set worst [expr {max($worst, abs($x - $cx) + abs($y - $cy))}]
+        }
+        utl::info FLW 259 "[$buffer getName] ([[$driver getMaster] getName]), a copy of [$driver getName], clocks [llength $insts] new registers"
+        incr count
+    }
+    global_connect
+    return [list [ord::dbu_to_microns $worst] $count]
+}
+set scan_enable [$block findNet scan_en]
+foreach register $eco_registers {
+    lassign $register name master clock
+    set name [db_name $name]
+    set inst [dict get $new_registers $name]
+    lassign [$inst getLocation] x y
+    lassign [nearest_band_flop $clock $x $y 0] best best_distance
     if {$best eq ""} {
         utl::error FLW 212 "no free $clock flop in the band for $name"
     }
-    [$inst findITerm CLK] connect [[$best findITerm CLK] getNet]
+    [$inst findITerm CLK] connect [[[lindex [nearest_band_flop $clock $x $y 1] 0] findITerm CLK] getNet]
     [$inst findITerm SE] connect [[$best findITerm SE] getNet]
 
     set scan_input [$best findITerm SI]
@@ -694,6 +782,11 @@ proc legalize {} {
 }
 legalize
 utl::info FLW 215 "[llength $new_cells] cells, [dict size $new_registers] registers and $tie_count tie cells added"
+lassign [new_register_clocks] reach leaves
+if {$leaves > 0} {
+    legalize
+}
+utl::info FLW 256 [format "new registers clocked at most %.1f um from their leaf's load or copy, %d new leaves" $reach $leaves]
 if {[info exists ::env(ECO_TRIAL)] && $::env(ECO_TRIAL) eq "edits"} {
     report_worst_slack -max
     report_worst_slack -min
@@ -849,7 +942,26 @@ proc start_widths {} {
 set held_start_cells {}
 set eco_margin 30
 unset_case_analysis [get_ports scan_en]
-repair_design -match_cell_footprint
+# Slew and capacitance of the new and changed nets are repaired to 75% of
+# their limits on these parasitics: the eleventh run's routed database kept
+# 19 pins over the library's 320 ps after the trim stage, up to 372.4 ps,
+# on new nets of about 100 um from x1 start flops (u_sequencer.words_used[0]
+# and u_stream_out.buffer_fill[2]) that this repair, without a margin, had
+# let pass. The release's own nets are held (dont_touch) meanwhile: with the
+# margin on every net, a trial found 52 slew misses and resized or buffered
+# release nets, and setup before routing fell from +26.8 to +18.1 ps on a
+# release path from the microcode SRAM.
+set held_nets {}
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {![$net isSpecial] && [dict exists $start_pins $name] && [dict get $start_pins $name] eq [net_pins $net]} {
+        lappend held_nets $name
+    }
+}
+set_dont_touch [get_nets $held_nets]
+repair_design -match_cell_footprint -slew_margin 25 -cap_margin 25
+unset_dont_touch [get_nets $held_nets]
+utl::info FLW 257 "[llength $held_nets] nets of the release held in the slew and capacitance repair"
 set_case_analysis 0 [get_ports scan_en]
 mixed_parasitics
 repair_timing -setup -setup_margin $eco_margin {*}$keep_places -verbose
@@ -878,6 +990,7 @@ set skew_margin 60.0
 source [file join [file dirname [info script]] eco_skew.tcl]
 mixed_parasitics
 utl::info FLW 249 "[skew_gates $skew_margin $start_enable_slack] clock buffers at clock-gate enables short of $skew_margin ps"
+write_skewed_gates $build/eco_skewed.txt
 mixed_parasitics
 report_checks -path_delay max -group_path_count 3 -endpoint_path_count 1 -fields {slew cap fanout} -digits 1
 

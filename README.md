@@ -163,18 +163,31 @@ and setup misses by 6.9 ps at the landing buffer's clock-gate enables and
 `port_gate_3`, on the flow's extraction. The session ended its sign-off
 run before it finished. Commits 4d74f22 and e8e2f5d give the enables that
 the patch made late clock buffers (useful skew, as the release's ECO round
-does), in the functional stage and again after a first trim pass; they have
-not been laid out, since the tenth run, a clean `make signoff` on a slower
-machine, was stopped after the array's detailed routing, before any ECO
-step. None of the ECO's figures is a sign-off figure, and the ECO has no
-sign-off run yet. The patch synthesizes to 473 cells and 19 registers on
-56 changed ends (`make eco-edits`).
+does), in the functional stage and again after a first trim pass. The
+eleventh run (commit 714f4cc, the tenth run's build resumed) laid them out:
+detailed routing to 0 violations in 2 hours 10 minutes, and the ECO's
+sign-off run then read setup +4.1 ps and hold +4.2 ps (slack 36 of 36
+items), with `lock`, `equiv`, `rtl`, `lvs` and 20 further checks passed,
+but it failed three: `clocks` (311.84 ps of clock-pin slew at TT, against
+60 ps, on one leaf that took 15 of the 19 new registers), `electrical` (19
+pins over the 320 ps slew limit on long new nets from x1 start flops) and
+`frozen` (the clock gates behind the useful-skew buffers were not excepted,
+and the trim stage swapped the overloaded leaf's buffer). The changes
+after that run (run record release-1.1-eco) mend the three causes in the
+functional stage and the table's generator:
+new registers' clocks from the release's nearest free flop after
+legalization, with copies of a leaf's buffer for registers far from every
+such flop; slew repair of new nets to 75% of the limit; and the skewed
+gates recorded and excepted. It has been tried only to the end of the
+stage's repair, not laid out. The ECO has no passing sign-off run yet.
+The patch synthesizes to 473 cells and 19 registers on 56 changed ends
+(`make eco-edits`).
 
-Open, each listed in `tb/pending`: the layout of the useful-skew change
-for the setup miss of 6.9 ps at the clock-gate enables, the ECO's sign-off (`frozen`, `equiv`, `rtl`, `goals`,
-`lock` and the layout checks), our scripts on
-its database, its views and the 1.1 hand-off set, and the clean `make
-signoff` and `--release` of release 1.1. Release 1.0 stays the signed-off
+Open, each listed in `tb/pending`: the layout of those changes and the
+ECO's sign-off (`frozen`, `equiv`, `rtl`, `goals`, `lock` and the layout
+checks), our scripts on its database, the timing at the descriptor
+entries' clock gates (design review R25), its views and the 1.1 hand-off
+set, and the clean `make signoff` and `--release` of release 1.1. Release 1.0 stays the signed-off
 release.
 
 ## Release 1.0
