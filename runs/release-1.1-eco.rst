@@ -479,3 +479,15 @@ run's routed leaf. These are estimates before routing, not sign-off
 figures: on them, the second trial's ``net8670`` (24 loads, about 70 um)
 read 112 ps at SS, where the eleventh run's routed leaf (29 loads, 130 um)
 read 311.84 ps at TT in sign-off.
+
+The hold stage, at this commit's content, on the eleventh run's
+``pretrim.odb`` and ``functional.spef`` in a scratch workspace: with its
+default targets it found no enable short of 3 ps and no hold miss, and
+wrote an empty ``eco_skewed_hold.txt``; with ``SETUP_TARGET=10`` it gave
+one clock buffer each to ``port_gate_3`` (enable +4.1 ps) and
+``g_column[3].u_column_port/_1088__split_9`` (+10.0 ps), found 0 hold
+misses after them, destroyed the wires of 0 of the 4 nets with changed
+pins (``insert_buffer`` had left them without wires) and started detailed
+routing. It was stopped by hand in iteration 0 (19 violations at 10%,
+about 25 minutes on 4 threads on a machine loaded past its cores), so the
+partial reroute has still not run to its end on the array.
