@@ -418,7 +418,12 @@ and three had failed:
   and the table excepted only the buffers) and ``clk_free8704``, the
   overloaded leaf's driver, which the trim stage had swapped from L to SL.
 
-The ECO's later steps did not run before the session's end.
+The run was stopped at 16:05 to leave the machine to CI. ``signoff-eco``
+was then in its ``drc`` check (316 of 393 windows written), so ``drc``,
+``goals`` and the record had not reported; ``signoff-array``, the release's
+own sign-off beside it, was in its ``drc`` check too (330 of 393 windows),
+and its step reads FAILED in ``rel11-signoff.log`` because of the stop,
+not of a check. The ECO's later steps did not run.
 
 Changes after the eleventh run, not yet laid out
 ------------------------------------------------
