@@ -495,6 +495,17 @@ extracted tile.
      - 35 buffers, 87 hold buffers, 14 delay cells
      - not run
 
+   * - :doc:`release-1.1-eco` (eleventh run)
+     - array, ECO
+     - the tenth run's build resumed (714f4cc): useful skew (8 clock buffers at 4 clock gates), routed in 2 h 10 min, trimmed, final and GDS built; sign-off: slack passed, clocks, electrical and frozen failed (clock-pin slew on one overloaded leaf, 19 slew misses, skewed gates not excepted); stopped in drc
+     - +4.1 in sign-off (SS, port_gate_3)
+     - not run
+     - +4.2 in sign-off (FF)
+     - not run
+     - 0 after routing
+     - 35 buffers, 91 hold buffers, 14 delay cells, 8 clock buffers
+     - not run
+
 Cells count every placed instance but taps and end caps (the ``report-tile``
 and ``report-array`` targets). The array's figures are its own cells, with the
 tiles as macros.
