@@ -172,7 +172,8 @@ but it failed three: `clocks` (311.84 ps of clock-pin slew at TT, against
 60 ps, on one leaf that took 15 of the 19 new registers), `electrical` (19
 pins over the 320 ps slew limit on long new nets from x1 start flops) and
 `frozen` (the clock gates behind the useful-skew buffers were not excepted,
-and the trim stage swapped the overloaded leaf's buffer). The changes
+and the trim stage swapped the overloaded leaf's buffer); it was stopped in
+its `drc` check, before `goals`. The changes
 after that run (run record release-1.1-eco) mend the three causes in the
 functional stage and the table's generator:
 new registers' clocks from the release's nearest free flop after
