@@ -31,6 +31,11 @@ def main():
         with open(path) as stream:
             skewed.update(line.strip().replace("\\", "") for line in stream if line.strip())
     skewed = sorted(skewed)
+    if len(skewed) == 1:
+        gates = "the clock gate whose enable the patch made late, whose clock then comes from those buffers"
+    else:
+        gates = (f"the {len(skewed)} clock gates whose enables the patch made late, "
+                 "whose clocks then come from those buffers")
 
     def names(items):
         return ",\n".join(f'    "{name}"' for name in items)
@@ -49,7 +54,7 @@ except = [
 {names(removed)},
 {names(skewed + CLOCK_BUFFERS)},
 ]
-reason = "the patch adds {len(added)} registers, each a scan flop on a leaf of the band's tree or on a copy of such a leaf's buffer (eco_clk_leaf_*) where no free flop of the release is near, the ECO removes the {len(removed)} gates of the old cones that drove nothing once the new cones were in, and the ECO's functional and hold stages put clock buffers (*eco_clk_skew*, with the prefix of a module where a gate is inside one) ahead of the {len(skewed)} clock gates whose enables the patch made late, whose clocks then come from those buffers"
+reason = "the patch adds {len(added)} registers, each a scan flop on a leaf of the band's tree or on a copy of such a leaf's buffer (eco_clk_leaf_*) where no free flop of the release is near, the ECO removes the {len(removed)} gates of the old cones that drove nothing once the new cones were in, and the ECO's functional and hold stages put clock buffers (*eco_clk_skew*, with the prefix of a module where a gate is inside one) ahead of {gates}"
 """)
     print(f"{len(added)} added registers, {len(removed)} removed cells and {len(skewed)} skewed clock gates excepted")
     return 0
