@@ -751,7 +751,18 @@ xprop-sim-eco: $(ECO_SOURCES)/applied
 signoff-eco: build/sce_array_eco/final.gds
 	signoff run signoff/sce_array_eco.toml --record -j $(SIGNOFF_JOBS) --out build/signoff/sce_array_eco
 
-.PHONY: eco-frozen-table abstract-eco port-arcs-eco insertion-eco flat-timing-eco check-final-eco scan-sim-eco xprop-sim-eco signoff-eco
+# Timing at the descriptor entries' clock-gate enables (design review, R25),
+# on the ECO's final database with the sign-off run's extraction, at SS and
+# at FF, one corner a session.
+entry-gates-eco: build/sce_array_eco/final.odb
+	for corner in SS FF; do \
+		(cd $(ECO_WORK) && LEVEL=sce_array CORNERS=$$corner SIGNOFF_OUT=$(CURDIR)/build/signoff/sce_array_eco \
+			$(OPENROAD) flow/scripts/eco_entry_gates.tcl > build/sce_array/logs/entry_gates_$$corner.log 2>&1); status=$$?; \
+		grep -E "FLW-028" build/sce_array_eco/logs/entry_gates_$$corner.log; \
+		test $$status -eq 0 || exit 1; \
+	done
+
+.PHONY: eco-frozen-table entry-gates-eco abstract-eco port-arcs-eco insertion-eco flat-timing-eco check-final-eco scan-sim-eco xprop-sim-eco signoff-eco
 
 # The ECO's [frozen] exceptions, written from its record of the edits and
 # committed with the sign-off configuration.
@@ -787,7 +798,7 @@ SIGNOFF_ARRAY_STEPS := signoff-array insertion-array flat-timing check-floorplan
 # as soon as the array's build has made it and its extraction, beside the
 # array's own checks, which read the release's files only; the ECO's checks
 # follow its layout.
-SIGNOFF_ECO_STEPS := gds-eco signoff-eco insertion-eco flat-timing-eco check-final-eco scan-sim-eco xprop-sim-eco
+SIGNOFF_ECO_STEPS := gds-eco signoff-eco entry-gates-eco insertion-eco flat-timing-eco check-final-eco scan-sim-eco xprop-sim-eco
 # The views and both hand-off sets come last, once every level is through.
 SIGNOFF_HANDOFF_STEPS := abstract-array abstract-eco port-arcs-eco handoff handoff-1.0
 SIGNOFF_LOGS := build/signoff/steps
