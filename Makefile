@@ -256,6 +256,10 @@ picture-array-routed: build/sce_array/final.def
 	DEF=build/sce_array/final.def PNG=doc/images/sce_array_routed.png WIDTH=900 EXTRA_LEF=build/sce_tile/sce_tile.lef \
 		klayout -zz -r flow/scripts/layout_picture.py
 
+picture-eco-routed: build/sce_array_eco/final.def
+	DEF=build/sce_array_eco/final.def PNG=doc/images/sce_array_eco_routed.png WIDTH=900 EXTRA_LEF=build/sce_tile/sce_tile.lef \
+		klayout -zz -r flow/scripts/layout_picture.py
+
 # tile cells by unit, after synthesis and routed, and the routed tile coloured by unit
 picture-tile-units: build/sce_tile/synth.v build/sce_tile/final.def
 	NETLIST=build/sce_tile/synth.v klayout -zz -r flow/scripts/tile_units.py
@@ -458,7 +462,7 @@ trim-array: build/sce_array/trim.odb
 final-array: build/sce_array/final.odb
 gds-array: build/sce_array/final.gds build/sce_array/final.spef
 
-.PHONY: cts-array global-route-array route-array eco-array trim-array final-array gds-array insertion-array flat-timing picture-array-routed
+.PHONY: cts-array global-route-array route-array eco-array trim-array final-array gds-array insertion-array flat-timing picture-array-routed picture-eco-routed
 
 # array abstract for the chip
 # Written as the tile's are, one corner a session, from the routed array and
