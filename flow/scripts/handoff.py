@@ -50,12 +50,23 @@ def file_sum(path):
     return file_sums[path]
 
 
+# A stage's outputs may lie in a subfolder of the folder that holds its sum
+# (the ECO's patched sources under build/eco/src, summed in build/eco), so a
+# folder without sums stands for the nearest folder above it that has them.
+def summed_folder(build):
+    folder = build
+    while folder.startswith("build/"):
+        if any(name.endswith(".sum") for name in os.listdir(folder)):
+            return folder
+        folder = os.path.dirname(folder)
+    sys.exit(f"FAIL {build} has no content sums, nor has any folder above it in build/")
+
+
 def build_differences(build, seen):
+    build = summed_folder(build)
     seen.add(build)
     differences = set()
     sums = sorted(name for name in os.listdir(build) if name.endswith(".sum"))
-    if not sums:
-        sys.exit(f"FAIL {build} has no content sums")
     for name in sums:
         with open(os.path.join(build, name)) as stream:
             for line in stream:
@@ -67,7 +78,7 @@ def build_differences(build, seen):
                 if path.startswith("build/"):
                     if digest != file_sum(path):
                         differences.add(f"stale {build}/{name} {path}")
-                    if other != build and other not in seen:
+                    if other != build and summed_folder(other) not in seen:
                         differences |= build_differences(other, seen)
                 elif path in tracked and digest != committed_sum(path):
                     differences.add(f"differs {build} {path}")
