@@ -131,7 +131,7 @@ pass. A check marked as due has not run yet.
    * - R25. Each descriptor entry's clock-gate enable takes the push from the microcode word, on one of the band's worst paths, and the refusal adds a gate to it.
      - medium
      - The RTL builds each enable as the push through one AND-OR gate with terms from registers. The ECO's timing at these enables is read on the routed ECO database.
-     - Due: the ECO's sign-off run on its routed database (timing at SS and FF)
+     - Read on the ECO's routed database with its sign-off run's extraction (``make entry-gates-eco``, run record release-1.1-eco, twelfth run): the five clock gates of the descriptor entries have at least 333.1 ps of setup slack at SS and 33.1 ps of hold slack at FF at their enables
    * - R26. A refused store lands in four cycles, two apart, and each sets ``STORE_REFUSED``, so a clear accepted at one of up to four ``lite_clk`` edges leaves the bit set.
      - low
      - Superseded by R27: the bit is set once, when the output side signals the damage.

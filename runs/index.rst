@@ -505,6 +505,16 @@ extracted tile.
      - 0 after routing
      - 35 buffers, 91 hold buffers, 14 delay cells, 8 clock buffers
      - not run
+   * - :doc:`release-1.1-eco` (twelfth run)
+     - array, ECO
+     - the changes after the eleventh run laid out on its kept build (6d390b1): 3 new clock leaves, slew repair of new nets, 2 clock buffers at 1 clock gate, routed in 2 h 19 min, trimmed, final and GDS built; SIGNOFF PASS sce_array_eco (30 checks, frozen, equiv, rtl, goals and lock among them)
+     - +4.8 in sign-off (SS, u_stream_out.discarding)
+     - not run
+     - +2.1 in sign-off (FF)
+     - not run
+     - 0 after routing; 0 in sign-off (routing and the DRC deck)
+     - 672 added and 173 removed (goals); 65 buffers, 89 hold buffers, 13 delay cells, 2 clock buffers, 3 leaf buffers among the added
+     - not run
 
 Cells count every placed instance but taps and end caps (the ``report-tile``
 and ``report-array`` targets). The array's figures are its own cells, with the

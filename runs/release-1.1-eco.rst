@@ -261,7 +261,7 @@ finished, so the ECO still has no sign-off figure; the build folder holds
 the routed, trimmed and final databases, from which ``make signoff`` goes
 on.
 
-Changes after the ninth run, not yet laid out (commits 4d74f22 and e8e2f5d)
+Changes after the ninth run (commits 4d74f22 and e8e2f5d)
 ----------------------------------------------------------------------------
 
 The ninth run's miss sits where no threshold-voltage swap helps, at the
@@ -425,8 +425,8 @@ own sign-off beside it, was in its ``drc`` check too (330 of 393 windows),
 and its step reads FAILED in ``rel11-signoff.log`` because of the stop,
 not of a check. The ECO's later steps did not run.
 
-Changes after the eleventh run, not yet laid out
-------------------------------------------------
+Changes after the eleventh run
+------------------------------
 
 Each of the three failures has its cause mended where it arises:
 
@@ -496,3 +496,134 @@ pins (``insert_buffer`` had left them without wires) and started detailed
 routing. It was stopped by hand in iteration 0 (19 violations at 10%,
 about 25 minutes on 4 threads on a machine loaded past its cores), so the
 partial reroute has still not run to its end on the array.
+
+Twelfth run: the changes laid out (commit 6d390b1, build resumed)
+-----------------------------------------------------------------
+
+The eleventh run's build folder was kept on this machine; a new clone of
+6d390b1 took it as its build folder on 2026-12-31. Its stage inputs equal
+those of commit 4de4ee6. The steps of ``make signoff`` were started by
+hand, each as ``make STEP`` with its log in ``build/signoff/steps``, so
+that the ECO's layout could start beside the tile's sign-off run instead
+of after it; this is therefore not one ``make signoff`` run. The content
+sums found release 1.0 up to date to its GDS (``gds-array`` passed at
+17:24 UTC without rebuilding), and the ECO's functional stage, whose script
+had changed, ran again from release 1.0's final database, followed by the
+ECO's later stages.
+
+========================  ============  =====
+step                      passed        UTC
+========================  ============  =====
+signoff-builds            tile to GDS   17:24
+gds-array                 array to GDS  17:24
+gds-eco                   ECO to GDS    20:08
+signoff-tile              SIGNOFF PASS  18:01
+clock-latency-tile                      18:05
+check-floorplan                         18:05
+check-final-tile                        18:05
+xprop-sim                               18:05
+========================  ============  =====
+
+The functional stage (``build/sce_array_eco/logs/functional.log``) gave
+the same edits as before (473 cells, 19 registers and 1 tie cell; 56 cone
+ends with 78 clock-gate copies; 173 dead cells removed) and then::
+
+    [INFO FLW-0259] eco_clk_leaf_0 (BUFx12f_ASAP7_75t_L), a copy of clkbuf_3_2__f_lite_clk_regs, clocks 2 new registers
+    [INFO FLW-0259] eco_clk_leaf_1 (BUFx4f_ASAP7_75t_L), a copy of clk_free8704, clocks 8 new registers
+    [INFO FLW-0259] eco_clk_leaf_2 (BUFx4f_ASAP7_75t_L), a copy of clk_free8703, clocks 2 new registers
+    [INFO FLW-0256] new registers clocked at most 10.1 um from their leaf's load or copy, 3 new leaves
+    [INFO FLW-0257] 30357 nets of the release held in the slew and capacitance repair
+    [INFO FLW-0248] _12557__split_10: enable 35.3 ps (40.4 ps on the release), launch 540.8 ps, flops at 493.0 ps, 2 clock buffers
+    [INFO FLW-0249] 2 clock buffers at clock-gate enables short of 60.0 ps
+
+The slew repair found 38 misses on new and changed nets (65 buffers on 31
+nets, 19 cells resized), the hold repair put 89 hold buffers and the new
+registers' margin 13 delay cells, as in the third trial above. Before
+routing the stage read setup +29.64 ps and hold +10.01 ps on its mixed
+parasitics, destroyed the wires of 29,189 nets and started detailed
+routing at about 17:43 on 12 threads, beside ``signoff-tile`` and then
+``signoff-array`` (3 jobs each): 18,476 violations after iteration 0, then
+6,928, 6,014, 1,990, 1,117, 688, 505, 389, 355, 183, 121, 26, 9, 7, 7, 2,
+2, 2, 2 and 0, in 2 hours 19 minutes, with 0 antenna violations.
+
+The first trim pass (``build/sce_array_eco/logs/pretrim.log``)::
+
+    [INFO FLW-0102] before: setup -122.5 ps, hold -3.1 ps
+    [INFO FLW-0127] slew: 15 pins over their limit, 4 swaps, 0 pins over after
+    [INFO FLW-0103] after 31 setup, 4 hold and 4 slew swaps: setup 4.8 ps, hold 2.1 ps
+
+None of its swaps is a clock-tree cell. The hold stage read setup +4.83 ps
+and hold +2.12 ps, found 0 enables short of 3 ps and 0 endpoints short of
+2 ps, wrote an empty ``eco_skewed_hold.txt`` and passed the database on
+unchanged; the second trim pass found 0 pins over the slew limit and made
+no swap. The final database and the GDS followed at 20:08. ``make
+eco-frozen-table`` then wrote the table from this run's record (one skewed
+gate, ``_12557__split_10``), and it was committed before the sign-off run
+(commit 36931c7).
+
+``signoff-eco`` (``signoff run signoff/sce_array_eco.toml --record -j
+13``, log ``build/signoff/steps/signoff-eco.log``) ran from 20:09 to 21:36,
+beside ``signoff-array`` (3 jobs), and ended::
+
+    SIGNOFF PASS sce_array_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+Its items (``build/signoff/sce_array_eco/report.json``):
+
+- ``slack``, 36 of 36: setup +4.83 ps at SS
+  (``u_stream_out.descriptor_read[1]`` to ``u_stream_out.discarding``),
+  +8.7 ps at ``port_gate_3``'s gating check next; hold +2.12 ps at FF
+  (``s_axil_rdata[26]`` to ``u_control_regs.ucode_data[48]``'s scan input),
+  +10.3 ps at SS;
+- ``clocks``: clock-pin slew 49.4 ps at TT (60 allowed, at ``key[8]``),
+  0 of 3,748 pins over; port register skew 9.5 ps (clk) and 40.2 ps
+  (lite_clk) at SS;
+- ``electrical``: 0 pins over; worst slew 316 ps at ``eco_cell_86/A`` at
+  SS (320 allowed), worst capacitance 16.5 fF (23.04 allowed);
+- ``frozen``: 0 changes in ports, pins, pin order, outline, placement and
+  clock tree outside the table, and no name of the table unmatched;
+- ``equiv`` and ``rtl``: every output, register, clock, reset and macro
+  input proved equal to the patched synthesis netlist and the patched RTL
+  (with ``scan_en`` = 0);
+- ``goals``: ``cells_removed`` 173 (at most 173), ``cells_added`` 672 (at
+  most 986), ``nets_rerouted`` 17,149 (at most 30,695), die area and
+  ``bench_aes_batch_cycles`` 42 (at most 48);
+- ``lock`` 3 of 3, ``lvs``, ``routing``, ``drc`` (393 of 1,961 windows,
+  5,181 s), ``ir``, ``power`` (115.58 mW) and ``mutants`` (the release's
+  one survivor in ``sce_exchange``) passed with the rest.
+
+Timing at the descriptor entries' clock-gate enables (design review R25),
+``make entry-gates-eco`` on the final database with this run's extraction,
+one corner a session (``build/sce_array_eco/logs/entry_gates_SS.log`` and
+``entry_gates_FF.log``):
+
+========================  ==========  ========  ==========  ========
+gate                      setup, SS   hold, SS  setup, FF   hold, FF
+========================  ==========  ========  ==========  ========
+``_12551_``               333.1       107.4     642.5       37.2
+``_12552_``               414.2       163.5     679.6       62.2
+``_12553_``               349.5       144.9     655.0       53.3
+``_12554_``               433.2       101.7     686.6       33.1
+``port_gate_0``           357.3       208.5     657.3       85.4
+========================  ==========  ========  ==========  ========
+
+Slack in ps. ``port_gate_0`` gates one entry register
+(``u_stream_out.descriptor_entry[18]``). The same script, given
+``port_gate_3`` as well, read its setup slack at SS as 8.7 ps, equal to
+the sign-off run's gating check; given a sign-off folder with no
+extraction it stopped with FLW-0280.
+
+Our scripts on the ECO's database, each a step of ``build/signoff/steps``:
+
+- ``insertion-eco``: insertion 574.7 ps at SS, 438.3 ps at TT and
+  363.3 ps at FF (600 allowed), at band flops;
+- ``flat-timing-eco``: 10,968 pins in 132 tile-pin groups, largest
+  difference between flat and model timing 2.4 ps at SS and 2.5 ps at TT
+  and FF (10 allowed);
+- ``check-final-eco``: floorplan and scan checks passed; 24,643 cells
+  (3,267.3 um2 without macros, fill, taps and decaps), SLVT 19.0%, band
+  utilization 67.2%, densest 10 um stretch 97.8%, chains of 830, 815,
+  815, 815 and 473 flops;
+- ``scan-sim-eco``: all 37 chains of the ECO's placed netlist shift with
+  0 mismatches (longest chain 2,092 flops, with the tile's);
+- ``xprop-sim-eco``: 0 cycles with an unknown output in 401 on the patched
+  RTL.

@@ -166,21 +166,32 @@ the patch made late clock buffers (useful skew, as the release's ECO round
 does), in the functional stage and again after a first trim pass. The
 eleventh run (commit 714f4cc, the tenth run's build resumed) laid them out:
 detailed routing to 0 violations in 2 hours 10 minutes, and the ECO's
-sign-off run then read setup +4.1 ps and hold +4.2 ps (slack 36 of 36
-items), with `lock`, `equiv`, `rtl`, `lvs` and 20 further checks passed,
-but it failed three: `clocks` (311.84 ps of clock-pin slew at TT, against
-60 ps, on one leaf that took 15 of the 19 new registers), `electrical` (19
-pins over the 320 ps slew limit on long new nets from x1 start flops) and
-`frozen` (the clock gates behind the useful-skew buffers were not excepted,
-and the trim stage swapped the overloaded leaf's buffer); it was stopped in
-its `drc` check, before `goals`. The changes
-after that run (run record release-1.1-eco) mend the three causes in the
-functional stage and the table's generator:
-new registers' clocks from the release's nearest free flop after
-legalization, with copies of a leaf's buffer for registers far from every
-such flop; slew repair of new nets to 75% of the limit; and the skewed
-gates recorded and excepted. It has been tried only to the end of the
-stage's repair, not laid out. The ECO has no passing sign-off run yet.
+sign-off run then read setup +4.1 ps and hold +4.2 ps, but failed `clocks`
+(311.84 ps of clock-pin slew at TT on one leaf that took 15 of the 19 new
+registers), `electrical` (19 pins over the 320 ps slew limit on long new
+nets from x1 start flops) and `frozen` (the clock gates behind the
+useful-skew buffers were not excepted). Commit 4de4ee6 mends the three
+causes: new registers take their clock from the release's nearest free
+flop after legalization, with copies of a leaf's buffer for registers far
+from every such flop; new nets are repaired to 75% of the slew limit; and
+the skewed gates are recorded and excepted. The twelfth run (commit
+6d390b1, on the eleventh run's kept build; run record release-1.1-eco)
+laid them out: 3 new clock leaves, 2 clock buffers at one clock gate,
+detailed routing to 0 violations in 2 hours 19 minutes, and then
+`signoff run signoff/sce_array_eco.toml --record` gave **SIGNOFF PASS
+sce_array_eco: 30 passed** (antenna, rebuilt, faults and record not
+applicable), with `frozen`, `equiv`, `rtl`, `goals` and `lock` among them:
+setup +4.8 ps at SS, hold +2.1 ps at FF, clock-pin slew 49.4 ps at TT
+(60 allowed), worst slew 316 ps at SS (320 allowed), and the goals
+`cells_removed` 173 (173 allowed), `cells_added` 672 (986) and
+`nets_rerouted` 17,149 (30,695). On its database, `make entry-gates-eco`
+reads at least 333.1 ps of setup slack at SS and 33.1 ps of hold slack at
+FF at the descriptor entries' five clock-gate enables (design review R25),
+and `make insertion-eco` reads 574.7 ps of insertion at SS (600 allowed).
+The steps of that run were started by hand in the order of `make signoff`,
+so it is not one `make signoff` run, and `signoff run ... --release` has
+not run on the ECO. The layout picture of the routed ECO is
+`doc/images/sce_array_eco_routed.png` (`make picture-eco-routed`).
 The patch synthesizes to 473 cells and 19 registers on 56 changed ends
 (`make eco-edits`).
 
@@ -260,7 +271,11 @@ takes the tile through synthesis, floorplan, power grid, pin placement, scan
 and global placement (stopping on an unconstrained endpoint, an unmatched
 constraint, an illegal macro or an unconnected supply), runs `signoff run
 --early` on the placed tile and on the array's netlist, and checks the
-floorplan, pin and scan targets.
+floorplan, pin and scan targets. `.ci/run` uses the first `python3` on the
+path (Python 3.11 on this machine). Under Python 3.13, whose `array` module
+is built in, `import array` in the model's tests finds the standard module
+instead of `model/array.py`, and `ci-model` and `ci-cases` fail; this was
+seen in a CI run with only the system's `/usr/bin` on the path.
 
 Other targets: `make place-tile report-tile`, `make gds-tile` (the tile from
 its tree to GDS), `make clock-latency-tile`, `make abstract-tile`,
@@ -282,7 +297,8 @@ The functional ECO of release 1.1 has its own targets: `make eco-sources`
 and the edits), `make functional-eco final-eco gds-eco` (the stage on
 release 1.0's final database, then the release's trim and final stages and
 the GDS, in a workspace under `build/eco/array`), `make eco-frozen-table`,
-`make signoff-eco`, `make insertion-eco flat-timing-eco check-final-eco
+`make signoff-eco`, `make entry-gates-eco` (the timing at the descriptor
+entries' clock-gate enables), `make picture-eco-routed`, `make insertion-eco flat-timing-eco check-final-eco
 scan-sim-eco xprop-sim-eco abstract-eco`, and `make handoff-1.0` for release
 1.0's hand-off set. `ECO_FROM=STAGE` and `ECO_TRIAL=edits` or `repair` run
 the stage as a trial on another of release 1.0's databases.
