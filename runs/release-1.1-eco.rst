@@ -511,18 +511,37 @@ sums found release 1.0 up to date to its GDS (``gds-array`` passed at
 had changed, ran again from release 1.0's final database, followed by the
 ECO's later stages.
 
-========================  ============  =====
-step                      passed        UTC
-========================  ============  =====
-signoff-builds            tile to GDS   17:24
-gds-array                 array to GDS  17:24
-gds-eco                   ECO to GDS    20:08
-signoff-tile              SIGNOFF PASS  18:01
-clock-latency-tile                      18:05
-check-floorplan                         18:05
-check-final-tile                        18:05
-xprop-sim                               18:05
-========================  ============  =====
+========================  ==============  =====
+step                      result          UTC
+========================  ==============  =====
+signoff-builds            passed          17:24
+gds-array                 passed          17:24
+signoff-tile              SIGNOFF PASS    18:01
+clock-latency-tile        passed          18:05
+check-floorplan           passed          18:05
+check-final-tile          passed          18:05
+xprop-sim                 passed          18:05
+gds-eco                   passed          20:08
+signoff-eco               SIGNOFF PASS    21:36
+entry-gates-eco           see below
+insertion-eco             passed          21:41
+flat-timing-eco           passed          22:11
+check-final-eco           passed          22:13
+scan-sim-eco              passed          22:17
+xprop-sim-eco             passed          22:17
+signoff-array             stopped         21:58
+========================  ==============  =====
+
+``gds-eco`` started at 17:29 and the tile's steps beside it.
+``signoff-array``, release 1.0's own sign-off run, started at 18:43 with 3
+jobs; it was stopped by hand at 21:58 in its ``drc`` check (272 of 393
+windows), since at its rate it could not end before the session had to
+land, so the array's later release 1.0 checks (``insertion-array``,
+``flat-timing``, ``check-floorplan-array``, ``check-final-array``,
+``scan-sim``) did not run in this run. ``entry-gates-eco`` was run as
+``make entry-gates-eco`` at 20:27 to 20:30, once the sign-off run had
+written its extraction and before it was a step of
+``make signoff``; its output is below.
 
 The functional stage (``build/sce_array_eco/logs/functional.log``) gave
 the same edits as before (473 cells, 19 registers and 1 tie cell; 56 cone
@@ -627,3 +646,35 @@ Our scripts on the ECO's database, each a step of ``build/signoff/steps``:
   0 mismatches (longest chain 2,092 flops, with the tile's);
 - ``xprop-sim-eco``: 0 cycles with an unknown output in 401 on the patched
   RTL.
+
+The views and hand-off steps followed (``build/signoff/steps``):
+
+==================  ==========  =====
+step                result      UTC
+==================  ==========  =====
+abstract-array      passed      22:24
+abstract-eco        passed      22:30
+port-arcs-eco       passed      22:30
+handoff             FAILED      22:31
+handoff-1.0         passed      22:32
+handoff             passed      22:34
+handoff-1.0         passed      22:34
+==================  ==========  =====
+
+- ``abstract-eco``: the ECO's LEF and Liberty at SS, TT and FF, one corner
+  a session; 900 check arcs and 212 delay arcs match the session's timing
+  within 1.62 ps (SS) and 1.68 ps (FF);
+- ``port-arcs-eco`` (``build/sce_array_eco/reports/port_arcs.txt``): at SS
+  the stream inputs' worst setup is 381.6 ps (at ``s_axis_tdata[122]``)
+  and the stream outputs' latest clock-to-output 338.5 ps (at
+  ``m_axis_tdata[75]``); against release 1.0's views, 666 of 874 arcs
+  moved by more than 1 ps at SS, the largest +134.7 ps on ``scan_en``'s
+  setup arc from ``lite_clk``;
+- ``handoff`` first failed with ``FAIL build/eco/src/rtl has no content
+  sums``: ``flow/scripts/handoff.py`` followed the ECO's synthesis sum into
+  the folder of the patched sources, whose sum lies in ``build/eco``.
+  Commit dc25194 lets a folder without sums stand for the nearest folder
+  above it that has them; both sets then passed their LEF-pin and manifest
+  checks, 25 files each, every one ``committed`` against commit da50384
+  (the script's change was not yet committed, so the manifests read
+  ``tree dirty``).

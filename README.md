@@ -26,8 +26,9 @@ their figures from. The array is the eighth pass: the stream, AXI4-Lite,
 the clock edge at the array's pin, the control band's rows are sized at
 52%, and both outlines are within their die-area goals. The open items are listed under Release 1.0.
 Release 1.1, a functional ECO for review rows R20 and R21, is in progress:
-its RTL, bench and model pass, and the patch is routed on release 1.0's
-final database with two hold misses left and no sign-off run yet (see
+its RTL, bench and model pass, and the patch is laid out on release 1.0's
+final database with SIGNOFF PASS for `sce_array_eco` (twelfth run); one
+`make signoff` of release 1.1 and its `--release` run are still open (see
 Release 1.1).
 
 **RTL freeze** is declared at commit 5e6f95c. Its changes came from the
@@ -147,8 +148,8 @@ database with the patch as it stood before the damaged-output rule (commit
 97b8afe; that patch is kept as `eco/superseded/release-1.1-bits-at-refusal.patch`,
 outside the build and CI; run records
 [release-1.1-eco-first-run](runs/release-1.1-eco-first-run.rst) and
-[release-1.1-eco-third-run](runs/release-1.1-eco-third-run.rst)), and five
-times with the damaged-output rule
+[release-1.1-eco-third-run](runs/release-1.1-eco-third-run.rst)), and eight
+times (the fifth to twelfth runs) with the damaged-output rule
 ([release-1.1-eco](runs/release-1.1-eco.rst)). The fifth and sixth stopped
 in legalization, the seventh in detailed routing (DRT-1231 on an untouched
 register), and the eighth (commit 6bbd042) routed to 0 violations in
@@ -187,7 +188,13 @@ setup +4.8 ps at SS, hold +2.1 ps at FF, clock-pin slew 49.4 ps at TT
 `nets_rerouted` 17,149 (30,695). On its database, `make entry-gates-eco`
 reads at least 333.1 ps of setup slack at SS and 33.1 ps of hold slack at
 FF at the descriptor entries' five clock-gate enables (design review R25),
-and `make insertion-eco` reads 574.7 ps of insertion at SS (600 allowed).
+`make insertion-eco` reads 574.7 ps of insertion at SS (600 allowed),
+`make flat-timing-eco` finds flat and model timing within 2.5 ps on all
+132 tile-pin groups at SS, TT and FF, `make check-final-eco`,
+`scan-sim-eco` (37 chains, 0 mismatches) and `xprop-sim-eco` pass, and
+`make abstract-eco port-arcs-eco handoff` wrote its views and the 1.1
+hand-off set (25 files; stream input setup 381.6 ps and output
+clock-to-output 338.5 ps at SS).
 The steps of that run were started by hand in the order of `make signoff`,
 so it is not one `make signoff` run, and `signoff run ... --release` has
 not run on the ECO. The layout picture of the routed ECO is
@@ -195,12 +202,12 @@ not run on the ECO. The layout picture of the routed ECO is
 The patch synthesizes to 473 cells and 19 registers on 56 changed ends
 (`make eco-edits`).
 
-Open, each listed in `tb/pending`: the layout of those changes and the
-ECO's sign-off (`frozen`, `equiv`, `rtl`, `goals`, `lock` and the layout
-checks), our scripts on its database, the timing at the descriptor
-entries' clock gates (design review R25), its views and the 1.1 hand-off
-set, and the clean `make signoff` and `--release` of release 1.1. Release 1.0 stays the signed-off
-release.
+Open, each listed in `tb/pending`: one `make signoff` of release 1.1 that
+passes every step, release 1.0's `signoff-array` included (stopped in its
+`drc` check in the twelfth run, so that the session could land), and
+`signoff run signoff/sce_array_eco.toml --release` on that build; the hold
+stage's partial reroute, which has never had to run on the array. Release
+1.0 stays the signed-off release until then.
 
 ## Release 1.0
 
